@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module mrg_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gated_clk
+);
+
+  // Latch the enable while the clock is low
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
