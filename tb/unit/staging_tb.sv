@@ -91,6 +91,7 @@ module staging_tb;
   endtask
 
   logic [63:0] word;
+  int          single_bits [5] = '{0, 1, 31, 62, 63};
 
   initial begin
     repeat (4) @(negedge clk);
@@ -148,6 +149,28 @@ module staging_tb;
     bist_read(7'd10, 1'b0);
     @(negedge clk);
     check(bist_fail == 1'b1, "fail flag not sticky");
+
+    // Catch a single wrong bit anywhere in the word
+    foreach (single_bits[index]) begin
+      bist_mode = 1'b0;
+      write_word(7'd20, 64'd1 << single_bits[index]);
+      bist_mode = 1'b1;
+      bist_clear = 1'b1;
+      @(negedge clk);
+      bist_clear = 1'b0;
+      bist_read(7'd20, 1'b0);
+      @(negedge clk);
+      check(bist_fail == 1'b1, $sformatf("wrong bit %0d not caught", single_bits[index]));
+      bist_mode = 1'b0;
+      write_word(7'd20, ~(64'd1 << single_bits[index]));
+      bist_mode = 1'b1;
+      bist_clear = 1'b1;
+      @(negedge clk);
+      bist_clear = 1'b0;
+      bist_read(7'd20, 1'b1);
+      @(negedge clk);
+      check(bist_fail == 1'b1, $sformatf("wrong bit %0d not caught against ones", single_bits[index]));
+    end
 
     // Ignore BIST reads outside BIST mode
     bist_clear = 1'b1;
