@@ -97,8 +97,9 @@ module mbist_tb;
     end
   end
 
+  // Judge the outputs only once reset has acted
   always @(posedge clk) begin
-    if (bist_mode && !mode_grant) begin
+    if (rst_n && bist_mode && !mode_grant) begin
       errors++;
       $display("  FAIL BIST mode without the grant at %0t", $time);
     end
@@ -138,7 +139,7 @@ module mbist_tb;
     if (bist_clear) begin
       op_index = 0;
     end
-    if (bist_mode && (bist_rd_en || bist_wr_en)) begin
+    if (rst_n && bist_mode && (bist_rd_en || bist_wr_en)) begin
       if (bist_rd_en && bist_wr_en && (bist_rd_addr == bist_wr_addr)) begin
         errors++;
         $display("  FAIL read and write of address %0d in one cycle at %0t", bist_rd_addr, $time);
