@@ -160,13 +160,14 @@ module mrg_mbist (
       mode_q  <= mode_next;
       clear_q <= (state_next == CLEAR);
 
-      // Take the collars' flags once the last compare has landed
+      // Take the collars' flags once the last compare has landed. Done
+      // rises a cycle after the flags and falls a cycle before them, so that
+      // the TAP's synchronizers never see done with stale flags.
+      done_q <= (state == FINISHED) && (state_next == FINISHED);
       if (state == DRAIN && state_next == FINISHED) begin
-        done_q <= 1'b1;
         pass_q <= (collar_fail == 8'd0);
         fail_q <= collar_fail;
-      end else if (state_next == IDLE) begin
-        done_q <= 1'b0;
+      end else if (state == IDLE && !done_q) begin
         pass_q <= 1'b0;
         fail_q <= '0;
       end

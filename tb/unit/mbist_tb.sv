@@ -105,6 +105,21 @@ module mbist_tb;
     end
   end
 
+  // Check that the flags are steady for a cycle around each edge of done
+  logic       done_prev = 1'b0;
+  logic       pass_prev = 1'b0;
+  logic [7:0] fail_prev = '0;
+
+  always @(posedge clk) begin
+    if (rst_n && (done != done_prev) && (pass != pass_prev || fail != fail_prev)) begin
+      errors++;
+      $display("  FAIL flags changed with done at %0t", $time);
+    end
+    done_prev <= done;
+    pass_prev <= pass;
+    fail_prev <= fail;
+  end
+
   // Expected March C- operations, one entry per read or write
   typedef struct packed {
     logic       write;
