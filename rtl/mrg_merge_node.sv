@@ -40,41 +40,43 @@ module mrg_merge_node #(
   localparam int KEY_MSB = 64;
   localparam int KEY_LSB = 48;
 
-  // Merge two sorted pairs into {upper hi, upper lo, lower hi, lower lo}
+  // Merge two sorted pairs into {upper hi, upper lo, lower hi, lower lo}. All four compares
+  // across the pairs are made at once and only pick the order, to keep a single compare in
+  // the held-pair loop; this replaces the two compare levels of a bitonic merge.
   function automatic logic [259:0] merge_pairs(
     input logic [64:0] x_hi,
     input logic [64:0] x_lo,
     input logic [64:0] y_hi,
     input logic [64:0] y_lo
   );
-    logic        first_x;
-    logic        second_x;
-    logic        upper_first;
-    logic        lower_first;
-    logic [64:0] max_first;
-    logic [64:0] min_first;
-    logic [64:0] max_second;
-    logic [64:0] min_second;
+    logic        hi_over_hi;
+    logic        hi_over_lo;
+    logic        lo_over_hi;
+    logic        lo_over_lo;
     logic [64:0] upper_hi;
     logic [64:0] upper_lo;
     logic [64:0] lower_hi;
     logic [64:0] lower_lo;
 
-    // Compare across the bitonic sequence x_hi, x_lo, y_lo, y_hi
-    first_x = x_hi[KEY_MSB:KEY_LSB] >= y_lo[KEY_MSB:KEY_LSB];
-    second_x = x_lo[KEY_MSB:KEY_LSB] >= y_hi[KEY_MSB:KEY_LSB];
-    max_first = first_x ? x_hi : y_lo;
-    min_first = first_x ? y_lo : x_hi;
-    max_second = second_x ? x_lo : y_hi;
-    min_second = second_x ? y_hi : x_lo;
+    // Compare each candidate of x with each of y
+    hi_over_hi = x_hi[KEY_MSB:KEY_LSB] >= y_hi[KEY_MSB:KEY_LSB];
+    hi_over_lo = x_hi[KEY_MSB:KEY_LSB] >= y_lo[KEY_MSB:KEY_LSB];
+    lo_over_hi = x_lo[KEY_MSB:KEY_LSB] >= y_hi[KEY_MSB:KEY_LSB];
+    lo_over_lo = x_lo[KEY_MSB:KEY_LSB] >= y_lo[KEY_MSB:KEY_LSB];
 
-    // Sort each half
-    upper_first = max_first[KEY_MSB:KEY_LSB] >= max_second[KEY_MSB:KEY_LSB];
-    lower_first = min_first[KEY_MSB:KEY_LSB] >= min_second[KEY_MSB:KEY_LSB];
-    upper_hi = upper_first ? max_first : max_second;
-    upper_lo = upper_first ? max_second : max_first;
-    lower_hi = lower_first ? min_first : min_second;
-    lower_lo = lower_first ? min_second : min_first;
+    // Place the four by the interleaving that the compares give
+    upper_hi = hi_over_hi ? x_hi : y_hi;
+    if (lo_over_hi) begin
+      upper_lo = x_lo;
+      lower_hi = y_hi;
+    end else if (!hi_over_lo) begin
+      upper_lo = y_lo;
+      lower_hi = x_hi;
+    end else begin
+      upper_lo = hi_over_hi ? y_hi : x_hi;
+      lower_hi = lo_over_lo ? x_lo : y_lo;
+    end
+    lower_lo = lo_over_lo ? y_lo : x_lo;
 
     merge_pairs = {upper_hi, upper_lo, lower_hi, lower_lo};
   endfunction
@@ -126,7 +128,6 @@ module mrg_merge_node #(
   for (genvar side = 0; side < 2; side++) begin : g_input
     logic                   accept;
     logic                   flushed;
-    logic                   push;
     logic                   head_dropped;
     logic [COUNT_WIDTH-1:0] count_after_pop;
     logic [COUNT_WIDTH-1:0] count_next;
@@ -139,17 +140,17 @@ module mrg_merge_node #(
     assign head_last[side] = fifo_last[side][0];
     assign head_tag[side] = fifo_tag[side][0];
 
-    // Drop flushed pairs on arrival and at the head
+    // Store a flushed pair as not kept and drop it at the head, to keep the flush off the
+    // enables of the FIFO words
     assign flush_bits = flush_valid ? 8'(1 << flush_tag) : 8'd0;
     assign accept = in_valid[side] & in_ready[side] & ~tree_clear;
     assign flushed = drop_mask[side][in_tag[side]] | flush_bits[in_tag[side]];
-    assign push = accept & ~flushed;
     assign head_dropped = (fifo_count[side] != '0) & ~fifo_keep[side][0];
     assign pop[side] = take[side] | head_dropped;
 
     // Count the entries
     assign count_after_pop = fifo_count[side] - COUNT_WIDTH'(pop[side]);
-    assign count_next = count_after_pop + COUNT_WIDTH'(push);
+    assign count_next = count_after_pop + COUNT_WIDTH'(accept);
 
     // Update count, ready and drop mask
     always_ff @(posedge gated_clk) begin
@@ -181,7 +182,7 @@ module mrg_merge_node #(
       logic [2:0]  next_tag;
       logic        next_keep;
 
-      assign load_input = push & (count_after_pop == COUNT_WIDTH'(entry));
+      assign load_input = accept & (count_after_pop == COUNT_WIDTH'(entry));
 
       if (entry < DEPTH - 1) begin : g_shift
         assign next_hi = pop[side] ? fifo_hi[side][entry+1] : fifo_hi[side][entry];
@@ -209,7 +210,7 @@ module mrg_merge_node #(
           fifo_lo[side][entry] <= in_lo[side];
           fifo_last[side][entry] <= in_last[side];
           fifo_tag[side][entry] <= in_tag[side];
-          fifo_keep[side][entry] <= 1'b1;
+          fifo_keep[side][entry] <= ~flushed;
         end else begin
           fifo_hi[side][entry] <= next_hi;
           fifo_lo[side][entry] <= next_lo;
