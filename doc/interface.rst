@@ -281,7 +281,8 @@ Registers
 ---------
 
 The register port is an AXI4-Lite slave on ``reg_clk``. It takes one write and one read at a time.
-``bresp`` and ``rresp`` are always OKAY (0). A write to a read-only or unused address is ignored.
+``bresp`` and ``rresp`` are always OKAY (0). All 12 address bits are decoded, so an address that
+is not a multiple of 4 is unused. A write to a read-only or unused address is ignored.
 A read of an unused address returns 0. ``wstrb`` is ignored: every write writes the whole word.
 
 Settings are written into a staging set and take effect together when ``COMMIT`` is written. The
@@ -386,7 +387,8 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001. It has no
 boundary-scan register. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and
 ``tdo_en`` is high only in Shift-IR and Shift-DR. ``trst_n`` resets the controller, the
-instruction register and ``tdo_en`` at once, without ``tck``.
+instruction register and ``tdo_en`` at once, without ``tck``. The BIST request is cleared in
+Test-Logic-Reset, whether it is reached through ``trst_n`` or through ``tms``.
 
 .. list-table::
    :header-rows: 1

@@ -223,5 +223,7 @@ BIST and TAP
 ``mrg_tap`` drives ``bist_request`` (a ``tck``-domain level) and reads ``bist_done``,
 ``bist_pass``, ``bist_running`` and ``bist_fail`` [7:0] through ``mrg_sync``. ``mrg_mbist``
 synchronizes ``bist_request`` with an ``mrg_sync`` whose flops reset to 1, starts a run on its
-rising edge, asks the sequencer for the mode change (``bist_start``, then waits for
-``bist_grant``), drives the eight collars together and returns the status.
+rising edge, asks the sequencer for the mode change (``mode_request``, then waits for
+``mode_grant``), drives the eight collars together and returns the status. Done rises one cycle
+after pass and fail are set and falls one cycle before they clear, so the TAP never reads done
+with stale flags.
