@@ -295,8 +295,11 @@ module mrg_merge_node_tb #(
   // Check the output stream and issue flushes as the list output would
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n && cycle > 2 && (a_ready || b_ready)) begin
+    if (!rst_n && cycle > 2 && (a_ready !== 1'b0 || b_ready !== 1'b0)) begin
       fail("input ready during reset");
+    end
+    if (cycle > 2 && $isunknown({a_ready, b_ready, out_valid})) begin
+      fail("handshake unknown after reset");
     end
     if (rst_n && first_input_cycle < 0 && a_valid && a_ready && b_valid && b_ready) begin
       first_input_cycle = cycle;
