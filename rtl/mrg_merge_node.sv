@@ -42,7 +42,7 @@ module mrg_merge_node #(
 
   // Merge two sorted pairs into {upper hi, upper lo, lower hi, lower lo}. All four compares
   // across the pairs are made at once and only pick the order, to keep a single compare in
-  // the held-pair loop; this replaces the two compare levels of a bitonic merge.
+  // the held-pair loop where a bitonic merge would put two.
   function automatic logic [259:0] merge_pairs(
     input logic [64:0] x_hi,
     input logic [64:0] x_lo,
