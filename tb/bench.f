@@ -1,0 +1,1 @@
+tb/komatiite_mrg_tb.sv
