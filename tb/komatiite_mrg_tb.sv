@@ -203,56 +203,17 @@ module komatiite_mrg_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Reporting
+  // Run state
   // ---------------------------------------------------------------------------
 
-  int cycle = 0;
-  int events_sent = 0;
-  int frames_checked = 0;
-
-  function automatic void finish_run();
-    BenchLib::finish_run();
-  endfunction
-
-  function automatic void fail(string message);
-    BenchLib::fail(message);
-  endfunction
-
-  // A stimulus that lands where the specification leaves the outcome open is
-  // a fault of the bench, and fails the run so that it gets fixed.
-  function automatic void stimulus_error(string message);
-    BenchLib::stimulus_error(message);
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Random numbers
-  // ---------------------------------------------------------------------------
-
+  int        cycle = 0;
+  int        events_sent = 0;
+  int        frames_checked = 0;
   bit [31:0] rng_state = 32'h2545F491;
-
-  function automatic bit [31:0] rnd();
-    return BenchLib::rnd();
-  endfunction
-
-  function automatic int urange(int lo, int hi);
-    return BenchLib::urange(lo, hi);
-  endfunction
-
-  function automatic bit chance(int percent);
-    return BenchLib::chance(percent);
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
-
-  function automatic settings_t reset_settings();
-    return BenchLib::reset_settings();
-  endfunction
-
-  function automatic bit passes(settings_t s, int r, logic [63:0] word);
-    return BenchLib::passes(s, r, word);
-  endfunction
 
   function automatic logic [7:0] clamp_depth(logic [31:0] value);
     if (value[7:0] == 0)
@@ -322,6 +283,10 @@ module komatiite_mrg_tb;
   bit          model_bist = 0;
   int          core_low_edges = 0;
   int          core_high_edges = 0;
+
+  // Frame now leaving on the list output
+  bit          mon_open = 0;
+  int          mon_event = -1;
 
   // Counter model
   int          m_frame_err[8];
@@ -479,7 +444,7 @@ module komatiite_mrg_tb;
       ev_first_trailer[e] = cycle;
     ev_last_trailer[e] = cycle;
     for (int k = 0; k < 2; k++) begin
-      foreach (fe_surv[2*r+k][i])
+      for (int i = 0; i < fe_surv[2*r+k].size(); i++)
         ev_cands[2*e+k].push_back(fe_surv[2*r+k][i]);
       if (fe_found[2*r+k] > 32)
         ev_overflow[2*e+k][r] = 1;
@@ -746,8 +711,6 @@ module komatiite_mrg_tb;
   // ---------------------------------------------------------------------------
 
   bit          out_check = 0;
-  bit          mon_open = 0;
-  int          mon_event = -1;
   logic [127:0] mon_header = '0;
   logic [63:0] mon_got[$];
   int          mon_beats = 0;
@@ -1144,73 +1107,12 @@ module komatiite_mrg_tb;
     end
   end
 
-  function automatic void put_word(int r, int at, bit user, bit last, logic [63:0] data);
-    BenchLib::put_word(r, at, user, last, data);
-  endfunction
-
-  function automatic bit schedules_empty();
-    return BenchLib::schedules_empty();
-  endfunction
-
-  function automatic void clear_schedules();
-    BenchLib::clear_schedules();
-  endfunction
-
   // Candidate generation. Each event gets unique pT so that order is exact.
   logic [63:0] gen[8][$];
   bit          pt_used[int];
 
-  function automatic void gen_start();
-    BenchLib::gen_start();
-  endfunction
-
-  function automatic logic [15:0] fresh_pt();
-    return BenchLib::fresh_pt();
-  endfunction
-
-  function automatic logic [63:0] candidate(logic [15:0] pt, logic [9:0] eta, logic [9:0] phi);
-    return BenchLib::candidate(pt, eta, phi);
-  endfunction
-
-  function automatic void sort_gen(int r);
-    BenchLib::sort_gen(r);
-  endfunction
-
-  // Boundary-heavy eta and phi values for filter tests
-  function automatic logic [9:0] pick_eta();
-    return BenchLib::pick_eta();
-  endfunction
-
-  function automatic logic [9:0] pick_phi();
-    return BenchLib::pick_phi();
-  endfunction
-
-  function automatic void gen_region(int r, int n, bit boundary_values);
-    BenchLib::gen_region(r, n, boundary_values);
-  endfunction
-
-  // Send gen[r] as one frame from cycle start, spreading slack idle cycles
-  // between its words. Returns the trailer's cycle.
-  function automatic int send_frame(int r, int start, bit [7:0] number, int slack,
-                                    int count_error, bit [7:0] l1_flags);
-    return BenchLib::send_frame(r, start, number, slack, count_error, l1_flags);
-  endfunction
-
-  // One event from every region with a data count given for each; a count
-  // below zero leaves the region silent. Frames fit in a 96-cycle window.
-  int event_counts[8];
-
-  function automatic int send_event(int start, bit [7:0] number, bit boundary_values, int max_skew, bit gaps);
-    return BenchLib::send_event(start, number, boundary_values, max_skew, gaps);
-  endfunction
-
-  function automatic void set_counts(int n);
-    BenchLib::set_counts(n);
-  endfunction
-
-  function automatic void random_counts(int lo, int hi);
-    BenchLib::random_counts(lo, hi);
-  endfunction
+  // Data words of each region for the next event, below zero for none
+  int          event_counts[8];
 
   // ---------------------------------------------------------------------------
   // Waiting
@@ -1434,10 +1336,6 @@ module komatiite_mrg_tb;
   endtask
 
   // Update the bench's copy of the staging set after a write
-  function automatic void note_setting(logic [11:0] addr, logic [31:0] data);
-    BenchLib::note_setting(addr, data);
-  endfunction
-
   task automatic write_setting(input logic [11:0] addr, input logic [31:0] data);
     axi_write(addr, data);
     note_setting(addr, data);
@@ -1808,16 +1706,391 @@ module komatiite_mrg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Tests
+  // Shared helpers
   // ---------------------------------------------------------------------------
 
-  // Frame helpers for directed tests
+  // The helpers live in a class because the simulator copies a module
+  // function into every place that calls it, and the bench calls these from
+  // hundreds of places. The module functions of the same names forward here.
+  class BenchLib;
+
+    static function void finish_run();
+      if (finished)
+        return;
+      finished = 1;
+      $display("bench: %0d events sent, %0d frames checked, %0d errors", events_sent, frames_checked, errors);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    static function void fail(string message);
+      if (finished)
+        return;
+      errors++;
+      $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $time);
+      if (errors >= 12)
+        finish_run();
+    endfunction
+
+    // A stimulus that lands where the specification leaves the outcome open
+    // is a fault of the bench, and fails the run so that it gets fixed.
+    static function void stimulus_error(string message);
+      fail({"stimulus too close to an open case: ", message});
+    endfunction
+
+    // Every random choice of the bench comes from this generator, so a
+    // seed gives the same run in any simulator.
+    static function bit [31:0] rnd();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 17;
+      rng_state ^= rng_state << 5;
+      return rng_state;
+    endfunction
+
+    static function int urange(int lo, int hi);
+      return lo + int'(rnd() % (hi - lo + 1));
+    endfunction
+
+    static function bit chance(int percent);
+      return int'(rnd() % 100) < percent;
+    endfunction
+
+    static function void put_word(int r, int at, bit user, bit last, logic [63:0] data);
+      if (at <= schedule_last[r] || at <= cycle + 1)
+        stimulus_error($sformatf("region %0d word at cycle %0d out of order", r, at));
+      schedule[r].push_back('{at, user, last, data});
+      schedule_last[r] = at;
+    endfunction
+
+    static function bit schedules_empty();
+      for (int r = 0; r < 8; r++)
+        if (schedule[r].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    static function void clear_schedules();
+      for (int r = 0; r < 8; r++) begin
+        schedule[r].delete();
+        schedule_last[r] = cycle;
+      end
+    endfunction
+
+    static function void gen_start();
+      pt_used.delete();
+      for (int r = 0; r < 8; r++)
+        gen[r].delete();
+    endfunction
+
+    static function logic [15:0] fresh_pt();
+      logic [15:0] pt;
+      pt = rnd();
+      while (pt_used.exists(int'(pt)))
+        pt = rnd();
+      pt_used[int'(pt)] = 1;
+      return pt;
+    endfunction
+
+    static function logic [63:0] candidate(logic [15:0] pt, logic [9:0] eta, logic [9:0] phi);
+      return {pt, eta, phi, rnd() & 28'hFFFFFFF};
+    endfunction
+
+    static function void sort_gen(int r);
+      logic [63:0] item;
+      int j;
+      for (int i = 1; i < gen[r].size(); i++) begin
+        item = gen[r][i];
+        j = i - 1;
+        while (j >= 0 && gen[r][j][63:48] < item[63:48]) begin
+          gen[r][j+1] = gen[r][j];
+          j--;
+        end
+        gen[r][j+1] = item;
+      end
+    endfunction
+
+    // Boundary-heavy eta and phi values for filter tests
+    static function logic [9:0] pick_eta();
+      case (rnd() % 16)
+        0: return 10'h200;
+        1: return 10'h1FF;
+        2: return 10'(-100);
+        3: return 10'(-101);
+        4: return 10'd50;
+        5: return 10'd51;
+        6: return 10'd0;
+        7: return 10'(-1);
+        default: return rnd();
+      endcase
+    endfunction
+
+    static function logic [9:0] pick_phi();
+      case (rnd() % 20)
+        0: return 10'd0;
+        1: return 10'd1023;
+        2: return 10'd20;
+        3: return 10'd21;
+        4: return 10'd1000;
+        5: return 10'd999;
+        6: return 10'd100;
+        7: return 10'd600;
+        8: return 10'd601;
+        9: return 10'd500;
+        default: return rnd();
+      endcase
+    endfunction
+
+    static function void gen_region(int r, int n, bit boundary_values);
+      gen[r].delete();
+      for (int i = 0; i < n; i++) begin
+        if (boundary_values)
+          gen[r].push_back(candidate(fresh_pt(), pick_eta(), pick_phi()));
+        else
+          gen[r].push_back(candidate(fresh_pt(), rnd(), rnd()));
+      end
+      sort_gen(r);
+    endfunction
+
+    // Send gen[r] as one frame from cycle start, spreading slack idle cycles
+    // between its words. Returns the trailer's cycle.
+    static function int send_frame(int r, int start, bit [7:0] number, int slack,
+                                  int count_error, bit [7:0] l1_flags);
+      int at;
+      int spare;
+      int gap;
+      at = start;
+      spare = slack;
+      put_word(r, at, 1, 0, {rnd(), rnd() & 32'hFFFFFF00 | 32'(number)});
+      for (int i = 0; i < gen[r].size(); i++) begin
+        gap = 0;
+        if (spare > 0 && chance(30)) begin
+          gap = urange(1, spare < 4 ? spare : 4);
+          spare -= gap;
+        end
+        at += 1 + gap;
+        put_word(r, at, 0, 0, gen[r][i]);
+      end
+      gap = spare > 0 && chance(30) ? urange(1, spare < 4 ? spare : 4) : 0;
+      at += 1 + gap;
+      put_word(r, at, 0, 1, {rnd(), (rnd() & 32'hFF000000) | {8'h00, l1_flags, 16'(gen[r].size() + count_error)}});
+      return at;
+    endfunction
+
+    // One event from every region with event_counts[r] data words. Frames
+    // fit in a 96-cycle window. Returns the last trailer's cycle.
+    static function int send_event(int start, bit [7:0] number, bit boundary_values, int max_skew, bit gaps);
+      int last;
+      int skew;
+      int slack;
+      int end_at;
+      last = start;
+      gen_start();
+      for (int r = 0; r < 8; r++) begin
+        if (event_counts[r] < 0)
+          continue;
+        gen_region(r, event_counts[r], boundary_values);
+        slack = 94 - event_counts[r];
+        skew = max_skew > 0 ? urange(0, slack < max_skew ? slack : max_skew) : 0;
+        end_at = send_frame(r, start + skew, number, gaps ? slack - skew : 0, 0, 8'h00);
+        if (end_at > last)
+          last = end_at;
+      end
+      events_sent++;
+      return last;
+    endfunction
+
+    static function void set_counts(int n);
+      for (int r = 0; r < 8; r++)
+        event_counts[r] = n;
+    endfunction
+
+    static function void random_counts(int lo, int hi);
+      for (int r = 0; r < 8; r++)
+        event_counts[r] = urange(lo, hi);
+    endfunction
+
+    // One frame of n fresh candidates from region r
+    static function int frame(int r, int at, bit [7:0] number, int n, int slack, int count_error,
+                               bit [7:0] l1_flags);
+      gen_region(r, n, 0);
+      return send_frame(r, at, number, slack, count_error, l1_flags);
+    endfunction
+
+    // Header and data words with no trailer
+    static function int open_frame_words(int r, int at, bit [7:0] number, int n);
+      gen_region(r, n, 0);
+      put_word(r, at, 1, 0, {rnd(), (rnd() & 32'hFFFFFF00) | 32'(number)});
+      for (int i = 0; i < gen[r].size(); i++)
+        put_word(r, at + 1 + i, 0, 0, gen[r][i]);
+      return at + n;
+    endfunction
+
+    static function void counts8(int c0, int c1, int c2, int c3, int c4, int c5, int c6, int c7);
+      event_counts[0] = c0;
+      event_counts[1] = c1;
+      event_counts[2] = c2;
+      event_counts[3] = c3;
+      event_counts[4] = c4;
+      event_counts[5] = c5;
+      event_counts[6] = c6;
+      event_counts[7] = c7;
+    endfunction
+
+    static function void note_setting(logic [11:0] addr, logic [31:0] data);
+      int r;
+      if (addr == ADDR_DEPTH) begin
+        staged.depth = clamp_depth(data);
+      end else if (addr == ADDR_TIMEOUT) begin
+        staged.timeout = clamp_timeout(data);
+      end else if (addr >= ADDR_ETA && addr < ADDR_ETA + 64) begin
+        r = int'(addr - ADDR_ETA) / 8;
+        if (addr[2] == 0) begin
+          staged.eta_lo[10*r +: 10] = data[9:0];
+          staged.eta_hi[10*r +: 10] = data[25:16];
+        end else begin
+          staged.phi_lo[10*r +: 10] = data[9:0];
+          staged.phi_hi[10*r +: 10] = data[25:16];
+        end
+      end
+    endfunction
+
+    static function settings_t reset_settings();
+      settings_t s;
+      for (int r = 0; r < 8; r++) begin
+        s.eta_lo[10*r +: 10] = 10'h200;
+        s.eta_hi[10*r +: 10] = 10'h1FF;
+        s.phi_lo[10*r +: 10] = 10'h000;
+        s.phi_hi[10*r +: 10] = 10'h3FF;
+      end
+      s.depth = 8'd128;
+      s.timeout = 9'd256;
+      return s;
+    endfunction
+
+    static function bit passes(settings_t s, int r, logic [63:0] word);
+      logic signed [9:0] eta;
+      logic signed [9:0] eta_lo;
+      logic signed [9:0] eta_hi;
+      logic [9:0] phi;
+      logic [9:0] phi_lo;
+      logic [9:0] phi_hi;
+      eta = word[47:38];
+      phi = word[37:28];
+      eta_lo = s.eta_lo[10*r +: 10];
+      eta_hi = s.eta_hi[10*r +: 10];
+      phi_lo = s.phi_lo[10*r +: 10];
+      phi_hi = s.phi_hi[10*r +: 10];
+      if (eta < eta_lo || eta > eta_hi)
+        return 0;
+      if (phi_lo <= phi_hi)
+        return phi >= phi_lo && phi <= phi_hi;
+      return phi >= phi_lo || phi <= phi_hi;
+    endfunction
+
+  endclass
+
+  // Module names of the helpers
+  function automatic int send_frame(int r, int start, bit [7:0] number, int slack,
+                                    int count_error, bit [7:0] l1_flags);
+    return BenchLib::send_frame(r, start, number, slack, count_error, l1_flags);
+  endfunction
+
   function automatic int frame(int r, int at, bit [7:0] number, int n, int slack, int count_error,
                                bit [7:0] l1_flags);
     return BenchLib::frame(r, at, number, n, slack, count_error, l1_flags);
   endfunction
 
-  // Header and data words with no trailer
+  function automatic void finish_run();
+    BenchLib::finish_run();
+  endfunction
+
+  function automatic void fail(string message);
+    BenchLib::fail(message);
+  endfunction
+
+  function automatic void stimulus_error(string message);
+    BenchLib::stimulus_error(message);
+  endfunction
+
+  function automatic bit [31:0] rnd();
+    return BenchLib::rnd();
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    return BenchLib::urange(lo, hi);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return BenchLib::chance(percent);
+  endfunction
+
+  function automatic settings_t reset_settings();
+    return BenchLib::reset_settings();
+  endfunction
+
+  function automatic bit passes(settings_t s, int r, logic [63:0] word);
+    return BenchLib::passes(s, r, word);
+  endfunction
+
+  function automatic void put_word(int r, int at, bit user, bit last, logic [63:0] data);
+    BenchLib::put_word(r, at, user, last, data);
+  endfunction
+
+  function automatic bit schedules_empty();
+    return BenchLib::schedules_empty();
+  endfunction
+
+  function automatic void clear_schedules();
+    BenchLib::clear_schedules();
+  endfunction
+
+  function automatic void gen_start();
+    BenchLib::gen_start();
+  endfunction
+
+  function automatic logic [15:0] fresh_pt();
+    return BenchLib::fresh_pt();
+  endfunction
+
+  function automatic logic [63:0] candidate(logic [15:0] pt, logic [9:0] eta, logic [9:0] phi);
+    return BenchLib::candidate(pt, eta, phi);
+  endfunction
+
+  function automatic void sort_gen(int r);
+    BenchLib::sort_gen(r);
+  endfunction
+
+  function automatic logic [9:0] pick_eta();
+    return BenchLib::pick_eta();
+  endfunction
+
+  function automatic logic [9:0] pick_phi();
+    return BenchLib::pick_phi();
+  endfunction
+
+  function automatic void gen_region(int r, int n, bit boundary_values);
+    BenchLib::gen_region(r, n, boundary_values);
+  endfunction
+
+  function automatic int send_event(int start, bit [7:0] number, bit boundary_values, int max_skew, bit gaps);
+    return BenchLib::send_event(start, number, boundary_values, max_skew, gaps);
+  endfunction
+
+  function automatic void set_counts(int n);
+    BenchLib::set_counts(n);
+  endfunction
+
+  function automatic void random_counts(int lo, int hi);
+    BenchLib::random_counts(lo, hi);
+  endfunction
+
+  function automatic void note_setting(logic [11:0] addr, logic [31:0] data);
+    BenchLib::note_setting(addr, data);
+  endfunction
+
   function automatic int open_frame_words(int r, int at, bit [7:0] number, int n);
     return BenchLib::open_frame_words(r, at, number, n);
   endfunction
@@ -2964,282 +3237,6 @@ module komatiite_mrg_tb;
     check_counters();
   endtask
 
-
-  // ---------------------------------------------------------------------------
-  // Shared helpers
-  // ---------------------------------------------------------------------------
-
-  // The helpers live in a class because the simulator copies a module
-  // function into every place that calls it, and the bench calls these from
-  // hundreds of places. The module functions of the same names forward here.
-  class BenchLib;
-
-    static function void finish_run();
-      if (finished)
-        return;
-      finished = 1;
-      $display("bench: %0d events sent, %0d frames checked, %0d errors", events_sent, frames_checked, errors);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL");
-      $finish;
-    endfunction
-
-    static function void fail(string message);
-      if (finished)
-        return;
-      errors++;
-      $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $time);
-      if (errors >= 12)
-        finish_run();
-    endfunction
-
-    static function void stimulus_error(string message);
-      fail({"stimulus too close to an open case: ", message});
-    endfunction
-
-    static function bit [31:0] rnd();
-      rng_state ^= rng_state << 13;
-      rng_state ^= rng_state >> 17;
-      rng_state ^= rng_state << 5;
-      return rng_state;
-    endfunction
-
-    static function int urange(int lo, int hi);
-      return lo + int'(rnd() % (hi - lo + 1));
-    endfunction
-
-    static function bit chance(int percent);
-      return int'(rnd() % 100) < percent;
-    endfunction
-
-    static function void put_word(int r, int at, bit user, bit last, logic [63:0] data);
-      if (at <= schedule_last[r] || at <= cycle + 1)
-        stimulus_error($sformatf("region %0d word at cycle %0d out of order", r, at));
-      schedule[r].push_back('{at, user, last, data});
-      schedule_last[r] = at;
-    endfunction
-
-    static function bit schedules_empty();
-      for (int r = 0; r < 8; r++)
-        if (schedule[r].size() > 0)
-          return 0;
-      return 1;
-    endfunction
-
-    static function void clear_schedules();
-      for (int r = 0; r < 8; r++) begin
-        schedule[r].delete();
-        schedule_last[r] = cycle;
-      end
-    endfunction
-
-    static function void gen_start();
-      pt_used.delete();
-      for (int r = 0; r < 8; r++)
-        gen[r].delete();
-    endfunction
-
-    static function logic [15:0] fresh_pt();
-      logic [15:0] pt;
-      pt = rnd();
-      while (pt_used.exists(int'(pt)))
-        pt = rnd();
-      pt_used[int'(pt)] = 1;
-      return pt;
-    endfunction
-
-    static function logic [63:0] candidate(logic [15:0] pt, logic [9:0] eta, logic [9:0] phi);
-      return {pt, eta, phi, rnd() & 28'hFFFFFFF};
-    endfunction
-
-    static function void sort_gen(int r);
-      logic [63:0] item;
-      int j;
-      for (int i = 1; i < gen[r].size(); i++) begin
-        item = gen[r][i];
-        j = i - 1;
-        while (j >= 0 && gen[r][j][63:48] < item[63:48]) begin
-          gen[r][j+1] = gen[r][j];
-          j--;
-        end
-        gen[r][j+1] = item;
-      end
-    endfunction
-
-    static function logic [9:0] pick_eta();
-      case (rnd() % 16)
-        0: return 10'h200;
-        1: return 10'h1FF;
-        2: return 10'(-100);
-        3: return 10'(-101);
-        4: return 10'd50;
-        5: return 10'd51;
-        6: return 10'd0;
-        7: return 10'(-1);
-        default: return rnd();
-      endcase
-    endfunction
-
-    static function logic [9:0] pick_phi();
-      case (rnd() % 20)
-        0: return 10'd0;
-        1: return 10'd1023;
-        2: return 10'd20;
-        3: return 10'd21;
-        4: return 10'd1000;
-        5: return 10'd999;
-        6: return 10'd100;
-        7: return 10'd600;
-        8: return 10'd601;
-        9: return 10'd500;
-        default: return rnd();
-      endcase
-    endfunction
-
-    static function void gen_region(int r, int n, bit boundary_values);
-      gen[r].delete();
-      for (int i = 0; i < n; i++) begin
-        if (boundary_values)
-          gen[r].push_back(candidate(fresh_pt(), pick_eta(), pick_phi()));
-        else
-          gen[r].push_back(candidate(fresh_pt(), rnd(), rnd()));
-      end
-      sort_gen(r);
-    endfunction
-
-    static function int send_frame(int r, int start, bit [7:0] number, int slack,
-                                  int count_error, bit [7:0] l1_flags);
-      int at;
-      int spare;
-      int gap;
-      at = start;
-      spare = slack;
-      put_word(r, at, 1, 0, {rnd(), rnd() & 32'hFFFFFF00 | 32'(number)});
-      foreach (gen[r][i]) begin
-        gap = 0;
-        if (spare > 0 && chance(30)) begin
-          gap = urange(1, spare < 4 ? spare : 4);
-          spare -= gap;
-        end
-        at += 1 + gap;
-        put_word(r, at, 0, 0, gen[r][i]);
-      end
-      gap = spare > 0 && chance(30) ? urange(1, spare < 4 ? spare : 4) : 0;
-      at += 1 + gap;
-      put_word(r, at, 0, 1, {rnd(), (rnd() & 32'hFF000000) | {8'h00, l1_flags, 16'(gen[r].size() + count_error)}});
-      return at;
-    endfunction
-
-    static function int send_event(int start, bit [7:0] number, bit boundary_values, int max_skew, bit gaps);
-      int last;
-      int skew;
-      int slack;
-      int end_at;
-      last = start;
-      gen_start();
-      for (int r = 0; r < 8; r++) begin
-        if (event_counts[r] < 0)
-          continue;
-        gen_region(r, event_counts[r], boundary_values);
-        slack = 94 - event_counts[r];
-        skew = max_skew > 0 ? urange(0, slack < max_skew ? slack : max_skew) : 0;
-        end_at = send_frame(r, start + skew, number, gaps ? slack - skew : 0, 0, 8'h00);
-        if (end_at > last)
-          last = end_at;
-      end
-      events_sent++;
-      return last;
-    endfunction
-
-    static function void set_counts(int n);
-      for (int r = 0; r < 8; r++)
-        event_counts[r] = n;
-    endfunction
-
-    static function void random_counts(int lo, int hi);
-      for (int r = 0; r < 8; r++)
-        event_counts[r] = urange(lo, hi);
-    endfunction
-
-    static function int frame(int r, int at, bit [7:0] number, int n, int slack, int count_error,
-                               bit [7:0] l1_flags);
-      gen_region(r, n, 0);
-      return send_frame(r, at, number, slack, count_error, l1_flags);
-    endfunction
-
-    static function int open_frame_words(int r, int at, bit [7:0] number, int n);
-      gen_region(r, n, 0);
-      put_word(r, at, 1, 0, {rnd(), (rnd() & 32'hFFFFFF00) | 32'(number)});
-      foreach (gen[r][i])
-        put_word(r, at + 1 + i, 0, 0, gen[r][i]);
-      return at + n;
-    endfunction
-
-    static function void counts8(int c0, int c1, int c2, int c3, int c4, int c5, int c6, int c7);
-      event_counts[0] = c0;
-      event_counts[1] = c1;
-      event_counts[2] = c2;
-      event_counts[3] = c3;
-      event_counts[4] = c4;
-      event_counts[5] = c5;
-      event_counts[6] = c6;
-      event_counts[7] = c7;
-    endfunction
-
-    static function void note_setting(logic [11:0] addr, logic [31:0] data);
-      int r;
-      if (addr == ADDR_DEPTH) begin
-        staged.depth = clamp_depth(data);
-      end else if (addr == ADDR_TIMEOUT) begin
-        staged.timeout = clamp_timeout(data);
-      end else if (addr >= ADDR_ETA && addr < ADDR_ETA + 64) begin
-        r = int'(addr - ADDR_ETA) / 8;
-        if (addr[2] == 0) begin
-          staged.eta_lo[10*r +: 10] = data[9:0];
-          staged.eta_hi[10*r +: 10] = data[25:16];
-        end else begin
-          staged.phi_lo[10*r +: 10] = data[9:0];
-          staged.phi_hi[10*r +: 10] = data[25:16];
-        end
-      end
-    endfunction
-
-    static function settings_t reset_settings();
-      settings_t s;
-      for (int r = 0; r < 8; r++) begin
-        s.eta_lo[10*r +: 10] = 10'h200;
-        s.eta_hi[10*r +: 10] = 10'h1FF;
-        s.phi_lo[10*r +: 10] = 10'h000;
-        s.phi_hi[10*r +: 10] = 10'h3FF;
-      end
-      s.depth = 8'd128;
-      s.timeout = 9'd256;
-      return s;
-    endfunction
-
-    static function bit passes(settings_t s, int r, logic [63:0] word);
-      logic signed [9:0] eta;
-      logic signed [9:0] eta_lo;
-      logic signed [9:0] eta_hi;
-      logic [9:0] phi;
-      logic [9:0] phi_lo;
-      logic [9:0] phi_hi;
-      eta = word[47:38];
-      phi = word[37:28];
-      eta_lo = s.eta_lo[10*r +: 10];
-      eta_hi = s.eta_hi[10*r +: 10];
-      phi_lo = s.phi_lo[10*r +: 10];
-      phi_hi = s.phi_hi[10*r +: 10];
-      if (eta < eta_lo || eta > eta_hi)
-        return 0;
-      if (phi_lo <= phi_hi)
-        return phi >= phi_lo && phi <= phi_hi;
-      return phi >= phi_lo || phi <= phi_hi;
-    endfunction
-
-  endclass
 
   // ---------------------------------------------------------------------------
   // Main sequence
