@@ -19,12 +19,12 @@ fi
 
 # Run the event test on several seeds, then the error cases
 passed=0
-for args in "+verilator+seed+1" "+verilator+seed+2" "+verilator+seed+3" "+verilator+seed+4" "+errors"; do
+for args in "+verilator+seed+1" "+verilator+seed+2" "+verilator+seed+3" "+verilator+seed+4" "+workload" "+errors"; do
   log="$out/run_${args//+/}.log"
   echo "run $args"
   "$out/obj/Vtop_smoke_tb" "$args" > "$log" 2>&1
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-  echo "  ${verdict:-no verdict}, $(grep -E '^worst latency' "$log" || true)"
+  echo "  ${verdict:-no verdict} $(grep -E "^(mean period|worst latency)" "$log" | tr "\n" " ")"
   if [ "$verdict" = "BENCH PASS" ]; then
     passed=$((passed + 1))
   else

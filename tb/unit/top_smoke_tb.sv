@@ -5,6 +5,7 @@
 module top_smoke_tb;
 
   localparam int EVENTS = 12;
+  localparam int WORKLOAD_EVENTS = 64;
   localparam int WATCHDOG_CYCLES = 20000;
 
   // Clocks, register clock on every other core edge
@@ -85,9 +86,9 @@ module top_smoke_tb;
   );
 
   // Expected events: sorted candidates and the cycle of the last trailer
-  logic [63:0] expected [EVENTS][$];
-  int          last_trailer [EVENTS];
-  logic        truncated [EVENTS];
+  logic [63:0] expected [WORKLOAD_EVENTS][$];
+  int          last_trailer [WORKLOAD_EVENTS];
+  logic        truncated [WORKLOAD_EVENTS];
   int          errors = 0;
   int          worst_latency = 0;
 
@@ -113,22 +114,23 @@ module top_smoke_tb;
   endtask
 
   // Build and send one event from all regions, with a small skew
-  task automatic send_event(input int index, input int max_count);
+  task automatic send_event(input int index, input int max_count, input bit full = 1'b0);
     logic [63:0] words [8][$];
     logic [63:0] all [$];
     int          latest;
     for (int r = 0; r < 8; r++) begin
       int count;
       logic [15:0] pt;
-      count = $urandom_range(0, max_count);
+      count = full ? max_count : $urandom_range(0, max_count);
       pt = 16'hFFFF;
       for (int i = 0; i < count; i++) begin
         logic [63:0] word;
-        pt = pt - 16'($urandom_range(1, 1500));
+        pt = full ? 16'($urandom_range(0, 65535)) : pt - 16'($urandom_range(1, 1500));
         word = {pt, 20'($urandom()), 28'($urandom())};
         words[r].push_back(word);
         all.push_back(word);
       end
+      words[r].rsort() with (item[63:48]);
     end
     all.rsort() with (item[63:48]);
     truncated[index] = all.size() > 128;
@@ -160,6 +162,8 @@ module top_smoke_tb;
   logic [63:0] received [$];
   int          first_beat_cycle;
   int          previous_trailer = 0;
+  int          first_header = -1;
+  int          last_header = 0;
   logic [7:0]  frame_event;
 
   always @(posedge clk) begin
@@ -168,6 +172,10 @@ module top_smoke_tb;
         received.delete();
         first_beat_cycle = -1;
         frame_event = list_tdata[7:0];
+        if (first_header < 0) begin
+          first_header = cycle;
+        end
+        last_header = cycle;
         $display("frame %0d: header event %0d depth %0d at cycle %0d", frame_index, list_tdata[7:0],
                  list_tdata[15:8], cycle);
       end else if (list_tlast) begin
@@ -392,6 +400,27 @@ module top_smoke_tb;
     repeat (20) @(posedge clk);
     if ($test$plusargs("errors")) begin
       run_errors();
+    end else if ($test$plusargs("workload")) begin
+      int start;
+      int interval;
+      if (!$value$plusargs("interval=%d", interval)) begin
+        interval = 96;
+      end
+      $display("sending %0d full events, one every %0d cycles", WORKLOAD_EVENTS, interval);
+      start = cycle;
+      for (int e = 0; e < WORKLOAD_EVENTS; e++) begin
+        while (cycle < start + interval * e) begin
+          @(posedge clk);
+        end
+        send_event(e, 32, 1'b1);
+      end
+      repeat (600) @(posedge clk);
+      if (frame_index != WORKLOAD_EVENTS) begin
+        $display("ERROR: %0d frames of %0d", frame_index, WORKLOAD_EVENTS);
+        errors++;
+      end
+      $display("mean period %0.2f cycles", real'(last_header - first_header) / real'(WORKLOAD_EVENTS - 1));
+      $display("worst latency %0d cycles", worst_latency);
     end else begin
       $display("sending %0d events", EVENTS);
       for (int e = 0; e < EVENTS; e++) begin
