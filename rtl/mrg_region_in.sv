@@ -61,17 +61,20 @@ module mrg_region_in (
   logic        in_valid;
   logic        in_user;
   logic        in_last;
+  logic        in_header;
   logic [63:0] in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_user  <= 1'b0;
-      in_last  <= 1'b0;
+      in_valid  <= 1'b0;
+      in_user   <= 1'b0;
+      in_last   <= 1'b0;
+      in_header <= 1'b0;
     end else begin
-      in_valid <= rgn_tvalid;
-      in_user  <= rgn_tuser;
-      in_last  <= rgn_tlast;
+      in_valid  <= rgn_tvalid;
+      in_user   <= rgn_tuser;
+      in_last   <= rgn_tlast;
+      in_header <= rgn_tvalid & rgn_tuser;
     end
   end
 
@@ -111,7 +114,9 @@ module mrg_region_in (
   assign data_word = in_valid & ~in_user & ~in_last;
   assign trailer   = in_valid & ~in_user & in_last;
 
-  assign request_valid = header & ~hold;
+  // Ask straight from flops, because admission fills the sequencer's cycle.
+  // The sequencer itself ignores requests during the BIST mode.
+  assign request_valid = in_header;
   assign request_event = in_data[7:0];
 
   // Resolve the answer to last cycle's header

@@ -360,91 +360,80 @@ module mrg_sequencer (
   assign release_go = busy[releasing_slot] & launched[releasing_slot] & frame_done[releasing_slot]
                       & (readers_done[releasing_slot] == 8'hFF) & ~bist_state;
 
+  // Clear a slot when it is released or the BIST clears the table, so that
+  // an allocation only sets busy and does not wait for the admission chain
+  // to reach every field of the slot
+  logic [3:0] clear_slot;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      clear_slot[s] = (release_go & (releasing_slot == 2'(s))) | (bist_state & (bist_step == CLEAR_STEP));
+    end
+  end
+
   // Slot table update
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy          <= 4'd0;
-      launched      <= 4'd0;
-      frame_done    <= 4'd0;
-      timer_started <= 4'd0;
-      for (int s = 0; s < 4; s++) begin
-        joined[s]       <= 8'd0;
-        committed[s]    <= 8'd0;
-        overflowed[s]   <= 8'd0;
-        frame_error[s]  <= 8'd0;
-        l1_error[s]     <= 8'd0;
-        readers_done[s] <= 8'd0;
-        timer[s]        <= 9'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n || clear_slot[s]) begin
+        busy[s]          <= 1'b0;
+        launched[s]      <= 1'b0;
+        frame_done[s]    <= 1'b0;
+        timer_started[s] <= 1'b0;
+        timer[s]         <= 9'd0;
+        joined[s]        <= 8'd0;
+        committed[s]     <= 8'd0;
+        overflowed[s]    <= 8'd0;
+        frame_error[s]   <= 8'd0;
+        l1_error[s]      <= 8'd0;
+        readers_done[s]  <= 8'd0;
         for (int r = 0; r < 8; r++) begin
           survivor_count[s][r] <= 6'd0;
         end
-      end
-    end else if (bist_state && (bist_step == CLEAR_STEP)) begin
-      busy     <= 4'd0;
-      launched <= 4'd0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
+      end else begin
         if (allocate[s]) begin
-          busy[s]          <= 1'b1;
-          launched[s]      <= 1'b0;
-          frame_done[s]    <= 1'b0;
-          timer_started[s] <= 1'b0;
-          timer[s]         <= 9'd0;
-          committed[s]     <= 8'd0;
-          overflowed[s]    <= 8'd0;
-          frame_error[s]   <= 8'd0;
-          l1_error[s]      <= 8'd0;
-          readers_done[s]  <= 8'd0;
-          for (int r = 0; r < 8; r++) begin
-            survivor_count[s][r] <= 6'd0;
-          end
-        end else begin
-          // Commits
-          committed[s]   <= committed[s] | commit_hit[s];
-          overflowed[s]  <= overflowed[s] | (commit_hit[s] & commit_overflow);
-          frame_error[s] <= frame_error[s] | (commit_hit[s] & commit_frame_err);
-          l1_error[s]    <= l1_error[s] | commit_l1[s];
-          for (int r = 0; r < 8; r++) begin
-            if (commit_hit[s][r]) begin
-              survivor_count[s][r] <= commit_count[6*r +: 6];
-            end
-          end
+          busy[s] <= 1'b1;
+        end
 
-          // Time-out count from the earlier of first commit and allocation plus 96
-          if (busy[s] && !launched[s]) begin
-            if (!timer_started[s]) begin
-              if ((commit_hit[s] != 8'd0) || (timer[s] == START_DELAY)) begin
-                timer_started[s] <= 1'b1;
-                timer[s]         <= 9'd1;
-              end else begin
-                timer[s] <= timer[s] + 9'd1;
-              end
-            end else if (timer[s] != 9'h1FF) begin
+        // Commits
+        committed[s]   <= committed[s] | commit_hit[s];
+        overflowed[s]  <= overflowed[s] | (commit_hit[s] & commit_overflow);
+        frame_error[s] <= frame_error[s] | (commit_hit[s] & commit_frame_err);
+        l1_error[s]    <= l1_error[s] | commit_l1[s];
+        for (int r = 0; r < 8; r++) begin
+          if (commit_hit[s][r]) begin
+            survivor_count[s][r] <= commit_count[6*r +: 6];
+          end
+        end
+
+        // Time-out count from the earlier of first commit and allocation plus 96
+        if (busy[s] && !launched[s]) begin
+          if (!timer_started[s]) begin
+            if ((commit_hit[s] != 8'd0) || (timer[s] == START_DELAY)) begin
+              timer_started[s] <= 1'b1;
+              timer[s]         <= 9'd1;
+            end else begin
               timer[s] <= timer[s] + 9'd1;
             end
+          end else if (timer[s] != 9'h1FF) begin
+            timer[s] <= timer[s] + 9'd1;
           end
+        end
 
-          // Launch, frame done, readers done and release
-          if (launch_go && (oldest == 2'(s))) begin
-            launched[s] <= 1'b1;
-          end
-          if (frame_done_valid && (frame_done_tag == {generation[s], 2'(s)}) && busy[s]) begin
-            frame_done[s] <= 1'b1;
-          end
-          for (int r = 0; r < 8; r++) begin
-            if (reader_done_valid[r] && (reader_done_slot[2*r +: 2] == 2'(s))) begin
-              readers_done[s][r] <= 1'b1;
-            end
-          end
-          if (release_go && (releasing_slot == 2'(s))) begin
-            busy[s] <= 1'b0;
+        // Launch, frame done and readers done, none of which can arrive for
+        // a slot during the BIST mode change
+        if (launch_go && (oldest == 2'(s))) begin
+          launched[s] <= 1'b1;
+        end
+        if (frame_done_valid && (frame_done_tag == {generation[s], 2'(s)}) && busy[s] && !bist_state) begin
+          frame_done[s] <= 1'b1;
+        end
+        for (int r = 0; r < 8; r++) begin
+          if (reader_done_valid[r] && (reader_done_slot[2*r +: 2] == 2'(s)) && busy[s] && !bist_state) begin
+            readers_done[s][r] <= 1'b1;
           end
         end
 
         // Joins, including the regions that open a slot
-        if (allocate[s]) begin
-          joined[s] <= 8'd0;
-        end
         for (int r = 0; r < 8; r++) begin
           if (admit[r] && (admit_to[r] == 2'(s))) begin
             joined[s][r] <= 1'b1;
