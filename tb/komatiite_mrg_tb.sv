@@ -853,6 +853,10 @@ module komatiite_mrg_tb;
     end
     void'(launched.pop_front());
     mon_event = e;
+    if (ev_timed_out[e] && mon_header_prev_trailer < ev_launch_cycle[e] - GUARD
+        && (cycle < ev_launch_cycle[e] - GUARD || cycle > ev_launch_cycle[e] + GUARD))
+      fail($sformatf("event %0d launched by time-out leaves its header at cycle %0d, the time-out ends at %0d",
+                     beat[7:0], cycle, ev_launch_cycle[e]));
     if (beat[15:8] != depth_code(ev_settings[2*e].depth) && beat[15:8] != depth_code(ev_settings[2*e+1].depth))
       fail($sformatf("event %0d header gives depth code %0d, expected %0d", beat[7:0], beat[15:8],
                      depth_code(ev_settings[2*e].depth)));
@@ -1795,7 +1799,7 @@ module komatiite_mrg_tb;
     endfunction
 
     static function logic [63:0] candidate(logic [15:0] pt, logic [9:0] eta, logic [9:0] phi);
-      return {pt, eta, phi, rnd() & 28'hFFFFFFF};
+      return {pt, eta, phi, 28'(rnd())};
     endfunction
 
     static function void sort_gen(int r);
@@ -2373,7 +2377,7 @@ module komatiite_mrg_tb;
     $display("bench: count mismatch and layer-1 flags");
     gen_start();
     for (int r = 0; r < 8; r++)
-      void'(frame(r, t + r, number, r == 2 ? 0 : 10, 0, r == 1 ? 1 : (r == 2 ? -1 : 0),
+      void'(frame(r, t + r, number, r == 2 ? 0 : 10, 0, r == 1 ? 1 : (r == 2 ? -1 : (r == 5 ? 32768 : 0)),
                   r == 3 ? 8'h05 : (r == 6 ? 8'h80 : 8'h00)));
     events_sent++;
     number += 4;
@@ -2474,6 +2478,26 @@ module komatiite_mrg_tb;
   // Launch time-out, lagging, dead and cancelled frames, newest-event expiry
   // ---------------------------------------------------------------------------
 
+  // Event whose launch time shows in its outcome: region 0 gives the first
+  // trailer at first_trailer (or none before the launch when below zero),
+  // region 2 commits ten cycles before the expected launch and region 1's
+  // frame, still open at the launch, is cancelled.
+  function automatic void bracket_event(int t, bit [7:0] number, int first_trailer, int timeout);
+    int launch;
+    launch = (first_trailer >= 0 && first_trailer < 96 ? first_trailer : 96) + timeout;
+    gen_start();
+    for (int r = 0; r < 3; r++) begin
+      gen_region(r, 2, 0);
+      put_word(r, t + r, 1, 0, {56'h0, number});
+      put_word(r, t + r + 1, 0, 0, gen[r][0]);
+      put_word(r, t + r + 2, 0, 0, gen[r][1]);
+    end
+    put_word(0, t + (first_trailer >= 0 ? first_trailer : launch + 40), 0, 1, 64'd2);
+    put_word(2, t + launch - 10, 0, 1, 64'd2);
+    put_word(1, t + launch + 10, 0, 1, 64'd2);
+    events_sent++;
+  endfunction
+
   task automatic test_timeout();
     bit [7:0] number;
     bit [7:0] behind;
@@ -2517,34 +2541,15 @@ module komatiite_mrg_tb;
     number += 4;
     t += 300;
 
-    // Region 1 commits between the two candidate launch times
+    // Region 2 commits ten cycles before the launch and region 1 ten cycles
+    // after it, so a launch that is early or late by more shows.
     $display("bench: the time-out counts from the first trailer");
-    gen_start();
-    gen_region(0, 2, 0);
-    put_word(0, t, 1, 0, {56'h0, number});
-    put_word(0, t + 1, 0, 0, gen[0][0]);
-    put_word(0, t + 2, 0, 0, gen[0][1]);
-    put_word(0, t + 50, 0, 1, 64'd2);
-    gen_region(1, 2, 0);
-    put_word(1, t + 2, 1, 0, {56'h0, number});
-    put_word(1, t + 3, 0, 0, gen[1][0]);
-    put_word(1, t + 4, 0, 0, gen[1][1]);
-    put_word(1, t + 170, 0, 1, 64'd2);
-    events_sent++;
+    bracket_event(t, number, 50, 96);
     number += 4;
     t += 300;
 
     $display("bench: the time-out counts from 96 cycles after allocation");
-    gen_start();
-    gen_region(0, 1, 0);
-    put_word(0, t, 1, 0, {56'h0, number});
-    put_word(0, t + 1, 0, 0, gen[0][0]);
-    put_word(0, t + 300, 0, 1, 64'd1);
-    gen_region(1, 1, 0);
-    put_word(1, t + 1, 1, 0, {56'h0, number});
-    put_word(1, t + 2, 0, 0, gen[1][0]);
-    put_word(1, t + 230, 0, 1, 64'd1);
-    events_sent++;
+    bracket_event(t, number, -1, 96);
     number += 4;
     t += 400;
 
@@ -2570,6 +2575,12 @@ module komatiite_mrg_tb;
     random_counts(5, 20);
     event_counts[3] = -1;
     void'(send_event(t, number, 0, 4, 1));
+    number += 4;
+    t += 300;
+    bracket_event(t, number, 5, 150);
+    number += 4;
+    t += 300;
+    bracket_event(t, number, -1, 150);
     number += 4;
     drain(1500);
 
