@@ -56,7 +56,7 @@ module komatiite_mrg #(
   output logic [15:0]  scan_out
 );
 
-  // Chains are stitched in the layout
+  // Drive the chain ends low, the layout stitches the chains
   assign scan_out = 16'd0;
 
   // Clocks and resets

@@ -166,7 +166,7 @@ module mrg_reader (
     end
   end
 
-  // Slot progress
+  // Advance through the slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current   <= 3'd0;

@@ -105,7 +105,7 @@ module mrg_region_in (
   logic [5:0]  survivors;
   logic        overflow;
 
-  // Word kinds
+  // Decode the word kind
   logic header;
   logic data_word;
   logic trailer;
@@ -152,7 +152,7 @@ module mrg_region_in (
   assign empty_commit = close_empty & ~cancelled;
   assign live_state   = ((frame_state == OPEN) & cancelled) ? DROP : frame_state;
 
-  // Core filter with the slot's bounds
+  // Filter the core window with the slot's bounds
   logic [39:0] window;
   logic [9:0]  eta_lo;
   logic [9:0]  eta_hi;
@@ -183,7 +183,7 @@ module mrg_region_in (
   assign survivor = data_word & frame_open & eta_inside & phi_inside & ~hold;
   assign write    = survivor & (survivors != SURVIVOR_LIMIT);
 
-  // Frame check and commit
+  // Check the frame and commit its trailer
   logic [1:0]  state_next;
   logic        commit_next;
   logic [5:0]  commit_count_next;
@@ -237,7 +237,7 @@ module mrg_region_in (
     end
   end
 
-  // Frame registers
+  // Update the frame registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;

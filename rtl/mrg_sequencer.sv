@@ -128,7 +128,7 @@ module mrg_sequencer (
 
   assign hold = bist_state;
 
-  // Requests of this cycle
+  // Split the requests by region
   logic [7:0] number [8];
   logic [7:0] asking;
 
@@ -246,7 +246,7 @@ module mrg_sequencer (
     end
   end
 
-  // Outcome of each header
+  // Decide the outcome of each header
   logic [7:0] admit;
   logic [1:0] admit_to [8];
   logic [7:0] is_late;
@@ -282,7 +282,7 @@ module mrg_sequencer (
     end
   end
 
-  // Slots allocated in this cycle, and the newest and refused numbers after it
+  // Allocate slots, and find the newest and refused numbers after this cycle
   logic [3:0] allocate;
   logic [7:0] allocate_event [4];
   logic [3:0] allocate_wrap;
@@ -321,7 +321,7 @@ module mrg_sequencer (
     end
   end
 
-  // Commits that land in an open slot
+  // Take the commits that land in an open slot
   logic [7:0] commit_hit [4];
   logic [7:0] commit_l1  [4];
 
@@ -371,7 +371,7 @@ module mrg_sequencer (
     end
   end
 
-  // Slot table update
+  // Update the slot table
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n || clear_slot[s]) begin
@@ -394,7 +394,7 @@ module mrg_sequencer (
           busy[s] <= 1'b1;
         end
 
-        // Commits
+        // Record commits
         committed[s]   <= committed[s] | commit_hit[s];
         overflowed[s]  <= overflowed[s] | (commit_hit[s] & commit_overflow);
         frame_error[s] <= frame_error[s] | (commit_hit[s] & commit_frame_err);
@@ -405,7 +405,7 @@ module mrg_sequencer (
           end
         end
 
-        // Time-out count from the earlier of first commit and allocation plus 96
+        // Count the time-out from the earlier of first commit and allocation plus 96
         if (busy[s] && !launched[s]) begin
           if (!timer_started[s]) begin
             if ((commit_hit[s] != 8'd0) || (timer[s] == START_DELAY)) begin
@@ -433,7 +433,7 @@ module mrg_sequencer (
           end
         end
 
-        // Joins, including the regions that open a slot
+        // Record joins, including the regions that open a slot
         for (int r = 0; r < 8; r++) begin
           if (admit[r] && (admit_to[r] == 2'(s))) begin
             joined[s][r] <= 1'b1;
@@ -443,7 +443,7 @@ module mrg_sequencer (
     end
   end
 
-  // Event numbers of new slots, and settings copied while a slot is free
+  // Record the event number of new slots, and copy settings while a slot is free
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (allocate[s]) begin
@@ -457,7 +457,7 @@ module mrg_sequencer (
     end
   end
 
-  // Pointers
+  // Advance the ring pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ptr   <= 3'd0;
@@ -492,7 +492,7 @@ module mrg_sequencer (
     end
   end
 
-  // Newest event and refused number
+  // Track the newest event and the refused number
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest_valid  <= 1'b0;
@@ -625,7 +625,7 @@ module mrg_sequencer (
     end
   end
 
-  // Counters, one cycle behind their events
+  // Count, one cycle behind the events
   logic [7:0] late_q;
   logic [7:0] noslot_q;
   logic [7:0] dup_q;
