@@ -3101,7 +3101,15 @@ module komatiite_mrg_tb;
         void'(send_event(t + 96 * i, number, 0, 6, 1));
         number += 4;
       end
+      // Odd rounds strike while a list frame is leaving
       wait_until(t + urange(20, 250));
+      if (round % 2 == 1) begin
+        while (!mon_open && cycle < t + 600)
+          wait_cycles(1);
+        wait_cycles(urange(0, 20));
+      end
+      $display("bench: resets start at cycle %0d with %0d events pending, %0d launched and a frame %s",
+               cycle, pending.size(), launched.size(), mon_open ? "open" : "closed");
       core_offset = round == 0 ? 0 : urange(0, 20);
       reg_offset = round == 0 ? 0 : urange(0, 10);
       tap_offset = round == 0 ? 0 : urange(0, 20);
