@@ -460,9 +460,9 @@ their pins directly. The TAP resets asynchronously from ``trst_n``.
 
 A clock must run during its domain's reset. During ``rst_n`` the block takes no region word, and
 ``list_tvalid`` is low from the second rising edge after ``rst_n`` falls. Region words are taken
-again from the third rising edge of ``clk`` at which ``rst_n`` is high. During ``reg_rst_n``
-``axil_awready``, ``axil_wready`` and ``axil_arready`` are low, and ``axil_bvalid`` and
-``axil_rvalid`` fall. A transfer that a host starts in the first cycle after ``reg_rst_n`` rises
+again from the third rising edge of ``clk`` at which ``rst_n`` is high. From the second rising edge
+of ``reg_clk`` after ``reg_rst_n`` falls until the reset ends, ``axil_awready``, ``axil_wready``
+and ``axil_arready`` are low and ``axil_bvalid`` and ``axil_rvalid`` are low. A transfer that a host starts in the first cycle after ``reg_rst_n`` rises
 completes once the ready signals rise, three ``reg_clk`` edges later at most. A write that is
 in flight when ``reg_rst_n`` falls may be lost and gets no response.
 

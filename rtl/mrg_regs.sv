@@ -111,9 +111,11 @@ module mrg_regs (
     end
   end
 
-  assign axil_awready = awready_q;
-  assign axil_wready  = wready_q;
-  assign axil_bvalid  = bvalid_q;
+  // Drop the handshakes as soon as the synchronized reset is asserted, a cycle
+  // before their flops are cleared
+  assign axil_awready = awready_q & rst_n;
+  assign axil_wready  = wready_q & rst_n;
+  assign axil_bvalid  = bvalid_q & rst_n;
   assign axil_bresp   = 2'b00;
 
   // Write decode
@@ -339,8 +341,8 @@ module mrg_regs (
     end
   end
 
-  assign axil_arready = arready_q;
-  assign axil_rvalid  = rvalid_q;
+  assign axil_arready = arready_q & rst_n;
+  assign axil_rvalid  = rvalid_q & rst_n;
   assign axil_rdata   = rdata_q;
   assign axil_rresp   = 2'b00;
 
