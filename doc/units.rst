@@ -111,7 +111,8 @@ Merge node (``mrg_merge_node``)
 Parameter ``NODE_FIFO_DEPTH`` (1 to 4). Ports: ``clk``, ``rst_n``, ``test_en``, input streams
 ``a_*`` and ``b_*``, output stream ``out_*``, ``flush_valid``, ``flush_tag``, ``tree_clear``.
 Each input has a FIFO of ``NODE_FIFO_DEPTH`` pairs. The selection rule, the held pair and the
-two-cycle latency are as the architecture gives them: the tail comparison, the selection and the
+two-cycle latency are as the architecture gives them (the pair merge is one rank of four
+comparators, see the specification): the tail comparison, the selection and the
 FIFO pointer update form the one-cycle loop, and the held pair is merged with both head pairs in
 parallel with that comparison.
 
