@@ -42,9 +42,9 @@ synth: $(RESULTS)/1_2_yosys.v $(RESULTS)/layout_settings
 	$(ORFS) $(KEEP_NETLIST) synth
 	$(foreach mode,$(MODES),$(call check_constraints,1_synth.odb,$(mode)) &&) true
 
-# The flow's own steps do not see a change of these hooks and settings, so
-# the layout is started afresh from the netlist
-$(RESULTS)/layout_settings: $(wildcard $(PROJECT_ROOT)/flow/*.tcl) $(FLOW_CONFIG) $(CONSTRAINTS)
+# The flow's own steps see neither a new netlist, which they take as old,
+# nor a change of these hooks and settings, so the layout is started afresh
+$(RESULTS)/layout_settings: $(RESULTS)/1_2_yosys.v $(wildcard $(PROJECT_ROOT)/flow/*.tcl) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	touch $@
