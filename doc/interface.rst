@@ -166,10 +166,12 @@ in the list trailer, in each of these cases:
 - a header arrives while a frame is open: the open frame is closed at that point as if by a
   trailer with a count mismatch, and the header starts a new frame;
 - a word has both ``tuser`` and ``tlast`` high: it is taken as a header followed at once by a
-  trailer with count 0.
+  trailer with count 0, and its layer-1 error flags are taken as 0.
 
 A data word or trailer with no open frame is discarded and counted in ``FRAME_ERR[r]``. It is not
 flagged in any list trailer. The survivors of a frame with a framing error are merged as usual.
+``FRAME_ERR[r]`` and ``OVERFLOW[r]`` count a frame when its trailer commits, so a frame that is
+discarded or cancelled counts in neither.
 
 Event admission and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,29 +188,34 @@ The header of a frame is admitted as follows.
    is not 1 to 127 ahead of it (modulo 256). A late frame is discarded and counted in
    ``LATE_FRAMES``.
 3. A new number that is not late updates the newest-event register and takes a free slot. With
-   no free slot the frame is discarded, counted in ``NOSLOT_FRAMES``, and
-   the number is recorded as refused, so that the same event's frames from the other regions are
-   refused too (counted in ``NOSLOT_FRAMES``) and one event is never split.
+   no free slot the frame is discarded, counted in ``NOSLOT_FRAMES``, and the number is recorded
+   as refused. A late frame whose number equals the refused record is counted in
+   ``NOSLOT_FRAMES`` instead of ``LATE_FRAMES``. The record holds the last number refused until
+   the newest-event register becomes invalid.
 
 The newest-event register holds the newest event number that was admitted or refused. It is
 invalid after ``rst_n``, after a BIST run, and after 1,024 cycles in which no region sent a word.
-While it is invalid any event number is admitted as new.
+While it is invalid any event number is admitted as new. Every word at the pins counts as region
+traffic, including words that are ignored.
 
 When headers with several new event numbers are taken in one cycle, they are admitted in region
 order (region 0 first), each against the newest-event register as left by the one before, and
-their events are launched in that order.
+their events are launched in that order. Headers of one new number in one cycle all take the
+outcome of the lowest region that sent it.
 
 A slot copies the committed register set (region bounds, truncation depth, launch time-out) when
 it is allocated. Every part of the block that handles the event uses that copy.
 
-A discarded frame's words up to and including its trailer are dropped.
+A discarded frame's words up to and including its trailer are dropped, without a framing check.
+A header that arrives while a frame is being dropped starts a new frame.
 
 Launch and time-out
 ~~~~~~~~~~~~~~~~~~~
 
 The oldest pending event is launched when all eight regions have committed its trailer, or when
-its time-out expires. The time-out count starts at the earlier of the event's first committed
-trailer and 96 cycles after its slot was allocated, and it expires after ``LAUNCH_TIMEOUT`` cycles.
+its time-out expires. A trailer commits two cycles after it is taken at the pins. The time-out
+count starts at the earlier of the event's first commit and 96 cycles after its slot was
+allocated, and it expires after ``LAUNCH_TIMEOUT`` cycles. At most one event is launched a cycle.
 Events launch in allocation order, so a younger event whose time-out has expired waits for the
 older one.
 
@@ -262,7 +269,7 @@ idle cycles between them.
    * - 47 to 40
      - OR of the committed frames' layer-1 error flags
    * - 48
-     - truncated: the event had more survivors than its depth
+     - truncated: the event had more staged survivors than its depth
    * - 49
      - aborted: a BIST run closed the frame
    * - 127 to 50
@@ -365,12 +372,13 @@ staging set reads back as written, after clamping.
      - ``TRUNC_EVENTS``
      - RO
      - 0
-     - events with more survivors than their depth, 16 bits
+     - events with more staged survivors than their depth, 16 bits
    * - 0x0D4
      - ``BIST_LOST``
      - RO
      - 0
-     - events discarded by BIST runs, 16 bits
+     - events discarded by BIST runs (every allocated slot whose frame had not ended, the aborted
+       frame included), 16 bits
    * - 0x0D8
      - ``EVENTS_OUT``
      - RO
@@ -422,8 +430,9 @@ falls during a run cancels it, and so does ``rst_n``.
 A run is a mode change. When it starts the block stops launching, closes an open list frame with a
 trailer whose aborted bit is set and whose count is the number of candidates already sent, clears
 the slots and the merge tree, and adds the events it discards to ``BIST_LOST``. While it runs,
-region words are ignored. After it, a region is accepted again only from a fresh header, and the
-newest-event register is invalid.
+region words are ignored and not counted. After it, a region is accepted again only from a fresh
+header, so the rest of a frame that was open counts in ``FRAME_ERR[r]`` as words with no open
+frame, and the newest-event register is invalid.
 
 Clocks, resets and modes
 ------------------------
@@ -495,4 +504,5 @@ Where requests meet
    * - a BIST request against region traffic
      - the run wins; see Memory BIST
    * - a trailer committed in the cycle in which its event is launched by time-out
-     - the trailer commits and the region is not flagged as missing
+     - the trailer commits and the region is not flagged as missing; a trailer that commits one
+       cycle later belongs to a cancelled frame

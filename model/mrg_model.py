@@ -265,7 +265,7 @@ class Block:
             self.admit(fe, w.cycle, w.data & 0xFF)
             if w.tlast:
                 if fe.state == "open":
-                    self.commit(fe, w.cycle, error=True, l1_flags=(w.data >> 16) & 0xFF)
+                    self.commit(fe, w.cycle, error=True, l1_flags=0)
                 else:
                     fe.state = "idle"
             return
@@ -322,17 +322,15 @@ class Block:
                 return
             self.join(fe, slot, cycle)
             return
-        if self.refused is not None and number == self.refused:
-            self.count("NOSLOT_FRAMES")
-            fe.state = "discard"
-            return
         if self.newest is not None and not 1 <= (number - self.newest) % 256 <= 127:
-            self.count("LATE_FRAMES")
+            # A late frame of the last refused event counts as refused.
+            if self.refused is not None and number == self.refused:
+                self.count("NOSLOT_FRAMES")
+            else:
+                self.count("LATE_FRAMES")
             fe.state = "discard"
             return
-        # The refusal record lasts until the newest-event register moves on.
         self.newest = number
-        self.refused = None
         index = self.free_slot(cycle, number)
         if index is None:
             self.count("NOSLOT_FRAMES")

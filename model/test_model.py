@@ -111,9 +111,10 @@ class FrontEndTest(unittest.TestCase):
 
     def test_header_and_trailer_in_one_word(self):
         print("tuser and tlast together")
-        words = event(10, 1, {}, skip=(3,)) + [RegionWord(10, 3, 1, 1, 1)]
+        words = event(10, 1, {}, skip=(3,)) + [RegionWord(10, 3, 1, 1, 0x5A << 16 | 1)]
         block, frames = run(words)
         self.assertEqual(frames[0].missing, 0)
+        self.assertEqual(frames[0].l1_flags, 0)
         self.assertEqual(frames[0].frame_error, 1 << 3)
         self.assertEqual(block.counters["FRAME_ERR"][3], 1)
 
@@ -154,6 +155,17 @@ class AdmissionTest(unittest.TestCase):
         self.assertEqual(block.counters["NOSLOT_FRAMES"], 7)
         self.assertEqual(block.counters["TIMEOUT_EVENTS"], 4)
         self.assertEqual(block.uncertain, [])
+
+    def test_refused_number_after_newer_event(self):
+        print("straggler of a refused event after a newer one")
+        words = []
+        for i in range(5):
+            words += event(10 + 10 * i, 4 * i, {0: [data_word(i + 1)]}, skip=(7,))
+        words += frame(0, 700, 20, [data_word(9)])
+        words += frame(1, 710, 16, [data_word(9)])
+        block, frames = run(words)
+        self.assertEqual(block.counters["NOSLOT_FRAMES"], 8)
+        self.assertEqual(block.counters["LATE_FRAMES"], 0)
 
     def test_new_numbers_in_one_cycle(self):
         print("several new numbers in one cycle, region order")
