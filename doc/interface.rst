@@ -383,7 +383,7 @@ staging set reads back as written, after clamping.
      - ``EVENTS_OUT``
      - RO
      - 0
-     - list frames sent, 32 bits, wrapping
+     - list frames sent, aborted ones included, 32 bits, wrapping
 
 The counters (0x080 to 0x0D8) are in the core domain. They saturate at their largest value,
 except ``EVENTS_OUT``, and are cleared only by ``rst_n``. While the core is in reset they read 0.
