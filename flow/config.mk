@@ -6,7 +6,7 @@ export FLOW_DIR = $(PROJECT_ROOT)/flow
 # Design
 export DESIGN_NAME = komatiite_mrg
 export PLATFORM = asap7
-export NODE_FIFO_DEPTH ?= 2
+export NODE_FIFO_DEPTH ?= 1
 export RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
 export VERILOG_FILES = $(foreach file,$(shell sed -e 's/\#.*//' $(RTL_FILE_LIST)),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
 export VERILOG_TOP_PARAMS = NODE_FIFO_DEPTH $(NODE_FIFO_DEPTH)

@@ -1,7 +1,7 @@
 // Komatiite-MRG top
 
 module komatiite_mrg #(
-  parameter int NODE_FIFO_DEPTH = 2
+  parameter int NODE_FIFO_DEPTH = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
