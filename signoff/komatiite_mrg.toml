@@ -17,3 +17,35 @@ sdc = ["constraints/komatiite_mrg_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Test access port at 50 MHz: the tester drives tms, tdi and trst_n 1 to 5 ns
+# after the falling edge of tck, and samples tdo and tdo_en at the next rising
+# edge with 5 ns for its setup and the board
+[[timing.port]]
+name = ["tms", "tdi", "trst_n"]
+modes = ["func", "shift"]
+input_ns = [1.0, 5.0]
+
+[[timing.port]]
+name = ["tdo", "tdo_en"]
+modes = ["func", "shift"]
+output_ns = [0.0, 5.0]
+
+# Resets in functional mode, which meet only their synchronizers
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["reg_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.850]
+
+# Shift mode at 100 MHz on clk: every port but the TAP's changes up to 4 ns
+# after the clock edge and is strobed 4 ns before the next one
+[[timing.port]]
+name = ["rgn_*", "axil_*", "list_*", "rst_n", "reg_rst_n", "scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
