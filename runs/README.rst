@@ -1,0 +1,15 @@
+Runs
+====
+
+``runs.csv`` has one row for each run that decided something: its stage, worst setup slack
+(``wns_ps``) and total negative slack at the SS corner, worst hold slack at the FF corner, global
+routing overflow, router DRC count and standard-cell area. A blank field was not measured in that
+run. Each record below gives the cause, the fix and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Decided
+   * - ``01-fifo-depth.rst``
+     - ``NODE_FIFO_DEPTH`` = 1, from the synthesized cell count at each depth
