@@ -45,5 +45,6 @@ allowance of 144 cycles at depth 1, so it stays on the pending list with its fig
 Placement at 1.0625 GHz with ideal clocks gave a worst slack of +41.7 ps at depth 2 (run
 ``place-d2``) and +8.7 ps at depth 1 (run ``place-d1``), with no negative slack at the SS corner.
 An earlier placement at depth 2 missed by 99.3 ps on the merge loop of ``u_middle[1]`` and the
-``events_out`` counter (run ``place-d2-first``). The pair merge was rebuilt as one rank of four
-comparators and the counter was pipelined before the later runs.
+``events_out`` counter (run ``place-d2-first``). The later runs had the pair merge rebuilt as one
+rank of four comparators and the flow's own settings changed. The change that cleared the counter
+path was not isolated.
