@@ -1,0 +1,220 @@
+Komatiite-MRG design review
+===========================
+
+The plan was reviewed before any design work, and again on a second reading of the plan and the
+requirements. Each finding below gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A bench run is named by its plusargs (``test=timeout``),
+and its result is that of the sign-off bench check on the commit that this page was last changed
+with. Findings on later changes of the architecture are reviewed in the same way and listed at the
+end.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - A node that advanced the input whose head pair had the larger tail sent A = (10,9),(8,1)
+       and B = (7,6),(5,4) as 10, 9, 7, 6, 8, 5, 4, 1. A node that started with an empty held pair
+       only interleaved pairs, and an odd region (9, null) against (8,7),(6,5) sent 9 last.
+     - The current pairs are the last pair taken from each input, the first cycle merges both
+       first pairs, the input with the larger current tail advances and the held pair leaves
+       after both inputs end.
+     - ``check_merge.py`` and the model's unit tests (the three cases and 5,000 random stream
+       pairs against a sort), the node's unit test, passing
+   * - 2
+     - serious
+     - With slot = event number modulo 4, each copy of the block sees every fourth number of the
+       chip, so every other event was discarded.
+     - Slots are allocated in arrival order through a four-entry table.
+     - ``test=workload`` (numbers step by 4), passing
+   * - 3
+     - serious
+     - A region lagging past a 100-cycle time-out reopened its released slot and its event was
+       sent twice, out of order. A wrong event number committed into another slot.
+     - Admission window of 1 to 127 ahead of the newest event, late and duplicate frames
+       discarded and counted, admission decided once for each event, time-out clamped to 96 to
+       256 cycles.
+     - ``test=errors``, ``test=timeout`` (lagging, dead and duplicate regions, late numbers),
+       passing
+   * - 4
+     - serious
+     - Settings loaded at each header cut an event at 104 candidates after a depth write, and a
+       boundary moved between two writes sent a candidate from two regions or from none.
+     - Settings are staged and take effect at ``COMMIT``. Each slot copies the committed set at
+       allocation. Depth is clamped to 1 to 128 and compared with at least.
+     - ``test=truncate`` (depths 1, 7, 128), ``test=registers`` (``COMMIT`` mid-event), passing
+   * - 5
+     - serious
+     - With a toggle for the BIST start, a reset of one side after an odd number of runs made the
+       two copies differ, and the BIST started in mid-traffic.
+     - A level request that starts a run on its synchronized rising edge.
+     - ``test=bist`` (``rst_n`` with the request high, ``trst_n`` during a run), passing
+   * - 6
+     - serious
+     - A BIST run started during a merge took the read ports, and the next event was launched
+       with zeroed data and no flag.
+     - A BIST run is a mode change: launches stop, the open frame is closed with the aborted
+       bit, slots and tree are cleared and the lost events counted.
+     - ``test=bist`` (a run while a frame leaves), passing
+   * - 7
+     - serious
+     - A 94-word event followed by a 1-word event put the second's first candidate over 70 cycles
+       after its last trailer.
+     - The list output carries one frame at a time, and the latency counts from the later of the
+       last trailer and the previous trailer beat.
+     - ``test=frames`` (94 and 1 words alternating, latency checked on every event), passing
+   * - 8
+     - serious
+     - The throughput budget left out the flush and refill after truncation and the reader's
+       second pair, so the stall margin was about 20 cycles, and about 4 at depth 1.
+     - The flush starts from the root's pair count, readers prefetch two pairs, and the budget
+       counts the refill. Depth 1 needs the model to show that its stalls fit 144 cycles.
+     - ``cycle_model.py`` at depths 1 to 4 (depth 1 fits 144, not 96), ``test=workload`` reads
+       98.02 cycles at depth 1; the goal of 96 is pending (see the README)
+   * - 9
+     - serious
+     - Two VSS bumps on a 123 x 160 um die with equal straps dropped 2.0 to 3.3% on M8 and M9
+       alone.
+     - VSS straps about twice as wide as VDD's on M8 and M9. The grid is modelled at the
+       floorplan against 2.4% at the workload's power.
+     - the drop estimate on the placed design, then sign-off's ir check on the routed design
+   * - 10
+     - serious
+     - The third bump column lies on or just inside the east edge, and its 16 um pads cover M9
+       straps of both nets.
+     - Bumps whose centre lies on the die feed the block, and under a pad that overlaps the die
+       M9 carries only that pad's net.
+     - the layout check of the M9 under every pad
+   * - 11
+     - serious
+     - Merging the held pair after the tail comparison put three 17-bit comparisons in the loop,
+       about 1,005 ps at SS against 941 ps.
+     - The held pair is merged with both head pairs in parallel with the tail comparison, and the
+       selection picks a result.
+     - the node placed and timed alone at SS (run ``node-alone``, +60.1 ps), passing
+   * - 12
+     - serious
+     - A TAP with a synchronous reset kept random state and could drive ``tdo_en`` high with
+       ``trst_n`` low and ``tck`` stopped.
+     - The TAP's state, instruction register and ``tdo_en`` reset asynchronously from
+       ``trst_n``, and the ``tck`` domain stays out of the scan chains.
+     - ``test=tap`` (``trst_n`` with ``tck`` stopped), the four-state reset check
+   * - 13
+     - minor
+     - With the macro's pins on its west edge in R0, both columns faced away from the channel.
+     - West column MY, east column R0.
+     - the floorplan check in CI, passing
+   * - 14
+     - minor
+     - A region with three survivors sends (c1, c2), (c3, null), so padding reached the output.
+     - The low half of a partial last beat is zero, and the trailer's count gives the number of
+       candidates.
+     - ``test=frames`` (odd counts), ``test=model``, passing
+   * - 15
+     - no change
+     - The depth nearest 50,000 cells could be 1 (period 144) or 4.
+     - The requirements fix the rule and accept depth 1 with a 144-cycle period.
+     - run ``synth-d1`` to ``synth-d4`` and record ``01-fifo-depth.rst``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 16
+     - serious
+     - Layer 1 is reset after the headers of an event and before its trailers. The slot is held,
+       its time-out never starts because it counts from the first trailer, and every later frame
+       waits behind it or is refused.
+     - The time-out starts at the earlier of the first trailer and 96 cycles after allocation;
+       on expiry the event is launched with its missing regions flagged.
+     - ``test=timeout`` (time-out from allocation), passing
+   * - 17
+     - serious
+     - A frame still open when its event is launched by time-out resumed after its slot was
+       reallocated, and its trailer committed old candidates into the new event.
+     - Launching a slot cancels every frame still open for it. The rest of the frame is
+       discarded and counted as late, and none of its survivors are merged.
+     - ``test=timeout`` (a frame cancelled at launch), passing
+   * - 18
+     - serious
+     - After a BIST run the TAP's request stays high. A core reset alone clears the core-side
+       synchronizer, and the unchanged high request then looks like a rising edge and starts a
+       run in mid-traffic.
+     - The core-side request synchronizer and edge detector reset to 1, so a run starts only
+       after the request has been seen low and then high.
+     - ``test=bist`` (``rst_n`` with the request held high), passing
+   * - 19
+     - serious
+     - An asynchronous reset assertion of the register domain reaches synchronous-reset flops
+       near a clock edge while the core samples them, so a slot could copy a mixture of old and
+       reset settings.
+     - ``mrg_reset_sync`` is two plain flops on D, so assertion is synchronous too, and the
+       minimum reset lengths count these cycles.
+     - ``test=reset_transfer`` (``reg_rst_n`` in each cycle of a write and a ``COMMIT``), the
+       sign-off crossings check, passing in the bench
+   * - 20
+     - serious
+     - In a capture cycle the register domain is clocked from ``clk`` through the clock mux, and
+       no mode timed the paths between the two domains for hold.
+     - The shift-mode constraints set ``test_mode`` to 1 and leave ``scan_en`` free, so shift
+       and capture paths are timed for setup and hold.
+     - sign-off timing in mode ``shift``; the early run's sdc and constrained checks pass on the
+       placed design
+   * - 21
+     - serious
+     - After a pause of 40 events, or a core reset against traffic at event 180, valid events
+       fall outside the window and 20 or more complete events are refused as late.
+     - The newest-event register is invalid after ``rst_n``, after a BIST run and after 1,024
+       cycles without region words, and while it is invalid any number is admitted.
+     - ``test=timeout`` (expiry after 1,024 idle cycles), ``test=resets``, passing
+
+Changes during implementation
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 22
+     - serious
+     - The two-level bitonic pair merge missed 941 ps by 13 ps in synthesis at SS, because
+       synthesis shared the two held-pair merges behind the selection mux.
+     - One rank of four comparators and a selection, checked exhaustively against a sort with
+       ties.
+     - the node's unit test and ``check_merge.py``, passing
+   * - 23
+     - serious
+     - The register port's ready and valid outputs stayed high at the third ``reg_clk`` edge of
+       ``reg_rst_n``, so a handshake could be taken at the edge at which the logic resets and the
+       transfer was lost.
+     - The outputs are gated by the synchronized reset.
+     - ``test=resets``, ``test=reset_together``, ``test=reset_transfer``, passing
+
+Known misses
+------------
+
+The testbench has no faulty macro model, so no BIST run is seen to report a fault at the top
+level. The BIST engine's unit bench injects a stuck bit and sees it reported. The top-level bench
+does not exercise ``test_mode``, which the scan shift simulation covers.
