@@ -124,7 +124,7 @@ proc build_tree {root sinks master prefix} {
     set next {}
     set index 0
     foreach group [split_sinks $sinks 24] {
-      set buffer [odb::dbInst_create $block $master ${prefix}_tree_${level}_$index]
+      set buffer [odb::dbInst_create $block $master ${prefix}_buffer_${level}_$index]
       set net [odb::dbNet_create $block ${prefix}_tree_${level}_$index]
       [$buffer findITerm Y] connect $net
       set x 0
