@@ -1,10 +1,21 @@
 include = "signoff/komatiite_mrg.limits.toml"
 design = "design.json"
 
+# The final layout by default; -D layout=3_place judges the placed design while working
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/komatiite_mrg/base/1_2_yosys.v"
-def = "build/flow/results/asap7/komatiite_mrg/base/6_final.def"
+def = "build/flow/results/asap7/komatiite_mrg/base/$layout.def"
 gds = "build/flow/results/asap7/komatiite_mrg/base/6_final.gds"
+
+# Scan is stitched in the layout, and scan_out is gated by test_mode there
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 [[mode]]
 name = "func"
