@@ -94,3 +94,135 @@ The node input FIFO depth ``NODE_FIFO_DEPTH`` moves the instance count most, by 
 step. It is chosen within 1 to 4 to come nearest 50,000 synthesized cells, counted after synthesis
 with scan-ready flops and clock gates, buffers included. At depth 1 the stream rate halves and the
 period allowed is 144 cycles.
+
+.. list-table:: Synthesized cells (runs ``synth-d1`` to ``synth-d4``)
+   :header-rows: 1
+
+   * - ``NODE_FIFO_DEPTH``
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Cells
+     - 52,489
+     - 61,884
+     - 69,262
+     - 77,911
+
+A step of depth adds about 8,500 cells, because every FIFO entry holds two 65-bit candidates with
+their tag and last bit, and every flop has a synchronous reset. Depth 1 is nearest 50,000 and is
+the depth of the design. Its stalls fit the 144-cycle period that the requirements accept at this
+depth, and the reference model gives a saturated period of 97.1 cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 941.18 ps. ``reg_clk`` is divided from the same source at twice the period, so
+its rising edges fall on every other rising edge of ``clk``, and paths between the two domains are
+timed as synchronous with one ``clk`` period for setup. ``tck`` runs at 20 ns and is
+asynchronous. The only crossings with ``tck`` are the BIST request (one level through a two-flop
+synchronizer into the core) and the BIST status (levels through two-flop synchronizers into the
+TAP, read only at Capture-DR). Each is bounded by a maximum delay of one ``clk`` period.
+
+In scan shift ``clk`` runs at 100 MHz and ``test_mode`` is high. ``mrg_clock_mux`` then clocks the
+register domain from ``clk``, and the two reset synchronizers pass their pins straight through.
+``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate.
+
+Each reset passes two plain flops of its own domain, so assertion and release are both
+synchronous. The minimum reset lengths in the interface document count these two edges, a third
+edge for the registered outputs, and margin.
+
+Test
+----
+
+Every flop of the core and register domains but the two reset synchronizers is a scan flop on one
+of 16 chains. Chains 0 to 14 hold ``clk`` flops and chain 15 holds the register domain, so no
+chain crosses a clock and no lockup latch is needed. ASAP7 scan flops have only an inverted
+output, so every stage inverts. Each ``scan_out`` is gated by ``test_mode`` and is low in
+functional mode. The TAP's ``tck`` domain resets asynchronously and stays out of the chains.
+
+Memory BIST runs March C- on all eight macros at once, with writes through the write port and
+reads through the read port, in about 1,300 cycles. Each staging buffer's collar compares the
+read word one cycle after the read and keeps a sticky fail flag.
+
+Floorplan
+---------
+
+The outline is 1.3 times as high as it is wide, and the core is sized so that standard cells after
+the scan swap, taps included, and the eight macros fill 52% of it. At depth 1 this gives a die of
+131.60 x 171.18 um with a core of 127.28 x 166.86 um, 2.16 um inside the die on each side. The
+cells take about 8,800 um2 and the macros 2,247 um2.
+
+Data flows from west to east. The eight macros stand in four rows of two in the west third of the
+core. Row j holds region 2j in the west column, mirrored (MY) so that its pins face east, and
+region 2j+1 in the east column (R0), so that both face a shared channel of 12.96 um that holds the
+pin logic, the BIST collars and the hold buffers. Each row lines up with its two regions' pins on
+the west edge. The front ends lie between the west edge and the west column, the leaves east of
+their rows, the middle nodes east of the leaves, and the root ahead of the list output on the east
+edge. The register file, TAP, BIST engine and scan ports lie along the south edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+   * - ``rgn_*``, region 0 at the south end
+     - west, in each region's band
+     - M4 and M6
+   * - ``list_*``
+     - east
+     - M4 and M6
+   * - ``axil_*``, TAP, scan, clocks and resets
+     - south, clocks and resets near the middle
+     - M5
+
+Signals route on M2 to M7. Every third M7 track of the platform's grid is reserved for the chip's
+buses and carries a routing blockage from the floorplan on, so the node pair buses and the macro
+read buses route on the other two thirds of M7.
+
+Power grid
+----------
+
+The mesh is on M8 (horizontal) and M9 (vertical), with straps 1.0 um wide at a pitch of 6.0 um in
+groups of VSS, VDD, VSS, so VSS has twice VDD's width on both layers. Below the mesh only the M1
+and M2 rails under the cell rows, narrow M5 straps that join the rails to the mesh, and the via
+stacks carry supply. Each M5 strap sits between the two free tracks of a group of three M7
+tracks, so its M7 landing pad of minimum width never covers a reserved track. Over each macro,
+M5 straps join its M4 supply pins to the mesh.
+
+Supply enters at the bumps: a 50 um array with its first bump 25 um from the lower-left corner of
+the die in both directions, rows alternating VDD and VSS from the lowest row, which is VDD, and a
+16 um pad on M9 at each bump. ``flow/package.json`` records this. On the 131.60 x 171.18 um die,
+bumps whose centre lies on the die feed the block: six VDD bumps (rows at 25 and 125 um, columns
+at 25, 75 and 125 um) and three VSS bumps (row at 75 um). The pads of the VSS row at 175 um
+overlap the top of the die without feeding it, and M9 under them carries VSS only. VSS has half
+as many bumps, so VSS sets the drop, and its straps are twice as wide.
+
+The drop limit is 3% at 1.25 times the peak power, which is 2.4% (15.1 mV of 0.63 V) at the
+workload's own power at the SS corner, with each macro counted as 1.5 mW.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Left inside at SS, after 28 ps of uncertainty
+   * - ``rgn_*`` inputs
+     - 470 ps
+     - 443 ps to the input register
+   * - ``list_*`` outputs
+     - 375 ps
+     - 538 ps from the output register
+   * - ``axil_*`` inputs and outputs
+     - 850 ps of 1,882 ps
+     - 1,004 ps
+   * - TAP inputs and outputs
+     - 5 ns of 20 ns
+     - 15 ns less half a period where a falling edge is involved
+
+Budgets count from the mean clock arrival at the registers, so they follow the clock tree. Every
+port is driven by a BUFx4 and loaded with 10 fF.
