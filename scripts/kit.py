@@ -1,0 +1,84 @@
+# Kit files and simulation runs
+
+import glob
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
+CELL_MODELS = os.path.join(PLATFORM, "verilog", "stdcell")
+MACRO_LIBERTY = os.path.join(PLATFORM, "lib", "NLDM", "fakeregfile_128x64.lib")
+MACRO_MODEL = os.path.join(ROOT, "tb", "models", "fakeregfile_128x64.sv")
+SIMULATE = os.path.join(ROOT, "tools", "simulate")
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def slow_liberty():
+    # Slow corner Liberty of the three thresholds the flow uses
+    files = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM", "asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*")))
+    if len(files) != 15:
+        raise FileNotFoundError(f"expected 15 slow corner Liberty files in {PLATFORM}, found {len(files)}")
+    return files
+
+
+def cell_models(folder):
+    # The kit ships Verilog models for RVT alone. Copy them with the L and SL
+    # names, leaving the shared primitives in the RVT copies only, and list
+    # the RVT copies first, because a primitive must be defined before use.
+    sources = sorted(glob.glob(os.path.join(CELL_MODELS, "asap7sc7p5t_*_RVT_*.v")))
+    sources.append(os.path.join(CELL_MODELS, "empty.v"))
+    if len(sources) < 6:
+        raise FileNotFoundError(f"kit cell models missing in {CELL_MODELS}")
+    os.makedirs(folder, exist_ok=True)
+    written = []
+    for threshold in ("R", "L", "SL"):
+        for source in sources:
+            text = open(source).read()
+            shared_free = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+            body = text if threshold == "R" else shared_free.replace("_ASAP7_75t_R", f"_ASAP7_75t_{threshold}")
+            path = os.path.join(folder, f"{threshold}_{os.path.basename(source)}")
+            with open(path, "w") as handle:
+                handle.write(body)
+            written.append(path)
+    return written
+
+
+def write_file_list(path, files):
+    with open(path, "w") as handle:
+        for name in files:
+            if not os.path.exists(name):
+                raise FileNotFoundError(name)
+            handle.write(os.path.abspath(name) + "\n")
+
+
+def simulate(top, file_list, log, plusargs=(), activity=None, simulator=SIMULATE):
+    # Run one simulation through the project's simulator hook. Returns the
+    # exit status and the lines that the bench printed.
+    command = [simulator, "--top", top, "--files", file_list, "--log", log]
+    if activity:
+        command += ["--activity", activity]
+    command += list(plusargs)
+    say("run: " + " ".join(command))
+    try:
+        status = subprocess.run(command, cwd=ROOT).returncode
+    except OSError as error:
+        say(f"the simulator could not be started: {error}")
+        return 127, []
+    lines = open(log, errors="replace").read().splitlines() if os.path.exists(log) else []
+    return status, lines
+
+
+def finish(name, failures):
+    if failures:
+        for failure in failures:
+            say(f"FAIL {failure}")
+        say(f"{name} FAIL ({len(failures)} failures)")
+        sys.exit(1)
+    say(f"{name} PASS")
+    sys.exit(0)
