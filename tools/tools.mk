@@ -4,8 +4,11 @@ GATESYN ?= $(shell command -v gatesyn)
 LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= $(shell command -v eqcheck)
 
-# laypnr runs every layout step of the flow's scripts
-TOOL_SETTINGS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr
+# laypnr runs every layout step of the flow's scripts. Its tree builder
+# spends skew on timing unless -max_skew bounds it, and -max_sink_slew keeps
+# the clock pins under sign-off's 60 ps at the typical corner.
+TOOL_SETTINGS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr \
+  CTS_TOOL_ARGS="-max_skew 30 -max_sink_slew 60"
 
 # Constraint check of one mode on one database: laypnr under --no-guess stops
 # at a query that matches nothing, and the script at a gap in the timing. It
