@@ -51,3 +51,4 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 export SKIP_REPORT_METRICS = 1
+include $(FLOW_DIR)/closing.mk

@@ -1,4 +1,4 @@
-# Komatiite-MRG flow through placement
+# Komatiite-MRG layout flow
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,6 +21,14 @@ RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
 RTL_FILES = $(foreach file,$(shell sed -e 's/\#.*//' $(RTL_FILE_LIST)),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
 CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
+# Hooks and settings of the stages after placement
+CLOSING = $(PROJECT_ROOT)/flow/closing.mk
+CTS_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_report.tcl)
+ROUTE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,route_pre.tcl route_global_check.tcl)
+FINAL_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,final_pre.tcl final_report.tcl)
+PLACE_HOOKS = $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) $(PROJECT_ROOT)/flow/eco.tcl \
+  $(PROJECT_ROOT)/flow/layout_image.tcl,$(wildcard $(PROJECT_ROOT)/flow/*.tcl))
+
 # The platform's own list of barred cells would replace this one. The flops
 # map to DFFHQN, so that each has a scan twin, and the scan flops and the
 # plain DFFHQx4 and DFFLQx4 stay out of synthesis and repair.
@@ -37,14 +45,14 @@ include $(PROJECT_ROOT)/tools/tools.mk
 # The netlist of synthesis stands in for the flow's own synthesis step
 KEEP_NETLIST = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check equivalence node clean
+.PHONY: synth floorplan place check equivalence node cts grt route final gds eco image clean
 synth: $(RESULTS)/1_2_yosys.v $(RESULTS)/layout_settings
 	$(ORFS) $(KEEP_NETLIST) synth
 	$(foreach mode,$(MODES),$(call check_constraints,1_synth.odb,$(mode)) &&) true
 
 # The flow's own steps see neither a new netlist, which they take as old,
 # nor a change of these hooks and settings, so the layout is started afresh
-$(RESULTS)/layout_settings: $(RESULTS)/1_2_yosys.v $(wildcard $(PROJECT_ROOT)/flow/*.tcl) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(RESULTS)/layout_settings: $(RESULTS)/1_2_yosys.v $(PLACE_HOOKS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	touch $@
@@ -61,6 +69,36 @@ check: place
 	  --config $(FLOW_CONFIG)
 
 equivalence: place $(EQUIVALENCE_PASSED)
+
+# A change of a later stage's hooks or settings starts the layout again
+# from that stage
+$(RESULTS)/cts_settings: $(RESULTS)/layout_settings $(CTS_HOOKS) $(CLOSING)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(RESULTS)/route_settings: $(RESULTS)/cts_settings $(ROUTE_HOOKS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(RESULTS)/final_settings: $(RESULTS)/route_settings $(FINAL_HOOKS)
+	rm -f $(RESULTS)/6_*
+	touch $@
+
+cts: place $(RESULTS)/cts_settings
+	$(ORFS) $(KEEP_NETLIST) cts
+
+grt: cts $(RESULTS)/route_settings
+	$(ORFS) $(KEEP_NETLIST) grt
+
+route: cts $(RESULTS)/route_settings
+	$(ORFS) $(KEEP_NETLIST) route
+
+# The final stage writes the DEF ahead of extraction, then the GDS
+final: route $(RESULTS)/final_settings
+	$(ORFS) $(KEEP_NETLIST) finish
+	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_routed.py --def $(RESULTS)/6_final.def
+
+gds: final
 
 node:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place DESIGN=mrg_merge_node

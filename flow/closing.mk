@@ -1,0 +1,29 @@
+# Komatiite-MRG settings from clock tree to GDS
+
+# Clock tree
+# The tree is built from LVT buffers. The tool layer adds its own limits on
+# skew and clock pin slew (CTS_TOOL_ARGS).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Timing repair after the tree, at global routing and in the ECO
+# The constraints are read again after the tree, so the flow's own repair
+# right after the build is skipped. The margins cover the gap between the
+# estimates and the extracted wires.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+# ASAP7 has no antenna rules, so antenna repair has nothing to act on
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global_check.tcl
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

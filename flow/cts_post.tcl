@@ -1,0 +1,128 @@
+# Clock tree completion and repair
+
+set block [ord::get_db_block]
+
+# Returns the leaf nets of the ungated tree below a clock net: nets reached
+# through buffers and an even number of inverters that drive a register
+# clock pin
+proc ungated_leaves {root} {
+  set leaves {}
+  set nets [list [list $root 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+      } elseif {[string match INV* $name]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } elseif {[regexp {^(SDFH|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set leaf 1
+      }
+    }
+    if {$leaf && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Returns the driver pin of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Give each macro a clock buffer of its own, fed from the net above the
+# nearest ungated leaf of the register tree and placed between its two clock
+# pins. Each pin loads 25 fF. Hung on the leaf itself, the macros came 30 to
+# 75 ps after the flops that feed them, and hold into the macros needed three
+# buffers on each input. A BUFx12 brings them level with the flops.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set leaves {}
+set macros {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin net_name
+  dict lappend macros $inst_name [list $pin $net_name]
+}
+set index 0
+dict for {inst_name pins} $macros {
+  set inst [$block findInst $inst_name]
+  set net_name [lindex $pins 0 1]
+  if {![dict exists $leaves $net_name]} {
+    dict set leaves $net_name [ungated_leaves [$block findNet $net_name]]
+    if {![llength [dict get $leaves $net_name]]} {
+      utl::error FLW 752 "the tree of $net_name has no ungated leaf"
+    }
+  }
+  set x 0
+  set y 0
+  foreach entry $pins {
+    lassign [[$inst findITerm [lindex $entry 0]] getAvgXY] ok pin_x pin_y
+    incr x [expr {$pin_x / [llength $pins]}]
+    incr y [expr {$pin_y / [llength $pins]}]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $net_name] {
+    lassign [[driver_of $leaf] getAvgXY] ok leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[driver_of $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $net
+  }
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock: %s on clkbuf_macro_%d, fed from %s (%.1f um away)" $inst_name $index \
+    [$parent getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+detailed_placement
+
+# Source the constraints again, now that the tree is built, so that the port
+# budgets count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Leave scan_en free, as in placement, so that the shift paths get their
+# hold repair
+unset_case_analysis [get_ports scan_en]
+
+# Repair setup at the slow corner and hold at the fast one
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the slack
+set ::env(CLOCK_REPORT_NAME) 4_cts_clock.rpt
+source $::env(FLOW_DIR)/clock_report.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
