@@ -277,7 +277,6 @@ module komatiite_mrg_tb;
   bit          newest_valid = 0;
   bit [7:0]    newest = 0;
   bit          refused_valid = 0;
-  bit          refused_stale = 0;
   bit [7:0]    refused = 0;
   int          idle_cycles = 0;
   bit          model_bist = 0;
@@ -298,10 +297,9 @@ module komatiite_mrg_tb;
   int          m_timeout = 0;
   int          m_trunc = 0;
   bit          m_trunc_loose = 0;
-  int          m_lost_min = 0;
-  int          m_lost_max = 0;
-  int          m_out_min = 0;
-  int          m_out_max = 0;
+  int          m_lost = 0;
+  int          m_lost_loose = 0;
+  int          m_out = 0;
 
   function automatic int sat16(int value);
     return value > 65535 ? 65535 : value;
@@ -328,7 +326,6 @@ module komatiite_mrg_tb;
     launched.delete();
     newest_valid = 0;
     refused_valid = 0;
-    refused_stale = 0;
     idle_cycles = 0;
     model_bist = 0;
     m_late = 0;
@@ -337,10 +334,9 @@ module komatiite_mrg_tb;
     m_timeout = 0;
     m_trunc = 0;
     m_trunc_loose = 0;
-    m_lost_min = 0;
-    m_lost_max = 0;
-    m_out_min = 0;
-    m_out_max = 0;
+    m_lost = 0;
+    m_lost_loose = 0;
+    m_out = 0;
   endfunction
 
   function automatic int expire_cycle(int e);
@@ -368,14 +364,25 @@ module komatiite_mrg_tb;
     return -1;
   endfunction
 
-  function automatic void guard_event(int e, string what);
+  // A trailer commits a fixed two cycles after the pins, so the launch of the
+  // oldest event is exact when its time-out starts from the first commit. The
+  // allocation cycle is not given at the pins, so a start 96 cycles after it
+  // is known only within the guard.
+  function automatic bit launch_exact(int e);
+    if (pending.size() == 0 || pending[0] != e || ev_settings_count[e] != 1)
+      return 0;
+    return ev_first_trailer[e] >= 0 && ev_first_trailer[e] + GUARD <= ev_alloc[e] + 96;
+  endfunction
+
+  // Trailers and data words may come up to the launch when it is exact
+  function automatic void guard_event(int e, string what, bit exact_ok = 0);
     int at;
     if (ev_launched[e]) begin
       if (cycle - ev_launch_cycle[e] <= GUARD)
         stimulus_error($sformatf("%s %0d cycles after event %0d launched", what, cycle - ev_launch_cycle[e], ev_number[e]));
       return;
     end
-    if (ev_committed[e] == 8'hFF)
+    if (ev_committed[e] == 8'hFF || (exact_ok && launch_exact(e)))
       return;
     at = predicted_launch(e);
     if (at >= 0 && cycle >= at - GUARD)
@@ -436,7 +443,7 @@ module komatiite_mrg_tb;
   function automatic void close_frame(int r, bit frame_err, bit [7:0] l1_flags);
     int e;
     e = fe_event[r];
-    guard_event(e, $sformatf("region %0d closes its frame", r));
+    guard_event(e, $sformatf("region %0d closes its frame", r), 1);
     ev_committed[e][r] = 1;
     ev_frame_err[e][r] = frame_err;
     ev_l1_err[e] |= l1_flags;
@@ -495,19 +502,13 @@ module komatiite_mrg_tb;
       return;
     end
 
-    // Refuse the frames of an event that found no slot
-    if (refused_valid && number == refused) begin
-      if (refused_stale)
-        stimulus_error($sformatf("refused event %0d seen after a newer event", number));
-      m_noslot = sat16(m_noslot + 1);
-      fe_state[r] = FE_DROP;
-      return;
-    end
-
-    // Discard late numbers
+    // Discard late numbers, counting those of the refused number as refused
     ahead = number - newest;
     if (newest_valid && (ahead == 0 || ahead > 127)) begin
-      m_late = sat16(m_late + 1);
+      if (refused_valid && number == refused)
+        m_noslot = sat16(m_noslot + 1);
+      else
+        m_late = sat16(m_late + 1);
       fe_state[r] = FE_DROP;
       return;
     end
@@ -515,8 +516,6 @@ module komatiite_mrg_tb;
     // Allocate a slot
     newest = number;
     newest_valid = 1;
-    if (refused_valid)
-      refused_stale = 1;
     s = free_slot();
     if (s < 0) begin
       for (int i = 0; i < 4; i++)
@@ -524,7 +523,6 @@ module komatiite_mrg_tb;
           stimulus_error($sformatf("event %0d finds every slot taken while one is being released", number));
       refused = number;
       refused_valid = 1;
-      refused_stale = 0;
       m_noslot = sat16(m_noslot + 1);
       fe_state[r] = FE_DROP;
       return;
@@ -544,7 +542,7 @@ module komatiite_mrg_tb;
     case (fe_state[r])
       FE_OPEN: begin
         e = fe_event[r];
-        guard_event(e, $sformatf("region %0d data", r));
+        guard_event(e, $sformatf("region %0d data", r), 1);
         fe_count[r] = fe_count[r] + 1;
         for (int k = 0; k < ev_settings_count[e]; k++) begin
           if (passes(ev_settings[2*e+k], r, word)) begin
@@ -574,8 +572,7 @@ module komatiite_mrg_tb;
   function automatic void model_header(int r, bit [7:0] number, int idle_before);
     if (fe_state[r] == FE_OPEN)
       close_frame(r, 1, 8'h00);
-    else if (fe_state[r] == FE_DROP)
-      stimulus_error($sformatf("region %0d header inside a discarded frame", r));
+    fe_state[r] = FE_IDLE;
     admit(r, number, idle_before);
   endfunction
 
@@ -675,8 +672,7 @@ module komatiite_mrg_tb;
   // A BIST run clears the slots and the front ends. Launched events whose
   // frames have not finished may be aborted or dropped.
   function automatic void model_bist_start();
-    m_lost_min += pending.size();
-    m_lost_max += pending.size();
+    m_lost += pending.size();
     for (int i = 0; i < pending.size(); i++)
       slot_event[ev_slot[pending[i]]] = -1;
     pending.delete();
@@ -693,8 +689,7 @@ module komatiite_mrg_tb;
   function automatic void model_bist_end();
     while (launched.size() > 0 && ev_optional[launched[0]]) begin
       slot_event[ev_slot[launched[0]]] = -1;
-      m_lost_min++;
-      m_lost_max++;
+      m_lost++;
       void'(launched.pop_front());
     end
     for (int s = 0; s < 4; s++)
@@ -805,8 +800,7 @@ module komatiite_mrg_tb;
       if (!ev_optional[e])
         return -1;
       slot_event[ev_slot[e]] = -1;
-      m_lost_min++;
-      m_lost_max++;
+      m_lost++;
       void'(launched.pop_front());
     end
     return -1;
@@ -937,8 +931,8 @@ module komatiite_mrg_tb;
     // Aborted frame: a BIST run closed it
     if (beat[49]) begin
       aborted_frames++;
-      m_lost_max++;
-      m_out_max++;
+      m_lost++;
+      m_out++;
       release_slot(e);
       if (!ev_optional[e]) begin
         fail($sformatf("event %0d frame aborted with no BIST run", ev_number[e]));
@@ -957,9 +951,10 @@ module komatiite_mrg_tb;
       return;
     end
 
-    // Complete frame
-    m_out_min++;
-    m_out_max++;
+    // Complete frame. One that ends as a BIST run starts may still count as lost.
+    m_out++;
+    if (ev_optional[e])
+      m_lost_loose++;
     release_slot(e);
     problem = check_frame(e, 0, beat);
     if (problem != "" && ev_settings_count[e] == 2) begin
@@ -1173,6 +1168,7 @@ module komatiite_mrg_tb;
   int          write_served = 0;
   bit          write_done = 0;
   int          write_accept_edge = -1;
+  int          write_done_cycle = -1;
 
   logic [11:0] read_addr = '0;
   bit          read_now = 0;
@@ -1181,6 +1177,8 @@ module komatiite_mrg_tb;
   bit          read_done = 0;
   logic [31:0] read_data = '0;
   int          read_accept_edge = -1;
+  int          read_accept_cycle = -1;
+  int          read_done_cycle = -1;
 
   // A transfer starts at once (now) or after the next reg_clk edge, and is
   // dropped when reg_rst_n is seen low.
@@ -1193,6 +1191,7 @@ module komatiite_mrg_tb;
       wait (write_requests != write_served);
       write_done = 0;
       write_accept_edge = -1;
+      write_done_cycle = -1;
       if (!write_now) begin
         @(posedge reg_clk);
         #(drive_skew);
@@ -1219,6 +1218,7 @@ module komatiite_mrg_tb;
           if (axil_bresp !== 2'b00)
             fail($sformatf("write to %h gives bresp %b", write_addr, axil_bresp));
           write_done = 1;
+          write_done_cycle = cycle;
           running = 0;
         end else begin
           if (axil_awvalid && axil_awready === 1'b1) begin
@@ -1252,6 +1252,8 @@ module komatiite_mrg_tb;
       wait (read_requests != read_served);
       read_done = 0;
       read_accept_edge = -1;
+      read_accept_cycle = -1;
+      read_done_cycle = -1;
       read_data = '0;
       if (!read_now) begin
         @(posedge reg_clk);
@@ -1276,11 +1278,13 @@ module komatiite_mrg_tb;
             fail($sformatf("read of %h gives rresp %b", read_addr, axil_rresp));
           read_data = axil_rdata;
           read_done = 1;
+          read_done_cycle = cycle;
           running = 0;
         end else begin
           if (axil_arvalid && axil_arready === 1'b1) begin
             address_taken = 1;
             read_accept_edge = edges;
+            read_accept_cycle = cycle;
           end
           if (edges > 64) begin
             fail($sformatf("read of %h got no response", read_addr));
@@ -1421,8 +1425,8 @@ module komatiite_mrg_tb;
     int low;
     int high;
     string name;
-    $display("bench: reading the counters back at cycle %0d (late %0d, duplicate %0d, no slot %0d, time-out %0d, truncated %0d, frames out %0d)",
-             cycle, m_late, m_dup, m_noslot, m_timeout, m_trunc, m_out_min);
+    $display("bench: reading the counters back at cycle %0d (late %0d, duplicate %0d, no slot %0d, time-out %0d, truncated %0d, lost %0d, frames out %0d)",
+             cycle, m_late, m_dup, m_noslot, m_timeout, m_trunc, m_lost, m_out);
     for (int i = 0; i < 23; i++) begin
       if (i < 8) begin
         addr = ADDR_FRAME_ERR + 12'(4*i);
@@ -1446,8 +1450,8 @@ module komatiite_mrg_tb;
             low = m_trunc_loose ? 0 : m_trunc;
             high = m_trunc_loose ? 65535 : m_trunc;
           end
-          21: begin addr = ADDR_BIST_LOST; name = "BIST_LOST"; low = sat16(m_lost_min); high = sat16(m_lost_max); end
-          default: begin addr = ADDR_EVENTS_OUT; name = "EVENTS_OUT"; low = m_out_min; high = m_out_max; end
+          21: begin addr = ADDR_BIST_LOST; name = "BIST_LOST"; low = sat16(m_lost); high = sat16(m_lost + m_lost_loose); end
+          default: begin addr = ADDR_EVENTS_OUT; name = "EVENTS_OUT"; low = m_out; high = m_out; end
         endcase
       end
       axi_read(addr, data);
@@ -2369,6 +2373,7 @@ module komatiite_mrg_tb;
   task automatic test_errors();
     bit [7:0] number;
     bit [7:0] far;
+    bit [7:0] target;
     int t;
     int at;
     number = 8'h10;
@@ -2386,7 +2391,7 @@ module komatiite_mrg_tb;
     $display("bench: a header closes an open frame, and a word with tuser and tlast");
     gen_start();
     void'(open_frame_words(2, t, number, 5));
-    put_word(4, t + 4, 1, 1, {56'h0, number});
+    put_word(4, t + 4, 1, 1, {rnd(), 8'h00, 8'hA5, 8'h3C, number});
     for (int r = 0; r < 8; r++)
       if (r != 2 && r != 4)
         void'(frame(r, t + r, number, 10, 0, 0, 8'h00));
@@ -2472,6 +2477,61 @@ module komatiite_mrg_tb;
     events_sent++;
     drain(4000);
     check_counters();
+
+    $display("bench: the refused number stays refused after a newer event");
+    t = cycle + 20;
+    gen_start();
+    void'(frame(2, t, number - 4, 3, 0, 0, 8'h00));
+    void'(frame(3, t, number - 8, 3, 0, 0, 8'h00));
+    t += 20;
+
+    // Regions 0 to 3 take the four slots and regions 4 to 7 are refused
+    $display("bench: eight new numbers in one cycle");
+    gen_start();
+    for (int r = 0; r < 8; r++)
+      void'(frame(r, t, number + 8'(4 * (r + 1)), 2, 0, 0, 8'h00));
+    for (int r = 0; r < 8; r++) begin
+      at = t + 6;
+      for (int j = 0; j < 4; j++)
+        if (j != r) begin
+          void'(frame(r, at, number + 8'(4 * (j + 1)), 1, 0, 0, 8'h00));
+          at += 4;
+        end
+    end
+    events_sent += 4;
+    drain(2000);
+    check_counters();
+
+    // Late, refused, joined and new numbers in one cycle. Region 2 then
+    // repeats its frame and, before the trailer, starts another one.
+    $display("bench: new, late, refused and repeated numbers in one cycle");
+    t = cycle + 20;
+    gen_start();
+    void'(frame(0, t, number + 36, 2, 0, 0, 8'h00));
+    void'(frame(1, t, number + 30, 2, 0, 0, 8'h00));
+    void'(frame(2, t, number + 40, 2, 0, 0, 8'h00));
+    void'(frame(3, t, number + 32, 2, 0, 0, 8'h00));
+    void'(frame(4, t, number + 44, 2, 0, 0, 8'h00));
+    void'(frame(5, t, number + 40, 2, 0, 0, 8'h00));
+    void'(frame(6, t, number + 48, 2, 0, 0, 8'h00));
+    void'(frame(7, t, number + 52, 2, 0, 0, 8'h00));
+    void'(open_frame_words(2, t + 6, number + 40, 2));
+    for (int r = 0; r < 8; r++) begin
+      at = t + 10;
+      for (int j = 0; j < 4; j++) begin
+        target = number + 8'(36 + 4 * j);
+        if ((r == 0 && j == 0) || (r == 2 && j == 1) || (r == 4 && j == 2) || (r == 5 && j == 1) || (r == 6 && j == 3))
+          continue;
+        void'(frame(r, at, target, 1, 0, 0, 8'h00));
+        at += 4;
+      end
+    end
+    void'(frame(1, t + 40, number + 52, 2, 0, 0, 8'h00));
+    void'(frame(3, t + 40, number + 32, 2, 0, 0, 8'h00));
+    events_sent += 4;
+    number += 56;
+    drain(2000);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2502,6 +2562,8 @@ module komatiite_mrg_tb;
     bit [7:0] number;
     bit [7:0] behind;
     int t;
+    int at;
+    int r;
     number = 8'h80;
     write_setting(ADDR_TIMEOUT, 96);
     commit_settings();
@@ -2527,17 +2589,19 @@ module komatiite_mrg_tb;
       t += 250;
     end
 
+    // The cancelled frame has more than 32 survivors and a wrong count, and
+    // counts in neither OVERFLOW nor FRAME_ERR
     $display("bench: a frame still open at launch is cancelled");
     random_counts(5, 20);
     event_counts[1] = -1;
     void'(send_event(t, number, 0, 0, 0));
-    gen_region(1, 8, 0);
+    gen_region(1, 40, 0);
     put_word(1, t, 1, 0, {56'h0, number});
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 34; i++)
       put_word(1, t + 1 + i, 0, 0, gen[1][i]);
-    for (int i = 3; i < 8; i++)
-      put_word(1, t + 200 + i, 0, 0, gen[1][i]);
-    put_word(1, t + 210, 0, 1, 64'd8);
+    for (int i = 34; i < 40; i++)
+      put_word(1, t + 170 + i, 0, 0, gen[1][i]);
+    put_word(1, t + 215, 0, 1, 64'd41);
     number += 4;
     t += 300;
 
@@ -2567,6 +2631,46 @@ module komatiite_mrg_tb;
     events_sent += 2;
     number += 8;
     drain(3000);
+
+    // Each of four pending events must time out 96 cycles after its own
+    // allocation plus the time-out, whatever slot it holds. Region 2i commits
+    // ten cycles before event i launches and region 2i+1 ten cycles after.
+    $display("bench: four pending events time out from their allocation");
+    t = cycle + 20;
+    gen_start();
+    for (int i = 0; i < 4; i++) begin
+      at = t + 20 * i;
+      for (int k = 0; k < 2; k++) begin
+        r = 2 * i + k;
+        gen_region(r, 2, 0);
+        put_word(r, at + k, 1, 0, {56'h0, number});
+        put_word(r, at + k + 1, 0, 0, gen[r][0]);
+        put_word(r, at + k + 2, 0, 0, gen[r][1]);
+        put_word(r, at + (k == 0 ? 182 : 202), 0, 1, 64'd2);
+      end
+      number += 4;
+    end
+    events_sent += 4;
+    drain(1000);
+
+    // Trailers commit two cycles after the pins, so the one taken exactly the
+    // time-out after the first commits in the launch cycle and counts. One
+    // cycle later its frame is cancelled.
+    $display("bench: trailers in the launch cycle and one cycle after it");
+    t = cycle + 20;
+    gen_start();
+    for (int i = 0; i < 3; i++) begin
+      gen_region(i, 2, 0);
+      put_word(i, t + i, 1, 0, {56'h0, number});
+      put_word(i, t + i + 1, 0, 0, gen[i][0]);
+      put_word(i, t + i + 2, 0, 0, gen[i][1]);
+    end
+    put_word(0, t + 6, 0, 1, 64'd2);
+    put_word(1, t + 6 + 96, 0, 1, 64'd2);
+    put_word(2, t + 6 + 97, 0, 1, 64'd2);
+    events_sent++;
+    number += 4;
+    drain(1000);
 
     $display("bench: a time-out of 150 cycles");
     write_setting(ADDR_TIMEOUT, 150);
@@ -2602,6 +2706,155 @@ module komatiite_mrg_tb;
   // ---------------------------------------------------------------------------
   // Register port
   // ---------------------------------------------------------------------------
+
+  // Reads swept across one counter increment, the trailer beat that adds to
+  // EVENTS_OUT or a late header that adds to LATE_FRAMES. Each read returns
+  // the count before or after it, and a read taken later, counted from the
+  // increment, never returns the older count.
+  task automatic sweep_counter_read(input bit late_header, inout bit [7:0] number);
+    logic [11:0] addr;
+    logic [31:0] old_count;
+    logic [31:0] data;
+    string name;
+    bit done;
+    int last_old;
+    int first_new;
+    int offset;
+    int margin;
+    int delay;
+    int t;
+    int reference;
+    addr = late_header ? ADDR_LATE : ADDR_EVENTS_OUT;
+    name = late_header ? "LATE_FRAMES" : "EVENTS_OUT";
+    margin = late_header ? GUARD : 1;
+    last_old = -1000;
+    first_new = 1000;
+
+    // Time the trailer beat of an event once
+    delay = 0;
+    if (!late_header) begin
+      t = cycle + 20;
+      gen_start();
+      for (int r = 0; r < 8; r++)
+        void'(frame(r, t, number, 1, 0, 0, 8'h00));
+      events_sent++;
+      number += 4;
+      drain(1000);
+      delay = prev_trailer_cycle - t;
+    end
+
+    for (int k = -12; k <= 8; k++) begin
+      axi_read(addr, old_count);
+      t = cycle + 20;
+      if (late_header) begin
+        put_word(0, t, 1, 0, {56'h0, number - 8'd100});
+        put_word(0, t + 1, 0, 1, 64'd0);
+      end else begin
+        gen_start();
+        for (int r = 0; r < 8; r++)
+          void'(frame(r, t, number, 1, 0, 0, 8'h00));
+        events_sent++;
+        number += 4;
+      end
+      wait_until(t + delay + k);
+      axi_read_full(addr, 1, data, done);
+      drain(1000);
+      reference = late_header ? t : prev_trailer_cycle;
+      offset = read_accept_cycle - reference;
+      if (!done) begin
+        fail($sformatf("read of %s across its increment was not completed", name));
+      end else if (data != old_count && data != old_count + 1) begin
+        fail($sformatf("%s read across its increment returns %0d, expected %0d or %0d", name, data, old_count, old_count + 1));
+      end else if (data == old_count + 1) begin
+        if (read_done_cycle < reference - 1)
+          fail($sformatf("%s read ending at cycle %0d returns the count of cycle %0d", name, read_done_cycle, reference));
+        if (offset < first_new)
+          first_new = offset;
+      end else begin
+        if (offset > margin)
+          fail($sformatf("%s read taken at cycle %0d misses the increment of cycle %0d", name, read_accept_cycle, reference));
+        if (offset > last_old)
+          last_old = offset;
+      end
+    end
+    if (last_old == -1000 || first_new == 1000)
+      stimulus_error($sformatf("the %s reads do not straddle the increment", name));
+    else if (last_old >= first_new)
+      fail($sformatf("%s reads taken %0d cycles from the increment return the new count and %0d cycles the old",
+                     name, first_new, last_old));
+    $display("bench: %s reads taken up to %0d cycles from the increment return the old count, from %0d the new",
+             name, last_old, first_new);
+  endtask
+
+  // COMMIT swept across the allocation of a slot. Set A passes every eta and
+  // set B cuts it to -50 to 50 at another depth. Region 0 allocates the slot
+  // and the others join 30 cycles later, after the COMMIT, and every part of
+  // the frame must follow the same set. A header that arrives after the write
+  // response must see set B, and a header later than one that saw set B,
+  // counted from the response, must see it too.
+  task automatic sweep_commit(inout bit [7:0] number);
+    logic [9:0] etas[7];
+    bit done;
+    bit got_new;
+    int last_old;
+    int first_new;
+    int offset;
+    int t;
+    etas = '{10'(-100), 10'(-51), 10'(-50), 10'd0, 10'd50, 10'd51, 10'd100};
+    last_old = -1000;
+    first_new = 1000;
+    for (int r = 0; r < 8; r++)
+      write_setting(ADDR_PHI + 12'(8*r), 32'h03FF0000);
+    for (int k = -4; k <= 14; k++) begin
+      write_setting(ADDR_DEPTH, 128);
+      for (int r = 0; r < 8; r++)
+        write_setting(ADDR_ETA + 12'(8*r), 32'h01FF0200);
+      commit_settings();
+      write_setting(ADDR_DEPTH, 100);
+      for (int r = 0; r < 8; r++)
+        write_setting(ADDR_ETA + 12'(8*r), {6'h0, 10'd50, 6'h0, 10'(-50)});
+
+      t = cycle + 24;
+      gen_start();
+      for (int r = 0; r < 8; r++) begin
+        gen[r].delete();
+        foreach (etas[i])
+          gen[r].push_back(candidate(fresh_pt(), etas[i], 10'(rnd())));
+        sort_gen(r);
+        void'(send_frame(r, r == 0 ? t + k : t + k + 30, number, 0, 0, 8'h00));
+      end
+      events_sent++;
+      wait_until(t);
+      open_commit_window();
+      axi_write_full(ADDR_COMMIT, 32'h1, 4'hF, 1, done);
+      settings_window_hi = cycle + 6;
+      if (!done)
+        fail("COMMIT beside an allocation was not completed");
+      drain(1000);
+
+      got_new = mon_header[15:8] == 8'd100;
+      offset = t + k - write_done_cycle;
+      if (mon_header[7:0] != number) begin
+        fail($sformatf("last frame is of event %0d, expected %0d", mon_header[7:0], number));
+      end else if (got_new) begin
+        if (offset < first_new)
+          first_new = offset;
+      end else begin
+        if (offset > 0)
+          fail($sformatf("header %0d cycles after the COMMIT response takes the old settings", offset));
+        if (offset > last_old)
+          last_old = offset;
+      end
+      number += 4;
+    end
+    if (last_old == -1000 || first_new == 1000)
+      stimulus_error("the COMMIT sweep does not straddle the allocation");
+    else if (last_old >= first_new)
+      fail($sformatf("headers %0d cycles from the COMMIT response take the new settings and %0d cycles the old",
+                     first_new, last_old));
+    $display("bench: headers up to %0d cycles from the COMMIT response take the old settings, from %0d the new",
+             last_old, first_new);
+  endtask
 
   task automatic test_registers();
     logic [31:0] data;
@@ -2719,6 +2972,17 @@ module komatiite_mrg_tb;
     void'(send_event(start, number, 0, 0, 1));
     number += 4;
     drain(3000);
+
+    $display("bench: COMMIT in each cycle around a slot allocation");
+    sweep_commit(number);
+    check_counters();
+
+    $display("bench: counter reads in each cycle around an increment");
+    for (int r = 0; r < 8; r++)
+      write_setting(ADDR_ETA + 12'(8*r), 32'h01FF0200);
+    commit_settings();
+    sweep_counter_read(0, number);
+    sweep_counter_read(1, number);
     expect_read(ADDR_STATUS, 0, "STATUS after traffic");
     check_counters();
   endtask
@@ -2825,6 +3089,10 @@ module komatiite_mrg_tb;
     model_bist_end();
     if (aborted_frames == 0)
       fail("the BIST run did not close an open frame");
+
+    // The rest of a frame left open across the run has no frame to join
+    put_word(1, cycle + 10, 0, 0, {rnd(), rnd()});
+    put_word(1, cycle + 11, 0, 1, 64'd3);
     bist_request(0);
     wait_status(1, 0, 300, "BIST done clears");
     number = first - 20;
@@ -2833,6 +3101,7 @@ module komatiite_mrg_tb;
     void'(send_event(cycle + 10, number, 0, 0, 0));
     number += 4;
     drain(1000);
+    check_counters();
 
     $display("bench: a falling request cancels a run");
     start_bist();
@@ -2948,6 +3217,20 @@ module komatiite_mrg_tb;
     tap_ir(IR_BYPASS, captured);
     tap_reset_by_tms();
     tap_expect_idcode("after five TMS ones");
+
+    // Capture and update with no shift: the instruction becomes the captured
+    // 0001, and BIST_CTRL keeps its request
+    $display("bench: scans that capture and update without shifting");
+    tap_ir(IR_BYPASS, captured);
+    tap_tms(64'b011011, 6, part);
+    tap_expect_idcode("after an instruction scan with no shift");
+    tap_ir(IR_BIST_CTRL, captured);
+    tap_tms(64'b01101, 5, part);
+    tap_tms(64'b01101, 5, part);
+    tap_dr(1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      fail("BIST_CTRL captures 1 after data scans with no shift");
+    expect_read(ADDR_STATUS, 0, "STATUS after data scans with no shift");
 
     $display("bench: trst_n with tck stopped");
     tap_ir(IR_BYPASS, captured);
