@@ -5,6 +5,7 @@ import glob
 import json
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -23,6 +24,7 @@ UTILIZATION_START = 52.0
 SLVT_LIMIT = 28.0
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
+GDS_LAYER = {"M7": 70}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 failures = []
@@ -146,6 +148,11 @@ def layer_shapes(block, layer_names):
                 elif box.getTechLayer().getName() in layer_names:
                     shapes.append((box.getTechLayer().getName(), name, "supply wire",
                                    box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for fill in block.getFills():
+        layer = fill.getTechLayer()
+        if layer.getName() in layer_names:
+            rect = fill.getRect()
+            shapes.append((layer.getName(), "fill", "fill", rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
     for term in block.getBTerms():
         for pin in term.getBPins():
             for box in pin.getBoxes():
@@ -215,9 +222,42 @@ def check_reserved_tracks(block, shapes):
             examples.setdefault(kind, f"{owner} at {microns(block, reserved[index]):.3f} um")
     counted = sum(1 for shape in shapes if shape[0] == RESERVED_LAYER)
     say(f"INFO {counted} {RESERVED_LAYER} shapes of the block checked")
-    for kind in ("signal wire", "signal via", "supply wire", "supply via", "pin", "cell pin", "cell obstruction"):
+    for kind in ("signal wire", "signal via", "supply wire", "supply via", "pin", "cell pin", "cell obstruction", "fill"):
         check(kind not in hits, f"no {kind} on or beside a reserved track"
               + (f" ({hits[kind]} found, such as {examples[kind]})" if kind in hits else ""))
+
+
+# The same tracks in the GDS, which also holds what the DEF does not, such
+# as fill. KLayout reads the GDS in a Python of its own.
+def check_gds_tracks(block, gds, selftest=False):
+    layer = block.getDataBase().getTech().findLayer(RESERVED_LAYER)
+    grid = block.findTrackGrid(layer)
+    die = block.getDieArea()
+    if layer.getDirection() != "VERTICAL" or grid is None or grid.getNumGridPatternsX() != 1:
+        check(False, f"GDS {RESERVED_LAYER} check needs one vertical track pattern")
+        return
+    first, count, step = grid.getGridPatternX(0)
+    command = [os.environ.get("PYTHON_EXE", "python3"), os.path.join(ROOT, "scripts", "gds_tracks.py"),
+               "--layer", str(GDS_LAYER[RESERVED_LAYER]), "--half-width", str(layer.getWidth() // 2),
+               "--spacing", str(layer.getSpacing()), "--every", str(RESERVED_EVERY)]
+    if selftest:
+        command.append("--selftest")
+        say(f"Reserved {RESERVED_LAYER} tracks in a faulty GDS")
+    else:
+        command += ["--gds", gds, "--tracks", f"{first},{step},{count}",
+                    "--die", f"{die.xMin()},{die.yMin()},{die.xMax()},{die.yMax()}",
+                    "--dbu", str(1.0 / block.getDbUnitsPerMicron())]
+        say(f"Reserved {RESERVED_LAYER} tracks in {gds}")
+    result = subprocess.run(command, capture_output=True, text=True)
+    verdicts = []
+    for line in result.stdout.splitlines():
+        if line.startswith(("PASS ", "FAIL ")):
+            verdicts.append(line)
+            check(line.startswith("PASS "), line[5:])
+        else:
+            say(line)
+    if result.returncode != 0 and not verdicts or result.returncode != 0 and all(v.startswith("PASS") for v in verdicts):
+        check(False, f"GDS check ran: status {result.returncode}, {result.stderr.strip()[-200:]}")
 
 
 # Bump pads: a square pad on every point of the package's array that meets the
@@ -284,7 +324,7 @@ def check_clock_slew(constraints):
     check(False, f"clock-path slew is limited ({', '.join(limits)}) and this script does not measure it")
 
 
-def run(def_file, package_file, constraints):
+def run(def_file, package_file, constraints, gds=None):
     say(f"Reading {def_file}")
     try:
         block = load(def_file)
@@ -298,6 +338,10 @@ def run(def_file, package_file, constraints):
     check_thresholds(block)
     shapes = layer_shapes(block, {RESERVED_LAYER, package["pad_layer"]})
     check_reserved_tracks(block, shapes)
+    if gds:
+        check_gds_tracks(block, gds)
+    else:
+        say(f"INFO no GDS given, so the {RESERVED_LAYER} tracks were checked in the DEF alone")
     check_bump_pads(block, shapes, package)
     check_clock_slew(constraints)
 
@@ -305,6 +349,7 @@ def run(def_file, package_file, constraints):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="routed DEF")
+    parser.add_argument("--gds", help="the routed GDS, for the reserved tracks")
     parser.add_argument("--package", default=os.path.join(ROOT, "flow", "package.json"))
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"))
     parser.add_argument("--selftest", action="store_true",
@@ -314,6 +359,11 @@ def main():
     if arguments.selftest:
         cases = os.path.join(ROOT, "tests", "cases")
         run(os.path.join(cases, "layout_faults.def"), arguments.package, os.path.join(cases, "clock_slew_limit"))
+        gds_failures = len(failures)
+        check_gds_tracks(load(os.path.join(cases, "layout_faults.def")), None, selftest=True)
+        if len(failures) != gds_failures:
+            say("LAYOUT CHECKS SELF-TEST FAIL (the GDS check missed its planted wire)")
+            sys.exit(1)
         expected = ["SLVT share", "no signal wire on or beside", "no supply wire on or beside",
                     "carries the pad's net only", "lands on its own net", "clock-path slew is limited"]
         missed = [text for text in expected if not any(text in failure for failure in failures)]
@@ -327,7 +377,7 @@ def main():
 
     if not arguments.def_file:
         parser.error("--def is needed")
-    run(arguments.def_file, arguments.package, arguments.constraints)
+    run(arguments.def_file, arguments.package, arguments.constraints, arguments.gds)
     if failures:
         say(f"LAYOUT CHECKS FAIL ({len(failures)} failed)")
         sys.exit(1)
