@@ -1,0 +1,46 @@
+# Checks beyond sign-off
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(PROJECT_ROOT)/tools/checks.mk
+
+CHECK_RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base
+FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
+FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_CPUS ?= 8-11
+CHECK_PYTHON ?= python3
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+PINNED = taskset -c $(CHECK_CPUS)
+SCRIPTS = $(PROJECT_ROOT)/scripts
+
+.PHONY: checks scan_shift reset_x_check layout_checks ir_estimate checks_selftest
+
+checks: scan_shift reset_x_check layout_checks ir_estimate
+
+scan_shift:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
+
+reset_x_check:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
+
+layout_checks:
+	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --def $(FINAL_DEF) --gds $(FINAL_GDS)
+
+# The estimate is made on the placed design, where the grid is judged first
+ir_estimate:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
+	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
+	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE)
+
+# Each self-test runs its check on a faulty input and passes when the check
+# fails there
+checks_selftest:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
+	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
+	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
+	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest
