@@ -1137,6 +1137,9 @@ module komatiite_mrg_tb;
     while (!schedules_empty() || pending.size() > 0 || launched.size() > 0 || mon_open) begin
       wait_cycles(1);
       if (cycle - start > limit) begin
+        if (mon_open)
+          fail($sformatf("the frame of event %0d has sent %0d data beats and no trailer after %0d cycles",
+                         mon_header[7:0], mon_beats, limit));
         fail($sformatf("%0d events still pending and %0d launched after %0d cycles",
                        pending.size(), launched.size(), limit));
         if (launched.size() > 0)
@@ -2256,6 +2259,18 @@ module komatiite_mrg_tb;
       wait_until(start - 100);
       random_counts(0, 94);
       void'(send_event(start, number, 1, 6, 1));
+      number += 4;
+      start += 96;
+    end
+    drain(3000);
+    check_counters();
+
+    $display("bench: eight empty events in a row, then one with candidates");
+    start = cycle + 20;
+    for (int k = 0; k < 9; k++) begin
+      wait_until(start - 100);
+      set_counts(k < 8 ? 0 : 3);
+      void'(send_event(start, number, 0, 0, 0));
       number += 4;
       start += 96;
     end
