@@ -77,7 +77,9 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 # Skew between registers that share a path, as the timer reports it
 foreach scene $scene_names {
   puts $report "\nSkew at $scene, setup and hold"
-  puts $report [with_output_to_variable text { report_clock_skew -corner $scene -digits 1 }]
-  puts $report [with_output_to_variable text { report_clock_skew -hold -corner $scene -digits 1 }]
+  with_output_to_variable text { report_clock_skew -corner $scene -digits 1 }
+  puts $report $text
+  with_output_to_variable text { report_clock_skew -hold -corner $scene -digits 1 }
+  puts $report $text
 }
 close $report

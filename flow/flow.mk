@@ -93,12 +93,27 @@ grt: cts $(RESULTS)/route_settings
 route: cts $(RESULTS)/route_settings
 	$(ORFS) $(KEEP_NETLIST) route
 
+# The ECO reads the filled route, repairs only what fails on extracted
+# wires, and hands its result to the final stage in place of the route
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
+
+eco: route $(RESULTS)/5_4_eco.odb
+
 # The final stage writes the DEF ahead of extraction, then the GDS
-final: route $(RESULTS)/final_settings
+final: eco $(RESULTS)/final_settings
 	$(ORFS) $(KEEP_NETLIST) finish
 	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_routed.py --def $(RESULTS)/6_final.def
 
 gds: final
+
+# Picture of the final layout for the documents, kept under 300 KB
+image: final
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_WIDTH=420 \
+	  IMAGE_FILE=$(PROJECT_ROOT)/doc/layout.png $(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
+	test $$(stat -c %s $(PROJECT_ROOT)/doc/layout.png) -lt 307200
 
 node:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place DESIGN=mrg_merge_node

@@ -1,0 +1,86 @@
+# Timing ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Returns the worst slack of one side, read from the timer's report
+proc worst_slack {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  regexp {worst slack \S+ (\S+)} $text -> slack
+  return $slack
+}
+
+# Returns the number of pins over a slew, capacitance or fanout limit
+proc limit_violations {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+# Extracts the routed wires and reads them for both corners
+proc extract_both_corners {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# Reports where the design stands
+proc report_state {label} {
+  set state [list [worst_slack max] [worst_slack min] [limit_violations]]
+  puts "ECO: $label setup [lindex $state 0] ps, hold [lindex $state 1] ps, [lindex $state 2] limit violations"
+  return $state
+}
+
+# Time the routed design on its own wires
+extract_both_corners 5_4_eco_before
+lassign [report_state "before repair,"] setup hold limits
+report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1 \
+  > $::env(REPORTS_DIR)/5_4_eco_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 \
+  >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
+
+# Repair only what fails, so that a clean route passes through unchanged
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+if {$setup >= 0 && $hold >= $hold_margin && $limits == 0} {
+  puts "ECO: nothing to repair"
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# Take out the fillers and repair on the extracted wires. Cells that stay
+# are locked, so that only new and resized cells move.
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+if {$limits > 0} {
+  repair_design
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Route the changed nets, fill the rows again and join the new cells to the
+# supplies
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the repaired design on its new wires
+extract_both_corners 5_4_eco_after
+report_state "after repair,"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1 \
+  > $::env(REPORTS_DIR)/5_4_eco_after.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 \
+  >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
