@@ -7,3 +7,10 @@ place-d2-first,2026-12-23,94da590,placement,-99.3,,,,,,merge loop of u_middle[1]
 place-d2,2026-12-23,03c76fb,placement,41.7,0,,,,,ideal clocks; die 139.86 x 181.98 um
 place-d1,2026-12-23,03c76fb,placement,8.7,0,,,,,ideal clocks; die 131.60 x 171.18 um
 node-alone,2026-12-23,03c76fb,placement,60.1,0,,,,,mrg_merge_node alone at NODE_FIFO_DEPTH 2
+cts-leaf,2026-12-23,bae9950,clock tree,25.2,0,15.0,,,9736,macros on tree leaves: 29 to 76 ps late at SS; 5815 hold buffers
+cts-own-x4,2026-12-23,bae9950,clock tree,29.1,0,14.9,,,9672,own BUFx4 per macro: 47 to 57 ps late; 5191 hold buffers
+cts-own-x12,2026-12-23,bae9950,clock tree,31.8,0,15.0,,,9609,own BUFx12 per macro: 3 to 13 ps late; 4282 hold buffers
+grt-pins,2026-12-23,bae9950,global route,,,,,,,DRT-0073: 1260 macro pins off the M4 tracks
+route-first,2026-12-23,41bdb29,GDS,33.8,0,6.1,0,0,9697,flow extraction; first routed GDS
+so-route-first,2026-12-23,41bdb29,sign-off slack,51.0,0,-4.4,,,,7 scan hold endpoints; scan_out without port buffers
+route-eco,2026-12-23,4faf9fd,GDS,30.7,0,19.4,0,0,9889,ECO inserted 854 hold buffers on extracted wires
