@@ -293,6 +293,21 @@ def scan_load(net):
     return None
 
 
+def reaches_port(net, port):
+    # Whether a net drives the port, directly or through the port buffer
+    for _ in range(4):
+        if net is None:
+            return False
+        if any(term.getName() == port for term in net.getBTerms()):
+            return True
+        buffers = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()
+                   and iterm.getInst().getMaster().getName().startswith("BUF")]
+        if len(buffers) != 1:
+            return False
+        net = buffers[0].findITerm("Y").getNet()
+    return False
+
+
 def check_chains(block):
     print("Scan chains")
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
@@ -315,8 +330,7 @@ def check_chains(block):
                 domains.add(clock_root(block, inst.findITerm("CLK").getNet()))
                 net = inst.findITerm("QN").getNet()
             else:
-                output = inst.findITerm("Y").getNet()
-                ended = any(t.getName() == f"scan_out[{chain}]" for t in output.getBTerms())
+                ended = reaches_port(inst.findITerm("Y").getNet(), f"scan_out[{chain}]")
                 break
         stitched.update(members)
         last = plain(members[-1]) if members else ""
