@@ -99,7 +99,9 @@ Flush and clear
 ``flush_valid`` with ``flush_tag`` comes from the list output for one cycle when it has taken all
 the pairs that its frame needs and the event's stream has not ended. Every reader stops reading
 that event, and every node ends that event at once if it is working on it, and drops every pair
-with that tag that it holds or receives afterwards, until it takes a pair with another tag. A
+with that tag that it holds or receives afterwards, until it takes a pair with another tag or
+until the other generation of the same slot is flushed. A run of events that are all flushed
+therefore never leaves every tag marked. A
 flushed node sends nothing more for the event.
 
 ``tree_clear`` from the sequencer empties every reader, node and the list output in one cycle. It

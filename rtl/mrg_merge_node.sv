@@ -132,6 +132,7 @@ module mrg_merge_node #(
     logic [COUNT_WIDTH-1:0] count_after_pop;
     logic [COUNT_WIDTH-1:0] count_next;
     logic [7:0]             flush_bits;
+    logic [7:0]             retire_bits;
 
     // Head of the FIFO
     assign head_valid[side] = (fifo_count[side] != '0) & fifo_keep[side][0];
@@ -143,6 +144,11 @@ module mrg_merge_node #(
     // Store a flushed pair as not kept and drop it at the head, to keep the flush off the
     // enables of the FIFO words
     assign flush_bits = flush_valid ? 8'(1 << flush_tag) : 8'd0;
+
+    // Forget the slot's previous generation at each flush. Its slot was released before this
+    // tag was allocated, so none of its pairs are left in flight, and a run of empty events
+    // can never leave every tag marked.
+    assign retire_bits = flush_valid ? 8'(1 << (flush_tag ^ 3'b100)) : 8'd0;
     assign accept = in_valid[side] & in_ready[side] & ~tree_clear;
     assign flushed = drop_mask[side][in_tag[side]] | flush_bits[in_tag[side]];
     assign head_dropped = (fifo_count[side] != '0) & ~fifo_keep[side][0];
@@ -168,7 +174,7 @@ module mrg_merge_node #(
         if (accept & ~flushed) begin
           drop_mask[side] <= flush_bits;
         end else begin
-          drop_mask[side] <= drop_mask[side] | flush_bits;
+          drop_mask[side] <= (drop_mask[side] & ~retire_bits) | flush_bits;
         end
       end
     end
