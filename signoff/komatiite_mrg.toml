@@ -1,14 +1,18 @@
 include = "signoff/komatiite_mrg.limits.toml"
 design = "design.json"
 
+# reg_clk is divided from the source of clk, so its edges keep a fixed phase to clk's
+related_clocks = [["clk", "reg_clk"]]
+
 # The final layout by default; -D layout=3_place judges the placed design while working
 [vars]
 layout = "6_final"
+results = "build/flow/results/asap7/komatiite_mrg/base"
 
 [files]
-synth = "build/flow/results/asap7/komatiite_mrg/base/1_2_yosys.v"
-def = "build/flow/results/asap7/komatiite_mrg/base/$layout.def"
-gds = "build/flow/results/asap7/komatiite_mrg/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/$layout.def"
+gds = "$results/6_final.gds"
 
 # Scan is stitched in the layout, and scan_out is gated by test_mode there
 [[inserted]]
@@ -60,3 +64,25 @@ name = ["rgn_*", "axil_*", "list_*", "rst_n", "reg_rst_n", "scan_en", "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Register port: responses are always OKAY and unused data bits are never read
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "the register port answers every transfer with OKAY, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wstrb", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "wstrb is ignored and no register has bits 15 to 10 or 31 to 26, as the register map states"
+
+# Crossings with the TAP's tck domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request_q"]
+reason = "BIST request level from the TAP into the core's two-flop synchronizer, which resets to 1"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q", "u_mbist.fail_q", "u_mbist.pass_q", "u_mbist.run_q"]
+reason = "BIST status levels into the TAP's two-flop synchronizers, read only at Capture-DR"
