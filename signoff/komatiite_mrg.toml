@@ -1,4 +1,4 @@
-include = "signoff/komatiite_mrg.limits.toml"
+include = ["signoff/komatiite_mrg.limits.toml", "signoff/komatiite_mrg.power.toml"]
 design = "design.json"
 
 # reg_clk is divided from the source of clk, so its edges keep a fixed phase to clk's
