@@ -13,3 +13,8 @@ run. Each record below gives the cause, the fix and the figures before and after
      - Decided
    * - ``01-fifo-depth.rst``
      - ``NODE_FIFO_DEPTH`` = 1, from the synthesized cell count at each depth
+   * - ``02-macro-clock.rst`` to ``05-eco-hold.rst``
+     - the clock plan of the macros, macro pins on tracks, the first routed layout, the ECO hold
+       repair
+   * - ``06-first-signoff.rst``
+     - the first whole sign-off run and its misses
