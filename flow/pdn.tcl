@@ -45,7 +45,7 @@ add_pdn_stripe -grid core -layer M8 -nets {VSS VDD VSS} -width 1.0 -spacing 1.0 
 add_pdn_stripe -grid core -layer M9 -nets {VSS VDD VSS} -width 1.0 -spacing 1.0 -pitch 6.0 -offset 0.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -min_width_layers {M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -min_width_layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids: M5 straps across each staging macro join its M4 supply pins
@@ -66,5 +66,5 @@ foreach orientation {MY R0} {
   add_pdn_stripe -grid macro_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 \
     -offset [free_track_offset $left 0.5] -starts_with POWER
   add_pdn_connect -grid macro_$orientation -layers {M4 M5}
-  add_pdn_connect -grid macro_$orientation -layers {M5 M8} -min_width_layers {M7} -cut_pitch 0.078
+  add_pdn_connect -grid macro_$orientation -layers {M5 M8} -min_width_layers {M6 M7} -cut_pitch 0.078
 }
