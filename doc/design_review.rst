@@ -86,14 +86,17 @@ First review
        alone.
      - VSS straps about twice as wide as VDD's on M8 and M9. The grid is modelled at the
        floorplan against 2.4% at the workload's power.
-     - the drop estimate on the placed design, then sign-off's ir check on the routed design
+     - the drop estimate on the placed design (``scripts/ir_estimate``), then sign-off's ir check
+       on the routed design; the estimate reads 2.76% on VDD and 3.14% on VSS, a miss that stands
+       on the pending list
    * - 10
      - serious
      - The third bump column lies on or just inside the east edge, and its 16 um pads cover M9
        straps of both nets.
      - Bumps whose centre lies on the die feed the block, and under a pad that overlaps the die
        M9 carries only that pad's net.
-     - the layout check of the M9 under every pad
+     - ``scripts/layout_checks.py`` on the routed layout (12 pads meet the die, each with its own
+       net only), passing
    * - 11
      - serious
      - Merging the held pair after the tail comparison put three 17-bit comparisons in the loop,
@@ -107,7 +110,8 @@ First review
        ``trst_n`` low and ``tck`` stopped.
      - The TAP's state, instruction register and ``tdo_en`` reset asynchronously from
        ``trst_n``, and the ``tck`` domain stays out of the scan chains.
-     - ``test=tap`` (``trst_n`` with ``tck`` stopped), the four-state reset check
+     - ``test=tap`` (``trst_n`` with ``tck`` stopped), ``scripts/reset_x_check`` on the RTL and
+       the routed netlist with ``tck`` stopped, passing
    * - 13
      - minor
      - With the macro's pins on its west edge in R0, both columns faced away from the channel.
@@ -168,15 +172,14 @@ Second review
      - ``mrg_reset_sync`` is two plain flops on D, so assertion is synchronous too, and the
        minimum reset lengths count these cycles.
      - ``test=reset_transfer`` (``reg_rst_n`` in each cycle of a write and a ``COMMIT``), the
-       sign-off crossings check, passing in the bench
+       sign-off crossings check (run ``so-full-1``), passing
    * - 20
      - serious
      - In a capture cycle the register domain is clocked from ``clk`` through the clock mux, and
        no mode timed the paths between the two domains for hold.
      - The shift-mode constraints set ``test_mode`` to 1 and leave ``scan_en`` free, so shift
        and capture paths are timed for setup and hold.
-     - sign-off timing in mode ``shift``; the early run's sdc and constrained checks pass on the
-       placed design
+     - sign-off slack in mode ``shift`` at SS, TT and FF (run ``so-full-1``), passing
    * - 21
      - serious
      - After a pause of 40 events, or a core reset against traffic at event 180, valid events
@@ -211,6 +214,15 @@ Changes during implementation
        transfer was lost.
      - The outputs are gated by the synchronized reset.
      - ``test=resets``, ``test=reset_together``, ``test=reset_transfer``, passing
+
+   * - 24
+     - serious
+     - Eight events in a row with no survivors are each flushed with their header. The nodes kept
+       every flushed tag marked until they took a pair of another tag, so all eight tags stayed
+       marked, the ninth event was dropped and its frame never ended.
+     - A flush also clears the mark of the other generation of its slot, whose pairs are no
+       longer in flight.
+     - ``test=frames`` (eight empty events, then one with candidates), passing
 
 Known misses
 ------------
