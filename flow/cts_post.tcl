@@ -43,11 +43,14 @@ proc driver_of {net} {
   return ""
 }
 
-# Give each macro a clock buffer of its own, fed from the net above the
+# Give each macro a clock buffer of its own, fed from two levels above the
 # nearest ungated leaf of the register tree and placed between its two clock
 # pins. Each pin loads 25 fF. Hung on the leaf itself, the macros came 30 to
 # 75 ps after the flops that feed them, and hold into the macros needed three
-# buffers on each input. A BUFx12 brings them level with the flops.
+# buffers on each input. A BUFx12 one level up brought them level with the
+# flops. Two levels up they come up to 12 ps before the mean flop, which
+# eases hold into the macros, and which the write paths' setup and the read
+# data's 218 ps clock-to-output easily spare.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
@@ -84,8 +87,15 @@ dict for {inst_name pins} $macros {
       set best_distance $distance
     }
   }
-  set leaf_buffer [[driver_of $best] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
+  set feed $best
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[driver_of $feed] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  set parent $feed
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
