@@ -15,3 +15,5 @@ route-first,2026-12-23,41bdb29,GDS,33.8,0,6.1,0,0,9697,flow extraction; first ro
 so-route-first,2026-12-23,41bdb29,sign-off slack,51.0,0,-4.4,,,,7 scan hold endpoints; scan_out without port buffers
 route-eco,2026-12-23,4faf9fd,GDS,30.7,0,19.4,0,0,9889,ECO inserted 854 hold buffers on extracted wires
 so-full-1,2026-12-23,b4b5fc6,sign-off,45.3,0,1.4,,464,9833,21 checks pass; parasitics names; M6.W.2; stale netlist against the node fix
+aim-eco15,2026-12-23,4faf9fd,sign-off slack,38.2,0,-2.0,0,0,,trial: macro clocks two levels up; 2 scan hold endpoints
+aim-eco25,2026-12-23,4faf9fd,sign-off slack,38.2,0,-0.1,0,0,,trial: ECO margin 25 ps added 7183 hold buffers; nets at $ names unannotated
