@@ -76,13 +76,14 @@ what = "unread_input"
 names = ["axil_wstrb", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "wstrb is ignored and no register has bits 15 to 10 or 31 to 26, as the register map states"
 
-# Crossings with the TAP's tck domain
+# Crossings with the TAP's tck domain, under the plain cell names that the
+# layout gives (u_tap.request_q is u_tap_request_q)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.request_q"]
+from = ["u_tap_request_q"]
 reason = "BIST request level from the TAP into the core's two-flop synchronizer, which resets to 1"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done_q", "u_mbist.fail_q", "u_mbist.pass_q", "u_mbist.run_q"]
+from = ["u_mbist_done_q", "u_mbist_fail_q_*", "u_mbist_pass_q", "u_mbist_run_q"]
 reason = "BIST status levels into the TAP's two-flop synchronizers, read only at Capture-DR"
