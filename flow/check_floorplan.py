@@ -99,7 +99,7 @@ def check_macros(block, settings):
     macros = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
-            region = int(re.search(r"\[(\d+)\]", plain(inst.getName())).group(1))
+            region = int(re.search(r"u_staging\D*(\d+)", plain(inst.getName())).group(1))
             macros[region] = inst
     check(sorted(macros) == list(range(8)), f"one macro for each of the regions 0 to 7 ({len(macros)} found)")
     if sorted(macros) != list(range(8)):

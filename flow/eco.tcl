@@ -1,8 +1,20 @@
 # Timing ECO on the routed design
 
+# Load the routed design with the constraints of one mode. The mode's file
+# is read afresh with the tree built, so that its port budgets follow the
+# tree, and the flow keeps scan_en free in functional mode as before.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+if {$::env(ECO_MODE) eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set stem 5_4_eco_$::env(ECO_MODE)
 
 # Returns the worst slack of one side, read from the timer's report
 proc worst_slack {side} {
@@ -36,23 +48,22 @@ proc report_state {label} {
 }
 
 # Time the routed design on its own wires
-extract_both_corners 5_4_eco_before
-lassign [report_state "before repair,"] setup hold limits
+extract_both_corners ${stem}_before
+lassign [report_state "$::env(ECO_MODE) mode before repair,"] setup hold limits
 report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1 \
-  > $::env(REPORTS_DIR)/5_4_eco_before.rpt
+  > $::env(REPORTS_DIR)/${stem}_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 \
-  >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
+  >> $::env(REPORTS_DIR)/${stem}_before.rpt
 
 # Repair only what fails, so that a clean route passes through unchanged
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 if {$setup >= 0 && $hold >= $hold_margin && $limits == 0} {
-  puts "ECO: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  puts "ECO: nothing to repair in $::env(ECO_MODE) mode"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
 }
 
-# Take out the fillers and repair on the extracted wires. Cells that stay
-# are locked, so that only new and resized cells move.
+# Take out the fillers and repair on the extracted wires
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
@@ -71,16 +82,16 @@ global_route -end_incremental
 
 # Route the changed nets, fill the rows again and join the new cells to the
 # supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # Time the repaired design on its new wires
-extract_both_corners 5_4_eco_after
-report_state "after repair,"
+extract_both_corners ${stem}_after
+report_state "$::env(ECO_MODE) mode after repair,"
 report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1 \
-  > $::env(REPORTS_DIR)/5_4_eco_after.rpt
+  > $::env(REPORTS_DIR)/${stem}_after.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 \
-  >> $::env(REPORTS_DIR)/5_4_eco_after.rpt
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  >> $::env(REPORTS_DIR)/${stem}_after.rpt
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

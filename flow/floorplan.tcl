@@ -1,6 +1,5 @@
 # Floorplan
 
-source $::env(FLOW_DIR)/rename.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
 source $::env(FLOW_DIR)/floorplan_size.tcl
 source $::env(FLOW_DIR)/pins.tcl

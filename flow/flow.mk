@@ -94,9 +94,17 @@ route: cts $(RESULTS)/route_settings
 	$(ORFS) $(KEEP_NETLIST) route
 
 # The ECO reads the filled route, repairs only what fails on extracted
-# wires, and hands its result to the final stage in place of the route
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# wires in functional mode and then in shift mode, and hands its result to
+# the final stage in place of the route. The layout steps time functional
+# mode alone, so hold in shift mode (scan_in into the register domain,
+# which the clock mux clocks later) is first seen here.
+ECO = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl $(CONSTRAINTS)
+	rm -f $@
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_3_fillcell.odb \
+	  ECO_OUTPUT=5_4_eco_func.odb ECO_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_func.sdc
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb \
+	  ECO_OUTPUT=5_4_eco.odb ECO_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_shift.sdc
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 

@@ -24,7 +24,7 @@ set channel [expr {round($::env(MACRO_CHANNEL_UM) * $dbu / $site_width) * $site_
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    if {![regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> region]} {
+    if {![regexp {u_staging[^0-9]*([0-9]+)} [$inst getName] -> region]} {
       utl::error FLW 711 "macro [$inst getName] names no region"
     }
     dict set macros $region $inst

@@ -15,7 +15,7 @@ proc scan_flops {} {
       if {[string match fakeregfile* $master]} {
         continue
       }
-      if {[string match u_core_rst.* $name] || [string match u_reg_rst.* $name]} {
+      if {[regexp {^u_(core|reg)_rst[._]} $name]} {
         continue
       }
       if {![regexp {^(DFFHQN|SDFH)x[0-9]+_ASAP7_75t_} $master]} {
@@ -49,7 +49,7 @@ proc clock_source {iterm} {
     if {$driver eq ""} {
       return ""
     }
-    if {[string match u_reg_clk_mux.* [$driver getName]]} {
+    if {[string match u_reg_clk_mux* [$driver getName]]} {
       return reg_clk
     }
     set master [[$driver getMaster] getName]
