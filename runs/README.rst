@@ -18,3 +18,7 @@ run. Each record below gives the cause, the fix and the figures before and after
        repair
    * - ``06-first-signoff.rst``
      - the first whole sign-off run and its misses
+   * - ``07-hold-correlation.rst``
+     - the hold figures of the flow against sign-off's
+   * - ``08-second-signoff.rst``
+     - the second whole sign-off run: the node fix, the cell names and the grid's M6 pads
