@@ -150,7 +150,7 @@ Floorplan
 
 The outline is 1.3 times as high as it is wide, and the core is sized so that standard cells after
 the scan swap, taps included, and the eight macros fill 52% of it. At depth 1 this gives a die of
-131.60 x 171.18 um with a core of 127.28 x 166.86 um, 2.16 um inside the die on each side. The
+131.868 x 171.450 um with a core of 127.548 x 167.130 um, 2.16 um inside the die on each side. The
 cells take about 8,800 um2 and the macros 2,247 um2.
 
 Data flows from west to east. The eight macros stand in four rows of two in the west third of the
@@ -193,7 +193,7 @@ M5 straps join its M4 supply pins to the mesh.
 
 Supply enters at the bumps: a 50 um array with its first bump 25 um from the lower-left corner of
 the die in both directions, rows alternating VDD and VSS from the lowest row, which is VDD, and a
-16 um pad on M9 at each bump. ``flow/package.json`` records this. On the 131.60 x 171.18 um die,
+16 um pad on M9 at each bump. ``flow/package.json`` records this. On the 131.868 x 171.450 um die,
 bumps whose centre lies on the die feed the block: six VDD bumps (rows at 25 and 125 um, columns
 at 25, 75 and 125 um) and three VSS bumps (row at 75 um). The pads of the VSS row at 175 um
 overlap the top of the die without feeding it, and M9 under them carries VSS only. VSS has half
@@ -226,3 +226,14 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers, so they follow the clock tree. Every
 port is driven by a BUFx4 and loaded with 10 fF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d174371``, the last change that a run called for (the merge node's
+flushed-tag fix, found by the testbench). With it the testbench reaches 99.4% of the RTL's lines
+and 98.0% of its branches, and the netlists pass every bench run from random and all-ones starts.
+The outline that 52% utilization gives at this RTL is a die of 131.868 x 171.450 um with a core of
+127.548 x 167.130 um, 2.16 um inside the die. The outline joins the limits with the freeze. A
+later change of the RTL needs a reason from a report, a review or a failing test, and is recorded
+in ``runs/``.
