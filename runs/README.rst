@@ -22,3 +22,5 @@ run. Each record below gives the cause, the fix and the figures before and after
      - the hold figures of the flow against sign-off's
    * - ``08-second-signoff.rst``
      - the second whole sign-off run: the node fix, the cell names and the grid's M6 pads
+   * - ``09-third-signoff.rst``
+     - the third whole sign-off run: parasitics, power and drop measured, 25 checks passing

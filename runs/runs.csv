@@ -18,3 +18,4 @@ so-full-1,2026-12-23,b4b5fc6,sign-off,45.3,0,1.4,,464,9833,21 checks pass; paras
 aim-eco15,2026-12-23,4faf9fd,sign-off slack,38.2,0,-2.0,0,0,,trial: macro clocks two levels up; 2 scan hold endpoints
 aim-eco25,2026-12-23,4faf9fd,sign-off slack,38.2,0,-0.1,0,0,,trial: ECO margin 25 ps added 7183 hold buffers; nets at $ names unannotated
 so-full-2,2026-12-24,3f3cc75,sign-off,38.7,0,-38.3,,21,9698,gatesim and rtl pass; parasitics names; V7.M7.EN.1; hold on chain 15 and one macro
+so-full-3,2026-12-24,04d239a,sign-off,36.0,0,16.2,,21,9733,25 checks pass; ir 8.36/8.60% with 7.4 mW a macro; V7.M7.EN.1
