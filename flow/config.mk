@@ -42,6 +42,7 @@ export MACRO_CHANNEL_UM = 12.96
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PDN_M5_PITCH ?= 2.688
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
