@@ -38,6 +38,34 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Give each via from M7 to M8 an M7 pad that encloses its cuts by 11 nm at
+# both ends. The grid builder draws these vias with no M7 enclosure and
+# relies on the pad of the via from M6 below, which is shorter where that
+# via has fewer cuts (V7.M7.EN.1). The pad keeps the minimum width.
+set m7 [[ord::get_db_tech] findLayer M7]
+set padded 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    set pads {}
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via7_8* [[$box getBlockVia] getName]]} {
+        continue
+      }
+      set params [[$box getBlockVia] getViaParams]
+      set x_in [$params getXTopEnclosure]
+      set y_in [$params getYTopEnclosure]
+      set enclosure 11
+      lappend pads [list [expr {[$box xMin] + $x_in}] [expr {[$box yMin] + $y_in - $enclosure}] \
+        [expr {[$box xMax] - $x_in}] [expr {[$box yMax] - $y_in + $enclosure}]]
+    }
+    foreach pad $pads {
+      odb::dbSBox_create $wire $m7 {*}$pad STRIPE
+      incr padded
+    }
+  }
+}
+puts "Grid: $padded M7 pads under the vias to M8"
+
 # The grid is built before the reserved M7 tracks are blocked, because the
 # router's blockages make the grid builder drop every via stack. The straps
 # stand between the reserved tracks by construction, and the floorplan check
