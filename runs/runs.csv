@@ -19,3 +19,6 @@ aim-eco15,2026-12-23,4faf9fd,sign-off slack,38.2,0,-2.0,0,0,,trial: macro clocks
 aim-eco25,2026-12-23,4faf9fd,sign-off slack,38.2,0,-0.1,0,0,,trial: ECO margin 25 ps added 7183 hold buffers; nets at $ names unannotated
 so-full-2,2026-12-24,3f3cc75,sign-off,38.7,0,-38.3,,21,9698,gatesim and rtl pass; parasitics names; V7.M7.EN.1; hold on chain 15 and one macro
 so-full-3,2026-12-24,04d239a,sign-off,36.0,0,16.2,,21,9733,25 checks pass; ir 8.36/8.60% with 7.4 mW a macro; V7.M7.EN.1
+route-shift-eco,2026-12-24,04d239a,GDS,25.8,0,16.2,0,0,,shift-mode ECO: 409 hold buffers on scan_in into the register domain
+route-via-pads,2026-12-24,bd4a871,GDS,40.8,0,18.7,0,0,9889,M7 pads under the vias to M8; ECO 563 and 124 hold buffers
+so-via-pads,2026-12-24,bd4a871,sign-off slack,48.9,0,18.0,,0,,slack and electrical pass; DRC clean on 51 of 252 windows
