@@ -24,3 +24,5 @@ run. Each record below gives the cause, the fix and the figures before and after
      - the second whole sign-off run: the node fix, the cell names and the grid's M6 pads
    * - ``09-third-signoff.rst``
      - the third whole sign-off run: parasitics, power and drop measured, 25 checks passing
+   * - ``10-shift-eco-via-pads.rst``
+     - the ECO in shift mode and the M7 pads of the grid's vias to M8
