@@ -87,8 +87,8 @@ First review
      - VSS straps about twice as wide as VDD's on M8 and M9. The grid is modelled at the
        floorplan against 2.4% at the workload's power.
      - the drop estimate on the placed design (``scripts/ir_estimate``), then sign-off's ir check
-       on the routed design; the estimate reads 2.76% on VDD and 3.14% on VSS, a miss that stands
-       on the pending list
+       on the routed design; the estimate reads 2.25% on VDD and 2.71% on VSS on the routed
+       layout (run ``so-full-5``), a miss on VSS that stands on the pending list
    * - 10
      - serious
      - The third bump column lies on or just inside the east edge, and its 16 um pads cover M9

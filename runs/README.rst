@@ -26,3 +26,5 @@ run. Each record below gives the cause, the fix and the figures before and after
      - the third whole sign-off run: parasitics, power and drop measured, 25 checks passing
    * - ``10-shift-eco-via-pads.rst``
      - the ECO in shift mode and the M7 pads of the grid's vias to M8
+   * - ``11-final-signoff.rst``
+     - the whole sign-off runs on the final layout: 26 checks pass, the drop and the period open

@@ -22,3 +22,5 @@ so-full-3,2026-12-24,04d239a,sign-off,36.0,0,16.2,,21,9733,25 checks pass; ir 8.
 route-shift-eco,2026-12-24,04d239a,GDS,25.8,0,16.2,0,0,,shift-mode ECO: 409 hold buffers on scan_in into the register domain
 route-via-pads,2026-12-24,bd4a871,GDS,40.8,0,18.7,0,0,9889,M7 pads under the vias to M8; ECO 563 and 124 hold buffers
 so-via-pads,2026-12-24,bd4a871,sign-off slack,48.9,0,18.0,,0,,slack and electrical pass; DRC clean on 51 of 252 windows
+so-full-4,2026-12-24,0b48981,sign-off,46.5,0,18.0,,47,9767,M5 pitch 2.688; 25 checks pass; ir open; V7.M7.EN.1 47
+so-full-5,2026-12-24,e885869,sign-off,48.9,0,18.0,,0,9819,26 checks pass; open ir and goals; estimate VDD 2.25% VSS 2.71% routed
