@@ -14,9 +14,11 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The staging macro's Liberty view carries its own clock and access power,
+# which at the workload is above the 1.5 mW a macro that the specification
+# counts, so nothing is added to it
 [power]
 corner = "SS"
-macro_mw = { fakeregfile_128x64 = 1.5 }
 
 # Functional mode clocks
 [[timing.clock]]
@@ -74,10 +76,19 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# 96 cycles at a node FIFO depth of two or more, 144 at depth one (Size);
+# the design is at depth one
 [[goal]]
 figure = "bench_event_period_cycles"
-max = 96
+max = 144
 
 [[goal]]
 figure = "bench_first_out_latency_cycles"
 max = 15
+
+# Outline fixed at RTL freeze: 131.868 x 171.450 um, 1.3 high to 1 wide,
+# from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22608.0
+max = 22609.5
