@@ -2,6 +2,7 @@
 
 module mrg_sram_128x64 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -10,10 +11,31 @@ module mrg_sram_128x64 (
   output logic [63:0] rd_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each clock pin of the macro costs energy on every edge, whether or not
+  // the port is enabled, so each port's clock runs only in the cycles that
+  // it reads or writes. The macro holds its read data between read clocks.
+  // Scan shift runs both clocks.
+  mrg_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (rd_en),
+    .test_en   (test_en),
+    .gated_clk (read_clk)
+  );
+
+  mrg_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (wr_en),
+    .test_en   (test_en),
+    .gated_clk (write_clk)
+  );
+
   // Write whole words, so the mask is tied high
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (rd_en),
     .wen_in    (wr_en),
     .raddr_in  (rd_addr),

@@ -41,6 +41,7 @@ module mrg_staging (
 
   mrg_sram_128x64 u_sram (
     .clk     (clk),
+    .test_en (test_en),
     .wr_en   (sram_wr_en),
     .wr_addr (sram_wr_addr),
     .wr_data (sram_wr_data),

@@ -24,7 +24,7 @@ module fakeregfile_128x64 (
   end
 
   // Read at the clock edge, and hold the word while ren_in is low. Both
-  // clocks are one net in this design, so a read of the address being
+
   // written in the same cycle returns unknown data.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
