@@ -44,21 +44,20 @@ proc driver_of {net} {
 }
 
 # Give each macro a clock buffer of its own, fed from two levels above the
-# nearest ungated leaf of the register tree and placed between its two clock
-# pins. Each pin loads 25 fF. Hung on the leaf itself, the macros came 30 to
-# 75 ps after the flops that feed them, and hold into the macros needed three
-# buffers on each input. A BUFx12 one level up brought them level with the
-# flops. Two levels up they come up to 12 ps before the mean flop, which
-# eases hold into the macros, and which the write paths' setup and the read
-# data's 218 ps clock-to-output easily spare.
+# nearest ungated leaf of the register tree and placed beside the macro's
+# clock pins, and hang the macro's read and write clock gates on it, next to
+# their pins. Each macro clock pin loads 25 fF. Hung on the leaf itself, the
+# macros came 30 to 75 ps after the flops that feed them, and hold into the
+# macros needed three buffers on each input. Fed from two levels up, the
+# buffer and the gate bring the macros level with the flops.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set leaves {}
 set macros {}
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin net_name
-  dict lappend macros $inst_name [list $pin $net_name]
+  lassign $entry inst_name pin net_name gate_name
+  dict lappend macros $inst_name [list $pin $net_name $gate_name]
 }
 set index 0
 dict for {inst_name pins} $macros {
@@ -70,6 +69,9 @@ dict for {inst_name pins} $macros {
       utl::error FLW 752 "the tree of $net_name has no ungated leaf"
     }
   }
+  # The clock pins lie on the edge that faces the channel: step out of the
+  # macro and its halo on that side
+  set box [$inst getBBox]
   set x 0
   set y 0
   foreach entry $pins {
@@ -77,11 +79,19 @@ dict for {inst_name pins} $macros {
     incr x [expr {$pin_x / [llength $pins]}]
     incr y [expr {$pin_y / [llength $pins]}]
   }
+  set step [expr {round(2.0 * $dbu)}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set outside [expr {[$box xMin] - $step}]
+    set side -1
+  } else {
+    set outside [expr {[$box xMax] + $step}]
+    set side 1
+  }
   set best ""
   set best_distance 0
   foreach leaf [dict get $leaves $net_name] {
     lassign [[driver_of $leaf] getAvgXY] ok leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set distance [expr {abs($leaf_x - $outside) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -102,11 +112,19 @@ dict for {inst_name pins} $macros {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   foreach entry $pins {
-    [$inst findITerm [lindex $entry 0]] connect $net
+    lassign $entry pin net_name gate_name
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $net
+    lassign [[$inst findITerm $pin] getAvgXY] ok pin_x pin_y
+    set width [[$gate getMaster] getWidth]
+    set gate_x [expr {$side < 0 ? $outside - $width : $outside}]
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
   }
-  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+  set buffer_x [expr {$side < 0 ? $outside - [$buffer_master getWidth] : $outside}]
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock: %s on clkbuf_macro_%d, fed from %s (%.1f um away)" $inst_name $index \
+  puts [format "Clock: %s gates on clkbuf_macro_%d, fed from %s (%.1f um away)" $inst_name $index \
     [$parent getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }

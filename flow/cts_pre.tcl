@@ -4,22 +4,37 @@
 # platform's estimate is more than twice as resistive.
 set_wire_rc -clock -layer M5
 
-# Take the staging macros off clk before the tree is built. The tree builder
-# would otherwise give them a tree of their own that arrives well before the
-# flops. cts_post.tcl hangs them on a leaf of the register tree.
+# Take the staging macros' clock gates off clk before the tree is built. Each
+# macro clock pin is driven by a clock gate of its own (read and write). The
+# tree builder would otherwise balance the gates with the flops, so that the
+# macros come one gate delay late. cts_post.tcl hangs each macro's two gates
+# on a buffer of their own, fed from higher up the register tree.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
+    set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
       utl::error FLW 751 "[$inst getName]/$pin has no clock"
     }
-    lappend ::macro_clock_pins [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 753 "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 754 "clock gate [$gate getName] has no clock"
+    }
+    lappend ::macro_clock_pins [list [$inst getName] $pin [$clock_net getName] [$gate getName]]
+    $clock_pin disconnect
   }
 }
-puts "Clock: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+puts "Clock: [llength $::macro_clock_pins] macro clock gates taken off the tree"
