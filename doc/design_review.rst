@@ -224,9 +224,140 @@ Changes during implementation
        longer in flight.
      - ``test=frames`` (eight empty events, then one with candidates), passing
 
+Gated staging macro clocks
+--------------------------
+
+After the RTL freeze each staging macro's read and write clocks were gated by that port's enable,
+through two ``mrg_clock_gate`` instances in ``mrg_sram_128x64`` with ``scan_en`` as test enable,
+because the sixteen macro clock pins took 45.7 mW of the 78.1 mW measured at the workload. The
+cases below were worked through the changed wrapper, the clock tree hooks and the first layout
+built with them. Timing figures of that layout come from the flow's reports, or from static timing
+on the flow's extraction where stated, and are not sign-off figures. Offsets of the macros are
+their clock arrival at the slow corner against the mean flop, from the flow's clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 25
+     - no change
+     - A port's clock now stops between accesses. A consumer of ``rd_data`` in a cycle that
+       follows one without ``rd_en`` would need the macro to hold its last word. The macro's
+       Liberty view does not state that (its only arc to ``rdata_out`` is from ``rclk``), and the
+       kit's own model drives unknown data at a clock edge without an enable.
+     - None needed. The reader loads ``rd_data`` only in the cycle after its own read
+       (``reading``), and the collar compares only in the cycle after a BIST read
+       (``compare_valid``). With the gate the macro sees no edge between reads, so the word is
+       held more surely than before.
+     - ``staging_tb`` (word held after the read), every bench run, passing
+   * - 26
+     - no change
+     - A read and a write of one address in one cycle open both gates, and the macro sees both
+       edges as it did on one clock net. The kit states no outcome, and the bench model returns
+       unknown data.
+     - None needed, because the design never does it. The front end shows the reader a survivor
+       count one cycle behind the write index, so a word is read one edge after its write at the
+       earliest, and the BIST reads and writes in alternate cycles. Reads beside a write of another
+       address are common (3,738 in ``test=workload``).
+     - the twelve bench runs on a macro model that stops at such a read, none seen (that model is
+       not in the repository, see Known misses)
+   * - 27
+     - no change
+     - March C- runs through both ports of all eight macros at once, and the collar compares one
+       cycle after each read. A BIST read whose gate stayed closed would be compared against a
+       stale word.
+     - None needed. The staging mux gives the BIST enables to the gate and to the macro alike, so
+       every BIST access gets its edge. In every March cycle the eight macros all read or all
+       write, so at most 8 of the 16 macro clock pins switch in a cycle, against 16 before.
+     - ``mbist_tb`` with eight collars (full, cancelled and reset runs), stuck bits in macros 3 and
+       6 found, an unexpected fault seen to fail the bench, ``staging_tb``, ``test=bist``, passing
+   * - 28
+     - no change
+     - In scan shift ``scan_en`` forces both gates on, and the macros are clocked in every shift
+       cycle with whatever enables, addresses and data the shifting flops give. In capture the
+       gates follow the enables. ``test_mode`` does not reach the gates.
+     - None needed. Shift gives the macros what the ungated clocks gave them, and their outputs
+       reach only reader buffers and collar flops, which take ``SI`` in shift. The new ``SE`` and
+       ``ENA`` paths are timed in mode ``shift``, where ``scan_en`` is free.
+     - ``scripts/scan_shift`` on the final netlist, sign-off slack in mode ``shift`` at SS, TT
+       and FF, on the layout with gated macro clocks
+   * - 29
+     - no change
+     - The macro clock now passes a buffer and a gate, and the macro needs 50 ps of hold on every
+       input at every corner. On the first gated layout the macros came 18 to 38 ps after the mean
+       flop, against 16 to 0 ps before it on the last ungated layout, so hold into the macros
+       rests on hold buffers.
+     - None beyond row 30, which brings the macros level again. The hold repair covered the late
+       clock: the flow's worst hold is +15.0 ps (+18.7 ps before), with 8,519 hold buffers
+       (8,941 before), and no macro input is among the ten worst paths.
+     - sign-off slack in modes ``func`` and ``shift`` at every corner, hold at FF on the macro
+       inputs
+   * - 30
+     - minor
+     - Each macro's two gates hang on a BUFx4 fed from two buffer levels above the nearest
+       ungated leaf. In the new tree that is a second-level net (``clknet_2_*``), so eight buffers
+       with 2 to 21 um of wire load the top of a tree that was already balanced. Flop skew at slow
+       rose from 25.7 to 48.9 ps. The tree was built with 33.8 ps (21.3 ps before), and on a copy
+       of it about 11 ps went when the buffers were taken off. The macros are 18 to 38 ps late,
+       not level as the comment in ``flow/cts_post.tcl`` says. The ICGx2 drives each 25 fF clock
+       pin with a 148 ps edge at SS (60 ps before), over the 60 ps that the tree keeps at its
+       sinks, and the macro's Liberty view is independent of clock slew, so no timing check sees
+       it. Hanging the gates straight on that net brought the macros level on the copy, but flop
+       skew rose to 68 ps and the edge stayed near 160 ps.
+     - Size the sixteen gates to ICGx5_ASAP7_75t_L when they are hung, make the macro buffer a
+       BUFx8 placed beside the driver of its feed net so that the wire to the macro hangs on the
+       buffer, and correct the comment. On the copy, before legalization, this put the macros at
+       -20 to +6 ps (-17 to +5 ps at fast), flop skew back at 40 ps and a 52 ps edge at the
+       macro pins.
+     - the flow's clock report (``4_cts_clock.rpt``) on the layout with the fix, for macro
+       offsets and flop skew, and the slew at the macro clock pins
+   * - 31
+     - no change
+     - The gate latches its enable while ``clk`` is low, so the enable must arrive before the
+       rising edge at the gate's own clock pin. That pin sits at the macro buffer, about 60 ps
+       ahead of the flops that launch the enable, and ICGx2 needs 54 ps of setup at SS. The read
+       enable is the reader's read decision (slot state, commit, launch and buffer room) through
+       the BIST mux, 14 cells from ``current``. The write enable is the front end's ``wr_en`` flop
+       or the BIST's.
+     - None needed. On the flow's extraction of the first gated layout the worst read gate enable
+       has +112.8 ps of setup at SS (the worst ``ren_in`` had +179.4 ps before, by the same
+       method), the worst write gate +227.8 ps, and enable hold is at least +82.1 ps at FF.
+     - sign-off slack in mode ``func`` at SS, clock gating checks of ``u_read_gate`` and
+       ``u_write_gate``
+   * - 32
+     - no change
+     - At power-up the enables are unknown, so a gate can pass unknown pulses and a macro can take
+       unknown reads and writes until the core reset reaches the readers, front ends and BIST.
+     - None needed. In a four-state run with ``rst_n`` low from power-up, the enables and the
+       sixteen gated clocks are known and low from the fourth rising edge of ``clk`` on. A slot is
+       always written before it is read after a reset, as it was with ungated clocks.
+     - ``scripts/reset_x_check`` on the RTL, passing, and a four-state run that samples the gated
+       clocks and enables (not in the repository)
+   * - 33
+     - no change
+     - ``bist_mode`` switches the macro enables between the units and the BIST, and a falling
+       request cancels a run in mid-March. A glitch on the muxed enable, or a BIST enable left high
+       when the BIST's own gate closes, would give a stray macro edge.
+     - None needed. The gates latch their enable while ``clk`` is low, so a change of the select
+       cannot glitch a macro clock. ``bist_mode`` rises after ``tree_clear`` has emptied the
+       readers, and on a cancel the BIST enables fall at the edge at which ``bist_mode`` falls,
+       while the BIST's gate is still open. No staging input comes from the ``reg_clk`` domain.
+     - ``test=bist`` (a falling request, ``rst_n`` and ``trst_n`` during a run), ``mbist_tb``,
+       passing
+
 Known misses
 ------------
 
 The testbench has no faulty macro model, so no BIST run is seen to report a fault at the top
 level. The BIST engine's unit bench injects a stuck bit and sees it reported. The top-level bench
 does not exercise ``test_mode``, which the scan shift simulation covers.
+
+The bench's macro model returns unknown data for a read of the word being written in the same
+cycle, which a two-state run does not flag, so no committed test fails on such a read. No check
+limits the slew at the macro clock pins, whose Liberty view is typical only and independent of
+slew.
