@@ -73,10 +73,10 @@
       "+test=timeout",
       "+test=registers",
       "+test=bist",
+      "+test=bist_fault +fault_macro=5 +fault_stuck=77:5:0 +fault_coupling=20:100:41:fall:1",
       "+test=tap",
       "+test=resets",
-      "+test=reset_together",
-      "+test=reset_transfer"
+      "+test=reset_together"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,6 +2,19 @@
 
 `timescale 1ns/1ps
 
+package mrg_bench_pkg;
+
+  // Failures found by checks bound into the design for a run by hand,
+  // which the bench adds to its own count
+  int check_failures = 0;
+
+  function automatic void check_failed(string message);
+    check_failures++;
+    $display("BENCH FAIL: %s (%0t)", message, $time);
+  endfunction
+
+endpackage
+
 module komatiite_mrg_tb;
 
   // Register map
@@ -1729,6 +1742,7 @@ module komatiite_mrg_tb;
       if (finished)
         return;
       finished = 1;
+      errors += mrg_bench_pkg::check_failures;
       $display("bench: %0d events sent, %0d frames checked, %0d errors", events_sent, frames_checked, errors);
       if (errors == 0)
         $display("BENCH PASS");
@@ -3174,6 +3188,73 @@ module komatiite_mrg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Memory BIST with a faulty macro
+  // ---------------------------------------------------------------------------
+
+  task automatic check_bist_failed(input int faulty, input string when);
+    logic [31:0] status;
+    logic [10:0] tap_status;
+    logic [7:0]  expected;
+    expected = 8'(1 << faulty);
+    read_status(status);
+    if (status[2:0] !== 3'b010 || status[15:8] !== expected)
+      fail($sformatf("STATUS %h %s, expected done and a fail on macro %0d alone", status, when, faulty));
+    tap_bist_status(tap_status);
+    if (tap_status !== {expected, 3'b001})
+      fail($sformatf("BIST_STATUS %b %s, expected done and a fail on macro %0d alone", tap_status, when,
+                     faulty));
+  endtask
+
+  // One event in which the region of the faulty macro sends an empty frame
+  task automatic event_beside(input int faulty, inout bit [7:0] number);
+    random_counts(2, 20);
+    event_counts[faulty] = 0;
+    void'(send_event(cycle + 10, number, 0, 0, 0));
+    number += 4;
+    drain(1000);
+  endtask
+
+  task automatic test_bist_fault();
+    logic [10:0] tap_status;
+    bit [7:0] number;
+    int faulty;
+    int start;
+    number = 8'h40;
+    if (!$value$plusargs("fault_macro=%d", faulty) || faulty < 0 || faulty > 7) begin
+      fail("+fault_macro must give the region of the faulty macro, 0 to 7");
+      return;
+    end
+
+    $display("bench: traffic beside the faulty macro of region %0d", faulty);
+    event_beside(faulty, number);
+    tap_idle(1);
+    tap_bist_status(tap_status);
+    if (tap_status !== 0)
+      fail($sformatf("BIST_STATUS %b before any run", tap_status));
+
+    for (int run = 0; run < 2; run++) begin
+      $display("bench: BIST run %0d with the faulty macro of region %0d", run, faulty);
+      start_bist();
+      start = cycle;
+      wait_status(1, 1, 3000, "BIST done");
+      $display("bench: BIST done after %0d cycles", cycle - start);
+      check_bist_failed(faulty, $sformatf("after run %0d", run));
+      wait_cycles(1);
+      model_bist_end();
+      bist_request(0);
+      wait_status(1, 0, 300, "BIST done clears when the request falls");
+      expect_read(ADDR_STATUS, 0, "STATUS after the request falls");
+      tap_bist_status(tap_status);
+      if (tap_status !== 0)
+        fail($sformatf("BIST_STATUS %b after the request falls", tap_status));
+    end
+
+    $display("bench: traffic after the failed runs");
+    event_beside(faulty, number);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test access port
   // ---------------------------------------------------------------------------
 
@@ -3665,6 +3746,14 @@ module komatiite_mrg_tb;
     end
   end
 
+  initial begin : run_bist_fault
+    wait (test_go);
+    if (test_name == "bist_fault") begin
+      test_bist_fault();
+      finish_run();
+    end
+  end
+
   initial begin : run_tap
     wait (test_go);
     if (test_name == "tap") begin
@@ -3677,6 +3766,7 @@ module komatiite_mrg_tb;
     wait (test_go);
     if (test_name == "resets") begin
       test_resets();
+      test_reset_transfer();
       finish_run();
     end
   end
@@ -3689,18 +3779,10 @@ module komatiite_mrg_tb;
     end
   end
 
-  initial begin : run_reset_transfer
-    wait (test_go);
-    if (test_name == "reset_transfer") begin
-      test_reset_transfer();
-      finish_run();
-    end
-  end
-
   initial begin : run_unknown
     wait (test_go);
-    if (!(test_name inside {"workload", "model", "frames", "truncate", "errors", "timeout", "registers", "bist", "tap",
-                            "resets", "reset_together", "reset_transfer"})) begin
+    if (!(test_name inside {"workload", "model", "frames", "truncate", "errors", "timeout", "registers", "bist",
+                            "bist_fault", "tap", "resets", "reset_together"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
