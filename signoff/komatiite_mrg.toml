@@ -87,3 +87,9 @@ reason = "BIST request level from the TAP into the core's two-flop synchronizer,
 scheme = "synchroniser"
 from = ["u_mbist_done_q", "u_mbist_fail_q_*", "u_mbist_pass_q", "u_mbist_run_q"]
 reason = "BIST status levels into the TAP's two-flop synchronizers, read only at Capture-DR"
+
+# The committed LEF abstract equals the one that make views builds from the
+# layout judged here
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/lef/*.lef"
