@@ -3197,7 +3197,7 @@ module komatiite_mrg_tb;
     logic [7:0]  expected;
     expected = 8'(1 << faulty);
     read_status(status);
-    if (status[2:0] !== 3'b010 || status[15:8] !== expected)
+    if (status !== {16'd0, expected, 8'b0000_0010})
       fail($sformatf("STATUS %h %s, expected done and a fail on macro %0d alone", status, when, faulty));
     tap_bist_status(tap_status);
     if (tap_status !== {expected, 3'b001})
