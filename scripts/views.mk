@@ -87,7 +87,7 @@ $(SPEF) &: $(WORK)/final.odb $(SCRIPTS)/views_spef.tcl
 	$(foreach file,$(SPEF),cp $(WORK)/extracted.spef $(file) &&) true
 
 # Resolve each mode's constraints on the final layout, so that the top needs
-# neither the sourced files nor the helper for the port budgets
+# neither the sourced files nor sign-off's script for the port budgets
 sdc: $(SDC)
 $(VIEWS)/sdc/$(DESIGN)_%.sdc: $(PROJECT_ROOT)/constraints/$(DESIGN)_%.sdc $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
     $(WORK)/final.odb $(VIEWS)/spef/$(DESIGN)_SS.spef $(SCRIPTS)/views_sdc.tcl
