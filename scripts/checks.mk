@@ -9,6 +9,7 @@ FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_CPUS ?= 8-11
 CHECK_PYTHON ?= python3
+CHECK_WORK ?= $(PROJECT_ROOT)/build/checks
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 export PYTHON_EXE
@@ -16,9 +17,9 @@ export PYTHON_EXE
 PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
-.PHONY: checks scan_shift reset_x_check layout_checks ir_estimate checks_selftest
+.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate checks_selftest
 
-checks: scan_shift reset_x_check layout_checks ir_estimate
+checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate
 
 scan_shift:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
@@ -28,6 +29,12 @@ reset_x_check:
 
 layout_checks:
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --def $(FINAL_DEF) --gds $(FINAL_GDS)
+
+# The slew check extracts the final layout itself, so it needs nothing from
+# the sign-off run
+clock_slew:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/clock_slew --def $(FINAL_DEF) --tool $(OPENROAD) \
+	  --work $(CHECK_WORK)/clock_slew
 
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
@@ -41,6 +48,7 @@ checks_selftest:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/clock_slew --tool $(OPENROAD) --work $(CHECK_WORK)/clock_slew --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
 	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
 	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest

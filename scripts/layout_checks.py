@@ -1,7 +1,6 @@
 # Layout checks
 
 import argparse
-import glob
 import json
 import os
 import re
@@ -307,24 +306,7 @@ def check_bump_pads(block, shapes, package):
           + (f" ({len(unfed)} do not, such as the {unfed[0]})" if unfed else ""))
 
 
-# Clock-path slew: measured only where the constraints limit it
-def check_clock_slew(constraints):
-    say("Clock-path slew")
-    files = sorted(glob.glob(os.path.join(constraints, "*.sdc")))
-    check(len(files) > 0, f"{len(files)} constraint files in {constraints}")
-    limits = []
-    for path in files:
-        for number, line in enumerate(open(path), 1):
-            code = line.split("#")[0]
-            if re.search(r"\bset_max_transition\b", code) and "-clock_path" in code:
-                limits.append(f"{os.path.basename(path)}:{number}")
-    if not limits:
-        say("N/A no set_max_transition -clock_path in the constraints, so clock-path slew is not limited here")
-        return
-    check(False, f"clock-path slew is limited ({', '.join(limits)}) and this script does not measure it")
-
-
-def run(def_file, package_file, constraints, gds=None):
+def run(def_file, package_file, gds=None):
     say(f"Reading {def_file}")
     try:
         block = load(def_file)
@@ -343,7 +325,6 @@ def run(def_file, package_file, constraints, gds=None):
     else:
         say(f"INFO no GDS given, so the {RESERVED_LAYER} tracks were checked in the DEF alone")
     check_bump_pads(block, shapes, package)
-    check_clock_slew(constraints)
 
 
 def main():
@@ -351,21 +332,20 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF")
     parser.add_argument("--gds", help="the routed GDS, for the reserved tracks")
     parser.add_argument("--package", default=os.path.join(ROOT, "flow", "package.json"))
-    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"))
     parser.add_argument("--selftest", action="store_true",
                         help="run on a small layout with one fault of each kind, which must fail")
     arguments = parser.parse_args()
 
     if arguments.selftest:
         cases = os.path.join(ROOT, "tests", "cases")
-        run(os.path.join(cases, "layout_faults.def"), arguments.package, os.path.join(cases, "clock_slew_limit"))
+        run(os.path.join(cases, "layout_faults.def"), arguments.package)
         gds_failures = len(failures)
         check_gds_tracks(load(os.path.join(cases, "layout_faults.def")), None, selftest=True)
         if len(failures) != gds_failures:
             say("LAYOUT CHECKS SELF-TEST FAIL (the GDS check missed its planted wire)")
             sys.exit(1)
         expected = ["SLVT share", "no signal wire on or beside", "no supply wire on or beside",
-                    "carries the pad's net only", "lands on its own net", "clock-path slew is limited"]
+                    "carries the pad's net only", "lands on its own net"]
         missed = [text for text in expected if not any(text in failure for failure in failures)]
         clean = [failure for failure in failures if not any(text in failure for text in expected)]
         say(f"Self-test: the faulty layout failed {len(failures)} checks")
@@ -377,7 +357,7 @@ def main():
 
     if not arguments.def_file:
         parser.error("--def is needed")
-    run(arguments.def_file, arguments.package, arguments.constraints, arguments.gds)
+    run(arguments.def_file, arguments.package, arguments.gds)
     if failures:
         say(f"LAYOUT CHECKS FAIL ({len(failures)} failed)")
         sys.exit(1)
