@@ -13,6 +13,9 @@ create_clock -name tck -period 20000 -waveform {0 10000} [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path slew limit
+set_max_transition -clock_path 60 [all_clocks]
+
 # Hold scan off, so that the mux passes reg_clk and every scan flop takes D
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is held low in functional mode

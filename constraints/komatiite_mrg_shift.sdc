@@ -7,6 +7,9 @@ create_clock -name tck -period 20000 -waveform {0 10000} [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path slew limit
+set_max_transition -clock_path 60 [all_clocks]
+
 # Scan is on, so the mux clocks the register domain from clk and both
 # resets come straight from their pins
 set_case_analysis 1 [get_ports test_mode]
