@@ -153,4 +153,38 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Outside scan shift each port's clock runs only in the cycles that use the
+  // port, and in scan shift both clocks run together. An edge of one clock
+  // alone with its port idle therefore shows a clock gate that lets through
+  // edges, which costs power but changes no data.
+  realtime read_edge = -1.0;
+  realtime write_edge = -1.0;
+  bit      read_idle = 0;
+  bit      write_idle = 0;
+  bit      leak_reported = 0;
+
+  always @(posedge rclk) begin
+    read_edge = $realtime;
+    read_idle = ren_in === 1'b0;
+  end
+
+  always @(posedge wclk) begin
+    write_edge = $realtime;
+    write_idle = wen_in === 1'b0;
+  end
+
+  always @(negedge rclk) begin
+    if (read_idle && write_edge != read_edge && !leak_reported) begin
+      leak_reported = 1;
+      $error("%m: the read clock ran with ren_in low and the write clock stopped (%0t)", read_edge);
+    end
+  end
+
+  always @(negedge wclk) begin
+    if (write_idle && read_edge != write_edge && !leak_reported) begin
+      leak_reported = 1;
+      $error("%m: the write clock ran with wen_in low and the read clock stopped (%0t)", write_edge);
+    end
+  end
+
 endmodule
