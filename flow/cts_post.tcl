@@ -43,16 +43,20 @@ proc driver_of {net} {
   return ""
 }
 
-# Give each macro a clock buffer of its own, fed from two levels above the
-# nearest ungated leaf of the register tree and placed beside the macro's
-# clock pins, and hang the macro's read and write clock gates on it, next to
-# their pins. Each macro clock pin loads 25 fF. Hung on the leaf itself, the
+# Give each macro a clock buffer of its own, fed from three levels above the
+# nearest ungated leaf of the register tree and placed beside the driver of
+# that net, so that the tree sees one short branch. The buffer, its wire and
+# the gate take about 77 ps at the slow corner, two levels of this tree:
+# fed from two levels up, the macros came 14 to 32 ps after the mean flop. The buffer drives the
+# macro's read and write clock gates, which stand next to the macro's clock
+# pins and are sized up so that each 25 fF pin gets a sharp edge at the slow
+# corner: 148 ps from the ICGx2 of the RTL, 70 ps from an ICGx5. Hung on the leaf itself, the
 # macros came 30 to 75 ps after the flops that feed them, and hold into the
-# macros needed three buffers on each input. Fed from two levels up, the
-# buffer and the gate bring the macros level with the flops.
+# macros needed three buffers on each input.
 set db [ord::get_db]
+set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set leaves {}
 set macros {}
 foreach entry $::macro_clock_pins {
@@ -98,7 +102,7 @@ dict for {inst_name pins} $macros {
     }
   }
   set feed $best
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < 3} {incr level} {
     set driver [[driver_of $feed] getInst]
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
       break
@@ -111,19 +115,20 @@ dict for {inst_name pins} $macros {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
+  lassign [[driver_of $parent] getAvgXY] ok driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
   foreach entry $pins {
     lassign $entry pin net_name gate_name
     set gate [$block findInst $gate_name]
+    $gate swapMaster $gate_master
     [$gate findITerm CLK] connect $net
     lassign [[$inst findITerm $pin] getAvgXY] ok pin_x pin_y
-    set width [[$gate getMaster] getWidth]
+    set width [$gate_master getWidth]
     set gate_x [expr {$side < 0 ? $outside - $width : $outside}]
     $gate setLocation $gate_x $pin_y
     $gate setPlacementStatus PLACED
   }
-  set buffer_x [expr {$side < 0 ? $outside - [$buffer_master getWidth] : $outside}]
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
   puts [format "Clock: %s gates on clkbuf_macro_%d, fed from %s (%.1f um away)" $inst_name $index \
     [$parent getName] [expr {double($best_distance) / $dbu}]]
   incr index
