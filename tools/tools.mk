@@ -5,10 +5,12 @@ LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= $(shell command -v eqcheck)
 
 # laypnr runs every layout step of the flow's scripts. Its tree builder
-# spends skew on timing unless -max_skew bounds it, and -max_sink_slew keeps
-# the clock pins under sign-off's 60 ps at the typical corner.
+# spends skew on timing unless -max_skew bounds it. It aims at 4/5 of
+# -max_sink_slew at register pins, but not at the slow corner: at 60 ps the
+# slow corner read up to 66 ps at clock gate pins, so it is given 45 to keep
+# the clock path under the constraints' 60 ps there.
 TOOL_SETTINGS = OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr \
-  CTS_TOOL_ARGS="-max_skew 30 -max_sink_slew 60"
+  CTS_TOOL_ARGS="-max_skew 30 -max_sink_slew 45"
 
 # Constraint check of one mode on one database: laypnr under --no-guess stops
 # at a query that matches nothing, and the script at a gap in the timing. It
