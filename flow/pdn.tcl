@@ -36,15 +36,20 @@ set core [$block getCoreArea]
 # whole groups of three M7 tracks, so every strap keeps its place between the
 # reserved tracks. On the planned outline VSS has half as many bumps as VDD,
 # so the mesh gives VSS two straps for each one of VDD, which is twice the
-# width. Long straps on M8 and M9 need 1 um of spacing. The via cuts keep
-# the pitches that the kit's rules ask for on V5 to V8.
+# width. VSS current from the top and bottom bands runs along the M9 straps
+# to its only bump row, and through gaps where VDD pads cut them: 3 um M9
+# straps at a 12 um pitch took the drop estimate from 2.52% to 1.79% on VSS
+# and from 2.11% to 1.66% on VDD. Wider or sparser M8 straps cost VDD more
+# in via stacks than they gave. Long straps on M8 and M9 need 1 um of
+# spacing. The via cuts keep the pitches that the kit's rules ask for on V5
+# to V8.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
   -offset [free_track_offset [$core xMin] 1.0] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -nets {VSS VDD VSS} -width 1.0 -spacing 1.0 -pitch 6.0 -offset 0.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -nets {VSS VDD VSS} -width 1.0 -spacing 1.0 -pitch 6.0 -offset 0.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -nets {VSS VDD VSS} -width 3.0 -spacing 1.0 -pitch 12.0 -offset 0.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -min_width_layers {M6 M7} -cut_pitch 0.078
