@@ -20,7 +20,7 @@ CELL_LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-GRID_LAYER = "M8"
+GRID_LAYERS = ["M8", "M9"]
 SUPPLY = ("POWER", "GROUND")
 
 # Edge and layers of each port, as the specification's pin table gives them
@@ -210,16 +210,20 @@ def run(lef_file, def_file):
         check(area == 0, f"{name} obstructed over the block outside the pins and reserved tracks"
               + (f" ({area / dbu / dbu:.3f} um2 open, such as {where(box)})" if area else ""))
 
-    grid_shapes = []
-    for net in block.getNets():
-        for wire in net.getSWires():
-            for box in wire.getWires():
-                if not box.isVia() and box.getTechLayer().getName() == GRID_LAYER:
-                    grid_shapes.append((box.xMin() - shift_x, box.yMin() - shift_y, box.xMax() - shift_x, box.yMax() - shift_y))
-    check(len(grid_shapes) > 0, f"{len(grid_shapes)} {GRID_LAYER} grid shapes in the final DEF")
-    area, box = open_area(grid_shapes, obstructions.get(GRID_LAYER, []))
-    check(area == 0, f"every {GRID_LAYER} grid shape lies under an obstruction"
-          + (f" ({area / dbu / dbu:.3f} um2 open, such as {where(box)})" if area else ""))
+    for name in GRID_LAYERS:
+        grid_shapes = []
+        for net in block.getNets():
+            for wire in net.getSWires():
+                for box in wire.getWires():
+                    if not box.isVia() and box.getTechLayer().getName() == name:
+                        grid_shapes.append((box.xMin() - shift_x, box.yMin() - shift_y,
+                                            box.xMax() - shift_x, box.yMax() - shift_y))
+        check(len(grid_shapes) > 0, f"{len(grid_shapes)} {name} grid shapes in the final DEF")
+        supply_pins = [box for _, signal, shapes in abstract_pins.values() if signal in SUPPLY
+                       for pin_layer, box in shapes if pin_layer == name]
+        area, box = open_area(grid_shapes, obstructions.get(name, []) + supply_pins)
+        check(area == 0, f"every {name} grid shape lies under a supply pin or an obstruction"
+              + (f" ({area / dbu / dbu:.3f} um2 open, such as {where(box)})" if area else ""))
 
 
 def selftest(work):
@@ -239,12 +243,13 @@ def selftest(work):
         sys.exit(1)
 
     # Check a copy with a pin off its edge, a pin moved along its edge, a
-    # reserved track covered, a hole in M3 and a grid strap left out
+    # reserved track covered, a hole in M3, an M8 strap left out and an M9
+    # grid shape beside the pins left out
     faulty = os.path.join(cases, "lef_faults.lef")
     say(f"Self-test: {faulty}")
     run(faulty, layout)
     expected = ["has the direction, use, layer and shapes", "lies on its own edge", "on a reserved track",
-                "M3 obstructed", "grid shape lies under"]
+                "M3 obstructed", "every M8 grid shape", "every M9 grid shape"]
     missed = [text for text in expected if not any(text in failure for failure in failures)]
     unexpected = [failure for failure in failures if not any(text in failure for text in expected)]
     say(f"Self-test: the faulty abstract failed {len(failures)} checks")

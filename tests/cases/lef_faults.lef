@@ -1,5 +1,6 @@
-# Abstract of lef_views.def with five planted faults, for the self-test of scripts/check_lef.py
-# list_tvalid off its edge, rgn_tdata[0] one track up, an M7 obstruction over a reserved track, a hole in M3, an M8 strap left out
+# Abstract of lef_views.def with six planted faults, for the self-test of scripts/check_lef.py
+# list_tvalid off its edge, rgn_tdata[0] one track up, an M7 obstruction over a reserved track, a hole in M3, an M8 strap left out,
+# and no obstruction for the M9 square beside the supply pins
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

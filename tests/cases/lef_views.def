@@ -43,7 +43,8 @@ END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M9 1000 + SHAPE STRIPE ( 3000 0 ) ( 3000 15600 )
-      NEW M8 1000 + SHAPE STRIPE ( 0 3000 ) ( 12000 3000 ) ;
+      NEW M8 1000 + SHAPE STRIPE ( 0 3000 ) ( 12000 3000 )
+      NEW M9 1000 + SHAPE STRIPE ( 5000 12500 ) ( 6000 12500 ) ;
     - VSS ( * VSS ) + USE GROUND
       + ROUTED M9 1000 + SHAPE STRIPE ( 9000 0 ) ( 9000 15600 )
       NEW M8 1000 + SHAPE STRIPE ( 0 9000 ) ( 12000 9000 ) ;
