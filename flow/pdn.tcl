@@ -38,9 +38,9 @@ set core [$block getCoreArea]
 # so the mesh gives VSS two straps for each one of VDD, which is twice the
 # width. VSS current from the top and bottom bands runs along the M9 straps
 # to its only bump row, and through gaps where VDD pads cut them: 3 um M9
-# straps at a 12 um pitch took the drop estimate from 2.52% to 1.79% on VSS
-# and from 2.11% to 1.66% on VDD. Wider or sparser M8 straps cost VDD more
-# in via stacks than they gave. Long straps on M8 and M9 need 1 um of
+# straps at a 12 um pitch took the drop estimate on the routed layout from
+# 2.52% to 2.06% on VSS and from 2.11% to 1.71% on VDD. Wider or sparser M8
+# straps cost VDD more in via stacks than they gave. Long straps on M8 and M9 need 1 um of
 # spacing. The via cuts keep the pitches that the kit's rules ask for on V5
 # to V8.
 define_pdn_grid -name core -voltage_domains CORE
