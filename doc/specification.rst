@@ -184,23 +184,29 @@ read buses route on the other two thirds of M7.
 Power grid
 ----------
 
-The mesh is on M8 (horizontal) and M9 (vertical), with straps 1.0 um wide at a pitch of 6.0 um in
-groups of VSS, VDD, VSS, so VSS has twice VDD's width on both layers. Below the mesh only the M1
-and M2 rails under the cell rows, narrow M5 straps that join the rails to the mesh, and the via
-stacks carry supply. Each M5 strap sits between the two free tracks of a group of three M7
-tracks, so its M7 landing pad of minimum width never covers a reserved track. Over each macro,
-M5 straps join its M4 supply pins to the mesh.
+The mesh is on M8 (horizontal) and M9 (vertical) in groups of VSS, VDD, VSS, so VSS has twice
+VDD's width on both layers. M8 straps are 1.0 um wide at a pitch of 6.0 um, and M9 straps 3.0 um
+wide at a pitch of 12.0 um. Below the mesh only the M1 and M2 rails under the cell rows, narrow M5
+straps that join the rails to the mesh, and the via stacks carry supply. Each M5 strap sits
+between the two free tracks of a group of three M7 tracks, so its M7 landing pad of minimum width
+never covers a reserved track. Over each macro, M5 straps join its M4 supply pins to the mesh.
 
 Supply enters at the bumps: a 50 um array with its first bump 25 um from the lower-left corner of
 the die in both directions, rows alternating VDD and VSS from the lowest row, which is VDD, and a
 16 um pad on M9 at each bump. ``flow/package.json`` records this. On the 131.868 x 171.450 um die,
 bumps whose centre lies on the die feed the block: six VDD bumps (rows at 25 and 125 um, columns
-at 25, 75 and 125 um) and three VSS bumps (row at 75 um). The pads of the VSS row at 175 um
-overlap the top of the die without feeding it, and M9 under them carries VSS only. VSS has half
-as many bumps, so VSS sets the drop, and its straps are twice as wide.
+at 25, 75 and 125 um) and three VSS bumps (row at 75 um). Each pad is drawn as a solid M9 square
+of its net, clipped to the die, and the straps of the other net stop 1 um short of it. The pads of
+the VSS row at 175 um overlap the top of the die without feeding it. VSS has half as many bumps,
+so VSS sets the drop, and its straps are twice as wide. Its current from the top band runs about
+75 um along the M9 straps to its bump row, around the VDD pads at 125 um, which is why the M9
+straps are wide. Sign-off and the drop estimate feed each rail on a 2 um grid of points over the
+part of each feeding pad that lies on the die.
 
 The drop limit is 3% at 1.25 times the peak power, which is 2.4% (15.1 mV of 0.63 V) at the
-workload's own power at the SS corner, with each macro counted as 1.5 mW.
+workload's own power at the SS corner, with each macro counted as 1.5 mW. Sign-off counts each
+macro at the power of its Liberty view at the workload, which is above 1.5 mW, so its drop check
+is at least as strict as this limit. The project's own estimate counts each macro as 1.5 mW.
 
 Port budgets
 ------------
@@ -237,3 +243,12 @@ The outline that 52% utilization gives at this RTL is a die of 131.868 x 171.450
 127.548 x 167.130 um, 2.16 um inside the die. The outline joins the limits with the freeze. A
 later change of the RTL needs a reason from a report, a review or a failing test, and is recorded
 in ``runs/``.
+
+One change has been made since the freeze. Each staging macro's read clock is gated by its read
+enable and its write clock by its write enable, through the project's clock gate with
+``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
+1.345 pJ on every edge, enabled or not, so the sixteen ungated pins took about 45.7 mW of the
+78.1 mW that sign-off measured at the workload (run ``so-full-5``), and each macro counted
+5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.7 mW (run ``so-k-ir``). The run
+record Staging macro clock gating gives the runs and figures, and the design review, section Gated
+staging macro clocks, the cases worked through the change.
