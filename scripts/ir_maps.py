@@ -79,6 +79,14 @@ def read_voltages(path):
     return names, numpy.array(points)
 
 
+def run_feed_counts(run):
+    # Feed points of each rail that the run's report states, if it does
+    path = os.path.join(run, "report.json")
+    if not os.path.exists(path):
+        return {}
+    return {net: int(count) for net, count in re.findall(r"(VDD|VSS) at the (\d+) points", open(path).read())}
+
+
 def pads_of(net, die, package):
     # Bump pads of the rail that meet the die
     x1, y1, x2, y2 = die
@@ -125,17 +133,17 @@ def draw(net, run_name, names, points, die, macros, package, sources, volts, lim
             grid[rows_in, columns_in] = numpy.maximum(grid[rows_in, columns_in], by_name[name])
     grid[numpy.isinf(grid)] = numpy.nan
 
+    # Scale the colours to the worst drop or the limit, whichever is higher
+    limit_mv = limit_pct / 100.0 * volts * 1000.0
     figure, axes = pyplot.subplots(figsize=(4.6, 6.0), dpi=100)
     colors = matplotlib.colormaps["viridis"].with_extremes(bad="lightgrey")
     image = axes.imshow(grid, origin="lower", extent=(x1, x2, y1, y2), cmap=colors,
-                        vmin=0.0, vmax=max(worst_mv, 1e-3), interpolation="nearest")
+                        vmin=0.0, vmax=max(worst_mv, limit_mv), interpolation="nearest")
     bar = figure.colorbar(image, ax=axes, fraction=0.05, pad=0.03)
     bar.set_label("static drop (mV)")
-    limit_mv = limit_pct / 100.0 * volts * 1000.0
-    if limit_mv < worst_mv:
-        bar.ax.axhline(limit_mv, color="red", linewidth=1.5)
-        bar.ax.text(1.6, limit_mv, f"limit\n{limit_mv:.1f}", color="red", fontsize=6, va="center",
-                    transform=bar.ax.get_yaxis_transform())
+    bar.ax.axhline(limit_mv, color="red", linewidth=1.5)
+    bar.ax.text(1.6, limit_mv, f"limit\n{limit_mv:.1f}", color="red", fontsize=6, va="center",
+                transform=bar.ax.get_yaxis_transform())
 
     # Mark the macros, the rail's bump pads and feed points, and the worst point
     for index, (_, mx, my, mw, mh) in enumerate(macros):
@@ -147,7 +155,7 @@ def draw(net, run_name, names, points, die, macros, package, sources, volts, lim
                                  linewidth=1.2, linestyle="--", label=f"{net} bump pad" if index == 0 else None))
     if sources:
         feeds = numpy.array([(x, y) for _, x, y in sources])
-        axes.plot(feeds[:, 0], feeds[:, 1], "+", color="orange", markersize=4, label="feed point")
+        axes.plot(feeds[:, 0], feeds[:, 1], ".", color="orange", markersize=2, label="feed point")
     axes.plot(points[worst, 0], points[worst, 1], "*", color="red", markersize=11, markeredgecolor="white",
               label=f"worst, {worst_mv:.1f} mV")
 
@@ -185,6 +193,17 @@ def main():
         say(f"Die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {len(macros)} macros, limit {limit_pct}%")
         if not macros:
             raise ValueError(f"no {MACRO} in {arguments.def_file}")
+
+        # Draw the feed points only as the run used them
+        counts = run_feed_counts(arguments.run)
+        for net in ("VDD", "VSS"):
+            listed = len(sources.get(net, []))
+            if net not in counts:
+                say(f"NOTE the run's report does not state the {net} feed points, so the {listed} of "
+                    f"{arguments.power} are drawn unconfirmed")
+            elif counts[net] != listed:
+                raise ValueError(f"the run fed {net} at {counts[net]} points and {arguments.power} lists {listed}; "
+                                 "give the power sources of the run with --power")
         os.makedirs(arguments.out, exist_ok=True)
         for net in ("VDD", "VSS"):
             names, points = read_voltages(os.path.join(arguments.run, "ir", f"{net}.voltage.csv"))

@@ -15,6 +15,7 @@ RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base
 IR_RUN ?= $(PROJECT_ROOT)/build/signoff/komatiite_mrg
 IR_RUN_NAME ?= $(notdir $(IR_RUN))
 IR_DEF ?= $(IR_RUN)/layout/final.def
+IR_POWER ?= $(PROJECT_ROOT)/signoff/komatiite_mrg.power.toml
 FINAL_DEF = $(abspath $(RESULTS))/6_final.def
 FINAL_GDS = $(abspath $(RESULTS))/6_final.gds
 
@@ -107,8 +108,9 @@ timing-models: spef sdc netlists
 
 # Drop maps of a whole sign-off run
 ir-maps: $(IR_MAPS)
-$(IR_MAPS) &: $(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv $(IR_DEF) $(SCRIPTS)/ir_maps.py
-	$(PYTHON) $(SCRIPTS)/ir_maps.py --run $(IR_RUN) --name $(IR_RUN_NAME) --def $(IR_DEF) --out $(VIEWS)/ir
+$(IR_MAPS) &: $(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv $(IR_DEF) $(IR_POWER) $(SCRIPTS)/ir_maps.py
+	$(PYTHON) $(SCRIPTS)/ir_maps.py --run $(IR_RUN) --name $(IR_RUN_NAME) --def $(IR_DEF) --power $(IR_POWER) \
+	  --out $(VIEWS)/ir
 
 # Copy the views that are committed: the abstract, the Liberty models and
 # the drop maps
