@@ -35,21 +35,23 @@ set core [$block getCoreArea]
 # strap; at 5.376 um the drop estimate read 3.1% and 3.2% at single cells. The M5 pair and its pitch span
 # whole groups of three M7 tracks, so every strap keeps its place between the
 # reserved tracks. On the planned outline VSS has half as many bumps as VDD,
-# so the mesh gives VSS two straps for each one of VDD, which is twice the
-# width. VSS current from the top and bottom bands runs along the M9 straps
-# to its only bump row, and through gaps where VDD pads cut them: 3 um M9
-# straps at a 12 um pitch took the drop estimate on the routed layout from
-# 2.52% to 2.06% on VSS and from 2.11% to 1.71% on VDD. Wider or sparser M8
-# straps cost VDD more in via stacks than they gave. Long straps on M8 and M9 need 1 um of
-# spacing. The via cuts keep the pitches that the kit's rules ask for on V5
-# to V8.
+# so M8 gives VSS two straps for each one of VDD. VSS current from the top
+# and bottom bands runs along the M9 straps to its only bump row, and around
+# the VDD pads, which cut the VSS straps beneath them. M9 therefore gives
+# VSS three straps for each one of VDD, at the 2 um that the kit's rules
+# allow at most. With the feed along the straps under each pad, the drop
+# estimate on a routed layout read 1.66% on VSS and 1.73% on VDD, against
+# 2.52% and 2.11% with 1 um straps at a 6 um pitch fed once a strap.
+# Wider or sparser M8 straps cost VDD more in via stacks than they gave.
+# Long straps on M8 and M9 need 1 um of spacing. The via cuts keep the
+# pitches that the kit's rules ask for on V5 to V8.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
   -offset [free_track_offset [$core xMin] 1.0] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -nets {VSS VDD VSS} -width 1.0 -spacing 1.0 -pitch 6.0 -offset 0.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -nets {VSS VDD VSS} -width 3.0 -spacing 1.0 -pitch 12.0 -offset 0.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -nets {VSS VDD VSS VSS} -width 2.0 -spacing 1.0 -pitch 12.0 -offset 0.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -min_width_layers {M6 M7} -cut_pitch 0.078

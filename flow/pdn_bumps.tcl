@@ -12,7 +12,7 @@ set m9 [[ord::get_db_tech] findLayer M9]
 set bump_pitch [expr {50 * $dbu}]
 set bump_first [expr {25 * $dbu}]
 set pad_half [expr {8 * $dbu}]
-# A cut strap wider than 1.8 um faces the pad over its whole width, which
+# A cut strap 1.8 um wide or more faces the pad over its whole width, which
 # asks for 1 um of spacing on M9
 set clearance [expr {int(1.0 * $dbu)}]
 
@@ -69,16 +69,6 @@ foreach pad $pads {
 }
 puts "Bumps: [llength $pads] pads meet the die, $cut M9 straps cut under pads of the other net"
 
-# Draw each pad as a solid M9 square of its net, clipped to the die, so that
-# the bump joins all the straps beneath it
-foreach pad $pads {
-  lassign $pad pad_net x y
-  set wire [lindex [[$block findNet $pad_net] getSWires] 0]
-  odb::dbSBox_create $wire $m9 [expr {max($x - $pad_half, [$die xMin])}] \
-    [expr {max($y - $pad_half, [$die yMin])}] [expr {min($x + $pad_half, [$die xMax])}] \
-    [expr {min($y + $pad_half, [$die yMax])}] STRIPE
-}
-
 # Make the M9 straps the supply pins of the block, and list the points under
 # each pad whose centre lies on the die, where sign-off feeds the rails
 set sources [open $::env(RESULTS_DIR)/power_sources.txt w]
@@ -103,26 +93,31 @@ foreach net_name {VDD VSS} {
   }
   $pin setPlacementStatus FIRM
 
-  # The bump meets the whole pad, so the rail is fed on a 2 um grid over
-  # the part on the die of each pad whose centre lies on the die
+  # The bump meets its net's straps over the whole pad, so each strap under
+  # a pad whose centre lies on the die is fed every 2 um along the pad
   set points {}
   foreach pad $pads {
     lassign $pad pad_net x y
     if {$pad_net ne $net_name || $x > [$die xMax] || $y > [$die yMax]} {
       continue
     }
-    for {set dy -7} {$dy <= 7} {incr dy 2} {
-      for {set dx -7} {$dx <= 7} {incr dx 2} {
-        set point_x [expr {$x + $dx * $dbu}]
-        set point_y [expr {$y + $dy * $dbu}]
-        if {$point_x < [$die xMax] && $point_y < [$die yMax]} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {double($point_x) / $dbu}] \
-            [expr {double($point_y) / $dbu}]]
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m9 || ![meets_pad $box $x $y $pad_half]} {
+          continue
+        }
+        set point_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        for {set dy -7} {$dy <= 7} {incr dy 2} {
+          set point_y [expr {$y + $dy * $dbu}]
+          if {$point_y > [$box yMin] && $point_y < [$box yMax] && $point_x < [$die xMax]} {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {double($point_x) / $dbu}] \
+              [expr {double($point_y) / $dbu}]]
+          }
         }
       }
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"
-  puts "Bumps: $net_name is fed at [llength $points] points under its pads"
+  puts "Bumps: $net_name is fed at [llength $points] points on the straps under its pads"
 }
 close $sources
