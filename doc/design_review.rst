@@ -171,8 +171,8 @@ Second review
        reset settings.
      - ``mrg_reset_sync`` is two plain flops on D, so assertion is synchronous too, and the
        minimum reset lengths count these cycles.
-     - ``test=reset_transfer`` (``reg_rst_n`` in each cycle of a write and a ``COMMIT``), the
-       sign-off crossings check (run ``so-full-1``), passing
+     - ``test=resets``, whose second part puts ``reg_rst_n`` in each cycle of a write and a
+       ``COMMIT``, the sign-off crossings check (run ``so-full-1``), passing
    * - 20
      - serious
      - In a capture cycle the register domain is clocked from ``clk`` through the clock mux, and
@@ -213,7 +213,7 @@ Changes during implementation
        ``reg_rst_n``, so a handshake could be taken at the edge at which the logic resets and the
        transfer was lost.
      - The outputs are gated by the synchronized reset.
-     - ``test=resets``, ``test=reset_together``, ``test=reset_transfer``, passing
+     - ``test=resets``, ``test=reset_together``, passing
 
    * - 24
      - serious

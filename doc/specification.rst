@@ -184,9 +184,9 @@ read buses route on the other two thirds of M7.
 Power grid
 ----------
 
-The mesh is on M8 (horizontal) and M9 (vertical) in groups of VSS, VDD, VSS, so VSS has twice
-VDD's width on both layers. M8 straps are 1.0 um wide at a pitch of 6.0 um, and M9 straps 3.0 um
-wide at a pitch of 12.0 um. Below the mesh only the M1 and M2 rails under the cell rows, narrow M5
+The mesh is on M8 (horizontal) and M9 (vertical). M8 straps are 1.0 um wide in groups of VSS,
+VDD, VSS at a pitch of 6.0 um. M9 straps are 2.0 um wide, the most that the kit's rules allow, in
+groups of VSS, VDD, VSS, VSS at a pitch of 12.0 um, so VSS has three times VDD's width there. Below the mesh only the M1 and M2 rails under the cell rows, narrow M5
 straps that join the rails to the mesh, and the via stacks carry supply. Each M5 strap sits
 between the two free tracks of a group of three M7 tracks, so its M7 landing pad of minimum width
 never covers a reserved track. Over each macro, M5 straps join its M4 supply pins to the mesh.
@@ -195,13 +195,12 @@ Supply enters at the bumps: a 50 um array with its first bump 25 um from the low
 the die in both directions, rows alternating VDD and VSS from the lowest row, which is VDD, and a
 16 um pad on M9 at each bump. ``flow/package.json`` records this. On the 131.868 x 171.450 um die,
 bumps whose centre lies on the die feed the block: six VDD bumps (rows at 25 and 125 um, columns
-at 25, 75 and 125 um) and three VSS bumps (row at 75 um). Each pad is drawn as a solid M9 square
-of its net, clipped to the die, and the straps of the other net stop 1 um short of it. The pads of
-the VSS row at 175 um overlap the top of the die without feeding it. VSS has half as many bumps,
-so VSS sets the drop, and its straps are twice as wide. Its current from the top band runs about
-75 um along the M9 straps to its bump row, around the VDD pads at 125 um, which is why the M9
-straps are wide. Sign-off and the drop estimate feed each rail on a 2 um grid of points over the
-part of each feeding pad that lies on the die.
+at 25, 75 and 125 um) and three VSS bumps (row at 75 um). Under each pad M9 carries the pad's net
+only: the straps of the other net stop 1 um short of the pad. The pads of the VSS row at 175 um
+overlap the top of the die without feeding it. VSS has half as many bumps, so VSS sets the drop.
+Its current from the top band runs about 75 um along the M9 straps to its bump row and around the
+VDD pads at 125 um, which is why VSS has most of M9. Sign-off and the drop estimate feed each rail
+every 2 um along each of its straps under each feeding pad, where the bump meets them.
 
 The drop limit is 3% at 1.25 times the peak power, which is 2.4% (15.1 mV of 0.63 V) at the
 workload's own power at the SS corner, with each macro counted as 1.5 mW. Sign-off counts each
