@@ -20,6 +20,8 @@ UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
+FROZEN_DIE = ["0", "0", "131.868", "171.450"]
+FROZEN_CORE = ["2.16", "2.16", "129.708", "169.290"]
 CHAINS = 16
 WEST_SHARE = 0.36
 MIDDLE_REACH_UM = 10.0
@@ -68,8 +70,9 @@ def check_settings(settings):
     print("Settings")
     check(settings.get("MIN_ROUTING_LAYER") == "M2", "signals route from M2 (MIN_ROUTING_LAYER)")
     check(settings.get("MAX_ROUTING_LAYER") == "M7", "signals route up to M7 (MAX_ROUTING_LAYER)")
-    check(float(settings.get("CORE_UTILIZATION", 0)) == UTILIZATION,
-          "core sized for 52% (CORE_UTILIZATION)")
+    check(settings.get("DIE_AREA", "").split() == FROZEN_DIE and
+          settings.get("CORE_AREA", "").split() == FROZEN_CORE,
+          f"outline frozen at die {' '.join(FROZEN_DIE)} and core {' '.join(FROZEN_CORE)} um (DIE_AREA, CORE_AREA)")
     check(float(settings.get("DIE_ASPECT_RATIO", 0)) == ASPECT, "outline 1.3 high to 1 wide (DIE_ASPECT_RATIO)")
     check(settings.get("ASAP7_USE_VT", "").split()[:1] == ["LVT"], "LVT is the first threshold (ASAP7_USE_VT)")
     for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):

@@ -28,10 +28,12 @@ export SYNTH_CLOCK_GATING = 1
 export SYNTH_CLOCK_GATE_CELLS = ICGx2_ASAP7_75t_L
 
 # Floorplan
-# The flow sizes a first core from the synthesized cells, and the floorplan
-# hook sizes it again after the scan swap, with the taps counted
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.3
+# The outline is frozen with the RTL at the size that 52% utilization gave,
+# 1.3 high to 1 wide with the core 2.16 um inside the die. Without a fixed
+# outline the floorplan hook sizes the core from the cells after the scan
+# swap, with the taps counted.
+export DIE_AREA = 0 0 131.868 171.450
+export CORE_AREA = 2.16 2.16 129.708 169.290
 export CORE_MARGIN = 2.16
 export DIE_ASPECT_RATIO = 1.3
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
