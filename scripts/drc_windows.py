@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# DRC window coverage
+
+import argparse
+import glob
+import json
+import os
+import statistics
+import sys
+import tempfile
+
+import klayout.db as db
+
+DIE_WINDOWS = 252
+
+
+def window_centre(path):
+    # The median of the shape centres of a window's GDS: long wires reach out
+    # of the window, the many small shapes lie inside it
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    xs = []
+    ys = []
+    for index in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            xs.append(box.center().x * layout.dbu)
+            ys.append(box.center().y * layout.dbu)
+            shapes.next()
+    if not xs:
+        raise ValueError(f"{path} holds no shapes")
+    return statistics.median(xs), statistics.median(ys)
+
+
+def read_run(folder):
+    # Windows and judged markers of one sign-off run of the DRC check
+    windows = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if not windows:
+        raise ValueError(f"{folder} holds no DRC windows")
+    report = os.path.join(folder, "report.json")
+    if not os.path.exists(report):
+        raise ValueError(f"{folder} has no report.json")
+    check = json.load(open(report))["checks"].get("drc")
+    if check is None:
+        raise ValueError(f"{report} has no DRC check")
+    failed = [item["name"] for item in check["items"] if item["status"] != "pass"]
+    return [window_centre(path) for path in windows], check["status"], failed
+
+
+def distinct(centres, reach=3.0):
+    # Window centres that lie within reach of each other are one window
+    found = []
+    for x, y in centres:
+        if not any(abs(x - fx) < reach and abs(y - fy) < reach for fx, fy in found):
+            found.append((x, y))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count the die's DRC windows that sign-off runs have checked.")
+    parser.add_argument("runs", nargs="*", help="output folders of sign-off runs of the DRC check")
+    parser.add_argument("--selftest", action="store_true", help="see the count fail on an empty run folder")
+    arguments = parser.parse_args()
+
+    if arguments.selftest:
+        with tempfile.TemporaryDirectory() as folder:
+            try:
+                read_run(folder)
+            except ValueError as error:
+                print(f"selftest: an empty folder fails ({error})")
+                print("SELFTEST PASS")
+                return 0
+        print("SELFTEST FAIL: an empty folder was counted")
+        return 1
+
+    if not arguments.runs:
+        parser.error("name at least one run folder")
+    every = []
+    status = 0
+    for folder in arguments.runs:
+        try:
+            centres, verdict, failed = read_run(folder)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            status = 1
+            continue
+        every.extend(centres)
+        print(f"{os.path.basename(folder.rstrip('/'))}: {len(centres)} windows, DRC {verdict}"
+              + (f", failed {', '.join(failed)}" if failed else ""))
+        if verdict != "pass":
+            status = 1
+    union = distinct(every)
+    print(f"windows checked at least once: {len(union)} of {DIE_WINDOWS} ({100.0 * len(union) / DIE_WINDOWS:.1f}%)")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
