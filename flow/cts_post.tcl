@@ -43,16 +43,46 @@ proc driver_of {net} {
   return ""
 }
 
-# Give each macro a clock buffer of its own, fed from three levels above the
-# nearest ungated leaf of the register tree and placed beside the driver of
-# that net, so that the tree sees one short branch. The buffer, its wire and
-# the gate take about 77 ps at the slow corner, two levels of this tree:
-# fed from two levels up, the macros came 14 to 32 ps after the mean flop. The buffer drives the
-# macro's read and write clock gates, which stand next to the macro's clock
-# pins and are sized up so that each 25 fF pin gets a sharp edge at the slow
-# corner: 148 ps from the ICGx2 of the RTL, 70 ps from an ICGx5. Hung on the leaf itself, the
-# macros came 30 to 75 ps after the flops that feed them, and hold into the
-# macros needed three buffers on each input.
+# Returns the late arrival of the rising edge of clk at a pin, slow corner,
+# or nothing where clk does not reach it
+proc clock_arrival {pin_name {needed 1}} {
+  with_output_to_variable text {
+    report_arrival -scene $::slow_scene -digits 3 [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    if {$needed} {
+      utl::error FLW 755 "no clock arrival at $pin_name"
+    }
+    return ""
+  }
+  return $late
+}
+
+# Returns the nets that buffers drive from a leaf up to the root of the tree
+proc tree_ancestors {leaf} {
+  set nets {}
+  set net $leaf
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    lappend nets $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Give each macro a clock buffer of its own, placed beside the driver of the
+# net that feeds it, so that the tree sees one short branch. The buffer
+# drives the macro's read and write clock gates, which stand next to the
+# macro's clock pins and are sized up so that each 25 fF pin gets a sharp
+# edge at the slow corner: 148 ps from the ICGx2 of the RTL, 70 ps from an
+# ICGx5. Hung on the leaf itself, the macros came 30 to 75 ps after the flops
+# that feed them, and hold into the macros needed three buffers on each
+# input. The feed is the net above the nearest ungated leaf whose arrival,
+# with the buffer, its wire and the gate, brings the macro closest to 10 ps
+# before the mean flop at the slow corner. A fixed number of levels up left
+# the macros 14 to 32 ps late on one tree and up to 58 ps early on another.
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
@@ -63,7 +93,29 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name gate_name
   dict lappend macros $inst_name [list $pin $net_name $gate_name]
 }
+
+# Hangs a macro's buffer on a feed net, beside the net's driver. Where the
+# driver lies more than 30 um from the gates, the buffer goes halfway: from
+# the driver it left a 97 ps edge at the gates' clock pins at SS.
+proc hang_macro_buffer {buffer feed gate} {
+  set old [[$buffer findITerm A] getNet]
+  if {$old ne "NULL"} {
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $feed
+  lassign [[driver_of $feed] getAvgXY] ok driver_x driver_y
+  lassign [[$gate findITerm CLK] getAvgXY] ok gate_x gate_y
+  set reach [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $reach} {
+    set driver_x [expr {($driver_x + $gate_x) / 2}]
+    set driver_y [expr {($driver_y + $gate_y) / 2}]
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+}
+
 set index 0
+set candidates {}
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
   set net_name [lindex $pins 0 1]
@@ -101,23 +153,18 @@ dict for {inst_name pins} $macros {
       set best_distance $distance
     }
   }
-  set feed $best
-  for {set level 0} {$level < 3} {incr level} {
-    set driver [[driver_of $feed] getInst]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
-      break
-    }
-    set feed [[$driver findITerm A] getNet]
+  set ancestors [tree_ancestors $best]
+  if {![llength $ancestors]} {
+    utl::error FLW 757 "no buffer drives [$best getName]"
   }
-  set parent $feed
+  dict set candidates $inst_name $ancestors
+
+  # Start two levels above the leaf
+  set feed [lindex $ancestors [expr {min(2, [llength $ancestors] - 1)}]]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  lassign [[driver_of $parent] getAvgXY] ok driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
   foreach entry $pins {
     lassign $entry pin net_name gate_name
     set gate [$block findInst $gate_name]
@@ -129,9 +176,67 @@ dict for {inst_name pins} $macros {
     $gate setLocation $gate_x $pin_y
     $gate setPlacementStatus PLACED
   }
-  puts [format "Clock: %s gates on clkbuf_macro_%d, fed from %s (%.1f um away)" $inst_name $index \
-    [$parent getName] [expr {double($best_distance) / $dbu}]]
+  hang_macro_buffer $buffer $feed $gate
+  dict set macros $inst_name [list $pins $buffer]
   incr index
+}
+
+# Mean arrival at the flops, from every tenth register clock pin
+set scene_names [lmap scene [sta::scenes] { $scene name }]
+set ::slow_scene [lindex $scene_names [lsearch -glob $scene_names *slow*]]
+if {$::slow_scene eq ""} {
+  utl::error FLW 756 "no slow scene among $scene_names"
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set arrivals {}
+set count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[incr count] % 10 == 0 && ![string match *u_macro/* $name]} {
+    set arrival [clock_arrival $name 0]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 10.0}]
+puts [format "Clock: macros aimed at %.1f ps at the slow corner, from %d flops" $target [llength $arrivals]]
+
+# Move each buffer to the feed that lands its macro closest to the target,
+# twice, since the buffer's wire changes with its feed
+for {set round 0} {$round < 2} {incr round} {
+  set moves {}
+  dict for {inst_name entry} $macros {
+    lassign $entry pins buffer
+    set feed [[$buffer findITerm A] getNet]
+    set macro_pin "$inst_name/[lindex $pins 0 0]"
+    set feed_driver [[[driver_of $feed] getInst] getName]
+    set path [expr {[clock_arrival $macro_pin] - [clock_arrival "$feed_driver/Y"]}]
+    set best $feed
+    set best_error ""
+    foreach candidate [dict get $candidates $inst_name] {
+      set driver [[driver_of $candidate] getInst]
+      set error [expr {abs([clock_arrival "[$driver getName]/Y"] + $path - $target)}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if {$best ne $feed} {
+      lappend moves [list $buffer $best [$block findInst [lindex $pins 0 2]]]
+    }
+  }
+  foreach move $moves {
+    hang_macro_buffer {*}$move
+  }
+  estimate_parasitics -placement
+}
+dict for {inst_name entry} $macros {
+  lassign $entry pins buffer
+  set macro_pin "$inst_name/[lindex $pins 0 0]"
+  puts [format "Clock: %s gates on %s, fed from %s, %.1f ps against the mean flop" $inst_name \
+    [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $target - 10.0}]]
 }
 detailed_placement
 
