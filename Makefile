@@ -47,9 +47,12 @@ ci: model bench floorplan-check equivalence early placed-checks
 layout:
 	$(FLOW) gds image
 
+# Sign-off holds the committed LEF abstract equal to the one rebuilt here.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: layout power-sources
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks; status=$$?; \
-	  $(SIGNOFF) run $(CONFIG) -j 8 && test $$status -eq 0
+	  $(MAKE) --no-print-directory -f scripts/views.mk lef-check RESULTS=$(abspath $(RESULTS)) && \
+	  $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) && test $$status -eq 0
 
 # Write sign-off's feed points, which the flow places under the bump pads of the package
 power-sources: signoff/komatiite_mrg.power.toml
