@@ -27,4 +27,15 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``10-shift-eco-via-pads.rst``
      - the ECO in shift mode and the M7 pads of the grid's vias to M8
    * - ``11-final-signoff.rst``
-     - the whole sign-off runs on the final layout: 26 checks pass, the drop and the period open
+     - the whole sign-off runs on the layout of the first full pass: 26 checks pass, the drop and
+       the period open
+   * - ``12-macro-clock-gating.rst``
+     - the gated staging macro clocks after the RTL freeze, and the macro clock tree that keeps
+       them level with the flops
+   * - ``13-grid-drop.rst``
+     - the M9 straps and the feed under the bumps that bring the drop within its limit
+   * - ``14-clock-slew.rst``
+     - the clock-path slew limit and the tree built to meet it at the slow corner
+   * - ``15-closing-signoff.rst``
+     - the whole sign-off runs on the final layout, from a clean checkout, and DRC over the whole
+       die
