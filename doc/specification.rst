@@ -248,6 +248,6 @@ enable and its write clock by its write enable, through the project's clock gate
 ``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
 1.345 pJ on every edge, enabled or not, so the sixteen ungated pins took about 45.7 mW of the
 78.1 mW that sign-off measured at the workload (run ``so-full-5``), and each macro counted
-5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.7 mW (run ``so-k-ir``). The run
+5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.8 mW (run ``so-full-7``). The run
 record Staging macro clock gating gives the runs and figures, and the design review, section Gated
 staging macro clocks, the cases worked through the change.

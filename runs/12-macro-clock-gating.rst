@@ -16,7 +16,7 @@ with ``scan_en`` as the gates' test enable. In the workload the macro clocks run
 .. code-block:: text
 
    so-full-5  u_staging__6___u_sram_u_macro  5.862 mW (internal 5.714, switching 0.020, leakage 0.129)
-   so-k-ir    u_staging__6___u_sram_u_macro  1.782 mW
+   so-full-7  u_staging__6___u_sram_u_macro  1.782 mW
 
 The clock tree hook had hung each macro's two clock pins on a buffer of its own. It now hangs the
 two gates, and four layouts were needed to bring the macros level with the flops and every clock
@@ -85,24 +85,45 @@ halfway. The macros then come 14 ps before to 8 ps after the mean flop at SS and
 7 ps after at FF, and the worst clock pin reads 51.7 ps at SS. Three macros share one leaf net as
 their feed, which moved the latest flop from 273 to 281 ps.
 
-Power and drop on sign-off's own checks:
+Before and after, from sign-off's whole runs (``so-full-7`` judged the final layout in the
+working tree; ``so-full-8`` judged it again from a clean checkout):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``so-full-5``
-     - ``so-h-ir``
+     - ``so-h-ir`` (``route-gate-2``)
+     - ``so-full-7`` (``route-final``)
    * - ``power_mw``
      - 78.1
      - 33.2
+     - 33.8
    * - ``macro_power_mw``
      - 59.0 (5.87 mW each, and 1.5 mW each added)
      - 14.4 (1.78 to 1.82 mW each)
+     - 14.4 (1.78 to 1.82 mW each)
+   * - Setup slack, worst mode and corner
+     - +48.9 ps
+     -
+     - +39.8 ps
+   * - Hold slack, worst mode and corner
+     - +18.0 ps
+     -
+     - +17.8 ps
+   * - Hold buffers, tree and ECO
+     - 8,941
+     - 8,114
+     - 8,432
 
-The same layout was judged again with the final grid; the closing sign-off run has the figures of
-the final layout, with setup and hold slack. The flow's own extraction read +25.7 ps of setup at
-SS and +17.9 ps of hold at FF on ``route-gate-4``, against +40.8 ps and +18.7 ps before the change.
+Each macro's figure comes from sign-off's ``power/instances.tsv``:
+
+.. code-block:: text
+
+   u_staging__0___u_sram_u_macro  1.818 mW     u_staging__4___u_sram_u_macro  1.805 mW
+   u_staging__1___u_sram_u_macro  1.795 mW     u_staging__5___u_sram_u_macro  1.799 mW
+   u_staging__2___u_sram_u_macro  1.800 mW     u_staging__6___u_sram_u_macro  1.782 mW
+   u_staging__3___u_sram_u_macro  1.807 mW     u_staging__7___u_sram_u_macro  1.796 mW
 
 The testbench's macro model now stops a run when one clock pin of a macro ticks alone while its
 port is idle, which caught a mutant that inverted the gates' test enable. Not checked here: the
