@@ -275,7 +275,9 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
        every BIST access gets its edge. In every March cycle the eight macros all read or all
        write, so at most 8 of the 16 macro clock pins switch in a cycle, against 16 before.
      - ``mbist_tb`` with eight collars (full, cancelled and reset runs), stuck bits in macros 3 and
-       6 found, an unexpected fault seen to fail the bench, ``staging_tb``, ``test=bist``, passing
+       6 found, an unexpected fault seen to fail the bench, ``staging_tb``, ``test=bist``, and
+       ``test=bist_fault`` (a stuck bit and a coupling fault in macro 5, reported for that macro
+       alone through the registers and the TAP, on the RTL and the final netlist), passing
    * - 28
      - no change
      - In scan shift ``scan_en`` forces both gates on, and the macros are clocked in every shift
@@ -284,8 +286,8 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
      - None needed. Shift gives the macros what the ungated clocks gave them, and their outputs
        reach only reader buffers and collar flops, which take ``SI`` in shift. The new ``SE`` and
        ``ENA`` paths are timed in mode ``shift``, where ``scan_en`` is free.
-     - ``scripts/scan_shift`` on the final netlist, sign-off slack in mode ``shift`` at SS, TT
-       and FF, on the layout with gated macro clocks
+     - ``scripts/scan_shift`` on the final netlist in ``make signoff``, sign-off slack in mode
+       ``shift`` at SS, TT and FF (run ``so-full-8``), passing
    * - 29
      - no change
      - The macro clock now passes a buffer and a gate, and the macro needs 50 ps of hold on every
@@ -295,8 +297,8 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
      - None beyond row 30, which brings the macros level again. The hold repair covered the late
        clock: the flow's worst hold is +15.0 ps (+18.7 ps before), with 8,519 hold buffers
        (8,941 before), and no macro input is among the ten worst paths.
-     - sign-off slack in modes ``func`` and ``shift`` at every corner, hold at FF on the macro
-       inputs
+     - sign-off slack in modes ``func`` and ``shift`` at every corner (run ``so-full-8``, hold
+       +17.8 ps), passing
    * - 30
      - minor
      - Each macro's two gates hang on a BUFx4 fed from two buffer levels above the nearest
@@ -314,8 +316,11 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
        buffer, and correct the comment. On the copy, before legalization, this put the macros at
        -20 to +6 ps (-17 to +5 ps at fast), flop skew back at 40 ps and a 52 ps edge at the
        macro pins.
-     - the flow's clock report (``4_cts_clock.rpt``) on the layout with the fix, for macro
-       offsets and flop skew, and the slew at the macro clock pins
+     - done with a change: the gates are sized to ICGx8DC (an ICGx5 still gave 70 ps), and each
+       macro buffer's feed is chosen by arrival, since a fixed number of levels failed on two trees
+       (run record Staging macro clock gating). On the final layout the flow's clock report puts
+       the macros 14 ps before to 8 ps after the mean flop at SS, flop skew is 35.0 ps, and
+       ``scripts/clock_slew`` reads at most 51.7 ps on any clock pin at SS, passing
    * - 31
      - no change
      - The gate latches its enable while ``clk`` is low, so the enable must arrive before the
@@ -327,8 +332,8 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
      - None needed. On the flow's extraction of the first gated layout the worst read gate enable
        has +112.8 ps of setup at SS (the worst ``ren_in`` had +179.4 ps before, by the same
        method), the worst write gate +227.8 ps, and enable hold is at least +82.1 ps at FF.
-     - sign-off slack in mode ``func`` at SS, clock gating checks of ``u_read_gate`` and
-       ``u_write_gate``
+     - sign-off slack in mode ``func`` at SS, with the clock gating checks of ``u_read_gate`` and
+       ``u_write_gate`` (run ``so-full-8``), passing
    * - 32
      - no change
      - At power-up the enables are unknown, so a gate can pass unknown pulses and a macro can take
@@ -353,11 +358,9 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
 Known misses
 ------------
 
-The testbench has no faulty macro model, so no BIST run is seen to report a fault at the top
-level. The BIST engine's unit bench injects a stuck bit and sees it reported. The top-level bench
-does not exercise ``test_mode``, which the scan shift simulation covers.
+The top-level bench does not exercise ``test_mode``, which the scan shift simulation covers.
 
-The bench's macro model returns unknown data for a read of the word being written in the same
-cycle, which a two-state run does not flag, so no committed test fails on such a read. No check
-limits the slew at the macro clock pins, whose Liberty view is typical only and independent of
-slew.
+The bench's macro model stops a run at a read of the word being written in the same cycle only in
+the review's own copy, which is not in the repository. The committed model returns unknown data
+there, which a two-state run does not flag. The four-state run of row 32 is not in the repository
+either.
