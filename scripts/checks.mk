@@ -17,9 +17,9 @@ export PYTHON_EXE
 PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
-.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate checks_selftest
+.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables checks_selftest
 
-checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate
+checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables
 
 scan_shift:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
@@ -35,6 +35,10 @@ layout_checks:
 clock_slew:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/clock_slew --def $(FINAL_DEF) --tool $(OPENROAD) \
 	  --work $(CHECK_WORK)/clock_slew
+
+# The integration guide's pin tables must match the final layout
+pin_tables:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(FINAL_DEF) --check
 
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
@@ -52,3 +56,4 @@ checks_selftest:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
 	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
 	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(CHECK_RESULTS)/3_place.def --selftest
