@@ -24,3 +24,16 @@ route-via-pads,2026-12-24,bd4a871,GDS,40.8,0,18.7,0,0,9889,M7 pads under the via
 so-via-pads,2026-12-24,bd4a871,sign-off slack,48.9,0,18.0,,0,,slack and electrical pass; DRC clean on 51 of 252 windows
 so-full-4,2026-12-24,0b48981,sign-off,46.5,0,18.0,,47,9767,M5 pitch 2.688; 25 checks pass; ir open; V7.M7.EN.1 47
 so-full-5,2026-12-24,e885869,sign-off,48.9,0,18.0,,0,9819,26 checks pass; open ir and goals; estimate VDD 2.25% VSS 2.71% routed
+route-gate-1,2026-12-24,669c962,GDS,34.9,0,15.0,,0,,gated macro clocks; macros 18 to 38 ps after the mean flop; 148 ps edge at the macro pins
+route-gate-2,2026-12-24,669c962,GDS,23.4,0,11.5,,0,,gates hung on the feed net itself (not committed); flop skew 64 ps
+so-h-ir,2026-12-24,669c962,sign-off power and drop,,,,,,,33.2 mW; macros 1.78 to 1.82 mW; drop VDD 2.61% VSS 2.88% on the old grid
+route-gate-3,2026-12-24,e06c670,GDS,28.5,0,18.9,,0,,3 um M9 straps; ICGx5 gates two levels up (not committed); 16 gate outputs at 70 ps at SS
+so-i-ir,2026-12-24,e06c670,sign-off power and drop,,,,,,,drop VDD 1.76% VSS 2.33% fed once a strap
+route-gate-4,2026-12-24,e06c670,GDS,25.7,0,17.9,,0,,ICGx8DC gates three levels up; clock slew check passes at 54.3 ps
+route-pads,2026-12-24,55943e9,GDS,25.7,0,17.9,,0,,solid M9 pads fed on a 2 um grid; estimate VDD 1.44% VSS 1.78%
+so-k-ir,2026-12-24,55943e9,sign-off power and drop,,,,,,,drop VDD 1.49% VSS 2.04%; DRC seeds 1 and 2 fail M9.W.5 at the pads
+route-grid,2026-12-24,52948f2,GDS,25.7,0,17.9,,0,,2 um M9 straps VSS VDD VSS VSS; die not on the frozen outline
+route-outline,2026-12-24,c46d9e2,GDS,28.7,0,14.2,,0,,frozen outline; one macro 58 ps early; 97 ps edge at two macro gates
+route-final,2026-12-24,0b89e73,GDS,29.3,0,10.7,,0,,macro feed by arrival; macros -14 to +8 ps; clock slew 51.7 ps at SS
+so-full-7,2026-12-24,0b89e73,sign-off,39.8,0,17.8,,0,9825,28 checks pass; rebuilt (old LEF) and record (power moved) fail; drop VDD 1.78% VSS 1.85%; 33.8 mW
+so-full-8,2026-12-24,b9fa41e,sign-off,39.8,0,17.8,,0,9825,clean checkout by make signoff --record; SIGNOFF PASS 29 checks; own checks pass; drop VDD 1.78% VSS 1.85%; 33.8 mW
