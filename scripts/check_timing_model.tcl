@@ -66,9 +66,8 @@ foreach port [all_outputs] {
   emit port [get_full_name $port] output data
 }
 
-# Group the paths by input port and capturing clock edge, by launching clock
-# edge, and from input to output, so that each group's worst path gives one
-# figure
+# Group the paths by input port and capturing clock edge and by launching
+# clock edge, so that each group's worst path to an endpoint gives one figure
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 foreach port $inputs {
@@ -83,7 +82,22 @@ foreach clock [all_clocks] {
     group_path -name "[get_name $clock] $edge" -${edge}_from $clock
   }
 }
-group_path -name through -from $inputs -to $outputs
+
+# Each group yields its 50 worst endpoints, and paths to outputs must leave
+# room among them for the worst check
+proc through_count {end} {
+  global through_ends
+  set capture [$end target_clk_edge]
+  set group "[get_full_name [get_property $end startpoint]] [get_name [$capture clock]] [$capture transition]"
+  regexp {^\S+ \S+ (\S+) } [[$end path] tag] -> side
+  if {[incr through_ends($group,$side)] >= 50} {
+    error "$group reaches 50 or more outputs, which can hide its checks"
+  }
+}
+
+# Clock to output starts at the clock pins of registers, which in the harness
+# are the model's own, so that no path from an input hides it
+set launch_pins [all_registers -clock_pins]
 
 # Setup and hold of each input against each capturing clock edge. The figure
 # is relative to the clock and the data at the port, so it leaves out the
@@ -91,13 +105,17 @@ group_path -name through -from $inputs -to $outputs
 set edge_names {^ rise v fall}
 set check_sides {setup max recovery max clock_gating_setup max hold min removal min clock_gating_hold min}
 proc measure {condition} {
-  global inputs outputs edge_names check_sides
+  global inputs outputs launch_pins edge_names check_sides
   set start [clock seconds]
   set skipped 0
   foreach data_edge {rise fall} {
+    array unset ::through_ends
     foreach end [find_timing_paths -${data_edge}_from $inputs -path_delay min_max \
-                   -group_path_count 1 -endpoint_path_count 1] {
-      if {[$end is_output_delay]} continue
+                   -group_path_count 50 -endpoint_path_count 1] {
+      if {[$end is_output_delay]} {
+        through_count $end
+        continue
+      }
       if {[$end is_path_delay] || ![$end is_check]} {
         incr skipped
         continue
@@ -135,11 +153,10 @@ proc measure {condition} {
 
   # Clock to output of each output, from the launching clock edge
   foreach data_edge {rise fall} {
-    foreach end [find_timing_paths -${data_edge}_to $outputs -path_delay min_max \
+    foreach end [find_timing_paths -from $launch_pins -${data_edge}_to $outputs -path_delay min_max \
                    -group_path_count 100000000 -endpoint_path_count 1] {
       set points [get_property $end points]
       set first [get_property [lindex $points 0] pin]
-      if {[$first is_top_level_port]} continue
       set tag [[$end path] tag]
       if {![regexp {^\S+ \S+ [\^v](max|min) (\S+) ([\^v]) } $tag -> side clock mark]} {
         error "no launching clock in the path to [get_full_name [$end pin]]: $tag"

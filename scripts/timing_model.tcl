@@ -39,9 +39,8 @@ foreach clock [all_clocks] {
 set data_inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-# Group the paths by input port and capturing clock edge, by launching clock
-# edge, and from input to output, so that each group's worst path gives one
-# arc
+# Group the paths by input port and capturing clock edge and by launching
+# clock edge, so that each group's worst path to an endpoint gives one arc
 foreach port $data_inputs {
   foreach clock [all_clocks] {
     foreach edge {rise fall} {
@@ -54,7 +53,22 @@ foreach clock [all_clocks] {
     group_path -name "[get_name $clock] $edge" -${edge}_from $clock
   }
 }
-group_path -name through -from $data_inputs -to $outputs
+
+# Each group yields its 50 worst endpoints, and paths to outputs must leave
+# room among them for the worst check
+proc through_count {end} {
+  global through_ends
+  set capture [$end target_clk_edge]
+  set group "[get_full_name [get_property $end startpoint]] [get_name [$capture clock]] [$capture transition]"
+  regexp {^\S+ \S+ (\S+) } [[$end path] tag] -> side
+  if {[incr through_ends($group,$side)] >= 50} {
+    error "$group reaches 50 or more outputs, which can hide its checks"
+  }
+}
+
+# Clock to output starts at the clock pins of registers, so that no path from
+# an input to the same output hides it
+set launch_pins [all_registers -clock_pins]
 
 # Worst setup, hold, recovery and removal of each input at the port, the
 # latest and earliest clock to output of each output, and the delay from
@@ -70,11 +84,16 @@ proc keep {key side value} {
   }
 }
 proc measure {} {
-  global data_inputs outputs edge_names check_roles
+  global data_inputs outputs launch_pins edge_names check_roles
   set found {}
   foreach data_edge {rise fall} {
+    array unset ::through_ends
     foreach end [find_timing_paths -${data_edge}_from $data_inputs -path_delay min_max \
-                   -group_path_count 1 -endpoint_path_count 1] {
+                   -group_path_count 50 -endpoint_path_count 1] {
+      if {[$end is_output_delay]} {
+        through_count $end
+        continue
+      }
       if {[$end is_path_delay] || ![$end is_check]} continue
       set points [get_property $end points]
       set port [get_full_name [get_property [lindex $points 0] pin]]
@@ -103,10 +122,9 @@ proc measure {} {
       keep [list through [get_full_name [get_property [lindex $points 0] pin]] $data_edge $side $port $output_edge] \
         $side [list $delay $slew]
     }
-    foreach end [find_timing_paths -${data_edge}_to $outputs -path_delay min_max \
+    foreach end [find_timing_paths -from $launch_pins -${data_edge}_to $outputs -path_delay min_max \
                    -group_path_count 100000000 -endpoint_path_count 1] {
       set points [get_property $end points]
-      if {[[get_property [lindex $points 0] pin] is_top_level_port]} continue
       if {![regexp {^\S+ \S+ [\^v](max|min) (\S+) ([\^v]) } [[$end path] tag] -> side clock mark]} {
         error "no launching clock in the path to [get_full_name [$end pin]]"
       }
