@@ -68,7 +68,15 @@ foreach port [all_outputs] {
 
 # Group the paths by input port and capturing clock edge and by launching
 # clock edge, so that each group's worst path to an endpoint gives one figure
-set inputs [all_inputs -no_clocks]
+# Leave out the inputs that the constraints hold constant. They have no
+# arcs, and the timer passes a transition given to one through the clock mux
+# that it selects, which would move the register clock's latency.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] ni {0 1}} {
+    lappend inputs $port
+  }
+}
 set outputs [all_outputs]
 foreach port $inputs {
   foreach clock [all_clocks] {
@@ -173,10 +181,10 @@ proc measure {condition} {
 }
 
 # Measure as constrained, then at each further transition and load, which
-# every input and every output takes alike
+# every clock and data input and every output takes alike
 measure constrained
 foreach {slew load} $::env(CHECK_CONDITIONS) {
-  set_input_transition $slew [all_inputs]
+  set_input_transition $slew [concat $inputs [get_ports [dict keys $sources]]]
   set_load $load [all_outputs]
   if {$::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)

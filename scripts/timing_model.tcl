@@ -36,7 +36,15 @@ foreach clock [all_clocks] {
     dict set clock_ports [get_full_name $source] [get_name $clock]
   }
 }
-set data_inputs [all_inputs -no_clocks]
+# Leave out the inputs that the constraints hold constant. They have no
+# arcs, and the timer passes a transition given to one through the clock mux
+# that it selects, which would move the register clock's latency.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] ni {0 1}} {
+    lappend data_inputs $port
+  }
+}
 set outputs [all_outputs]
 
 # Group the paths by input port and capturing clock edge and by launching
