@@ -31,4 +31,5 @@ Changes since the first full pass
 Known limits
    The staging macros have typical views only, so the power, the drop and the macro timing are
    estimates. Two mutants survive because no port can observe them. DRC has judged 233 of the die's 252 windows (92.5%), and the other 19 were not checked. The
-   Liberty timing models are built by ``make views`` but not yet committed in ``views/``.
+   Liberty timing models were committed in ``views/`` after the release run, and sign-off does not
+   yet compare them with the rebuilt ones.
