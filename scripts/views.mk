@@ -119,3 +119,12 @@ views-update: views
 	cp $(LEF) $(PROJECT_ROOT)/views/
 	cp $(VIEWS)/lib/*.lib $(PROJECT_ROOT)/views/
 	cp $(IR_MAPS) $(PROJECT_ROOT)/doc/
+
+# Draw the README's floorplan picture of the final layout, once the script
+# has been seen to refuse faulty DEFs
+FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 1.0 layout
+.PHONY: floorplan-picture
+floorplan-picture: $(FINAL_DEF) $(PROJECT_ROOT)/flow/package.json $(SCRIPTS)/floorplan_picture.py
+	$(PYTHON) $(SCRIPTS)/floorplan_picture.py --selftest --work $(VIEWS)/selftest/floorplan
+	$(PYTHON) $(SCRIPTS)/floorplan_picture.py --def $(FINAL_DEF) --package $(PROJECT_ROOT)/flow/package.json \
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --title "$(FLOORPLAN_TITLE)" --out $(PROJECT_ROOT)/doc/floorplan.png
