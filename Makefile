@@ -67,3 +67,13 @@ views:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Break the power of a whole sign-off run down by unit, cell class and hold
+# buffer path (SIGNOFF_RUN names the run's folder)
+SIGNOFF_RUN ?= build/signoff/komatiite_mrg
+.PHONY: power-report power-report-selftest
+power-report:
+	$(PYTHON) scripts/power_breakdown $(SIGNOFF_RUN) --out build/power/$(notdir $(SIGNOFF_RUN))
+
+power-report-selftest:
+	$(PYTHON) scripts/power_breakdown $(SIGNOFF_RUN) --selftest
