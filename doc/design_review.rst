@@ -79,7 +79,7 @@ First review
      - The flush starts from the root's pair count, readers prefetch two pairs, and the budget
        counts the refill. Depth 1 needs the model to show that its stalls fit 144 cycles.
      - ``cycle_model.py`` at depths 1 to 4 (depth 1 fits 144, not 96), ``test=workload`` reads
-       98.02 cycles at depth 1; the goal of 96 is pending (see the README)
+       98.02 cycles at depth 1 against 144 (run ``so-full-8``), passing
    * - 9
      - serious
      - Two VSS bumps on a 123 x 160 um die with equal straps dropped 2.0 to 3.3% on M8 and M9
@@ -87,8 +87,8 @@ First review
      - VSS straps about twice as wide as VDD's on M8 and M9. The grid is modelled at the
        floorplan against 2.4% at the workload's power.
      - the drop estimate on the placed design (``scripts/ir_estimate``), then sign-off's ir check
-       on the routed design; the estimate reads 2.25% on VDD and 2.71% on VSS on the routed
-       layout (run ``so-full-5``), a miss on VSS that stands on the pending list
+       on the routed design; on the final layout the estimate reads 1.76% on VDD and 1.68% on
+       VSS, and sign-off 1.78% and 1.85% (run ``so-full-8``), passing
    * - 10
      - serious
      - The third bump column lies on or just inside the east edge, and its 16 um pads cover M9

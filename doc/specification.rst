@@ -186,10 +186,11 @@ Power grid
 
 The mesh is on M8 (horizontal) and M9 (vertical). M8 straps are 1.0 um wide in groups of VSS,
 VDD, VSS at a pitch of 6.0 um. M9 straps are 2.0 um wide, the most that the kit's rules allow, in
-groups of VSS, VDD, VSS, VSS at a pitch of 12.0 um, so VSS has three times VDD's width there. Below the mesh only the M1 and M2 rails under the cell rows, narrow M5
-straps that join the rails to the mesh, and the via stacks carry supply. Each M5 strap sits
-between the two free tracks of a group of three M7 tracks, so its M7 landing pad of minimum width
-never covers a reserved track. Over each macro, M5 straps join its M4 supply pins to the mesh.
+groups of VSS, VDD, VSS, VSS at a pitch of 12.0 um, so VSS has three times VDD's width there.
+Below the mesh only the M1 and M2 rails under the cell rows, narrow M5 straps that join the rails
+to the mesh, and the via stacks carry supply. Each M5 strap sits between the two free tracks of a
+group of three M7 tracks, so its M7 landing pad of minimum width never covers a reserved track.
+Over each macro, M5 straps join its M4 supply pins to the mesh.
 
 Supply enters at the bumps: a 50 um array with its first bump 25 um from the lower-left corner of
 the die in both directions, rows alternating VDD and VSS from the lowest row, which is VDD, and a
@@ -236,18 +237,19 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``d174371``, the last change that a run called for (the merge node's
-flushed-tag fix, found by the testbench). With it the testbench reaches 99.4% of the RTL's lines
-and 98.0% of its branches, and the netlists pass every bench run from random and all-ones starts.
-The outline that 52% utilization gives at this RTL is a die of 131.868 x 171.450 um with a core of
-127.548 x 167.130 um, 2.16 um inside the die. The outline joins the limits with the freeze. A
-later change of the RTL needs a reason from a report, a review or a failing test, and is recorded
-in ``runs/``.
+flushed-tag fix, found by the testbench). With it the testbench reached 99.4% of the RTL's lines
+and 98.0% of its branches (run ``so-full-2``), and the netlists passed every bench run from random
+and all-ones starts. On the final RTL and testbench the figures are 99.6% and 98.2% (run
+``so-full-8``). The outline that 52% utilization gives at this RTL is a die of 131.868 x
+171.450 um with a core of 127.548 x 167.130 um, 2.16 um inside the die. The outline joins the
+limits with the freeze. A later change of the RTL needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/``.
 
 One change has been made since the freeze. Each staging macro's read clock is gated by its read
 enable and its write clock by its write enable, through the project's clock gate with
 ``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
 1.345 pJ on every edge, enabled or not, so the sixteen ungated pins took about 45.7 mW of the
 78.1 mW that sign-off measured at the workload (run ``so-full-5``), and each macro counted
-5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.8 mW (run ``so-full-7``). The run
+5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.8 mW (run ``so-full-8``). The run
 record Staging macro clock gating gives the runs and figures, and the design review, section Gated
 staging macro clocks, the cases worked through the change.

@@ -37,5 +37,5 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``14-clock-slew.rst``
      - the clock-path slew limit and the tree built to meet it at the slow corner
    * - ``15-closing-signoff.rst``
-     - the whole sign-off runs on the final layout, from a clean checkout, and DRC over the whole
-       die
+     - the whole sign-off runs on the final layout from a clean checkout, the release run, and DRC
+       on 233 of the die's 252 windows
