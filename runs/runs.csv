@@ -37,5 +37,6 @@ route-outline,2026-12-24,c46d9e2,GDS,28.7,0,14.2,,0,,frozen outline; one macro 5
 route-final,2026-12-24,0b89e73,GDS,29.3,0,10.7,,0,,macro feed by arrival; macros -14 to +8 ps; clock slew 51.7 ps at SS
 so-full-7,2026-12-24,0b89e73,sign-off,39.8,0,17.8,,0,9825,28 checks pass; rebuilt (old LEF) and record (power moved) fail; drop VDD 1.78% VSS 1.85%; 33.8 mW
 so-full-8,2026-12-24,b9fa41e,sign-off,39.8,0,17.8,,0,9825,clean checkout by make signoff --record; SIGNOFF PASS 29 checks; own checks pass; drop VDD 1.78% VSS 1.85%; 33.8 mW
-drc-seeds,2026-12-24,0b89e73,sign-off DRC,,,,,0,,seeds 1 to 27 and 31 to 42 and two whole runs; 233 of 252 windows (92.5%); all pass
+drc-seeds,2026-12-24,0b89e73,sign-off DRC,,,,,0,,seeds 1 to 29 and 31 to 42 and two whole runs; 233 of 252 windows (92.5%); all pass
 so-release-1,2026-12-24,d3db0e2,sign-off release,39.8,0,17.8,,0,9825,clean checkout make signoff --release; SIGNOFF PASS 30 checks; own checks pass
+power-breakdown,2026-12-24,d3db0e2,sign-off power,,,,,,9825,so-full-8 by unit and class: macros 14.40 mW; flops 9.67 mW (0.98 to 1.12 uW a clocked flop); clock tree 4.49 mW; hold buffers 4713 SI 2175 D 1400 gate 144 other
