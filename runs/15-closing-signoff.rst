@@ -69,9 +69,9 @@ DRC over the whole die
 
 Sign-off's DRC check runs the deck on 51 of the die's 252 windows, and ``--seed`` draws others.
 The check was run with seeds 1 to 42 on the final layout, two lanes of ``-j 2`` side by side,
-and the windows were counted with ``scripts/drc_windows.py``. Seeds 28 to 30 were stopped before
-they finished and are not counted. Every counted run passed, with 39,329 to 43,618 markers in the
-14 rules that stock blocks break too, which are not judged.
+and the windows were counted with ``scripts/drc_windows.py``. Seed 30 is not counted. Every
+counted run passed, with 39,329 to 43,618 markers in 13 to 15 of the rules that stock blocks break
+too, which are not judged.
 
 .. code-block:: text
 
