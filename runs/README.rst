@@ -39,3 +39,6 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``15-closing-signoff.rst``
      - the whole sign-off runs on the final layout from a clean checkout, the release run, and DRC
        on 233 of the die's 252 windows
+   * - ``16-power-breakdown.rst``
+     - where the power of ``so-full-8`` goes, by unit and cell class, with the hold buffers and the
+       clock gates
