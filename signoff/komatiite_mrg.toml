@@ -93,3 +93,9 @@ reason = "BIST status levels into the TAP's two-flop synchronizers, read only at
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/views/lef/*.lef"
+
+# The committed Liberty models equal the ones that make views writes from
+# the same layout, at SS, TT and FF in both modes
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/lib/*.lib"
