@@ -40,3 +40,4 @@ so-full-8,2026-12-24,b9fa41e,sign-off,39.8,0,17.8,,0,9825,clean checkout by make
 drc-seeds,2026-12-24,0b89e73,sign-off DRC,,,,,0,,seeds 1 to 29 and 31 to 42 and two whole runs; 233 of 252 windows (92.5%); all pass
 so-release-1,2026-12-24,d3db0e2,sign-off release,39.8,0,17.8,,0,9825,clean checkout make signoff --release; SIGNOFF PASS 30 checks; own checks pass
 power-breakdown,2026-12-24,d3db0e2,sign-off power,,,,,,9825,so-full-8 by unit and class: macros 14.40 mW; flops 9.67 mW (0.98 to 1.12 uW a clocked flop); clock tree 4.49 mW; hold buffers 4713 SI 2175 D 1400 gate 144 other
+so-release-2,2026-12-24,8e074aa,sign-off release,39.8,0,17.8,,0,9825,release 1.0.1; clean checkout make signoff THREADS=8 --release; SIGNOFF PASS 30 checks; record 17 of 17 figures unmoved; rebuilt 7 of 7 views (LEF and six Liberty models)
