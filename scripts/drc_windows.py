@@ -12,6 +12,7 @@ import tempfile
 import klayout.db as db
 
 DIE_WINDOWS = 252
+COLUMNS, ROWS = 14, 18
 
 
 def window_centre(path):
@@ -62,6 +63,8 @@ def main():
     parser = argparse.ArgumentParser(description="Count the die's DRC windows that sign-off runs have checked.")
     parser.add_argument("runs", nargs="*", help="output folders of sign-off runs of the DRC check")
     parser.add_argument("--selftest", action="store_true", help="see the count fail on an empty run folder")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um, to name the unchecked windows on the deck's 14 x 18 grid")
     arguments = parser.parse_args()
 
     if arguments.selftest:
@@ -93,6 +96,16 @@ def main():
             status = 1
     union = distinct(every)
     print(f"windows checked at least once: {len(union)} of {DIE_WINDOWS} ({100.0 * len(union) / DIE_WINDOWS:.1f}%)")
+
+    # Name the unchecked windows by column and row, counted from the die's
+    # lower left corner, since the deck's windows are centred on that grid
+    if every and arguments.die:
+        width, height = arguments.die
+        tiles = {(int(x // (width / COLUMNS)), int(y // (height / ROWS))) for x, y in every}
+        unchecked = [(column, row) for row in range(ROWS) for column in range(COLUMNS) if (column, row) not in tiles]
+        print(f"windows by grid: {len(tiles)} of {COLUMNS * ROWS} checked")
+        if unchecked:
+            print("unchecked (column, row): " + " ".join(f"({column},{row})" for column, row in unchecked))
     return status
 
 
