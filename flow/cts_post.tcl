@@ -238,6 +238,9 @@ dict for {inst_name entry} $macros {
   puts [format "Clock: %s gates on %s, fed from %s, %.1f ps against the mean flop" $inst_name \
     [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $target - 10.0}]]
 }
+
+# Stitch the scan chains again along the tree, ahead of hold repair
+source $::env(FLOW_DIR)/scan_restitch.tcl
 detailed_placement
 
 # Source the constraints again, now that the tree is built, so that the port

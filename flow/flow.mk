@@ -23,7 +23,7 @@ CONSTRAINTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
 # Hooks and settings of the stages after placement
 CLOSING = $(PROJECT_ROOT)/flow/closing.mk
-CTS_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_report.tcl)
+CTS_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl clock_report.tcl)
 ROUTE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,route_pre.tcl route_global_check.tcl)
 FINAL_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,final_pre.tcl final_report.tcl)
 PLACE_HOOKS = $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) $(PROJECT_ROOT)/flow/eco.tcl \
