@@ -20,6 +20,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
 
+# The ECO then swaps cells that keep 35 ps of setup slack on its wires to a
+# slower threshold. Sign-off's setup has read 7 to 11 ps above the ECO's, so
+# those paths keep about 40 ps there.
+export ECO_RECOVER_MARGIN = 35
+
 # Routing
 # ASAP7 has no antenna rules, so antenna repair has nothing to act on
 export SKIP_ANTENNA_REPAIR = 1

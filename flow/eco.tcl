@@ -47,6 +47,22 @@ proc report_state {label} {
   return $state
 }
 
+# Returns the worst setup slack through an instance, from its outputs
+proc instance_slack {inst} {
+  set worst ""
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Time the routed design on its own wires
 extract_both_corners ${stem}_before
 lassign [report_state "$::env(ECO_MODE) mode before repair,"] setup hold limits
@@ -54,6 +70,72 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end -dig
   > $::env(REPORTS_DIR)/${stem}_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 \
   >> $::env(REPORTS_DIR)/${stem}_before.rpt
+
+# Recover leakage in functional mode on the extracted wires. A cell whose
+# paths keep the margin goes to RVT, or from SLVT to LVT where RVT is too
+# slow, largest slack first, and goes back where its own paths fall under
+# the margin. The flavours of a cell share their layout, so the routing
+# stands. The clock network keeps its cells, so that the tree's arrivals
+# stay.
+if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
+  set margin $::env(ECO_RECOVER_MARGIN)
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set clock_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set clock_cells [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+
+  # Rank the cells that have a slower flavour
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_cells [$inst getName]] || [string match ICG* $master]} {
+      continue
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+      continue
+    }
+    set slack [instance_slack $inst]
+    if {$slack ne "" && $slack >= $margin} {
+      lappend candidates [list $inst $stem $vt $slack]
+    }
+  }
+  puts "ECO: [llength $candidates] SLVT and LVT cells keep more than $margin ps of setup slack"
+
+  # Swap each, keeping what holds the margin
+  set swapped {R 0 L 0}
+  foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+    lassign $candidate inst stem vt
+    set original [$inst getMaster]
+    set kept ""
+    foreach slower [expr {$vt eq "SL" ? {R L} : {R}}] {
+      set master [$db findMaster $stem$slower]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      set slack [instance_slack $inst]
+      if {$slack ne "" && $slack >= $margin} {
+        set kept $slower
+        break
+      }
+    }
+    if {$kept eq ""} {
+      $inst swapMaster $original
+    } else {
+      dict incr swapped $kept
+    }
+  }
+  puts "ECO: [dict get $swapped R] cells to RVT and [dict get $swapped L] from SLVT to LVT"
+  lassign [report_state "func mode after leakage recovery,"] setup hold limits
+}
 
 # Repair only what fails, so that a clean route passes through unchanged
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
