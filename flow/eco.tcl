@@ -63,6 +63,26 @@ proc instance_slack {inst} {
   return $worst
 }
 
+# Returns the setup slack at the driver pins of an instance's inputs
+proc driver_slacks {inst} {
+  set slacks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set name [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+        set slack [get_property [get_pins $name] slack_max]
+        if {[string is double -strict $slack]} {
+          dict set slacks $name $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
 # Time the routed design on its own wires
 extract_both_corners ${stem}_before
 lassign [report_state "$::env(ECO_MODE) mode before repair,"] setup hold limits
@@ -73,8 +93,9 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format end -dig
 
 # Recover leakage in functional mode on the extracted wires. A cell whose
 # paths keep the margin goes to RVT, or from SLVT to LVT where RVT is too
-# slow, largest slack first, and goes back where its own paths fall under
-# the margin. The flavours of a cell share their layout, so the routing
+# slow, largest slack first. It goes back where its own paths fall under the
+# margin, or where its new input load takes slack from a driver that is
+# under the margin already. The flavours of a cell share their layout, so the routing
 # stands. The clock network keeps its cells, so that the tree's arrivals
 # stay.
 if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
@@ -114,6 +135,7 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
   foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     lassign $candidate inst stem vt
     set original [$inst getMaster]
+    set drivers [driver_slacks $inst]
     set kept ""
     foreach slower [expr {$vt eq "SL" ? {R L} : {R}}] {
       set master [$db findMaster $stem$slower]
@@ -122,7 +144,13 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
       }
       $inst swapMaster $master
       set slack [instance_slack $inst]
-      if {$slack ne "" && $slack >= $margin} {
+      set held [expr {$slack ne "" && $slack >= $margin}]
+      dict for {pin slack} [driver_slacks $inst] {
+        if {$held && [dict exists $drivers $pin] && $slack < min($margin, [dict get $drivers $pin])} {
+          set held 0
+        }
+      }
+      if {$held} {
         set kept $slower
         break
       }
