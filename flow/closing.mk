@@ -14,9 +14,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # right after the build is skipped. The margins cover the gap between the
 # estimates and the extracted wires. The ECO repairs on extracted wires and
 # keeps 10 ps of hold for the difference between its extraction and
-# sign-off's.
+# sign-off's. A setup margin of 10 ps left sign-off at +30.2 ps once the
+# scan chains had been stitched along the tree, so 15 ps is kept.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
 
