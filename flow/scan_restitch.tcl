@@ -32,6 +32,57 @@ proc restitch_parent {net} {
   return [expr {$parent eq "NULL" ? "" : $parent}]
 }
 
+# Returns the scan flop or port behind a chain net, through buffers and
+# inverters, and notes those in ::restitch_buffers
+proc restitch_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [list port [$term getName]]
+    }
+    set driver [restitch_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::restitch_clocks [$inst getName]]} {
+      return [list flop [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    lappend ::restitch_buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Returns the centroid of the flops below a clock net and their count
+proc restitch_centroid {name} {
+  if {[dict exists $::restitch_centroids $name]} {
+    return [dict get $::restitch_centroids $name]
+  }
+  set x 0
+  set y 0
+  set count 0
+  if {[dict exists $::restitch_leaves $name]} {
+    foreach point [dict get $::restitch_leaves $name] {
+      incr x [lindex $point 1]
+      incr y [lindex $point 2]
+      incr count
+    }
+  }
+  if {[dict exists $::restitch_children $name]} {
+    foreach child [dict get $::restitch_children $name] {
+      lassign [restitch_centroid $child] child_x child_y child_count
+      incr x [expr {$child_x * $child_count}]
+      incr y [expr {$child_y * $child_count}]
+      incr count $child_count
+    }
+  }
+  set centroid [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}] $count]
+  dict set ::restitch_centroids $name $centroid
+  return $centroid
+}
 # Returns the centre of an instance in database units
 proc restitch_centre {inst} {
   set box [$inst getBBox]
@@ -83,33 +134,6 @@ proc restitch_walk {net} {
     set points [lsearch -all -inline -not -index 0 $points $next]
     restitch_walk [[ord::get_db_block] findNet $next]
   }
-}
-
-set block [ord::get_db_block]
-set flop_clocks [scan_flops]
-
-# Returns the scan flop or port behind a chain net, through buffers and
-# inverters, and notes those in ::restitch_buffers
-proc restitch_source {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach term [$net getBTerms] {
-      return [list port [$term getName]]
-    }
-    set driver [restitch_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[dict exists $::restitch_clocks [$inst getName]]} {
-      return [list flop [$inst getName]]
-    }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      return ""
-    }
-    lappend ::restitch_buffers $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
 }
 
 set block [ord::get_db_block]
@@ -195,40 +219,14 @@ dict for {name clock} $::restitch_clocks {
   }
 }
 
-# Centroid of the flops below each clock net
-proc restitch_centroid {name} {
-  if {[dict exists $::restitch_centroids $name]} {
-    return [dict get $::restitch_centroids $name]
-  }
-  set x 0
-  set y 0
-  set count 0
-  if {[dict exists $::restitch_leaves $name]} {
-    foreach point [dict get $::restitch_leaves $name] {
-      incr x [lindex $point 1]
-      incr y [lindex $point 2]
-      incr count
-    }
-  }
-  if {[dict exists $::restitch_children $name]} {
-    foreach child [dict get $::restitch_children $name] {
-      lassign [restitch_centroid $child] child_x child_y child_count
-      incr x [expr {$child_x * $child_count}]
-      incr y [expr {$child_y * $child_count}]
-      incr count $child_count
-    }
-  }
-  set centroid [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}] $count]
-  dict set ::restitch_centroids $name $centroid
-  return $centroid
-}
 set ::restitch_centroids {}
 dict for {clock names} $roots {
   foreach root [dict keys $names] {
     restitch_centroid $root
   }
 }
-puts "Scan: [dict size $::restitch_leaves] leaf clock nets below [dict size $::restitch_children] tree nets"
+set leaf_count [dict size $::restitch_leaves]
+puts "Scan: $leaf_count leaf clock nets below [dict size $::restitch_children] tree nets"
 
 # Walk each domain's tree from the first chain's scan_in pin and deal the
 # walk out to the domain's chains in equal parts, in port order. Neighbours
@@ -236,11 +234,20 @@ puts "Scan: [dict size $::restitch_leaves] leaf clock nets below [dict size $::r
 # buffer for the skew between distant leaves.
 set stitched {}
 dict for {clock names} $roots {
-  set domain_chains [lmap {chain entry} $chains { if {[lindex $entry 0] eq $clock} { set chain } else continue }]
-  set pin_box [[lindex [[$block findBTerm "scan_in\[[lindex $domain_chains 0]\]"] getBPins] 0] getBBox]
+  set domain_chains {}
+  dict for {chain entry} $chains {
+    if {[lindex $entry 0] eq $clock} {
+      lappend domain_chains $chain
+    }
+  }
+  set first_port [$block findBTerm "scan_in\[[lindex $domain_chains 0]\]"]
+  set pin_box [[lindex [$first_port getBPins] 0] getBBox]
   set ::restitch_position [list [$pin_box xMin] [$pin_box yMin]]
   set ::restitch_order {}
-  set points [lmap root [dict keys $names] { list $root {*}[lrange [dict get $::restitch_centroids $root] 0 1] }]
+  set points {}
+  foreach root [dict keys $names] {
+    lappend points [list $root {*}[lrange [dict get $::restitch_centroids $root] 0 1]]
+  }
   foreach root [restitch_nearest $points {*}$::restitch_position] {
     restitch_walk [$block findNet $root]
   }
@@ -299,7 +306,8 @@ while {$changed} {
     if {$output eq "NULL" || [llength [$output getBTerms]]} {
       continue
     }
-    if {![llength [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+    set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {![llength $loads]} {
       set buffers [lsearch -all -inline -not -exact $buffers $inst]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
