@@ -14,11 +14,17 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # right after the build is skipped. The margins cover the gap between the
 # estimates and the extracted wires. The ECO repairs on extracted wires and
 # keeps 10 ps of hold for the difference between its extraction and
-# sign-off's.
+# sign-off's. A setup margin of 10 ps left sign-off at +30.2 ps once the
+# scan chains had been stitched along the tree, so 15 ps is kept.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
+
+# The ECO then swaps cells that keep 35 ps of setup slack on its wires to a
+# slower threshold. Sign-off's setup has read 7 to 11 ps above the ECO's, so
+# those paths keep about 40 ps there.
+export ECO_RECOVER_MARGIN = 35
 
 # Routing
 # ASAP7 has no antenna rules, so antenna repair has nothing to act on
