@@ -154,6 +154,20 @@ module mrg_merge_node #(
     assign head_dropped = (fifo_count[side] != '0) & ~fifo_keep[side][0];
     assign pop[side] = take[side] | head_dropped;
 
+    // Gate the FIFO words: they change only on a write, and on a shift when the FIFO holds more
+    // than one entry
+    logic fifo_enable;
+    logic fifo_clk;
+
+    assign fifo_enable = ~rst_n | accept | ((DEPTH > 1) & pop[side]);
+
+    mrg_clock_gate u_fifo_gate (
+      .clk       (clk),
+      .enable    (fifo_enable),
+      .test_en   (test_en),
+      .gated_clk (fifo_clk)
+    );
+
     // Count the entries
     assign count_after_pop = fifo_count[side] - COUNT_WIDTH'(pop[side]);
     assign count_next = count_after_pop + COUNT_WIDTH'(accept);
@@ -204,24 +218,32 @@ module mrg_merge_node #(
         assign next_keep = fifo_keep[side][entry];
       end
 
-      always_ff @(posedge gated_clk) begin
+      always_ff @(posedge fifo_clk) begin
         if (!rst_n) begin
           fifo_hi[side][entry] <= '0;
           fifo_lo[side][entry] <= '0;
           fifo_last[side][entry] <= 1'b0;
           fifo_tag[side][entry] <= '0;
-          fifo_keep[side][entry] <= 1'b0;
         end else if (load_input) begin
           fifo_hi[side][entry] <= in_hi[side];
           fifo_lo[side][entry] <= in_lo[side];
           fifo_last[side][entry] <= in_last[side];
           fifo_tag[side][entry] <= in_tag[side];
-          fifo_keep[side][entry] <= ~flushed;
         end else begin
           fifo_hi[side][entry] <= next_hi;
           fifo_lo[side][entry] <= next_lo;
           fifo_last[side][entry] <= next_last;
           fifo_tag[side][entry] <= next_tag;
+        end
+      end
+
+      // A flush clears the keep bit of a waiting entry, so it stays on the node clock
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          fifo_keep[side][entry] <= 1'b0;
+        end else if (load_input) begin
+          fifo_keep[side][entry] <= ~flushed;
+        end else begin
           fifo_keep[side][entry] <= next_keep & ~flush_bits[next_tag];
         end
       end
@@ -326,9 +348,24 @@ module mrg_merge_node #(
     end
   end
 
+  // Gate the tails and the held pair, which change only when the node takes a pair. The enable
+  // comes from the tail compare, not from the merge results, so it settles well ahead of the
+  // selection at the register inputs.
+  logic merge_enable;
+  logic merge_clk;
+
+  assign merge_enable = ~rst_n | start_fire | step_fire;
+
+  mrg_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_enable),
+    .test_en   (test_en),
+    .gated_clk (merge_clk)
+  );
+
   // Record the tails of the current pairs
   for (genvar side = 0; side < 2; side++) begin : g_tail
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge merge_clk) begin
       if (!rst_n) begin
         tail[side] <= '0;
       end else if (take[side]) begin
@@ -338,7 +375,7 @@ module mrg_merge_node #(
   end
 
   // Keep the lower pair
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge merge_clk) begin
     if (!rst_n) begin
       held_hi <= '0;
       held_lo <= '0;
@@ -359,6 +396,29 @@ module mrg_merge_node #(
   assign out_holds = out_valid & ~out_ready & ~(flush_valid & (flush_tag == out_tag));
   assign skid_live = skid_valid & ~(flush_valid & (flush_tag == skid_tag));
 
+  // Gate the output pair and the skid pair on their loads
+  logic output_enable;
+  logic output_clk;
+  logic skid_enable;
+  logic skid_clk;
+
+  assign output_enable = ~rst_n | (~out_holds & (skid_live | send));
+  assign skid_enable = ~rst_n | (out_holds & send);
+
+  mrg_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_enable),
+    .test_en   (test_en),
+    .gated_clk (output_clk)
+  );
+
+  mrg_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_enable),
+    .test_en   (test_en),
+    .gated_clk (skid_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n || tree_clear) begin
       out_valid <= 1'b0;
@@ -372,7 +432,7 @@ module mrg_merge_node #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       out_hi <= '0;
       out_lo <= '0;
@@ -391,7 +451,7 @@ module mrg_merge_node #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge skid_clk) begin
     if (!rst_n) begin
       skid_hi <= '0;
       skid_lo <= '0;

@@ -58,6 +58,16 @@ endmodule
 // Merge node groups
 bind mrg_merge_node clock_duty_level #(.NAME("node_gate")) u_duty_node_gate (
   .clk (clk), .level (clock_enable));
+bind mrg_merge_node clock_duty_level #(.NAME("fifo_a_gate")) u_duty_fifo_a_gate (
+  .clk (clk), .level (g_input[0].fifo_enable));
+bind mrg_merge_node clock_duty_level #(.NAME("fifo_b_gate")) u_duty_fifo_b_gate (
+  .clk (clk), .level (g_input[1].fifo_enable));
+bind mrg_merge_node clock_duty_level #(.NAME("merge_gate")) u_duty_merge_gate (
+  .clk (clk), .level (merge_enable));
+bind mrg_merge_node clock_duty_level #(.NAME("output_gate")) u_duty_output_gate (
+  .clk (clk), .level (output_enable));
+bind mrg_merge_node clock_duty_level #(.NAME("skid_gate")) u_duty_skid_gate (
+  .clk (clk), .level (skid_enable));
 bind mrg_merge_node clock_duty_change #(.WIDTH(134 * NODE_FIFO_DEPTH), .NAME("fifo_a")) u_duty_fifo_a (
   .clk (clk), .value ({fifo_hi[0], fifo_lo[0], fifo_last[0], fifo_tag[0]}));
 bind mrg_merge_node clock_duty_change #(.WIDTH(134 * NODE_FIFO_DEPTH), .NAME("fifo_b")) u_duty_fifo_b (
