@@ -126,6 +126,19 @@ module mrg_list_out (
   assign queue_push = launch_valid & (queue_count != 3'(QUEUE_DEPTH) | queue_pop);
   assign count_after_pop = queue_count - 3'(queue_pop);
 
+  // Gate the launch records on a push or a pop
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = ~rst_n | queue_push | queue_pop;
+
+  mrg_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (queue_enable),
+    .test_en   (test_en),
+    .gated_clk (queue_clk)
+  );
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n || tree_clear || abort) begin
       queue_count <= 3'd0;
@@ -143,7 +156,7 @@ module mrg_list_out (
       assign shifted = queue[entry];
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge queue_clk) begin
       if (!rst_n) begin
         queue[entry] <= '0;
       end else if (queue_push && count_after_pop == 3'(entry)) begin
@@ -207,8 +220,20 @@ module mrg_list_out (
     end
   end
 
-  // Count frames sent
-  always_ff @(posedge gated_clk) begin
+  // Count frames sent, on a gate of its own
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = ~rst_n | send_trailer | send_abort;
+
+  mrg_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .test_en   (test_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       events_out <= 32'd0;
     end else if (send_trailer || send_abort) begin
@@ -243,7 +268,20 @@ module mrg_list_out (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Gate the beat data on a beat
+  logic beat_enable;
+  logic beat_clk;
+
+  assign beat_enable = ~rst_n | send_header | send_trailer | send_abort | take_data;
+
+  mrg_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_enable),
+    .test_en   (test_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (!rst_n) begin
       list_tdata <= '0;
     end else if (send_header) begin

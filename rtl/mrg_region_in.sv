@@ -244,14 +244,34 @@ module mrg_region_in (
       pending       <= 1'b0;
       pending_close <= 1'b0;
       slot          <= 2'd0;
-      word_count    <= 16'd0;
-      survivors     <= 6'd0;
-      overflow      <= 1'b0;
     end else begin
       state         <= state_next;
       pending       <= header & ~hold;
       pending_close <= header & in_last & ~hold;
       slot          <= frame_slot;
+    end
+  end
+
+  // Gate the frame counts on headers and data words. The enable leaves out the open frame,
+  // because that waits for the sequencer's admission, which settles late in the cycle.
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = ~rst_n | header | data_word;
+
+  mrg_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .test_en   (test_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      word_count <= 16'd0;
+      survivors  <= 6'd0;
+      overflow   <= 1'b0;
+    end else begin
       if (header) begin
         word_count <= 16'd0;
         survivors  <= 6'd0;
@@ -340,7 +360,20 @@ module mrg_region_in (
   assign frame_err_step = 2'(commit_taken & commit_frame_err) + 2'(stray_q);
   assign overflow_step  = commit_taken & commit_overflow;
 
-  always_ff @(posedge clk) begin
+  // Gate the error counters on their steps
+  logic error_enable;
+  logic error_clk;
+
+  assign error_enable = ~rst_n | (frame_err_step != 2'd0) | overflow_step;
+
+  mrg_clock_gate u_error_gate (
+    .clk       (clk),
+    .enable    (error_enable),
+    .test_en   (test_en),
+    .gated_clk (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (!rst_n) begin
       frame_err_count <= 16'd0;
       overflow_count  <= 16'd0;

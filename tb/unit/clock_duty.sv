@@ -98,12 +98,22 @@ bind mrg_region_in clock_duty_change #(.WIDTH(32), .NAME("counters")) u_duty_cou
   .clk (clk), .value ({frame_err_count, overflow_count}));
 bind mrg_region_in clock_duty_level #(.NAME("slot_0_free")) u_duty_slot_0_free (
   .clk (clk), .level (slot_free[0]));
+bind mrg_region_in clock_duty_level #(.NAME("count_gate")) u_duty_count_gate (
+  .clk (clk), .level (count_enable));
+bind mrg_region_in clock_duty_level #(.NAME("error_gate")) u_duty_error_gate (
+  .clk (clk), .level (error_enable));
 bind mrg_region_in clock_duty_level #(.NAME("write_gate")) u_duty_write_gate (
   .clk (clk), .level (write));
 
 // List output groups
 bind mrg_list_out clock_duty_level #(.NAME("unit_gate")) u_duty_unit_gate (
   .clk (clk), .level (clock_enable));
+bind mrg_list_out clock_duty_level #(.NAME("queue_gate")) u_duty_queue_gate (
+  .clk (clk), .level (queue_enable));
+bind mrg_list_out clock_duty_level #(.NAME("beat_gate")) u_duty_beat_gate (
+  .clk (clk), .level (beat_enable));
+bind mrg_list_out clock_duty_level #(.NAME("count_gate")) u_duty_count_gate (
+  .clk (clk), .level (count_enable));
 bind mrg_list_out clock_duty_change #(.WIDTH(243), .NAME("queue")) u_duty_queue (
   .clk (clk), .value ({queue, queue_count}));
 bind mrg_list_out clock_duty_change #(.WIDTH(128), .NAME("beat_data")) u_duty_beat_data (
