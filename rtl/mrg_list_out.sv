@@ -236,7 +236,7 @@ module mrg_list_out (
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       events_out <= 32'd0;
-    end else if (send_trailer || send_abort) begin
+    end else begin
       events_out <= events_out + 32'd1;
     end
   end
@@ -268,7 +268,7 @@ module mrg_list_out (
     end
   end
 
-  // Gate the beat data on a beat
+  // Gate the beat data on a beat, so that a data beat is the only case left below
   logic beat_enable;
   logic beat_clk;
 
@@ -288,7 +288,7 @@ module mrg_list_out (
       list_tdata <= header_data;
     end else if (send_trailer || send_abort) begin
       list_tdata <= trailer_data;
-    end else if (take_data) begin
+    end else begin
       list_tdata <= pair_data;
     end
   end

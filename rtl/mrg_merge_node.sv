@@ -374,12 +374,13 @@ module mrg_merge_node #(
     end
   end
 
-  // Keep the lower pair
+  // Keep the lower pair. The merge gate opens only when a pair is taken, so the register loads
+  // at every edge it sees and needs no hold path.
   always_ff @(posedge merge_clk) begin
     if (!rst_n) begin
       held_hi <= '0;
       held_lo <= '0;
-    end else if (start_fire | step_fire) begin
+    end else begin
       held_hi <= lower_hi;
       held_lo <= lower_lo;
     end
@@ -396,7 +397,8 @@ module mrg_merge_node #(
   assign out_holds = out_valid & ~out_ready & ~(flush_valid & (flush_tag == out_tag));
   assign skid_live = skid_valid & ~(flush_valid & (flush_tag == skid_tag));
 
-  // Gate the output pair and the skid pair on their loads
+  // Gate the output pair and the skid pair on their loads, which the registers below then take
+  // at every edge they see
   logic output_enable;
   logic output_clk;
   logic skid_enable;
@@ -438,12 +440,12 @@ module mrg_merge_node #(
       out_lo <= '0;
       out_last <= 1'b0;
       out_tag <= '0;
-    end else if (!out_holds && skid_live) begin
+    end else if (skid_live) begin
       out_hi <= skid_hi;
       out_lo <= skid_lo;
       out_last <= skid_last;
       out_tag <= skid_tag;
-    end else if (!out_holds && send) begin
+    end else begin
       out_hi <= result_hi;
       out_lo <= result_lo;
       out_last <= result_last;
@@ -457,7 +459,7 @@ module mrg_merge_node #(
       skid_lo <= '0;
       skid_last <= 1'b0;
       skid_tag <= '0;
-    end else if (out_holds && send) begin
+    end else begin
       skid_hi <= result_hi;
       skid_lo <= result_lo;
       skid_last <= result_last;
