@@ -47,6 +47,23 @@ build regs regs_tb $cells rtl/mrg_clock_gate.sv rtl/mrg_regs.sv tb/unit/regs_tb.
 build tap tap_tb rtl/mrg_sync.sv rtl/mrg_tap.sv tb/unit/tap_tb.sv \
   && run tap tap_tb PASS tap
 
+# Front end, then copies with one condition changed, which the bench must catch
+mkdir -p $out/region_in $out/region_phi $out/region_cancel
+build region_in region_in_tb $cells rtl/mrg_clock_gate.sv rtl/mrg_region_in.sv tb/unit/region_in_tb.sv \
+  && run region_in region_in_tb PASS region_in
+sed 's/phi_inside = (phi >= phi_lo) | (phi <= phi_hi);/phi_inside = (phi < phi_lo) | (phi <= phi_hi);/' \
+  rtl/mrg_region_in.sv > $out/region_phi/mrg_region_in.sv
+sed 's/assign empty_commit = close_empty \& ~cancelled;/assign empty_commit = close_empty \& cancelled;/' \
+  rtl/mrg_region_in.sv > $out/region_cancel/mrg_region_in.sv
+for name in region_phi region_cancel; do
+  if cmp -s rtl/mrg_region_in.sv $out/$name/mrg_region_in.sv; then
+    echo "  rtl/mrg_region_in.sv no longer holds the line that $name changes"
+    failures=$((failures + 1))
+  elif build $name region_in_tb $cells rtl/mrg_clock_gate.sv $out/$name/mrg_region_in.sv tb/unit/region_in_tb.sv; then
+    run $name region_in_tb FAIL $name
+  fi
+done
+
 bist_rtl="rtl/mrg_clock_gate.sv rtl/mrg_sync.sv rtl/mrg_sram_128x64.sv rtl/mrg_staging.sv rtl/mrg_mbist.sv"
 if build mbist mbist_tb $cells $macro $bist_rtl tb/unit/mbist_tb.sv; then
   run mbist mbist_tb PASS good
