@@ -243,11 +243,24 @@ The outline that 52% utilization gives at this RTL is a die of 131.868 x 171.450
 later change of the RTL needs a reason from a report, a review or a failing test, and is recorded
 in ``runs/``.
 
-One change has been made since the freeze. Each staging macro's read clock is gated by its read
-enable and its write clock by its write enable, through the project's clock gate with
-``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
+Two changes have been made since the freeze. In the first, each staging macro's read clock is
+gated by its read enable and its write clock by its write enable, through the project's clock
+gate with ``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
 1.345 pJ on every edge, enabled or not, so the sixteen ungated pins took about 45.7 mW of the
 78.1 mW that sign-off measured at the workload (run ``so-full-5``), and each macro counted
 5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.8 mW (run ``so-full-7``). The run
 record Staging macro clock gating gives the runs and figures, and the design review, section Gated
 staging macro clocks, the cases worked through the change.
+
+A second change gates the wide registers of the merge nodes, the list output and the front ends
+on their loads. Sign-off measured 33.76 mW at the workload (run ``so-full-8``), of which the
+flops took 9.67 mW. Each merge node had one clock gate, open in 90 to 94% of cycles, while a
+leaf's FIFO words change in 11% of cycles and its held and skid pairs in 17 to 18%. Each node now
+has a gate for each input FIFO's words, one for the tails and held pair, one for the output pair
+and one for the skid pair. The list output has gates for its launch records, beat data and frame
+counter, and each front end for its frame counts and error counters. Every enable is the
+registers' load condition or slightly wider, and includes the reset (section Clock gates of the
+units document). The block's outputs are equal cycle for cycle with the frozen RTL on every bench
+run. From the per-instance power of ``so-full-8`` and the duty of the new gates, the block is
+estimated at about 28.1 mW. A routed layout and a sign-off run must still confirm that figure. The
+run record Clock gating of the merge nodes gives the duty, the enables and the figures.

@@ -213,6 +213,67 @@ Staging buffer (``mrg_staging``)
 No address is read in the cycle in which it is written. The macro's write mask is tied to all
 ones.
 
+Clock gates
+-----------
+
+Every gate is an ``mrg_clock_gate`` on ``clk`` with the unit's ``test_en``, so ``scan_en`` opens
+all of them in shift mode. Each enable below includes ``~rst_n``, so that the synchronous reset
+reaches the gated flops. The registers keep their own load conditions, and an enable can
+therefore be wider than the loads it covers without changing what the flops hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable, besides ``~rst_n``
+   * - ``mrg_merge_node.u_clock_gate``
+     - FIFO counts, keep bits, ``in_ready``, drop masks, event state, ``out_valid``, ``skid_valid``
+     - anything in or at the node (valid inputs, a FIFO not empty, an open event, an output held)
+   * - ``mrg_merge_node.g_input[s].u_fifo_gate``
+     - the words of input ``s``'s FIFO (``hi``, ``lo``, ``last``, ``tag``)
+     - a pair accepted, or a pop when ``NODE_FIFO_DEPTH`` is above 1
+   * - ``mrg_merge_node.u_merge_gate``
+     - ``tail``, ``held_hi``, ``held_lo``
+     - ``start_fire`` or ``step_fire``
+   * - ``mrg_merge_node.u_output_gate``
+     - ``out_hi``, ``out_lo``, ``out_last``, ``out_tag``
+     - the output register is not holding and takes the skid pair or a result
+   * - ``mrg_merge_node.u_skid_gate``
+     - ``skid_hi``, ``skid_lo``, ``skid_last``, ``skid_tag``
+     - the output register is holding and a result is sent
+   * - ``mrg_list_out.u_clock_gate``
+     - frame, drop and flush state, ``queue_count``, beat flags
+     - anything in or at the unit
+   * - ``mrg_list_out.u_queue_gate``
+     - the four launch records
+     - a push or a pop of the queue
+   * - ``mrg_list_out.u_beat_gate``
+     - ``list_tdata``
+     - a header, trailer, aborted trailer or data beat
+   * - ``mrg_list_out.u_count_gate``
+     - ``events_out``
+     - a trailer or an aborted trailer
+   * - ``mrg_region_in.u_clock_gate``
+     - ``wr_addr``, ``wr_data``
+     - a survivor written (no ``~rst_n``, these flops have no reset)
+   * - ``mrg_region_in.u_count_gate``
+     - ``word_count``, ``survivors``, ``overflow``
+     - a header or a data word at the input register
+   * - ``mrg_region_in.u_error_gate``
+     - ``frame_err_count``, ``overflow_count``
+     - a step of either counter
+   * - ``mrg_reader.u_clock_gate``
+     - the candidate buffer
+     - a read under way or a pair taken (no ``~rst_n``, these flops have no reset)
+
+Every enable is decoded from registers of its own unit or from registered signals of the
+sequencer and the neighbouring units, and none comes from a pin. The merge gate's enable passes
+through the tail comparison of the selection loop, but not through the merges, so it settles
+long before the held pair's data. The front end's count gate covers every data word, open frame
+or not, because the open frame depends on the sequencer's admission, which settles late in its
+cycle.
+
 Registers (``mrg_regs``)
 ------------------------
 
