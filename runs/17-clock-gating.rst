@@ -216,10 +216,9 @@ registers that load at every gated edge lost their hold multiplexers. The timing
 synthesis put the node loop (``u_leaf[1].tail[4]`` to ``u_leaf[1].out_lo[32]``) 38 ps over the
 period, but the placed design meets it with the figures above.
 
-The one branch left unreached by the gates is the hold of a FIFO entry at depth 1
-(``end else if (load_input)`` in the merge node), which a depth above 1 still needs for the top
-entry. The gated registers' code lost a few lines, so the share of lines reached fell by 0.5
-points with no new line left unreached.
+The only branch that the gates leave unreached is the hold of a FIFO entry at depth 1 (the
+``else`` of ``load_input`` in the merge node, with its four lines), which a depth above 1 still
+needs for the top entry. It accounts for the fall in the share of lines, 1,039 of 1,048 reached.
 
 The mutant draw changed with the edited files. Of the new draws, one stuck reset term in a FIFO
 gate's enable was proved to change no output, and the inverted FIFO enable was caught. Two new
