@@ -355,6 +355,127 @@ their clock arrival at the slow corner against the mean flop, from the flow's cl
      - ``test=bist`` (a falling request, ``rst_n`` and ``trst_n`` during a run), ``mbist_tb``,
        passing
 
+Gated merge, front-end and list output clocks
+---------------------------------------------
+
+After the RTL freeze the wide registers of the merge nodes, the list output and the front ends
+were given their own ``mrg_clock_gate`` instances, each enabled on its registers' load condition
+and the reset, with the unit's ``test_en`` (run record Clock gating of the merge nodes). The
+outputs must stay equal cycle for cycle to those of the frozen RTL. The cases below were worked
+through the changed RTL and through a routed layout that contains the change together with the
+re-ordered scan chains. Its timing figures come from static timing at SS on the flow's extraction
+with propagated clocks, and are not sign-off figures unless a sign-off run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 34
+     - no change
+     - In shift mode every flop must take ``SI`` at every edge. A new gate whose ``SE`` were not
+       driven by ``scan_en`` would stop its flops whenever its enable is low and cut the chain.
+       The 54 new gates also add 54 one-ICG-deep branches to the tree, so hold between flops on
+       different gates rests on the tree's balance and on hold repair.
+     - None needed. Every new gate takes the unit's ``test_en``, which is ``scan_en`` at the top.
+       On the routed layout the clock report gives a flop skew of 41.0 ps at SS and the flow's
+       worst hold is +17.8 ps.
+     - ``scripts/scan_shift`` on the routed netlist (16 chains, 12,766 flops, 1,610 shift cycles),
+       passing. ``tb/unit/run_gate_review.sh``, where each of the ten kinds of new gate gives 16
+       edges in 16 cycles of ``test_en`` with its enable low, passing, and failing on a copy with
+       the skid gate's ``test_en`` tied low
+   * - 35
+     - minor
+     - The gate latches its enable before the rising edge at its own clock pin, which the tree
+       puts 80 to 120 ps ahead of the mean flop, and ICGx8DC needs 66 to 86 ps of setup at SS.
+       The run record gives the merge gate as the latest enable, with +344.7 ps at placement on
+       ideal clocks, and the units document says that it settles long before the held pair's
+       data. On the routed layout the worst enable of each kind has +38.8 to +252.2 ps. The
+       lowest are the skid gate (+38.8 ps, from ``flush_valid`` of the list output through the
+       flush tag compare and ``out_holds``) and the beat gate (+43.3 ps, through
+       ``sent == head_count``). The merge
+       gate's worst path (+61.9 ps) is the ``~rst_n`` term, which comes from the core reset
+       synchronizer through the reset's buffer tree, and the front end's count gate is limited the
+       same way (+92.3 ps). The block's worst flop path has +30.0 ps.
+     - No RTL change, because every enable meets timing at SS. The timing sentences of the run
+       record and of the units document should be restated from the routed layout, and sign-off's
+       clock gating checks must be read on every later layout.
+     - static timing of the ten gate kinds on the routed layout (``ENA`` setup and hold at SS,
+       hold at least +168.2 ps), and sign-off's slack check on that layout (48 of 48 items,
+       setup +41.1 ps, hold +17.2 ps), passing
+   * - 36
+     - no change
+     - In a capture cycle ``scan_en`` is low and each gate follows its functional enable, which is
+       decoded from shifted state, so a flop whose enable is low keeps its shifted value and
+       captures nothing. The held pair, the output and skid pairs, the beat data and the frame
+       counter have no hold multiplexer any more, so the gate alone decides whether they load. In
+       ``test_mode`` the reset synchronizer passes the ``rst_n`` pin, so the ``~rst_n`` term puts
+       that pin on every new enable.
+     - None needed. This is how a clock gate is modelled for pattern generation, and the capture
+       result of each flop follows from its enable as it does in the netlist. The pin reaches the
+       enables only in ``test_mode``, where mode ``shift`` times it at 100 MHz. No pattern
+       generation or capture simulation exists for the block, so capture through the gates is
+       not tested (see Known misses).
+     - ``scripts/scan_shift`` on the routed netlist (shift only), passing
+   * - 37
+     - no change
+     - A BIST run, or its cancel, clears the tree with ``tree_clear``. The gated words (FIFO words,
+       tails, held, output and skid pairs, launch records) are not cleared by it and keep data of
+       the aborted events.
+     - None needed. ``tree_clear`` reaches the valid and state bits on the unit gates, whose
+       enables include it, and no valid bit points at a gated word afterwards, as before the
+       change. The tails and the held pair are read only while ``event_open`` is set, and
+       ``start_fire`` reloads them.
+     - ``test=bist`` and ``test=bist_fault``, with outputs equal cycle for cycle to the frozen RTL
+       (``tb/unit/run_port_compare.sh``, 14,433 and 7,269 cycles), passing
+   * - 38
+     - no change
+     - A node output that is not taken holds with its gate shut, a result sent meanwhile goes to
+       the skid pair through its own gate, and with the skid pair full ``can_send`` falls and
+       shuts the merge gate. A FIFO entry behind a stalled head must not shift.
+     - None needed. ``output_enable`` and ``skid_enable`` are the old load conditions, and the
+       FIFO gate opens only on an accepted pair or a pop.
+     - ``tb/unit/run_gate_review.sh`` (a node output held for four cycles while the skid pair
+       loads and both FIFOs fill, then released), and every bench run equal cycle for cycle to
+       the frozen RTL (12 of 12, 95,574 cycles), passing
+   * - 39
+     - no change
+     - A synchronous ``rst_n`` that arrives while a gate is shut must still reach its flops, and a
+       one-cycle reset is the shortest.
+     - None needed. Every new enable includes ``~rst_n``.
+     - ``tb/unit/run_gate_review.sh`` (a one-cycle reset with all ten gates shut clears every
+       gated group), passing, and failing on a copy without ``~rst_n`` in the merge enable, and
+       ``test=resets``, ``test=reset_together``, passing
+   * - 40
+     - no change
+     - A frame cancelled at launch, or an event timed out or flushed, while a stage is gated. A
+       flushed pair waiting in a FIFO whose gate is shut must still be dropped, and the front end
+       must keep counting the words of a frame that is cancelled while its count gate is open.
+     - None needed. The keep bits stay on the node gate, so a flush clears them without opening
+       the FIFO gate, and a dropped head pops, which opens it. ``out_holds`` releases on a flush of
+       the output's tag. The front end's count gate opens on every header and data word,
+       whether the frame is open or not, and the registers keep their own conditions.
+     - ``test=timeout``, ``test=frames``, ``test=errors`` equal cycle for cycle to the frozen
+       RTL, and ``tb/unit/region_in_tb.sv`` (an empty frame cancelled at launch), passing
+   * - 41
+     - no change
+     - The run record's duty at the workload and its power estimate of about 28.1 mW against
+       33.76 mW rest on a duty bench and a per-instance scaling, and no routed layout had been
+       measured.
+     - None needed. A separate run of the duty bench gives the same figures for every gate and
+       group (leaf FIFO gates 11.8% and 11.9%, merge gates 20.6%, 34.8% and 63.7% at leaf, middle
+       and root, beat gate 64.3%, the node gates before at 93.6%, 91.6% and 89.7%). Sign-off
+       measures 27.711 mW at the workload on the routed layout, with the flops at 5.97 mW
+       (9.67 mW in ``so-full-8``), the clock buffers at 2.82 mW (4.49 mW) and the clock gates at
+       1.28 mW (1.03 mW). That layout also contains the re-ordered scan chains, so the change
+       alone is not separated, and the macros are counted as the power settings state.
+     - ``tb/unit/run_clock_duty.sh``, and sign-off's power check on the routed layout, passing
+       (27.711 mW against a goal of 30.4 mW)
+
 Known misses
 ------------
 
@@ -364,3 +485,6 @@ The bench's macro model stops a run at a read of the word being written in the s
 the review's own copy, which is not in the repository. The committed model returns unknown data
 there, which a two-state run does not flag. The four-state run of row 32 is not in the repository
 either.
+
+No pattern generation or capture simulation exists for the block, so a capture cycle through the
+load-enabled gates of the merge nodes, the list output and the front ends is untested.
