@@ -65,6 +65,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Power at the workload (test=workload, func, SS): 10% below the 33.76 mW of
+# release 1.0, after the merge, front-end and list output clocks were gated
+[[goal]]
+figure = "power_mw"
+max = 30.4
+
 # Register port: responses are always OKAY and unused data bits are never read
 [[allow]]
 what = "constant_output"
