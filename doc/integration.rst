@@ -9,9 +9,13 @@ from the package bumps above the block, on M9, and every third M7 track across t
 free for the chip's buses.
 
 The behaviour at the ports and registers is specified in Komatiite-MRG interface, and the design,
-its floorplan and its budgets in Komatiite-MRG specification. Figures come from the final layout
-(commit ``0b89e73``, rebuilt unchanged from clean checkouts of ``b9fa41e`` and of release 1.0 at
-``d3db0e2``) and its whole sign-off run, ``so-full-8``, unless the text names another source.
+its floorplan and its budgets in Komatiite-MRG specification. Release 1.1 keeps the outline, pins
+and bumps of release 1.0 and draws less power, because the wide registers of the merge nodes, the
+list output and the front ends have clock gates of their own and the scan chains follow the clock
+tree. Figures come from the integration layout of release 1.1 and its sign-off run ``so-int-1``
+(slack, electrical, clock, power and drop checks), unless the text names another source. Where a
+figure of release 1.0 is given beside it, it comes from the layout of commit ``d3db0e2`` and its
+whole sign-off run ``so-full-8``.
 
 Views
 -----
@@ -21,8 +25,9 @@ the LEF abstract, the Liberty timing models, the final netlist with and without 
 cells, the parasitics (SPEF) at SS, TT and FF, the constraints of each mode as one file each, and
 maps of the static drop. The LEF abstract (``views/komatiite_mrg.lef``), the six Liberty timing
 models (``views/*.lib``) and the drop maps are also committed. Sign-off compares the committed
-abstract with the one that it rebuilds from the final layout. Project checks, Hand-off views,
-lists the files and how each one is made.
+abstract and the six Liberty models with the ones that it rebuilds from the judged layout, so you
+rewrite them with ``make views`` after every new layout. Project checks, Hand-off views, lists the
+files and how each one is made.
 
 The LEF abstract holds the outline, each pin of the tables under Pins, and the M9 straps as the
 supply pins. It obstructs M1 to M6 over the whole block except around the pins, M7 except on the
@@ -36,6 +41,10 @@ the lower-left corner, and all coordinates in this guide count from there. The c
 the cell rows and the eight staging macros, lies 2.16 um inside the die on each side. The macros
 stand in four rows of two in the west third of the core, row j holding the buffers of regions 2j
 and 2j+1.
+
+The integration layout holds 60,277 instances (65,709 in release 1.0), of which 51,283 come from
+synthesis (52,619) and 4,003 are hold buffers (8,432). Its standard cells take 9,346.5 um2
+(9,825.4 um2), and 1,354 of its 60,269 standard cells are SLVT, that is 2.25% (4.20%).
 
 You place the block unrotated and unmirrored (R0) and keep it on two grids:
 
@@ -107,8 +116,9 @@ reserved for the chip's buses across the whole height of the die: x = 0.016 + 0.
 tracks from x = 0.016 to 131.728 um (the Reserved tracks table above). The block has no shape on a
 reserved track or within the M7 spacing of 0.032 um from its wire, in the DEF or in the GDS. The
 landing pads of the supply via stacks on M7 keep to minimum width between the reserved tracks.
-``scripts/layout_checks.py`` checks this on each layout. On the final layout it found no shape on
-or beside a reserved track among the 24,593 M7 shapes of the DEF and the 24,608 of the GDS. The
+``scripts/layout_checks.py`` checks this on each layout. On the release 1.0 layout it found no
+shape on or beside a reserved track among the 24,593 M7 shapes of the DEF and the 24,608 of the
+GDS. The
 LEF abstract leaves each reserved track open over the whole height of the block, 0.096 um wide
 (the wire and the M7 spacing on either side), and obstructs M7 between them.
 
@@ -168,25 +178,41 @@ candidates of random pT to an event every 96 cycles. The block sends a list ever
 on average in that run, within the 144 cycles that the requirements allow at a node FIFO depth of
 one. Sign-off measures the power at the SS corner (0.63 V, 100 C) from the workload's activity on
 the routed netlist. The read and write clocks of each staging macro are gated by the port's
-enable, so a macro draws clock power only in the cycles in which it is read or written.
+enable, so a macro draws clock power only in the cycles in which it is read or written. The
+registers of the merge nodes, the list output and the front ends are gated on their loads, so
+most of them see a clock edge only when they take new data. The parts below are those of
+``scripts/power_breakdown``.
 
-.. list-table:: Power at the workload, SS
+.. list-table:: Power at the workload, SS (mW)
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - Release 1.1, ``so-int-1``
+     - Release 1.0, ``so-full-8``
    * - Staging macros, at their Liberty power (1.78 to 1.82 mW each)
      - 14.40
-   * - Registers
+     - 14.40
+   * - Flops
+     - 5.97
      - 9.67
-   * - Clock network
-     - 5.52
+   * - Clock tree buffers and inverters
+     - 2.83
+     - 4.49
+   * - Clock gates (351 in release 1.1, 297 in release 1.0)
+     - 1.28
+     - 1.03
+   * - Hold buffers
+     - 0.28
+     - 0.50
    * - Other logic
-     - 4.17
-   * - Total, with 1.46 mW of leakage
-     - 33.76, that is 53.6 mA at 0.63 V
-   * - Total of the project's estimate, each macro at 1.5 mW
-     - 31.70, that is 50.3 mA
+     - 2.97
+     - 3.66
+   * - Total
+     - 27.71, that is 44.0 mA at 0.63 V
+     - 33.76, that is 53.6 mA
+   * - Leakage, included above
+     - 1.38
+     - 1.46
 
 The drop limit is 3% at 1.25 times the peak power, which is 2.4% (15.12 mV) at the power of the
 workload. It covers the block from its bumps down. The drop in the package and the bumps adds to
@@ -202,21 +228,29 @@ requirements count, so its drop check is at least as strict as the limit asks.
      - VSS worst
      - VSS average
    * - Sign-off, macros at their Liberty power
-     - 11.2 mV (1.78%) at the macro of ``u_staging[2]``
+     - 10.7 mV (1.70%) at the macro of ``u_staging[2]``
+     - 3.3 mV
+     - 10.6 mV (1.68%) at the macro of ``u_staging[6]``
+     - 3.6 mV
+   * - Sign-off on the release 1.0 layout (``so-full-8``)
+     - 11.2 mV (1.78%)
      - 4.4 mV
-     - 11.7 mV (1.85%) at the macro of ``u_staging[6]``
+     - 11.7 mV (1.85%)
      - 4.5 mV
-   * - Project estimate (``scripts/ir_estimate``), macros at 1.5 mW, routed with parasitics
+   * - Project estimate (``scripts/ir_estimate``) on the release 1.0 layout, macros at 1.5 mW,
+       routed with parasitics
      - 11.1 mV (1.76%) at the macro of ``u_staging[2]``
      - 4.2 mV
      - 10.6 mV (1.68%) at the macro of ``u_staging[6]``
      - 4.0 mV
 
-Both rails meet the limit in both analyses. The worst point of VDD lies at the staging macro of
-region 2, midway between the two VDD bump rows. The worst point of VSS lies at the macro of
-region 6 near the north edge, about 75 um from the only VSS bump row on the die. The maps below
-show the sign-off drop of each rail with the rail's bump pads, the feed points, the macros and the
-worst point. They are generated by ``scripts/ir_maps.py`` (Project checks, Drop maps).
+Both rails meet the limit in every analysis. The project's estimate has not been made on the
+integration layout. The worst point of VDD lies at the staging macro of region 2, midway between
+the two VDD bump rows. The worst point of VSS lies at the macro of region 6 near the north edge,
+about 75 um from the only VSS bump row on the die. The maps below show the sign-off drop of each
+rail with the rail's bump pads, the feed points, the macros and the worst point, on the release
+1.0 layout (``so-full-8``). They are generated by ``scripts/ir_maps.py`` (Project checks, Drop
+maps).
 
 .. image:: ir_vdd.png
    :width: 320
@@ -239,34 +273,35 @@ Clocks
      - 63.036
      - 1.0625 GHz (941.18 ps)
      - 100 MHz, and it also clocks the register domain
-     - 229, 169, 135
+     - 227, 168, 135
    * - ``reg_clk``
      - 66.876
      - 531.25 MHz, divided from the source of ``clk``
      - held low
-     - 216, 161, 131
+     - 192, 144, 117
    * - ``tck``
      - 76.908
      - 50 MHz, asynchronous to both
      - 50 MHz
-     - 79, 57, 45
+     - 74, 54, 43
 
 The insertion delay is the mean arrival of the clock at the block's port registers, from the pin,
 which the chip's clock tree must match (see Port budgets). In functional mode the port registers
-of one clock lie within 14.0 ps of their mean (``clk`` at SS). In shift mode every scan flop is a
-port register through its chain, and they lie within 17.5 ps.
+of one clock lie within 15.9 ps of their mean (``clk`` at SS). In shift mode every scan flop is a
+port register through its chain, and they lie within 21.5 ps.
 
 The constraints limit the slew on every clock path to 60 ps in both modes, and the tree was built
-for a sink slew of 45 ps so that it meets the limit at SS. Sign-off reads at most 26.3 ps at the
-register clock pins at TT. The project's check of all 14,895 pins of the clock trees
-(``scripts/clock_slew``) reads at most 51.7 ps at SS, at the clock pin of a clock gate, 40.9 ps at
-TT and 38.6 ps at FF.
+for a sink slew of 45 ps so that it meets the limit at SS. Sign-off reads at most 25.3 ps at the
+register clock pins at TT. The project's check of all 14,981 pins of the clock trees
+(``scripts/clock_slew``), run with sign-off's SS parasitics, reads at most 58.9 ps at SS, at the
+input of the leaf buffer ``clkbuf_leaf_19_clk``. That leaves 1.1 ps under the limit, against
+8.3 ps on the release 1.0 layout (51.7 ps).
 
 Rising edges of ``reg_clk`` must fall on every other rising edge of ``clk`` at the pins, with
 ``reg_clk`` high for the first ``clk`` period of its cycle. Paths between the two domains are timed
 as synchronous, with both clocks ideal at the pins and 28 ps of setup and 8 ps of hold uncertainty.
 The skew that you leave between the two pins therefore comes out of the crossing paths' slack. On
-the final layout at FF, ``reg_clk`` may arrive up to 24.8 ps before ``clk`` (hold of the register
+the release 1.0 layout at FF, ``reg_clk`` may arrive up to 24.8 ps before ``clk`` (hold of the register
 to core paths) and up to 48.9 ps after it (hold of the core to register paths). Setup leaves more
 room in both directions, 320.9 ps or more at SS.
 
@@ -373,13 +408,17 @@ on-chip variation, and 10% on the macros.
      - 4.78 ns
      - 10.06 ns
 
-Setup is worst at SS and hold at FF. The slacks were read on the sign-off run's layout and
-parasitics with the project's constraints, for the paths from or to each group of ports.
+Setup is worst at SS and hold at FF. The slacks were read on the release 1.0 layout and its
+parasitics with the project's constraints, for the paths from or to each group of ports. On the
+integration layout sign-off reads the ``list_*`` outputs at +59.6 ps of setup at SS (from the
+core reset synchronizer to ``list_tvalid``) and +61.9 ps of hold at FF, the recovery of
+``trst_n`` at 4.89 ns and its removal at 0.99 ns. The other rows have not been read again.
 
 In functional mode ``scan_en`` and ``test_mode`` are held low and take no budget, and ``scan_out``
 is low. In shift mode all ports but the TAP's may change up to 4 ns after the ``clk`` edge and are
-strobed 4 ns before the next one, and the TAP keeps its functional budgets. The worst port slack
-in shift mode is 1.61 ns for setup and 22.5 ps for hold.
+strobed 4 ns before the next one, and the TAP keeps its functional budgets. On the release 1.0
+layout the worst port slack in shift mode is 1.61 ns for setup and 22.5 ps for hold. On the
+integration layout sign-off reads 1.45 ns of output setup in shift mode.
 
 The budgets are set in ``constraints/komatiite_mrg_func.sdc`` and
 ``constraints/komatiite_mrg_shift.sdc``, and bound by the sign-off limits in
@@ -392,29 +431,42 @@ Scan
 
 All flops of the core and register domains except the two reset synchronizers are scan flops on
 16 chains. Chains 0 to 14 hold ``clk`` flops and chain 15 holds the register domain, and no chain
-crosses a clock. ASAP7 scan flops have only an inverted output, and the layout added buffers and
-inverters on the chains. The table gives the inversions along each chain. The TAP is not on any
-chain.
+crosses a clock. The TAP is not on any chain.
+
+The chains are stitched twice. After the first global placement they are stitched by location,
+so that the flow can place and build the clock tree with them. Once the tree is built, and ahead
+of hold repair, ``flow/scan_restitch.tcl`` stitches them again along the tree. It groups each
+domain's scan flops by the leaf clock net that they hang on and walks the tree from the leaves up,
+taking the children of a net and the flops of a leaf nearest first. The walk is dealt out to the
+domain's chains in equal parts in port order, so neighbours on a chain nearly always share a leaf
+net and the shift path needs few hold buffers (555 end on an SI pin, against 4,713 in release
+1.0). Each chain keeps its ports and its ``scan_out`` gate, and a synchronizer's first stage is
+kept off the end of a chain. The order of the flops therefore follows the tree of the layout and
+changes with every new layout. Take it from the final netlist, not from an earlier one.
+
+ASAP7 scan flops have only an inverted output, and the layout added buffers and inverters on the
+chains. The table gives the inversions along each chain of the integration layout's netlist, as
+``scripts/scan_shift`` counts them.
 
 .. csv-table:: Chains of the final netlist
    :header: "Chain", "Clock", "Flops", "Inversions", "``scan_out`` carries ``scan_in``"
    :widths: 6, 14, 8, 10, 14
 
-   0, ``clk``, 801, 801, inverted
-   1, ``clk``, 801, 801, inverted
-   2, ``clk``, 801, 801, inverted
-   3, ``clk``, 801, 801, inverted
-   4, ``clk``, 801, 801, inverted
-   5, ``clk``, 801, 803, inverted
-   6, ``clk``, 801, 829, inverted
-   7, ``clk``, 801, 817, inverted
-   8, ``clk``, 801, 813, inverted
-   9, ``clk``, 801, 801, inverted
-   10, ``clk``, 801, 801, inverted
-   11, ``clk``, 801, 801, inverted
-   12, ``clk``, 801, 801, inverted
-   13, ``clk``, 801, 801, inverted
-   14, ``clk``, 794, 794, true
+   0, ``clk``, 801, 809, inverted
+   1, ``clk``, 801, 833, inverted
+   2, ``clk``, 801, 817, inverted
+   3, ``clk``, 801, 811, inverted
+   4, ``clk``, 801, 805, inverted
+   5, ``clk``, 801, 805, inverted
+   6, ``clk``, 801, 843, inverted
+   7, ``clk``, 801, 807, inverted
+   8, ``clk``, 800, 810, true
+   9, ``clk``, 800, 806, true
+   10, ``clk``, 800, 820, true
+   11, ``clk``, 800, 806, true
+   12, ``clk``, 800, 814, true
+   13, ``clk``, 800, 804, true
+   14, ``clk``, 800, 802, true
    15, register domain, 758, 758, true
 
 For scan, hold ``test_mode`` high throughout. The register domain then runs from ``clk`` through
@@ -424,10 +476,12 @@ also enables all clock gates. ``scan_en`` low captures. Shift at up to 100 MHz o
 longest chain takes 801 cycles, that is 8.01 us for each pattern at 100 MHz. Hold ``trst_n`` low
 during scan, so that the BIST request that the core captures from the TAP is a known 0.
 
-Capture is timed at 100 MHz, because the shift-mode constraints leave ``scan_en`` free. Capture at
-the functional rate is not timed, because functional mode holds ``test_mode`` low.
-``scripts/scan_shift`` checks the length and inversions of each chain in the final netlist and
-shifts a pattern through all of them in simulation. Every chain passes on the final netlist.
+Capture is timed at 100 MHz, because the shift-mode constraints leave ``scan_en`` free, and shift
+setup has +748 ps at SS. Capture at the functional rate is not timed, because functional mode
+holds ``test_mode`` low. The load-enabled clock gates follow their functional enables in a
+capture cycle, so a flop whose gate stays shut keeps its shifted value. ``scripts/scan_shift``
+checks the length and inversions of each chain in the final netlist and shifts a pattern through
+all of them in simulation. Every chain passes on the integration layout's netlist.
 
 Memory BIST
 -----------
@@ -435,7 +489,7 @@ Memory BIST
 The BIST tests all eight staging macros at once with March C- through both ports of each. You
 start it through the TAP. The register port can only read its status. Instructions, codes and
 status bits are given in Komatiite-MRG interface, Test access port. The testbench's BIST runs,
-one of them with a faulty macro, and its TAP run pass on the final netlist.
+one of them with a faulty macro, and its TAP run pass on the RTL and on the release 1.0 netlist.
 
 The TAP is a plain IEEE 1149.1 controller with a 4-bit instruction register, which captures
 0b0001, and no boundary-scan register. ``IDCODE`` (0b0001, selected after reset) reads
@@ -486,11 +540,11 @@ figures rest on it and are estimates:
    * - Timing of the paths into and out of the macros, at all corners, and the slack of the
        macros' minimum period check (0.784 ns in functional mode)
      - the typical delays and checks, with 10% on-chip variation in place of 5%
-   * - Power at the workload (33.76 mW) and the macros' share of it (14.40 mW)
+   * - Power at the workload (27.71 mW) and the macros' share of it (14.40 mW)
      - the typical clock and access energy of the macro
-   * - Sign-off's static drop (1.78% and 1.85%)
+   * - Sign-off's static drop (1.70% and 1.68%)
      - the macro power above
-   * - The project's drop estimate (1.76% and 1.68%)
+   * - The project's drop estimate (1.76% and 1.68% on the release 1.0 layout)
      - none, because it counts 1.5 mW a macro
 
 The power and both drop figures are estimates for a further reason. The activity comes from a
@@ -501,22 +555,28 @@ slack and the timing model's port arcs do not rest on the macro's view (see Timi
 Sign-off and its limits
 -----------------------
 
-Release 1.0 (commit ``d3db0e2``) is signed off by the release run ``so-release-1``, which ended
-SIGNOFF PASS with 30 checks. The whole run ``so-full-8`` on commit ``b9fa41e``, which builds the
-same layout, ended SIGNOFF PASS with 29 checks and recorded the figures of this guide. The
-project's own checks (Project checks) pass on the final layout and netlist, and the list of open
-items in ``signoff/pending`` is empty.
+The runs that stand behind this guide are:
+
+- Release 1.0 (commit ``d3db0e2``) is signed off by the release run ``so-release-1``, which ended
+  SIGNOFF PASS with 30 checks.
+- The whole run ``so-full-8`` on commit ``b9fa41e``, which builds the release 1.0 layout, ended
+  SIGNOFF PASS with 29 checks and recorded the release 1.0 figures of this guide. The project's
+  own checks passed on that layout.
+- The run ``so-int-1`` on the integration layout passed the slack, electrical, clock, power and
+  drop checks and gave the release 1.1 figures of this guide. Sign-off's other checks were not
+  part of it.
 
 Some checks passed with limits that you should know about:
 
 - The staging macros have typical-only views, so the power, the drop and the timing of the
   macros' paths are estimates (see Estimates).
-- Sign-off's DRC runs the deck on 51 of the die's 252 windows at a time. Seeded runs and two
-  whole runs have judged 233 windows (92.5%) between them, all clean, and the other 19 were not
-  checked. ``scripts/drc_windows.py`` counts the windows.
-- The Liberty timing models were committed after release 1.0, and sign-off does not yet compare
-  them with the rebuilt ones.
+- Sign-off's DRC runs the deck on 51 of the die's 252 windows at a time. On the release 1.0
+  layout, seeded runs and two whole runs have judged 233 windows (92.5%) between them, all clean,
+  and the other 19 were not checked. ``scripts/drc_windows.py`` counts the windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.
-- The equivalence of the RTL and the netlist rests on 20,000 random cycles for 12 of its 39,875
-  compare points.
+- On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random
+  cycles for 12 of its 39,875 compare points.
+- The port slacks other than those of ``list_*`` and ``trst_n``, the skew window between ``clk``
+  and ``reg_clk``, the reserved-track count and the drop maps are those of the release 1.0
+  layout.

@@ -141,6 +141,12 @@ chain crosses a clock and no lockup latch is needed. ASAP7 scan flops have only 
 output, so every stage inverts. Each ``scan_out`` is gated by ``test_mode`` and is low in
 functional mode. The TAP's ``tck`` domain resets asynchronously and stays out of the chains.
 
+The chains are stitched by location after the first global placement, and stitched again along
+the clock tree once it is built, ahead of hold repair. The second stitch takes the flops of each
+leaf clock net in turn and deals the walk out to the domain's chains in equal parts, 801 or 800
+flops on each ``clk`` chain and 758 on the register chain. Neighbours on a chain then share a
+leaf, so the shift path no longer pays the skew between leaves in hold buffers.
+
 Memory BIST runs March C- on all eight macros at once, with writes through the write port and
 reads through the read port, in about 1,300 cycles. Each staging buffer's collar compares the
 read word one cycle after the read and keeps a sticky fail flag.
@@ -263,6 +269,9 @@ and one for the skid pair. The list output has gates for its launch records, bea
 counter, and each front end for its frame counts and error counters. Every enable is the
 registers' load condition or slightly wider, and includes the reset (section Clock gates of the
 units document). The block's outputs are equal cycle for cycle with the frozen RTL on every bench
-run. From the per-instance power of ``so-full-8`` and the duty of the new gates, the block is
-estimated at about 28.1 mW. A routed layout and a sign-off run must still confirm that figure. The
-run record Clock gating of the merge nodes gives the duty, the enables and the figures.
+run. From the per-instance power of ``so-full-8`` and the duty of the new gates, the block was
+estimated at about 28.1 mW, and sign-off measures 27.71 mW on the routed layout with these gates
+and the re-stitched chains (run ``so-int-1``). A gate latches its enable ahead of its flops'
+clock, so the enables are tighter on a routed layout than at placement with ideal clocks. There
+the worst is the skid gate's, +38.8 ps at SS, and not the merge gate's +344.7 ps that placement
+gave. The run record Clock gating of the merge nodes gives the duty, the enables and the figures.

@@ -1,5 +1,5 @@
 Komatiite-MRG units and internal interfaces
-==========================================
+===========================================
 
 The block is written as one module per file in ``rtl/``. Every flop of the core and register
 domains has a synchronous reset, active low, named ``rst_n`` at the unit's port (driven by the
@@ -268,11 +268,15 @@ therefore be wider than the loads it covers without changing what the flops hold
      - a read under way or a pair taken (no ``~rst_n``, these flops have no reset)
 
 Every enable is decoded from registers of its own unit or from registered signals of the
-sequencer and the neighbouring units, and none comes from a pin. The merge gate's enable passes
-through the tail comparison of the selection loop, but not through the merges, so it settles
-long before the held pair's data. The front end's count gate covers every data word, open frame
-or not, because the open frame depends on the sequencer's admission, which settles late in its
-cycle.
+sequencer and the neighbouring units, and none comes from a pin outside ``test_mode``. A gate
+latches its enable before the edge at its own clock pin, which the tree places 80 to 120 ps ahead
+of the flops, so an enable has less time than a flop path of the same logic. On the routed
+layout the tightest are the skid gate's (+38.8 ps at SS, from ``flush_valid`` through the flush
+tag compare and ``out_holds``) and the beat gate's (+43.3 ps). The ``~rst_n`` term limits the
+merge gate (+61.9 ps) and the front end's count gate (+92.3 ps), because it comes from the core
+reset synchronizer through the reset's buffer tree. Read the enables' setup on every new layout.
+The front end's count gate covers every data word, open frame or not, because the open frame
+depends on the sequencer's admission, which settles late in its cycle.
 
 Registers (``mrg_regs``)
 ------------------------

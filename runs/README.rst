@@ -42,3 +42,9 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``16-power-breakdown.rst``
      - where the power of ``so-full-8`` goes, by unit and cell class, with the hold buffers and the
        clock gates
+   * - ``18-clock-gating.rst``
+     - clock gates of their own for the wide registers of the merge nodes, the list output and the
+       front ends, enabled on their loads
+   * - ``19-hold-and-area.rst``
+     - the scan chains stitched again along the clock tree, which halves the hold buffers, and the
+       ECO's swap of cells with setup slack to slower thresholds

@@ -204,7 +204,7 @@ Results
    * - worst setup slack at placement, ``clk``, SS
      - +19.5 ps
      - +53.3 ps
-   * - worst setup slack into a new gate's enable at placement, SS
+   * - worst setup slack into a new gate's enable at placement, SS, ideal clocks
      -
      - +344.7 ps (``u_middle[1].u_merge_gate``)
    * - placed netlist against the RTL
@@ -244,11 +244,15 @@ the rest under the same skew bound. The hold buffers and clock skew of the gated
 not been measured, since no clock tree was built. In shift mode ``scan_en`` opens every gate
 through its test enable, so the chains shift through every flop.
 
-An enable that settles late. The latest enable is the merge gate's, which passes through the tail
-comparison and the input valid bits but not through the pair merges. At placement it has
-+344.7 ps of setup slack at SS with ideal clocks, so the earlier clock at the gate than at its
-sinks, a few tens of ps after the tree is built, leaves ample margin. The front end's count gate
-does not wait for admission, as said above.
+An enable that settles late. At placement, with ideal clocks, the merge gate's enable was the
+latest, with +344.7 ps of setup slack at SS. That figure does not hold on a routed layout. There
+the tree clocks each gate 80 to 120 ps ahead of its flops and the gate needs 66 to 86 ps of setup,
+and the worst enable is the skid gate's, with +38.8 ps at SS (from ``flush_valid`` of the list
+output through the flush tag compare and ``out_holds``). The beat gate follows with +43.3 ps. The
+merge gate's worst path, +61.9 ps, is its ``~rst_n`` term from the core reset synchronizer. Every
+enable meets timing, and sign-off's slack check on that layout passes. The design review, section
+Gated merge, front-end and list output clocks, gives the figures of each gate kind. The front
+end's count gate does not wait for admission, as said above.
 
 BIST and scan capture through gated flops. A BIST run clears the tree with ``tree_clear``, which
 reaches only control flops on the node gate, whose enable includes it. The gated words are not
