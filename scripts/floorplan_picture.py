@@ -61,7 +61,7 @@ CELL_RULES = [
     (r"u_mbist_", "mbist"),
     (r"u_tap_", "tap"),
     (r"u_(core|reg)_rst_|u_reg_clk_mux_|clkbuf_", "clock"),
-    (r"scan_en_true_buffer_|scan_out_(gate|buffer)_", "scan"),
+    (r"scan_en_true_buffer_|scan_en_inverter|scan_out_(gate|buffer)_", "scan"),
     (r"hold\d+$", "hold"),
     (r"_\d+_(_\d+)?$|rebuffer\d+$|remap\d+$|input\d+$|output\d+$|load_slew\d+$|clockgate__\d+$", "inherit"),
     (r"FILLER_|TAP_TAPCELL_|PHY_EDGE_ROW_", "skip"),
