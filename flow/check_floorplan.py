@@ -90,9 +90,12 @@ def check_outline(block):
     cells = sum(area(block, inst.getMaster()) for inst in block.getInsts())
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     utilization = 100.0 * cells / core_area
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    # The outline was sized to 52% at RTL freeze and is fixed since, so a later
+    # change that saves cells may leave the core emptier but never fuller
+    check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
           f"utilization {utilization:.2f}% of a core {microns(block, core.dx()):.3f} x "
-          f"{microns(block, core.dy()):.3f} um (cells, taps and macros)")
+          f"{microns(block, core.dy()):.3f} um (cells, taps and macros), at most "
+          f"{UTILIZATION + UTILIZATION_TOLERANCE:.0f}% of the outline sized to {UTILIZATION:.0f}% at RTL freeze")
 
 
 # Macros: rows, columns, orientation and keep-outs
