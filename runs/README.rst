@@ -42,9 +42,15 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``16-power-breakdown.rst``
      - where the power of ``so-full-8`` goes, by unit and cell class, with the hold buffers and the
        clock gates
+   * - ``17-release-1.0.1.rst``
+     - release 1.0.1: the Liberty models under sign-off's rebuilt check, and DRC windows of the
+       release layout drawn by further seeds
    * - ``18-clock-gating.rst``
      - clock gates of their own for the wide registers of the merge nodes, the list output and the
        front ends, enabled on their loads
    * - ``19-hold-and-area.rst``
      - the scan chains stitched again along the clock tree, which halves the hold buffers, and the
        ECO's swap of cells with setup slack to slower thresholds
+   * - ``20-release-1.1.rst``
+     - release 1.1: power, hold buffers, area and leakage before and after the gated registers, the
+       chains stitched along the tree and the threshold swap, and DRC of the new layout

@@ -41,3 +41,5 @@ drc-seeds,2026-12-24,0b89e73,sign-off DRC,,,,,0,,seeds 1 to 29 and 31 to 42 and 
 so-release-1,2026-12-24,d3db0e2,sign-off release,39.8,0,17.8,,0,9825,clean checkout make signoff --release; SIGNOFF PASS 30 checks; own checks pass
 power-breakdown,2026-12-24,d3db0e2,sign-off power,,,,,,9825,so-full-8 by unit and class: macros 14.40 mW; flops 9.67 mW (0.98 to 1.12 uW a clocked flop); clock tree 4.49 mW; hold buffers 4713 SI 2175 D 1400 gate 144 other
 so-release-2,2026-12-24,8e074aa,sign-off release,39.8,0,17.8,,0,9825,release 1.0.1; clean checkout make signoff THREADS=8 --release; SIGNOFF PASS 30 checks; record 17 of 17 figures unmoved; rebuilt 7 of 7 views (LEF and six Liberty models)
+so-int-1,2026-12-24,a8b5646,sign-off slack electrical clocks power ir,41.1,0,17.2,,,9347,integration layout of the gated RTL and the chains stitched along the tree; 27.71 mW; drop VDD 1.70% VSS 1.68%; 4003 hold buffers by scripts/power_breakdown; SLVT 2.25%
+drc-seeds-2,2026-12-24,8e074aa,sign-off DRC,,,,,0,,release 1.0 and 1.0.1 layout; 215 seeds screened by their windows (44-105 144-191 244-303 344-354 444-477); 15 run to the end; all pass; 249 of 252 windows (98.8%)
