@@ -43,3 +43,5 @@ power-breakdown,2026-12-24,d3db0e2,sign-off power,,,,,,9825,so-full-8 by unit an
 so-release-2,2026-12-24,8e074aa,sign-off release,39.8,0,17.8,,0,9825,release 1.0.1; clean checkout make signoff THREADS=8 --release; SIGNOFF PASS 30 checks; record 17 of 17 figures unmoved; rebuilt 7 of 7 views (LEF and six Liberty models)
 so-int-1,2026-12-24,a8b5646,sign-off slack electrical clocks power ir,41.1,0,17.2,,,9347,integration layout of the gated RTL and the chains stitched along the tree; 27.71 mW; drop VDD 1.70% VSS 1.68%; 4003 hold buffers by scripts/power_breakdown; SLVT 2.25%
 drc-seeds-2,2026-12-24,8e074aa,sign-off DRC,,,,,0,,release 1.0 and 1.0.1 layout; 215 seeds screened by their windows (44-105 144-191 244-303 344-354 444-477); 15 run to the end; all pass; 249 of 252 windows (98.8%)
+so-full-9,2026-12-24,3d64715,sign-off,41.1,0,17.2,,0,9347,release 1.1 layout from a clean checkout by make signoff (stopped: --release and --record refused together) then signoff run --record; SIGNOFF PASS 29 checks; 27.71 mW; drop VDD 1.70% VSS 1.68%; 4003 hold buffers
+so-release-3,2026-12-24,62dc5df,sign-off release,41.1,0,17.2,,0,9347,release 1.1; make signoff THREADS=4 --release in the clean checkout brought to 62dc5df; SIGNOFF PASS 30 checks; goals 5 of 5 (power_mw 27.711 at most 30.4); record 17 of 17
