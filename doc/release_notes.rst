@@ -1,6 +1,74 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``62dc5df``. The release run ``so-release-3``, which is ``make signoff
+THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of that commit, ended SIGNOFF PASS with 30
+checks, and the project's own checks passed. The whole run ``so-full-9`` on the same layout,
+built from commit ``3d64715``, recorded the figures.
+Run record Release 1.1: power and area recovery gives the runs and the figures before and after.
+The outline, the pins, the bumps and the grid are those of release 1.0, and the views keep their
+names and ports.
+
+Changes since release 1.0.1
+   The merge nodes, the region front ends and the list output gate each register group's clock
+   at its load condition, through 54 new clock gates with ``scan_en`` as test enable. The outputs
+   are equal cycle for cycle to release 1.0's on every testbench run, and the change is reviewed
+   in the design review (Gated merge, front-end and list output clocks). The scan chains are
+   stitched again along the clock tree before hold repair, so that neighbours share a leaf clock
+   net, and the final ECO moves cells with 35 ps of setup slack to a slower threshold without new
+   routing. The power at the workload fell from 33.76 to 27.71 mW (goal at most 30.4 mW, now in
+   the project's configuration), the hold buffers from 8,432 to 4,003, the standard-cell area
+   from 9,825.4 to 9,346.5 um2 and its leakage from 428.8 to 347.1 uW. Setup is +41.1 ps and hold
+   +17.2 ps, and the drop 1.70% on VDD and 1.68% on VSS.
+
+Hand-off
+   The LEF abstract is unchanged, and the six Liberty models are rebuilt from the 1.1 layout.
+   Sign-off holds both equal to the ones ``make signoff`` rebuilds. The scan chains hold 801 flops
+   (chains 0 to 7), 800 (chains 8 to 14) and 758 (chain 15, the register domain), in a new order,
+   with the inversions that the integration guide lists.
+
+Known limits
+   The staging macros have typical views only, so the power, the drop and the macro timing are
+   estimates. Four mutants survive sign-off's mutant runs, two that no port can observe and two
+   in the region front end that a unit bench catches but the locked top-level testbench cannot
+   reach. The clock-path slew at SS is 58.9 ps against the 60 ps limit. No capture pattern has
+   been simulated through the new clock gates. DRC has judged 240 of the 1.1 layout's 252 windows
+   (95.2%), all clean, and 12 were not checked.
+
+Release 1.0's commit ``d3db0e2`` is unchanged. Release 1.0.1 (``8e074aa``) has its RTL and flow
+and rebuilt its layout byte for byte in ``so-release-2``.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``8e074aa``. The release run ``so-release-2``, which is ``make signoff
+THREADS=8 SIGNOFF_ARGS=--release`` from a clean checkout of that commit, ended SIGNOFF PASS with
+30 checks, and the project's own checks passed. The RTL, the flow and the layout are those of
+release 1.0: the clean checkout built the same DEF byte for byte, and every figure that
+``so-full-8`` recorded came out unmoved. Run record Release 1.0.1 gives the runs.
+
+Hand-off
+   The six Liberty timing models in ``views/`` are now under sign-off. ``make signoff`` rebuilds
+   them from the layout before the sign-off run, and the ``rebuilt`` check holds them, with the
+   LEF abstract, equal to the committed ones (7 of 7 views in ``so-release-2``). The models carry
+   no date or tool version, so a rebuild gives them byte for byte.
+
+Changes since release 1.0
+   Seeded runs of sign-off's DRC check extend the windows judged on this layout (see Known
+   limits). The README opens with a floorplan picture drawn from the final DEF by
+   ``scripts/floorplan_picture.py``. ``scripts/power_breakdown`` (``make power-report``) breaks
+   the power of a whole sign-off run down by unit and cell class and counts the hold buffers by
+   the class of path they fix. The documents give one account of the sign-off state.
+
+Known limits
+   The staging macros have typical views only, so the power, the drop and the macro timing are
+   estimates. Two mutants survive because no port can observe them. DRC has judged 249 of the
+   die's 252 windows (98.8%), all clean. The other three, at the die's east edge and near its top
+   east corner, were drawn by none of 259 seeds.
+
 Release 1.0
 -----------
 

@@ -45,3 +45,4 @@ so-int-1,2026-12-24,a8b5646,sign-off slack electrical clocks power ir,41.1,0,17.
 drc-seeds-2,2026-12-24,8e074aa,sign-off DRC,,,,,0,,release 1.0 and 1.0.1 layout; 215 seeds screened by their windows (44-105 144-191 244-303 344-354 444-477); 15 run to the end; all pass; 249 of 252 windows (98.8%)
 so-full-9,2026-12-24,3d64715,sign-off,41.1,0,17.2,,0,9347,release 1.1 layout from a clean checkout by make signoff (stopped: --release and --record refused together) then signoff run --record; SIGNOFF PASS 29 checks; 27.71 mW; drop VDD 1.70% VSS 1.68%; 4003 hold buffers
 so-release-3,2026-12-24,62dc5df,sign-off release,41.1,0,17.2,,0,9347,release 1.1; make signoff THREADS=4 --release in the clean checkout brought to 62dc5df; SIGNOFF PASS 30 checks; goals 5 of 5 (power_mw 27.711 at most 30.4); record 17 of 17
+drc-1.1-seeds,2026-12-24,62dc5df,sign-off DRC,,,,,0,,release 1.1 layout; 27 seeds run to the end and all pass; 23 counted with so-full-9: 240 of 252 windows (95.2%)
