@@ -17,9 +17,9 @@ export PYTHON_EXE
 PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
-.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables checks_selftest
+.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest
 
-checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables
+checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares
 
 scan_shift:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
@@ -40,6 +40,15 @@ clock_slew:
 pin_tables:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(FINAL_DEF) --check
 
+# The spare groups of the final layout must match the committed table
+SPARE_TABLE ?= $(PROJECT_ROOT)/views/spares.csv
+spares:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(FINAL_DEF) --table $(SPARE_TABLE)
+
+# The spare self-test plants its faults in copies of the final DEF, or of the
+# placed one where no final DEF exists yet, since spares are added in placement
+SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_RESULTS)/3_place.def)
+
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
@@ -57,3 +66,4 @@ checks_selftest:
 	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
 	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(CHECK_RESULTS)/3_place.def --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(SPARE_SELFTEST_DEF) --selftest --work $(CHECK_WORK)/spares

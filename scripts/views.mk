@@ -112,9 +112,14 @@ $(IR_MAPS) &: $(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv $(IR_DEF
 	$(PYTHON) $(SCRIPTS)/ir_maps.py --run $(IR_RUN) --name $(IR_RUN_NAME) --def $(IR_DEF) --power $(IR_POWER) \
 	  --out $(VIEWS)/ir
 
+# Write the committed table of spare cells from the final layout
+.PHONY: spares-table
+spares-table: $(FINAL_DEF) $(SCRIPTS)/spares.py
+	$(PINNED) $(PYTHON) $(SCRIPTS)/spares.py --write --def $(FINAL_DEF) --table $(PROJECT_ROOT)/views/spares.csv
+
 # Copy the views that are committed: the abstract, the Liberty models and
-# the drop maps
-views-update: views
+# the drop maps, beside the spare table
+views-update: views spares-table
 	mkdir -p $(PROJECT_ROOT)/views
 	cp $(LEF) $(PROJECT_ROOT)/views/
 	cp $(VIEWS)/lib/*.lib $(PROJECT_ROOT)/views/
@@ -122,9 +127,11 @@ views-update: views
 
 # Draw the README's floorplan picture of the final layout, once the script
 # has been seen to refuse faulty DEFs
-FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 1.1 layout
+FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 1.2 layout
 .PHONY: floorplan-picture
 floorplan-picture: $(FINAL_DEF) $(PROJECT_ROOT)/flow/package.json $(SCRIPTS)/floorplan_picture.py
 	$(PYTHON) $(SCRIPTS)/floorplan_picture.py --selftest --work $(VIEWS)/selftest/floorplan
 	$(PYTHON) $(SCRIPTS)/floorplan_picture.py --def $(FINAL_DEF) --package $(PROJECT_ROOT)/flow/package.json \
-	  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --title "$(FLOORPLAN_TITLE)" --out $(PROJECT_ROOT)/doc/floorplan.png
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --cell-lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --title "$(FLOORPLAN_TITLE)" --out $(PROJECT_ROOT)/doc/floorplan.png
