@@ -314,9 +314,19 @@ def reaches_port(net, port):
     return False
 
 
+def spare_flop(inst):
+    # A spare flop stays off the chains, with its clock on a tie cell of its group
+    if not re.match(r"spare_g[0-9]+_sdff_[0-9]+$", inst.getName()):
+        return False
+    net = inst.findITerm("CLK").getNet()
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    return len(drivers) == 1 and drivers[0].getMaster().getName().startswith("TIELO")
+
+
 def check_chains(block):
     print("Scan chains")
-    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    flops = {inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDFH") and not spare_flop(inst)}
     stitched = set()
     for chain in range(CHAINS):
         term = block.findBTerm(f"scan_in[{chain}]")

@@ -53,5 +53,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+
+# Spare groups lie on a diagonal lattice of this pitch, whose diamonds tile the
+# core, and a group's cells spread over a few microns around its point, so
+# every row point lies within the reach of each kind of one group
+export SPARE_PITCH_UM = 16
+export SPARE_REACH_UM = 20
 export SKIP_REPORT_METRICS = 1
 include $(FLOW_DIR)/closing.mk

@@ -117,7 +117,7 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
   set candidates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $clock_cells [$inst getName]] || [string match ICG* $master]} {
+    if {[dict exists $clock_cells [$inst getName]] || [string match ICG* $master] || [$inst isDoNotTouch]} {
       continue
     }
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {

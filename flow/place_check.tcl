@@ -2,10 +2,17 @@
 
 set block [ord::get_db_block]
 
+# Add the spare groups, so that the checks below cover them
+source $::env(FLOW_DIR)/spares.tcl
+
 # Refuse untimed endpoints, now that the scan chains are stitched
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks -loops]} {
+if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -generated_clocks -loops]} {
   utl::error FLW 741 "the placed design has untimed ports or endpoints"
 }
+
+# Refuse an unclocked register pin, but for the spare flops' tied clocks
+source $::env(FLOW_DIR)/unclocked.tcl
+puts "Placement: [check_unclocked 743] unclocked register pins, all of them tied clocks of spare flops"
 
 # Refuse a supply pin that reaches no net, and a grid with a gap
 global_connect
