@@ -49,6 +49,7 @@ LOGIC_UNITS = [name for name in CLASSES if name not in ("clock", "scan", "hold")
 # Cell rules, first match wins: a unit, an own class drawn apart from the
 # units, "inherit" for cells that synthesis named by number, "skip" for fill
 CELL_RULES = [
+    (r"spare_g\d+_[a-z0-9]+_\d+$", "spare"),
     (r"u_region_in_", "region"),
     (r"u_staging_", "staging"),
     (r"u_reader_", "reader"),
@@ -80,6 +81,8 @@ INTERFACES = [
 # The unit behind each interface, which a cell tied only to a port takes
 INTERFACE_UNITS = {"region": "region", "list": "list", "axil": "regs", "tap": "tap"}
 SUPPLY_COLOURS = {"VDD": "#c00000", "VSS": "#0040d0"}
+SPARE_NAME = re.compile(r"spare_g(\d+)_[a-z0-9]+_\d+$")
+SPARE_COLOUR = "#00a0a0"
 
 
 def say(text):
@@ -194,6 +197,8 @@ def classify(cells, nets, ports):
             if not SKIP_MASTERS.match(master):
                 unmatched.append(f"{name} ({master}) is named as fill but is not a fill, decap or tap cell")
             continue
+        if kind == "spare":
+            continue
         drawn[name] = kind
         if kind in LOGIC_UNITS:
             unit[name] = kind
@@ -259,7 +264,35 @@ def bump_pads(package, die):
     return pads, half
 
 
-def draw(out_path, die, core, cells, classes, macros, pins, pads, pad_half, straps, title):
+def spare_groups(cells, sizes):
+    # Each group is marked at the mean centre of its cells
+    members = {}
+    for name, master, x, y, orient in cells:
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        if master not in sizes:
+            raise LayoutError(f"spare {name} is a {master}, whose size no LEF gives")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        members.setdefault(int(match.group(1)), []).append((x + width / 2, y + height / 2))
+    return [(number, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), len(points))
+            for number, points in sorted(members.items())]
+
+
+def cell_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        if not os.path.exists(path):
+            raise LayoutError(f"{path}: missing")
+        text = open(path).read()
+        for name, width, height in re.findall(r"MACRO\s+(\S+)\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def draw(out_path, die, core, cells, classes, macros, pins, pads, pad_half, straps, groups, title):
     figure = pyplot.figure(figsize=(6.8, 6.0), dpi=100)
     axes = figure.add_axes([0.01, 0.01, 0.62, 0.93])
     axes.set_aspect("equal")
@@ -329,6 +362,11 @@ def draw(out_path, die, core, cells, classes, macros, pins, pads, pad_half, stra
         label_y = y if feeds else (y - pad_half + die[3]) / 2
         axes.text(x, label_y, net, color=colour, ha="center", va="center", fontsize=7, fontweight="bold", zorder=9)
 
+    # Spare groups, numbered
+    for number, x, y, _ in groups:
+        axes.plot(x, y, marker="D", markersize=10, mfc="white", mec=SPARE_COLOUR, mew=1.0, zorder=11)
+        axes.text(x, y, str(number), color="black", ha="center", va="center", fontsize=5, fontweight="bold", zorder=12)
+
     margin = PIN_TICK_UM + 2
     top = max([die[3]] + [y + pad_half for _, _, y, _ in pads])
     axes.set_xlim(die[0] - margin, die[2] + margin)
@@ -338,6 +376,9 @@ def draw(out_path, die, core, cells, classes, macros, pins, pads, pad_half, stra
     units_present = [key for key in keys if (counts[keys.index(key)].sum() > 0)]
     cell_handles = [Patch(fc=CLASSES[key][1], ec="none", label=CLASSES[key][0]) for key in units_present]
     cell_handles.append(Patch(fc="#5a5a5a", ec="black", label="staging macro, region number"))
+    if groups:
+        cell_handles.append(Line2D([], [], ls="none", marker="D", markersize=6, mfc="white", mec=SPARE_COLOUR,
+                                   mew=0.9, label=f"spare group, number ({len(groups)})"))
     pin_handles = [Line2D([], [], color=colour, lw=2.5, label=label) for key, label, colour, _ in INTERFACES
                    if any(interface == key for _, interface, _, _ in pins)]
     supply_handles = [Patch(fc="white", ec=SUPPLY_COLOURS[net], lw=1.6, label=f"{net} bump pad, feeds the rail")
@@ -435,7 +476,15 @@ def make_picture(arguments):
         past = sum(1 for pad in pads if pad[0] == net and not pad[3])
         say(f"  {net} bump pads {feeding} feeding, {past} past the die's edge")
 
-    draw(arguments.out, die, core, cells, classes, macros, placed_pins, pads, pad_half, straps, arguments.title)
+    groups = spare_groups(cells, cell_sizes(arguments.cell_lef))
+    if groups:
+        say(f"floorplan picture: {len(groups)} spare groups of {min(group[3] for group in groups)} to "
+            f"{max(group[3] for group in groups)} cells")
+    else:
+        say("floorplan picture: no spare groups")
+
+    draw(arguments.out, die, core, cells, classes, macros, placed_pins, pads, pad_half, straps, groups,
+         arguments.title)
     size = os.path.getsize(arguments.out)
     say(f"floorplan picture: wrote {arguments.out} ({size // 1024} KB)")
     if size >= arguments.max_kb * 1024:
@@ -464,9 +513,11 @@ NETS 2 ;
 END NETS
 END DESIGN
 """
-SMALL_COMPONENTS = """COMPONENTS 11 ;
+SMALL_COMPONENTS = """COMPONENTS 13 ;
     - u_region_in_0__valid_q SDFHx1_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;
     - {anonymous} INVx1_ASAP7_75t_R + PLACED ( 3000 1080 ) N ;
+    - spare_g01_inv_1 INVx1_ASAP7_75t_L + FIXED ( 30000 1080 ) N ;
+    - spare_g01_tie_1 TIELOx1_ASAP7_75t_L + FIXED ( 30162 1080 ) N ;
     - FILLER_0_1 FILLERxp5_ASAP7_75t_R + PLACED ( 4000 1080 ) N ;
 """ + "".join(f"    - u_staging__{region}___u_sram_u_macro {MACRO} + FIXED ( {2000 + 9000 * region} 4000 ) N ;\n"
               for region in range(8)) + "END COMPONENTS\n"
@@ -515,6 +566,10 @@ def main():
                         default=os.path.join(ROOT, "build/flow/results/asap7/komatiite_mrg/base/6_final.def"))
     parser.add_argument("--package", default=os.path.join(ROOT, "flow/package.json"))
     parser.add_argument("--macro-lef", default=os.path.join(PLATFORM, "lef", MACRO + ".lef"))
+    parser.add_argument("--cell-lef", nargs="+",
+                        default=[os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
+                                 for vt in ("L", "R", "SL")],
+                        help="the kit's cell LEF files, which give the size of the spares")
     parser.add_argument("--out", default=os.path.join(ROOT, "doc/floorplan.png"))
     parser.add_argument("--title", default="Komatiite-MRG floorplan")
     parser.add_argument("--max-kb", type=int, default=300)
