@@ -180,7 +180,7 @@ proc spare_group {number tx ty} {
   for {set index 1} {$index <= $tie_count} {incr index} {
     set tie [odb::dbInst_create $block $tie_master spare_${group}_tie_$index]
     dict lappend centres tie [spare_place $tie $tx $ty]
-    set net [odb::dbNet_create $block spare_${group}_tie_$index]
+    set net [odb::dbNet_create $block spare_${group}_low_$index]
     [$tie findITerm L] connect $net
     foreach pin [lrange $pins [expr {($index - 1) * $tie_fanout}] [expr {$index * $tie_fanout - 1}]] {
       $pin connect $net
