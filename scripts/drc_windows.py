@@ -4,8 +4,8 @@
 import argparse
 import glob
 import json
+import multiprocessing
 import os
-import statistics
 import sys
 import tempfile
 
@@ -13,26 +13,32 @@ import klayout.db as db
 
 DIE_WINDOWS = 252
 COLUMNS, ROWS = 14, 18
+JOBS = int(os.environ.get("DRC_WINDOW_JOBS", "4"))
 
 
 def window_centre(path):
-    # The median of the shape centres of a window's GDS: long wires reach out
-    # of the window, the many small shapes lie inside it
+    # The middle of the small shapes' spread, trimmed by 1% at each end. A
+    # window holds every shape that touches it, so long wires reach out of it
+    # and a median leans inwards at the die's edge.
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    micron = int(round(1.0 / layout.dbu))
     xs = []
     ys = []
     for index in layout.layer_indexes():
-        shapes = top.begin_shapes_rec(index)
-        while not shapes.at_end():
-            box = shapes.shape().bbox().transformed(shapes.trans())
-            xs.append(box.center().x * layout.dbu)
-            ys.append(box.center().y * layout.dbu)
-            shapes.next()
-    if not xs:
-        raise ValueError(f"{path} holds no shapes")
-    return statistics.median(xs), statistics.median(ys)
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merged_semantics = False
+        for polygon in region.with_bbox_width(0, micron, False).with_bbox_height(0, micron, False).each():
+            centre = polygon.bbox().center()
+            xs.append(centre.x)
+            ys.append(centre.y)
+    if len(xs) < 100:
+        raise ValueError(f"{path} holds {len(xs)} small shapes, too few to place it")
+    xs.sort()
+    ys.sort()
+    trim = len(xs) // 100
+    return ((xs[trim] + xs[-1 - trim]) / 2 * layout.dbu, (ys[trim] + ys[-1 - trim]) / 2 * layout.dbu)
 
 
 def read_run(folder):
@@ -47,7 +53,9 @@ def read_run(folder):
     if check is None:
         raise ValueError(f"{report} has no DRC check")
     failed = [item["name"] for item in check["items"] if item["status"] != "pass"]
-    return [window_centre(path) for path in windows], check["status"], failed
+    with multiprocessing.Pool(JOBS) as pool:
+        centres = pool.map(window_centre, windows)
+    return centres, check["status"], failed
 
 
 def distinct(centres, reach=3.0):
@@ -98,7 +106,8 @@ def main():
     print(f"windows checked at least once: {len(union)} of {DIE_WINDOWS} ({100.0 * len(union) / DIE_WINDOWS:.1f}%)")
 
     # Name the unchecked windows by column and row, counted from the die's
-    # lower left corner, since the deck's windows are centred on that grid
+    # lower left corner, since the deck's 10 um windows are centred on that
+    # grid
     if every and arguments.die:
         width, height = arguments.die
         tiles = {(int(x // (width / COLUMNS)), int(y // (height / ROWS))) for x, y in every}
