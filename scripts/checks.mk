@@ -17,7 +17,8 @@ export PYTHON_EXE
 PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
-.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest
+.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest \
+  spares_selftest
 
 checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares
 
@@ -48,6 +49,8 @@ spares:
 # The spare self-test plants its faults in copies of the final DEF, or of the
 # placed one where no final DEF exists yet, since spares are added in placement
 SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_RESULTS)/3_place.def)
+spares_selftest:
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(SPARE_SELFTEST_DEF) --selftest --work $(CHECK_WORK)/spares
 
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
@@ -57,7 +60,7 @@ ir_estimate:
 
 # Each self-test runs its check on a faulty input and passes when the check
 # fails there
-checks_selftest:
+checks_selftest: spares_selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --selftest
@@ -66,4 +69,3 @@ checks_selftest:
 	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
 	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(CHECK_RESULTS)/3_place.def --selftest
-	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(SPARE_SELFTEST_DEF) --selftest --work $(CHECK_WORK)/spares

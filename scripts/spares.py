@@ -673,9 +673,12 @@ def selftest(def_path, lef_folder, work):
     return failures
 
 
-def finish(name, failures):
-    for failure in failures:
-        say(f"FAIL {failure}")
+def finish(name, failures, printed=False):
+    # The check prints each failure as it finds it, the self-test and the
+    # writer here
+    if not printed:
+        for failure in failures:
+            say(f"FAIL {failure}")
     say(f"{name} {'FAIL' if failures else 'PASS'}" + (f" ({len(failures)} failures)" if failures else ""))
     return 1 if failures else 0
 
@@ -700,7 +703,7 @@ def main():
         return 0
     if arguments.selftest:
         return finish("SPARES SELF-TEST", selftest(arguments.def_file, arguments.lef, os.path.abspath(arguments.work)))
-    return finish("SPARES CHECK", run_check(arguments.def_file, arguments.table, arguments.lef))
+    return finish("SPARES CHECK", run_check(arguments.def_file, arguments.table, arguments.lef), printed=True)
 
 
 if __name__ == "__main__":
