@@ -2,11 +2,16 @@
 
 # Clock tree
 # The tree is built from LVT buffers. The tool layer adds its own limits on
-# skew and clock pin slew (CTS_TOOL_ARGS).
+# skew and clock pin slew (CTS_TOOL_ARGS). No net of the tree may reach
+# further than 65 um from its driver. Without the bound an upper net and a
+# clock gate's net reached 72 and 75 um, and their far loads read 58.9 and
+# 56.8 ps at SS against the 60 ps clock-path limit. A bound of 50 um added a
+# level to the tree, 45 ps of latency and some 700 hold buffers.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -distance_between_buffers 65 \
+  $(CTS_TOOL_ARGS)
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Timing repair after the tree, at global routing and in the ECO

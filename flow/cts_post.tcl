@@ -203,34 +203,71 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 10.0}]
 puts [format "Clock: macros aimed at %.1f ps at the slow corner, from %d flops" $target [llength $arrivals]]
 
+# Returns the worst slew at the loads of a net, slow corner
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 # Move each buffer to the feed that lands its macro closest to the target,
-# twice, since the buffer's wire changes with its feed
+# twice, since the buffer's wire changes with its feed. A feed is taken only
+# where its loads and the macro's gates keep a slew of 50 ps on the placement
+# estimate, which read 5 ps above the routed layout. Without that bound four
+# macro buffers shared one upper net of the tree, two of them 23 um off its
+# driver, and the far leaf buffer on it read 58.9 ps at SS when routed. A feed
+# more than 15 ps further off the target than the nearest one is not tried.
+set feed_slew_limit 50.0
+set feed_tolerance 15.0
 for {set round 0} {$round < 2} {incr round} {
-  set moves {}
   dict for {inst_name entry} $macros {
     lassign $entry pins buffer
+    set gate [$block findInst [lindex $pins 0 2]]
     set feed [[$buffer findITerm A] getNet]
     set macro_pin "$inst_name/[lindex $pins 0 0]"
     set feed_driver [[[driver_of $feed] getInst] getName]
     set path [expr {[clock_arrival $macro_pin] - [clock_arrival "$feed_driver/Y"]}]
-    set best $feed
-    set best_error ""
+    set ranked {}
     foreach candidate [dict get $candidates $inst_name] {
       set driver [[driver_of $candidate] getInst]
-      set error [expr {abs([clock_arrival "[$driver getName]/Y"] + $path - $target)}]
-      if {$best_error eq "" || $error < $best_error} {
-        set best $candidate
-        set best_error $error
+      lappend ranked [list [expr {abs([clock_arrival "[$driver getName]/Y"] + $path - $target)}] $candidate]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set nearest [lindex $ranked 0 0]
+
+    # Try the feeds from the nearest arrival on, and keep the sharpest one
+    # where none meets the bound
+    set sharpest ""
+    foreach entry $ranked {
+      lassign $entry error candidate
+      if {$error > $nearest + $feed_tolerance} {
+        break
+      }
+      hang_macro_buffer $buffer $candidate $gate
+      estimate_parasitics -placement
+      set slew [expr {max([worst_load_slew $candidate], [worst_load_slew [[$buffer findITerm Y] getNet]])}]
+      if {$slew <= $feed_slew_limit} {
+        set sharpest ""
+        break
+      }
+      if {$sharpest eq "" || $slew < [lindex $sharpest 0]} {
+        set sharpest [list $slew $candidate]
       }
     }
-    if {$best ne $feed} {
-      lappend moves [list $buffer $best [$block findInst [lindex $pins 0 2]]]
+    if {$sharpest ne ""} {
+      hang_macro_buffer $buffer [lindex $sharpest 1] $gate
+      estimate_parasitics -placement
+      utl::warn FLW 758 [format "no feed of %s keeps %.0f ps, %s has %.1f ps" $inst_name $feed_slew_limit \
+        [[lindex $sharpest 1] getName] [lindex $sharpest 0]]
     }
   }
-  foreach move $moves {
-    hang_macro_buffer {*}$move
-  }
-  estimate_parasitics -placement
 }
 dict for {inst_name entry} $macros {
   lassign $entry pins buffer
