@@ -276,6 +276,74 @@ dict for {inst_name entry} $macros {
     [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $target - 10.0}]]
 }
 
+# Returns the mean arrival of a clock's rising edge at its flops, midway
+# between early and late as the port budgets count it, from every fifth flop
+proc mean_flop_arrival {clock scene} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[incr index] % 5 || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 759 "$clock reaches no flop at $scene"
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay reg_clk ahead of the register clock mux until the register domain
+# meets clk's mean at the fast corner, where hold is tight. The tree builder
+# balances the register domain through the mux's clk input, which hangs below
+# the root buffer, so reg_clk came 34 ps early at SS and 18 ps at FF, and the
+# committed settings needed some 780 hold buffers into the clk domain. A
+# buffer that leaves a larger gap than it found is taken out again.
+set fast_scene [lindex $scene_names [lsearch -glob $scene_names *fast*]]
+if {$fast_scene eq ""} {
+  utl::error FLW 760 "no fast scene among $scene_names"
+}
+set register_port_net [[$block findBTerm reg_clk] getNet]
+lassign [[lindex [$register_port_net getITerms] 0] getAvgXY] ok mux_x mux_y
+set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
+set first_gap [expr {[mean_flop_arrival clk $fast_scene] - [mean_flop_arrival reg_clk $fast_scene]}]
+set gap $first_gap
+set delays 0
+set delay_names {}
+while {$delays < 6} {
+  set delay [$block findInst [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -net [get_nets reg_clk] -location $location -buffer_name clkbuf_reg_clk_delay -net_name clknet_reg_clk_delay]]]
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_flop_arrival clk $fast_scene] - [mean_flop_arrival reg_clk $fast_scene]}]
+  if {abs($new_gap) >= abs($gap)} {
+    set input_net [[$delay findITerm A] getNet]
+    set output_net [[$delay findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    break
+  }
+  lappend delay_names [$delay getName]
+  set gap $new_gap
+  incr delays
+}
+foreach name $delay_names {
+  set_dont_touch [get_cells $name]
+}
+puts [format "Clock: %d buffers ahead of the register clock mux, reg_clk %.1f ps before clk at FF (%.1f before), %.1f at SS" \
+  $delays $gap $first_gap [expr {[mean_flop_arrival clk $::slow_scene] - [mean_flop_arrival reg_clk $::slow_scene]}]]
+
 # Stitch the scan chains again along the tree, ahead of hold repair
 source $::env(FLOW_DIR)/scan_restitch.tcl
 detailed_placement
