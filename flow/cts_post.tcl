@@ -203,34 +203,71 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 10.0}]
 puts [format "Clock: macros aimed at %.1f ps at the slow corner, from %d flops" $target [llength $arrivals]]
 
+# Returns the worst slew at the loads of a net, slow corner
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 # Move each buffer to the feed that lands its macro closest to the target,
-# twice, since the buffer's wire changes with its feed
+# twice, since the buffer's wire changes with its feed. A feed is taken only
+# where its loads and the macro's gates keep a slew of 50 ps on the placement
+# estimate, which read 5 ps above the routed layout. Without that bound four
+# macro buffers shared one upper net of the tree, two of them 23 um off its
+# driver, and the far leaf buffer on it read 58.9 ps at SS when routed. A feed
+# more than 15 ps further off the target than the nearest one is not tried.
+set feed_slew_limit 50.0
+set feed_tolerance 15.0
 for {set round 0} {$round < 2} {incr round} {
-  set moves {}
   dict for {inst_name entry} $macros {
     lassign $entry pins buffer
+    set gate [$block findInst [lindex $pins 0 2]]
     set feed [[$buffer findITerm A] getNet]
     set macro_pin "$inst_name/[lindex $pins 0 0]"
     set feed_driver [[[driver_of $feed] getInst] getName]
     set path [expr {[clock_arrival $macro_pin] - [clock_arrival "$feed_driver/Y"]}]
-    set best $feed
-    set best_error ""
+    set ranked {}
     foreach candidate [dict get $candidates $inst_name] {
       set driver [[driver_of $candidate] getInst]
-      set error [expr {abs([clock_arrival "[$driver getName]/Y"] + $path - $target)}]
-      if {$best_error eq "" || $error < $best_error} {
-        set best $candidate
-        set best_error $error
+      lappend ranked [list [expr {abs([clock_arrival "[$driver getName]/Y"] + $path - $target)}] $candidate]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set nearest [lindex $ranked 0 0]
+
+    # Try the feeds from the nearest arrival on, and keep the sharpest one
+    # where none meets the bound
+    set sharpest ""
+    foreach entry $ranked {
+      lassign $entry error candidate
+      if {$error > $nearest + $feed_tolerance} {
+        break
+      }
+      hang_macro_buffer $buffer $candidate $gate
+      estimate_parasitics -placement
+      set slew [expr {max([worst_load_slew $candidate], [worst_load_slew [[$buffer findITerm Y] getNet]])}]
+      if {$slew <= $feed_slew_limit} {
+        set sharpest ""
+        break
+      }
+      if {$sharpest eq "" || $slew < [lindex $sharpest 0]} {
+        set sharpest [list $slew $candidate]
       }
     }
-    if {$best ne $feed} {
-      lappend moves [list $buffer $best [$block findInst [lindex $pins 0 2]]]
+    if {$sharpest ne ""} {
+      hang_macro_buffer $buffer [lindex $sharpest 1] $gate
+      estimate_parasitics -placement
+      utl::warn FLW 758 [format "no feed of %s keeps %.0f ps, %s has %.1f ps" $inst_name $feed_slew_limit \
+        [[lindex $sharpest 1] getName] [lindex $sharpest 0]]
     }
   }
-  foreach move $moves {
-    hang_macro_buffer {*}$move
-  }
-  estimate_parasitics -placement
 }
 dict for {inst_name entry} $macros {
   lassign $entry pins buffer
@@ -238,6 +275,74 @@ dict for {inst_name entry} $macros {
   puts [format "Clock: %s gates on %s, fed from %s, %.1f ps against the mean flop" $inst_name \
     [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $target - 10.0}]]
 }
+
+# Returns the mean arrival of a clock's rising edge at its flops, midway
+# between early and late as the port budgets count it, from every fifth flop
+proc mean_flop_arrival {clock scene} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[incr index] % 5 || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 759 "$clock reaches no flop at $scene"
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay reg_clk ahead of the register clock mux until the register domain
+# meets clk's mean at the fast corner, where hold is tight. The tree builder
+# balances the register domain through the mux's clk input, which hangs below
+# the root buffer, so reg_clk came 34 ps early at SS and 18 ps at FF, and the
+# committed settings needed some 780 hold buffers into the clk domain. A
+# buffer that leaves a larger gap than it found is taken out again.
+set fast_scene [lindex $scene_names [lsearch -glob $scene_names *fast*]]
+if {$fast_scene eq ""} {
+  utl::error FLW 760 "no fast scene among $scene_names"
+}
+set register_port_net [[$block findBTerm reg_clk] getNet]
+lassign [[lindex [$register_port_net getITerms] 0] getAvgXY] ok mux_x mux_y
+set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
+set first_gap [expr {[mean_flop_arrival clk $fast_scene] - [mean_flop_arrival reg_clk $fast_scene]}]
+set gap $first_gap
+set delays 0
+set delay_names {}
+while {$delays < 6} {
+  set delay [$block findInst [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -net [get_nets reg_clk] -location $location -buffer_name clkbuf_reg_clk_delay -net_name clknet_reg_clk_delay]]]
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_flop_arrival clk $fast_scene] - [mean_flop_arrival reg_clk $fast_scene]}]
+  if {abs($new_gap) >= abs($gap)} {
+    set input_net [[$delay findITerm A] getNet]
+    set output_net [[$delay findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    break
+  }
+  lappend delay_names [$delay getName]
+  set gap $new_gap
+  incr delays
+}
+foreach name $delay_names {
+  set_dont_touch [get_cells $name]
+}
+puts [format "Clock: %d buffers ahead of the register clock mux, reg_clk %.1f ps before clk at FF (%.1f before), %.1f at SS" \
+  $delays $gap $first_gap [expr {[mean_flop_arrival clk $::slow_scene] - [mean_flop_arrival reg_clk $::slow_scene]}]]
 
 # Stitch the scan chains again along the tree, ahead of hold repair
 source $::env(FLOW_DIR)/scan_restitch.tcl
