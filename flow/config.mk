@@ -55,9 +55,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 
 # Spare groups lie on a diagonal lattice of this pitch, whose diamonds tile the
-# core, and a group's cells spread over a few microns around its point, so
-# every row point lies within the reach of each kind of one group
+# core, and a group's cells spread over a few microns around its point. A
+# group is added wherever a row point, sampled every micron, lies beyond the
+# reach of every kind of one group. The reach is half a micron inside the
+# 20 um that is required, to cover the sampling.
 export SPARE_PITCH_UM = 16
-export SPARE_REACH_UM = 20
+export SPARE_REACH_UM = 19.5
 export SKIP_REPORT_METRICS = 1
 include $(FLOW_DIR)/closing.mk

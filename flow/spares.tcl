@@ -162,24 +162,35 @@ proc spare_group {number tx ty} {
   }
   set group [format g%02d $number]
   set centres {}
-  set ties {}
   set pins {}
+  set cells {}
   foreach {kind master_name count inputs} $spare_kinds {
     set master [$db findMaster $master_name]
     for {set index 1} {$index <= $count} {incr index} {
       set inst [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
-      dict lappend centres $kind [spare_place $inst $tx $ty]
+      lappend cells [list $kind $inst [$master getWidth]]
       foreach pin $inputs {
         lappend pins [$inst findITerm $pin]
       }
     }
   }
-
-  # Tie the inputs, a few cells to each tie cell
   set tie_count [expr {([llength $pins] + $tie_fanout - 1) / $tie_fanout}]
+  set ties {}
   for {set index 1} {$index <= $tie_count} {incr index} {
     set tie [odb::dbInst_create $block $tie_master spare_${group}_tie_$index]
-    dict lappend centres tie [spare_place $tie $tx $ty]
+    lappend ties $tie
+    lappend cells [list tie $tie [$tie_master getWidth]]
+  }
+
+  # Place the widest cells first, so that the group stays compact
+  foreach cell [lsort -integer -decreasing -index 2 $cells] {
+    lassign $cell kind inst
+    dict lappend centres $kind [spare_place $inst $tx $ty]
+  }
+
+  # Tie the inputs, a few cells to each tie cell
+  for {set index 1} {$index <= $tie_count} {incr index} {
+    set tie [lindex $ties [expr {$index - 1}]]
     set net [odb::dbNet_create $block spare_${group}_low_$index]
     [$tie findITerm L] connect $net
     foreach pin [lrange $pins [expr {($index - 1) * $tie_fanout}] [expr {$index * $tie_fanout - 1}]] {
