@@ -187,6 +187,81 @@ Signals route on M2 to M7. Every third M7 track of the platform's grid is reserv
 buses and carries a routing blockage from the floorplan on, so the node pair buses and the macro
 read buses route on the other two thirds of M7.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix found after the base layers are made go in by a change of metal alone.
+They stand in groups, and each group holds every kind that a small fix of control logic needs.
+Every cell is LVT, the threshold that synthesis maps to first, so a spare is as fast as the cell
+that synthesis would have chosen.
+
+.. list-table:: Contents of one spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``inv``
+     - ``INVx1``
+     - 4
+     - an inverted term, the complement of a mux select, a small delay
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+     - a repeater on a rerouted net, or delay on a hold path
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gated or qualified term
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - a term of two levels in one stage
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - a comparison bit or a conditional inversion
+   * - ``ao22``
+     - ``AO22x1``
+     - 2
+     - a 2-to-1 mux, with an ``inv`` on the select, since the library has no mux cell
+   * - ``sdff``
+     - ``SDFHx1``
+     - 1
+     - a new register bit, of the design's own scan flop type
+   * - ``icg``
+     - ``ICGx2``
+     - 1
+     - a clock gate for a new register group, the cell of ``mrg_clock_gate``
+   * - ``tie``
+     - ``TIELOx1``
+     - 3
+     - ties the inputs of the group's spares, at most 16 on each
+
+A fix of a control term most often needs an inverter and one or two gates, so the inverters come
+four to a group and the gates two. A fix that adds state seldom adds more than a bit, so each
+group holds one flop and one clock gate. The 55 groups hold 1,100 spares and 165 tie cells, of
+137.1 um2.
+
+``flow/spares.tcl`` places the groups after detailed placement. It reads the rows and the placed
+cells, and puts each spare into the free sites nearest its group's point. The points lie on a
+diagonal lattice of 16 um: rows of points 16 um apart, with a point every 32 um in each row and
+the rows offset by 16 um. The diamonds of 16 um (Manhattan) around the points tile the core. A
+group's cells lie within about 3 um of its point, the widest placed first, so each row site lies
+within 20 um of every kind in one group. The script then samples each row every micron and adds a
+group wherever a sample lies beyond 19.5 um of every kind in each group, which keeps half a micron
+for the sampling. The lattice is uniform. The control logic (sequencer, merge-node control and
+list output) gets no extra groups, because a late fix there needs a few cells, and one group
+within 20 um holds them.
+
+The inputs of each spare are tied low to a tie cell of its group, and its outputs are left open.
+The flop and the clock gate take their clock from the tie cell too, so they are on neither the
+clock tree nor a scan chain. Spares are placed FIRM and marked dont_touch, so that no repair,
+resizing, threshold swap or buffer removal touches them. Each is named by group, kind and number
+(``spare_g07_nand2_2``). The table ``views/spares.csv`` lists every spare with its cell, place and
+group, and the integration guide tells how a metal change uses them.
+
 Power grid
 ----------
 
