@@ -489,6 +489,43 @@ capture cycle, so a flop whose gate stays shut keeps its shifted value. ``script
 checks the length and inversions of each chain in the final netlist and shifts a pattern through
 all of them in simulation. Every chain passes on the integration layout's netlist.
 
+Spare cells
+-----------
+
+The block carries 55 groups of spare cells in its base layers, so that a logic fix found after
+the base layers are made can go in by a change of metal alone. Each group holds four ``INVx1``,
+two each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``AO22x1``, one each
+of ``XOR2x2``, ``XNOR2x2``, ``SDFHx1`` and ``ICGx2``, all LVT, and three ``TIELOx1`` that tie
+their inputs. The specification, section Spare cells, gives the reasons for the mix. ``AO22x1``
+with an inverter on the select serves as the 2-to-1 mux, since the library has none. Every
+standard cell lies within 20 um (Manhattan) of a group that holds every kind.
+
+``views/spares.csv`` lists each spare with its cell, lower-left corner, orientation, group and
+kind, and ``doc/floorplan.png`` marks each group with its number. Spares are named
+``spare_<group>_<kind>_<n>`` (``spare_g07_nand2_2``), and the tie cells
+``spare_<group>_tie_<n>`` on nets ``spare_<group>_low_<n>``. Every input, the flop's and the
+clock gate's clock included, is tied low and every output is open, so no spare is on the clock
+tree or a scan chain. In the database the spares and their tie nets are dont_touch, and
+``make signoff`` holds the final layout's spares to the table (``scripts/spares.py``).
+
+A metal-only change uses the spares as follows.
+
+#. Change the RTL, synthesize it, and find the gates and registers that the fix adds or changes
+   by comparing the new netlist with the old one.
+#. Take the spares from the group nearest the cells that the fix touches, kinds as the new logic
+   needs them, and leave the base layers as they are. No cell moves, and no cell changes its
+   master or threshold, so the threshold swap of the final ECO must not run again.
+#. Clear dont_touch on each spare that you use and on its tie net, move its inputs from the tie
+   net to the nets of the fix, and connect its output to the loads, taken off their old driver.
+#. A spare flop takes its clock from the nearest leaf net of its domain's tree and ``SE`` from
+   ``scan_en``, with ``SI`` left on the tie, so it stays off the chains. A spare clock gate takes
+   ``CLK`` from a leaf net and ``SE`` from ``scan_en``, as the RTL's clock gate does.
+#. Route only the changed nets incrementally, stream the GDS again, and run the whole sign-off.
+   Equivalence then compares the patched netlist with the changed RTL.
+#. The spare check holds every spare of ``views/spares.csv`` to its tie and every group to the
+   full mix. A release with a metal change must therefore list the spares in use, and the check
+   must accept them, before the release is signed off.
+
 Memory BIST
 -----------
 
