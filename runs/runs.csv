@@ -46,3 +46,7 @@ drc-seeds-2,2026-12-24,8e074aa,sign-off DRC,,,,,0,,release 1.0 and 1.0.1 layout;
 so-full-9,2026-12-24,3d64715,sign-off,41.1,0,17.2,,0,9347,release 1.1 layout from a clean checkout by make signoff (stopped: --release and --record refused together) then signoff run --record; SIGNOFF PASS 29 checks; 27.71 mW; drop VDD 1.70% VSS 1.68%; 4003 hold buffers
 so-release-3,2026-12-24,62dc5df,sign-off release,41.1,0,17.2,,0,9347,release 1.1; make signoff THREADS=4 --release in the clean checkout brought to 62dc5df; SIGNOFF PASS 30 checks; goals 5 of 5 (power_mw 27.711 at most 30.4); record 17 of 17
 drc-1.1-seeds,2026-12-24,62dc5df,sign-off DRC,,,,,0,,release 1.1 layout; 27 seeds run to the end and all pass; 23 counted with so-full-9: 240 of 252 windows (95.2%)
+so-int-2,2026-12-24,94e42c6,sign-off slack power parasitics corners,40.4,0,12.3,,,,spares and the bounded tree with reg_clk delayed; 27.88 mW; 3349 hold buffers (324 register port) by scripts/power_breakdown
+so_try3,2026-12-24,c313d60,sign-off slack power,42.0,0,17.1,,,,clock tree margins on the 1.1 placement without spares; clock-path slew 49.7 ps at SS; 3117 hold buffers (305 register port); 27.69 mW
+so_tree_ce,2026-12-24,c313d60,sign-off clocks electrical,,,,,,,clock tree margins on the 1.1 placement; clock skew 28.1 ps; port skew 14.1 ps
+so-full-10,2026-12-24,509172a,sign-off,40.4,0,12.3,,0,9406,release 1.2 layout (55 spare groups) from a clean checkout by make signoff THREADS=4 --record; SIGNOFF PASS 29 checks; 27.88 mW; drop VDD 1.70% VSS 1.69%; 3349 hold buffers; clock-path slew 52.6 ps at SS
