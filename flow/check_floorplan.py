@@ -80,7 +80,7 @@ def check_settings(settings):
 
 
 # Outline and utilization at the floorplan
-def check_outline(block):
+def check_outline(block, placed):
     print("Outline")
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -88,13 +88,17 @@ def check_outline(block):
     check(abs(ratio - ASPECT) <= ASPECT_TOLERANCE,
           f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, height over width {ratio:.3f}")
     cells = sum(area(block, inst.getMaster()) for inst in block.getInsts())
+    spares = sum(area(placed, inst.getMaster()) for inst in placed.getInsts()
+                 if re.match(r"spare_g[0-9]+_", inst.getName()))
+    cells += spares
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     utilization = 100.0 * cells / core_area
     # The outline was sized to 52% at RTL freeze and is fixed since, so a later
     # change that saves cells may leave the core emptier but never fuller
     check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
           f"utilization {utilization:.2f}% of a core {microns(block, core.dx()):.3f} x "
-          f"{microns(block, core.dy()):.3f} um (cells, taps and macros), at most "
+          f"{microns(block, core.dy()):.3f} um (cells, taps and macros, and {spares:.1f} um2 of spares "
+          f"added at placement), at most "
           f"{UTILIZATION + UTILIZATION_TOLERANCE:.0f}% of the outline sized to {UTILIZATION:.0f}% at RTL freeze")
 
 
@@ -368,8 +372,8 @@ def main():
     settings = read_settings(arguments.config)
     check_settings(settings)
     floorplan_db, floorplan = load(os.path.join(arguments.results, arguments.floorplan))
-    check_outline(floorplan)
     placed_db, placed = load(os.path.join(arguments.results, arguments.placed))
+    check_outline(floorplan, placed)
     check_macros(placed, settings)
     check_pins(placed)
     check_m7(placed)
