@@ -1,6 +1,45 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``cab14be``. The release run ``so-release-4``, which is ``make signoff
+THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout brought to that commit, ended SIGNOFF PASS
+with 30 checks, and the project's own checks passed. The whole run ``so-full-10``, ``make signoff
+THREADS=4 SIGNOFF_ARGS=--record`` in the same checkout at commit ``509172a``, recorded the
+figures. Run record Release 1.2: spare cells and the margins of 1.1 gives the runs and the
+figures before and after. The RTL, the testbench, the outline, the pins, the bumps, the grid and
+the LEF abstract are those of release 1.1.
+
+Changes since release 1.1
+   The base layers carry 55 groups of spare cells, 1,100 spares and 165 tie cells (137.1 um2,
+   1.46% of the standard-cell area), so that a logic fix found later can be made in metal only.
+   Each group holds inverters, buffers, NAND, NOR, AOI, OAI, XOR, XNOR, AO22 as a mux, a scan
+   flop and a clock gate, and every standard cell lies within 20 um of a complete group. The
+   clock tree's nets are bounded to 65 um, which took the clock-path slew at SS from 58.9 to
+   52.6 ps. ``reg_clk`` is delayed ahead of the register clock mux to meet ``clk``, which took the
+   register port's hold buffers from 966 to 324 and all hold buffers from 4,003 to 3,349. Setup
+   is +40.4 ps and hold +12.3 ps, the power at the workload 27.88 mW and the drop 1.70% on VDD and
+   1.69% on VSS. DRC has judged all 252 windows of the layout, over 32 seeded runs and the
+   whole run, and found them clean.
+
+Hand-off
+   The LEF abstract is unchanged, and the six Liberty models are rebuilt from the 1.2 layout.
+   ``views/spares.csv`` lists every spare with its cell, place and group, and ``make signoff``
+   holds the layout's spares to it. The integration guide, section Spare cells, tells how a
+   metal-only change uses them. The scan chains hold the same flops in a new order, and the
+   spare flops are on none of them.
+
+Known limits
+   The staging macros have typical views only, so the power, the drop and the macro timing are
+   estimates. Four mutants survive sign-off's mutant runs, as in release 1.1. Hold is +12.3 ps at
+   FF, against +17.2 ps in 1.1. The spare check does not yet accept spares in use. No capture
+   pattern has been simulated through the clock gates.
+
+Release 1.1's commit ``62dc5df`` is unchanged and still builds its own layout: a clean checkout
+of it built the DEF of ``so-full-9`` byte for byte with the tools of release 1.2.
+
 Release 1.1
 -----------
 

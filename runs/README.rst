@@ -54,3 +54,10 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``20-release-1.1.rst``
      - release 1.1: power, hold buffers, area and leakage before and after the gated registers, the
        chains stitched along the tree and the threshold swap, and DRC of the new layout
+   * - ``21-clock-tree-margins.rst``
+     - the clock tree's nets bounded to 65 um, which takes the clock-path slew at SS from 58.9 to
+       49.7 ps, and ``reg_clk`` delayed to meet ``clk``, which takes the register port's hold
+       buffers from 966 to 305
+   * - ``22-release-1.2.rst``
+     - release 1.2: spare cells in the base layers, the margins of 1.1, the figures before and
+       after, and DRC of all 252 windows of the new layout

@@ -50,3 +50,6 @@ so-int-2,2026-12-24,94e42c6,sign-off slack power parasitics corners,40.4,0,12.3,
 so_try3,2026-12-24,c313d60,sign-off slack power,42.0,0,17.1,,,,clock tree margins on the 1.1 placement without spares; clock-path slew 49.7 ps at SS; 3117 hold buffers (305 register port); 27.69 mW
 so_tree_ce,2026-12-24,c313d60,sign-off clocks electrical,,,,,,,clock tree margins on the 1.1 placement; clock skew 28.1 ps; port skew 14.1 ps
 so-full-10,2026-12-24,509172a,sign-off,40.4,0,12.3,,0,9406,release 1.2 layout (55 spare groups) from a clean checkout by make signoff THREADS=4 --record; SIGNOFF PASS 29 checks; 27.88 mW; drop VDD 1.70% VSS 1.69%; 3349 hold buffers; clock-path slew 52.6 ps at SS
+so-release-4,2026-12-25,cab14be,sign-off release,40.4,0,12.3,,0,9406,release 1.2; make signoff THREADS=4 --release in the clean checkout of so-full-10 brought to cab14be; SIGNOFF PASS 30 checks; goals 5 of 5 (power_mw 27.884 at most 30.4); record 17 of 17; rebuilt 7 of 7
+rebuild-1.1,2026-12-25,62dc5df,layout,,,,,,,clean checkout of release 1.1 built by make layout THREADS=2 with the tools of release 1.2; 6_final.def equal byte for byte to so-full-9's
+drc-1.2-seeds,2026-12-25,cab14be,sign-off DRC,,,,,0,,release 1.2 layout; 32 seeds run to the end (8 11 15 28 29 40 45 57 60 93 96 187 190 244 247 252 278 281 283 350 352 474 1006 1009 1017 1033 1035 1048 1204 1210 1211 1220) and all pass; with so-full-10: 252 of 252 windows; 78 seeds screened by their windows (1000-1055 on a development layout and 1202-1223 on the release layout)
