@@ -242,7 +242,7 @@ idle cycles between them.
      - 1
      - 0
      - event number in bits 7 to 0, the slot's truncation depth in bits 15 to 8 (128 reads as 0),
-       zero above
+       incomplete in bit 16, zero above
    * - data
      - 0
      - 0
@@ -275,6 +275,12 @@ idle cycles between them.
    * - 127 to 50
      - zero
 
+The header's incomplete bit is 1 when one or more regions had not committed the event at launch.
+It is the OR of the missing-regions field (bits 23 to 16) of the same frame's trailer, so a
+receiver can drop or flag an incomplete event at its header without holding the list until the
+trailer. The bit is set in the same way for a frame that a BIST run later aborts, whose header
+leaves before the abort.
+
 ``N`` is the smaller of the event's depth and its number of staged survivors, and the frame holds
 the ``N`` candidates of highest pT in decreasing order of pT. Candidates of equal pT leave in either
 order, and which of them survive a cut at the depth is free. A candidate's 64 bits leave
@@ -306,8 +312,8 @@ staging set reads back as written, after clamping.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D524701
-     - block identifier and version
+     - 0x4D524702
+     - block identifier 0x4D5247 in bits 31 to 8, revision in bits 7 to 0
    * - 0x004
      - ``COMMIT``
      - WO
@@ -388,6 +394,10 @@ staging set reads back as written, after clamping.
 The counters (0x080 to 0x0D8) are in the core domain. They saturate at their largest value,
 except ``EVENTS_OUT``, and are cleared only by ``rst_n``. While the core is in reset they read 0.
 The reset values of ``ETA[r]`` and ``PHI[r]`` pass every candidate.
+
+The revision in ``ID`` counts the metal revisions of the block, so that software can tell the
+parts apart. It is 1 in releases 1.0 to 1.2 and 2 from release 1.3, which changes only metal and
+via layers. The TAP's ``IDCODE`` stays 0x14D52001.
 
 Test access port
 ----------------

@@ -326,7 +326,7 @@ and all-ones starts. On the final RTL and testbench the figures are 99.6% and 98
 limits with the freeze. A later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/``.
 
-Two changes have been made since the freeze. In the first, each staging macro's read clock is
+Three changes have been made since the freeze. In the first, each staging macro's read clock is
 gated by its read enable and its write clock by its write enable, through the project's clock
 gate with ``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
 1.345 pJ on every edge, enabled or not, so the sixteen ungated pins took about 45.7 mW of the
@@ -350,3 +350,13 @@ and the re-stitched chains (run ``so-int-1``). A gate latches its enable ahead o
 clock, so the enables are tighter on a routed layout than at placement with ideal clocks. There
 the worst is the skid gate's, +38.8 ps at SS, and not the merge gate's +344.7 ps that placement
 gave. The run record Clock gating of the merge nodes gives the duty, the enables and the figures.
+
+The third change, in release 1.3, sets bit 16 of the list header beat, incomplete, when one or
+more regions had not committed the event at launch (the OR of the trailer's missing-regions
+field), and raises the revision in ``ID`` from 1 to 2 (0x4D524702). A receiver of the list can
+then drop or flag an incomplete event at its header without holding the list until the trailer,
+and software can tell the revised part from the first. The change is made after the base layers
+of release 1.2 are taken as made, so it is built from that release's spare cells and changes only
+metal and via layers from M1 to M4 and V1 to V3 (section Spare cells). The RTL change is one term
+of the list output's header and one constant of the registers. Its timing, area and power are
+those of the patch, which the run record of release 1.3 gives.

@@ -155,7 +155,8 @@ Takes the root's stream and the sequencer's launches, and drives ``list_*``.
      - frames sent
 
 The header beat is sent as soon as an event is at the head of the queue and no frame is open.
-Data beats follow the root's pairs. The trailer follows the ``N``-th candidate, or the header at
+Its incomplete bit (bit 16) is the OR of the head record's ``launch_missing`` field, which the
+trailer carries in bits 23 to 16. Data beats follow the root's pairs. The trailer follows the ``N``-th candidate, or the header at
 once when ``N`` is 0. Pairs of an event whose frame is closed are taken and dropped until the one
 with ``last``.
 
@@ -281,7 +282,7 @@ depends on the sequencer's admission, which settles late in its cycle.
 Registers (``mrg_regs``)
 ------------------------
 
-Outputs the committed set as ``cfg_eta_lo``, ``cfg_eta_hi``, ``cfg_phi_lo``, ``cfg_phi_hi``
+Holds ``ID`` as a constant, 0x4D524702 from release 1.3, and outputs the committed set as ``cfg_eta_lo``, ``cfg_eta_hi``, ``cfg_phi_lo``, ``cfg_phi_hi``
 (80 bits each, region r in bits 10r+9 to 10r), ``cfg_depth`` [7:0] and ``cfg_timeout`` [8:0], and
 reads the core's counters and BIST status as inputs.
 
