@@ -20,12 +20,15 @@ check_constraints = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/constraints_che
   OR_ARGS=--no-guess \
   CHECK_DATABASE=$(1) CHECK_SDC=$(2)
 
-# Synthesis by gatesyn, in the environment of the flow
+# Synthesis by gatesyn, in the environment of the flow, unless the variant
+# lays out a committed netlist
+ifeq ($(NETLIST_FROM),)
 $(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(CONSTRAINTS) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/flow/config.mk
 	mkdir -p $(LOGS) $(REPORTS)
 	$(ORFS) run-yosys YOSYS_EXE=$(GATESYN) RUN_YOSYS_ARGS=$(PROJECT_ROOT)/tools/synth.tcl \
 	  > $(LOGS)/1_2_gatesyn.log 2>&1 || (tail -20 $(LOGS)/1_2_gatesyn.log; exit 1)
 	grep -h "FLOW-040\|FLOW-042\|ERROR" $(LOGS)/1_2_gatesyn.log || true
+endif
 
 # Equivalence of the placed netlist and the RTL, with scan_en held low and
 # the scan outputs off both sides. eqcheck refuses paths through links and
