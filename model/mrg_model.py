@@ -12,6 +12,9 @@ ALLOCATION_TIMEOUT_START = 96
 IDLE_INVALIDATE = 1024
 COUNTER_MAX = 0xFFFF
 
+ID_ADDRESS = 0x000
+ID_VALUE = 0x4D524702
+
 # Region words are placed by the cycle at which the pins present them. The RTL adds the
 # same few cycles of pipeline to every decision, so a decision that falls within GUARD
 # cycles of a time-out, an idle expiry or a slot release is reported as timing dependent.
@@ -138,24 +141,47 @@ class ListFrame:
     by_timeout: bool
     survivors: int
 
-    def trailer(self):
-        return (len(self.candidates)
+    def incomplete(self):
+        return int(self.missing != 0)
+
+    def header(self):
+        # The header keeps the depth modulo 128, so a depth of 128 reads as 0.
+        return self.incomplete() << 16 | (self.depth % 128) << 8 | self.event
+
+    def trailer(self, count=None, aborted=False):
+        return ((len(self.candidates) if count is None else count)
                 | self.missing << 16
                 | self.overflow << 24
                 | self.frame_error << 32
                 | self.l1_flags << 40
-                | int(self.truncated) << 48)
+                | int(self.truncated) << 48
+                | int(aborted) << 49)
 
-    def beats(self):
-        """List beats as (tuser, tlast, tdata) tuples."""
-        # The header keeps the depth modulo 128, so a depth of 128 reads as 0.
-        beats = [(1, 0, (self.depth % 128) << 8 | self.event)]
+    def data_beats(self):
+        beats = []
         for i in range(0, len(self.candidates), 2):
             high = self.candidates[i]
             low = self.candidates[i + 1] if i + 1 < len(self.candidates) else 0
             beats.append((0, 0, high << 64 | low))
-        beats.append((0, 1, self.trailer()))
         return beats
+
+    def beats(self):
+        """List beats as (tuser, tlast, tdata) tuples."""
+        return [(1, 0, self.header())] + self.data_beats() + [(0, 1, self.trailer())]
+
+    def aborted_beats(self, data_sent):
+        """Beats of the frame when a BIST run closes it after data_sent data beats.
+
+        The header left before the run, so it is the header of the whole frame. The
+        trailer keeps the event's fields, counts the candidates already sent and sets
+        the aborted bit.
+        """
+        data = self.data_beats()
+        if not 0 <= data_sent <= len(data):
+            raise ValueError(f"a frame of {len(data)} data beats cannot be aborted after {data_sent}")
+        sent = min(2 * data_sent, len(self.candidates))
+        return ([(1, 0, self.header())] + data[:data_sent]
+                + [(0, 1, self.trailer(count=sent, aborted=True))])
 
 
 class FrontEnd:
@@ -200,8 +226,8 @@ class Block:
             self.counters[name][region] = min(self.counters[name][region] + 1, COUNTER_MAX)
 
     def register_values(self):
-        """Counter registers as (address, value) after the run."""
-        values = []
+        """ID and the counter registers as (address, value) after the run."""
+        values = [(ID_ADDRESS, ID_VALUE)]
         for name, region, address in COUNTER_ADDRESSES:
             value = self.counters[name] if region is None else self.counters[name][region]
             values.append((address, value))

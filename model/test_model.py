@@ -244,6 +244,7 @@ class OutputTest(unittest.TestCase):
         _, frames = run(event(10, 9, regions), settings)
         beats = frames[0].beats()
         self.assertEqual(beats[0], (1, 0, 7 << 8 | 9))
+        self.assertEqual(frames[0].incomplete(), 0)
         self.assertEqual(len(beats), 1 + 4 + 1)
         self.assertEqual(beats[4][2] & ((1 << 64) - 1), 0)
         self.assertEqual(beats[4][2] >> 64, data_word(550))
@@ -264,6 +265,94 @@ class OutputTest(unittest.TestCase):
         self.assertEqual((trailer >> 32) & 0xFF, 0x40)
         self.assertEqual((trailer >> 40) & 0xFF, 0x91)
         self.assertEqual(trailer >> 48, 0)
+
+
+class IncompleteTest(unittest.TestCase):
+    def header_bit(self, frame_out):
+        return (frame_out.beats()[0][2] >> 16) & 1
+
+    def test_complete_event(self):
+        print("incomplete bit clear when every region commits")
+        _, frames = run(event(10, 1, {0: [data_word(5)], 7: [data_word(6)]}))
+        self.assertEqual(frames[0].missing, 0)
+        self.assertEqual(self.header_bit(frames[0]), 0)
+        self.assertEqual(frames[0].beats()[0][2], 1)
+
+    def test_timeout_event(self):
+        print("incomplete bit set by a dead region")
+        _, frames = run(event(10, 3, {0: [data_word(5)]}, skip=(6,)))
+        self.assertTrue(frames[0].by_timeout)
+        self.assertEqual(self.header_bit(frames[0]), 1)
+        self.assertEqual(frames[0].beats()[0][2], 1 << 16 | 3)
+
+    def test_cancelled_frame(self):
+        print("incomplete bit set by a frame cancelled at launch")
+        words = event(10, 1, {}, skip=(4,))
+        words += [RegionWord(12, 4, 1, 0, 1), RegionWord(13, 4, 0, 0, data_word(50))]
+        words += [RegionWord(400, 4, 0, 1, 1)]
+        _, frames = run(words)
+        self.assertEqual(frames[0].missing, 1 << 4)
+        self.assertEqual(self.header_bit(frames[0]), 1)
+
+    def test_every_region_missing(self):
+        print("incomplete bit set when no region commits")
+        words = [RegionWord(10, 2, 1, 0, 9), RegionWord(11, 2, 0, 0, data_word(50))]
+        _, frames = run(words)
+        self.assertEqual(frames[0].missing, 0xFF)
+        self.assertEqual(self.header_bit(frames[0]), 1)
+
+    def test_framing_error_is_not_missing(self):
+        print("incomplete bit clear for a header and trailer in one word")
+        words = event(10, 1, {}, skip=(5,)) + [RegionWord(10, 5, 1, 1, 0x33 << 16 | 1)]
+        _, frames = run(words)
+        self.assertEqual(frames[0].frame_error, 1 << 5)
+        self.assertEqual(self.header_bit(frames[0]), 0)
+
+    def test_trailer_in_launch_cycle(self):
+        print("incomplete bit clear when the last trailer commits in the launch cycle")
+        words = event(10, 1, {}, skip=(3,))
+        words += [RegionWord(12, 3, 1, 0, 1), RegionWord(11 + 256, 3, 0, 1, 0)]
+        _, frames = run(words)
+        self.assertEqual(self.header_bit(frames[0]), 0)
+        words[-1] = RegionWord(12 + 256, 3, 0, 1, 0)
+        _, frames = run(words)
+        self.assertEqual(self.header_bit(frames[0]), 1)
+
+    def test_aborted_frame(self):
+        print("aborted frame keeps the incomplete bit of its header")
+        regions = {r: [data_word(100 * r + 50 - i) for i in range(3)] for r in range(REGIONS)}
+        _, frames = run(event(10, 9, regions, skip=(7,)))
+        full = frames[0].beats()
+        for sent in range(len(full) - 1):
+            beats = frames[0].aborted_beats(sent)
+            self.assertEqual(beats[0], full[0])
+            self.assertEqual((beats[0][2] >> 16) & 1, 1)
+            self.assertEqual(beats[1:-1], full[1:1 + sent])
+            trailer = beats[-1][2]
+            self.assertEqual(trailer & 0xFFFF, min(2 * sent, 21))
+            self.assertEqual((trailer >> 16) & 0xFF, 1 << 7)
+            self.assertEqual(trailer >> 49, 1)
+        with self.assertRaises(ValueError):
+            frames[0].aborted_beats(len(full))
+
+    def test_header_bit_matches_trailer(self):
+        print("incomplete bit is the OR of the missing field in every vector frame")
+        words = [vectors.parse_stimulus_line(vectors.stimulus_line(w))
+                 for w in sorted(vectors.build().words, key=lambda w: (w.cycle, w.region))]
+        block, frames = run(words)
+        self.assertEqual(sum(f.incomplete() for f in frames), 6)
+        for f in frames:
+            beats = f.beats()
+            header, trailer = beats[0][2], beats[-1][2]
+            self.assertEqual((header >> 16) & 1, int((trailer >> 16) & 0xFF != 0), f.event)
+            self.assertEqual(header >> 17, 0)
+
+    def test_id_register(self):
+        print("ID reads 0x4D524702, ahead of the counters")
+        block, _ = run(event(10, 1, {}))
+        values = block.register_values()
+        self.assertEqual(values[0], (0x000, 0x4D524702))
+        self.assertEqual([a for a, _ in values[1:]], [a for _, _, a in mrg_model.COUNTER_ADDRESSES])
 
 
 class MergeTest(unittest.TestCase):

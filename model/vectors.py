@@ -19,8 +19,8 @@
 #   bits 127..0  data[127:0]
 # Beats are in output order, idle cycles left out. A line of 33 F digits ends the file.
 #
-# tests/cases/model_counters.hex holds the counter registers at the end, 48 bits as 12 hex
-# digits: bits 47..44 zero, bits 43..32 address[11:0], bits 31..0 value. A line of 12 F
+# tests/cases/model_counters.hex holds ID and the counter registers at the end, 48 bits as 12
+# hex digits: bits 47..44 zero, bits 43..32 address[11:0], bits 31..0 value. A line of 12 F
 # digits ends the file.
 #
 # Every line starting with // is a comment, which $readmemh skips.
@@ -354,10 +354,12 @@ def main():
     odd = sum(len(f.candidates) % 2 for f in frames)
     print(f"frames: {len(frames)}, truncated {truncated}, odd counts {odd}, "
           f"by time-out {sum(f.by_timeout for f in frames)}, "
+          f"incomplete {sum(f.incomplete() for f in frames)}, "
           f"empty {sum(not f.candidates for f in frames)}")
     for address, value in block.register_values():
         if value:
-            print(f"counter 0x{address:03x} = {value}")
+            shown = f"{value:#x}" if address == mrg_model.ID_ADDRESS else value
+            print(f"register 0x{address:03x} = {shown}")
     print(f"wrote {STIMULUS}, {EXPECTED} and {COUNTERS} in {os.path.normpath(args.out)}")
     return 0
 
