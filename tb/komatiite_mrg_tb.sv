@@ -35,7 +35,7 @@ module komatiite_mrg_tb;
   localparam logic [11:0] ADDR_BIST_LOST      = 12'h0D4;
   localparam logic [11:0] ADDR_EVENTS_OUT     = 12'h0D8;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4D524701;
+  localparam logic [31:0] ID_VALUE     = 32'h4D524702;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D52001;
 
   // TAP instructions and states
@@ -728,6 +728,7 @@ module komatiite_mrg_tb;
   int          header_cycles[$];
   int          worst_latency = -1;
   int          aborted_frames = 0;
+  int          incomplete_headers = 0;
   bit          keys_only = 0;
   logic [63:0] exp_list[$];
   logic [63:0] got_list[$];
@@ -839,10 +840,12 @@ module komatiite_mrg_tb;
     last_header_event = beat[7:0];
     last_header_cycle = cycle;
     header_cycles.push_back(cycle);
+    if (beat[16])
+      incomplete_headers++;
     if (file_mode || !model_on)
       return;
-    if (beat[127:16] != 0)
-      fail($sformatf("header beat %h has bits set above bit 15", beat));
+    if (beat[127:17] != 0)
+      fail($sformatf("header beat %h has bits set above bit 16", beat));
     e = next_expected(beat[7:0]);
     // The model launches a timed-out event at its nominal cycle, and the
     // block may launch a few cycles earlier.
@@ -867,6 +870,11 @@ module komatiite_mrg_tb;
     if (beat[15:8] != depth_code(ev_settings[2*e].depth) && beat[15:8] != depth_code(ev_settings[2*e+1].depth))
       fail($sformatf("event %0d header gives depth code %0d, expected %0d", beat[7:0], beat[15:8],
                      depth_code(ev_settings[2*e].depth)));
+
+    // Incomplete when a region had not committed at launch
+    if (beat[16] != (ev_committed[e] != 8'hFF))
+      fail($sformatf("event %0d header has incomplete bit %0d, but regions %b had committed at launch",
+                     beat[7:0], beat[16], ev_committed[e]));
   endfunction
 
   function automatic void on_data(logic [127:0] beat);
@@ -934,6 +942,11 @@ module komatiite_mrg_tb;
     frames_checked++;
     if (frames_checked % 16 == 0)
       $display("bench: %0d frames checked at cycle %0d", frames_checked, cycle);
+
+    // Match the header's incomplete bit to the missing regions, aborted frames included
+    if (mon_header[16] != (beat[23:16] != 0))
+      fail($sformatf("event %0d header has incomplete bit %0d, its trailer gives missing regions %b",
+                     mon_header[7:0], mon_header[16], beat[23:16]));
     if (file_mode || !model_on || mon_event < 0)
       return;
     e = mon_event;
@@ -1743,7 +1756,8 @@ module komatiite_mrg_tb;
         return;
       finished = 1;
       errors += mrg_bench_pkg::check_failures;
-      $display("bench: %0d events sent, %0d frames checked, %0d errors", events_sent, frames_checked, errors);
+      $display("bench: %0d events sent, %0d frames checked, %0d of them incomplete, %0d errors", events_sent,
+               frames_checked, incomplete_headers, errors);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -2214,12 +2228,16 @@ module komatiite_mrg_tb;
     $display("bench: %0d frames of the reference model compared", file_frames);
     for (int i = 0; i < 64 && model_counters[i] != '1; i++)
       check_counter(model_counters[i][43:32], int'(model_counters[i][31:0]),
-                    $sformatf("register %h", model_counters[i][43:32]));
+                    model_counters[i][43:32] == ADDR_ID ? "ID" : $sformatf("register %h", model_counters[i][43:32]));
   endtask
 
   // ---------------------------------------------------------------------------
   // Frames of 0 to 94 data words, long and short alternating, cutting filters
   // ---------------------------------------------------------------------------
+
+  // Both sides of the wrap at 1000 to 10, its edges, and values outside
+  logic [9:0] wrap_phis[] = '{10'd1000, 10'd1001, 10'd1010, 10'd1023, 10'd0, 10'd5, 10'd10,
+                              10'd11, 10'd500, 10'd999};
 
   task automatic test_frames();
     int start;
@@ -2290,7 +2308,32 @@ module komatiite_mrg_tb;
     end
     drain(3000);
     check_counters();
+
+    // Region 0 takes both sides of the wrap and its edges, and region 5 closes
+    // each frame with its header. The word's layer-1 flags must be dropped.
+    $display("bench: a phi window through zero on region 0, empty frames closed by the header on region 5");
+    set_window(0, -512, 511, 1000, 10);
+    commit_settings();
+    start = cycle + 20;
+    for (int k = 0; k < 4; k++) begin
+      wait_until(start - 100);
+      random_counts(0, 30);
+      event_counts[0] = -1;
+      event_counts[5] = -1;
+      void'(send_event(start, number, 1, 6, 1));
+      gen[0].delete();
+      foreach (wrap_phis[i])
+        gen[0].push_back(candidate(fresh_pt(), 10'(rnd()), wrap_phis[i]));
+      sort_gen(0);
+      void'(send_frame(0, start + urange(0, 20), number, 40, 0, 8'h00));
+      put_word(5, start + urange(0, 80), 1, 1, {rnd(), 8'h00, 8'(rnd() | 1), 8'(rnd()), number});
+      number += 4;
+      start += 96;
+    end
+    drain(3000);
+    check_counters();
   endtask
+
 
   // ---------------------------------------------------------------------------
   // Truncation depths, clamping and COMMIT
@@ -3054,6 +3097,7 @@ module komatiite_mrg_tb;
     bit [7:0] first;
     int t;
     int start;
+    int aborted_before;
     number = 8'h20;
 
     small_event(number);
@@ -3183,6 +3227,39 @@ module komatiite_mrg_tb;
     model_bist_end();
     tap_idle(1);
     tap_expect_idcode("after trst_n");
+    small_event(number);
+    check_counters();
+
+    // Region 7 stays silent, so the event is launched by time-out and its
+    // header leaves with the incomplete bit before the run aborts the frame
+    $display("bench: BIST aborts the frame of an event launched by time-out");
+    aborted_before = aborted_frames;
+    first = number;
+    tap_ir(IR_BIST_CTRL, captured);
+    tap_dr_shift(1, 64'h1, value);
+    t = cycle + 30;
+    set_counts(32);
+    event_counts[7] = -1;
+    void'(send_event(t, number, 0, 0, 0));
+    number += 4;
+    start = cycle;
+    while (!(last_header_event == first && last_header_cycle > t) && cycle - start < 800)
+      wait_cycles(1);
+    if (cycle - start >= 800)
+      fail("the frame of the timed-out event never started");
+    mark_abortable();
+    tap_dr_update();
+    wait_cycles(1);
+    model_bist_start();
+    wait_status(0, 1, 300, "BIST running during the timed-out frame");
+    wait_status(1, 1, 3000, "BIST done after the timed-out frame");
+    check_bist_passed("after the run that aborted the timed-out frame");
+    wait_cycles(1);
+    model_bist_end();
+    if (aborted_frames != aborted_before + 1)
+      fail("the BIST run did not abort the frame of the timed-out event");
+    bist_request(0);
+    wait_status(1, 0, 300, "BIST done clears");
     small_event(number);
     check_counters();
   endtask
