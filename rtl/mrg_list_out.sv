@@ -249,7 +249,7 @@ module mrg_list_out (
 
   // Depth 128 reads as 0 in the 8-bit header field
   assign depth_field = head_depth[7] ? 8'd0 : head_depth;
-  assign header_data = {112'd0, depth_field, head_event};
+  assign header_data = {111'd0, |head_missing, depth_field, head_event};
   assign trailer_data = {78'd0, send_abort, head_truncated, head_l1_err, head_frame_err,
                          head_overflow, head_missing, 8'd0, sent};
   assign pair_data = {in_hi[63:0], one_left ? 64'd0 : in_lo[63:0]};
