@@ -41,7 +41,8 @@ clock_slew:
 pin_tables:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(FINAL_DEF) --check
 
-# The spare groups of the final layout must match the committed table
+# The spare groups of the final layout must match the committed table, and
+# the spares in use the patch list views/patch.csv where it exists
 SPARE_TABLE ?= $(PROJECT_ROOT)/views/spares.csv
 spares:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(FINAL_DEF) --table $(SPARE_TABLE)

@@ -112,10 +112,13 @@ $(IR_MAPS) &: $(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv $(IR_DEF
 	$(PYTHON) $(SCRIPTS)/ir_maps.py --run $(IR_RUN) --name $(IR_RUN_NAME) --def $(IR_DEF) --power $(IR_POWER) \
 	  --out $(VIEWS)/ir
 
-# Write the committed table of spare cells from the final layout
+# Write the committed table of spare cells from the final layout, with the
+# spares in use that the patch list names
+SPARE_PATCH = $(wildcard $(PROJECT_ROOT)/views/patch.csv)
 .PHONY: spares-table
-spares-table: $(FINAL_DEF) $(SCRIPTS)/spares.py
-	$(PINNED) $(PYTHON) $(SCRIPTS)/spares.py --write --def $(FINAL_DEF) --table $(PROJECT_ROOT)/views/spares.csv
+spares-table: $(FINAL_DEF) $(SCRIPTS)/spares.py $(SPARE_PATCH)
+	$(PINNED) $(PYTHON) $(SCRIPTS)/spares.py --write --def $(FINAL_DEF) --table $(PROJECT_ROOT)/views/spares.csv \
+	  $(if $(SPARE_PATCH),--patch $(SPARE_PATCH),--no-patch)
 
 # Copy the views that are committed: the abstract, the Liberty models and
 # the drop maps, beside the spare table
