@@ -18,7 +18,7 @@ PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
 .PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest \
-  spares_selftest
+  spares_selftest masks masks_selftest
 
 checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares
 
@@ -53,6 +53,23 @@ SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_RESULTS
 spares_selftest:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(SPARE_SELFTEST_DEF) --selftest --work $(CHECK_WORK)/spares
 
+# A metal revision may change only M1 to M4 and V1 to V3 of the base
+# layout. FINAL_GDS is the patch variant's here unless it is given on the
+# command line, since the base variant would be compared with itself.
+BASE_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base/6_final.gds
+masks: FINAL_GDS = $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/patch/6_final.gds
+masks:
+	mkdir -p $(CHECK_WORK)/masks
+	$(PINNED) $(PYTHON_EXE) $(SCRIPTS)/mask_list.py --base $(BASE_GDS) --final $(FINAL_GDS) \
+	  --out $(CHECK_WORK)/masks/masks.csv --command "make -f scripts/checks.mk masks"
+
+# The mask self-test edits copies of the base GDS. Where the layout has not
+# been routed it draws a small layout of the kit's cells instead.
+MASK_SELFTEST_GDS ?= $(BASE_GDS)
+masks_selftest:
+	$(PINNED) $(PYTHON_EXE) $(SCRIPTS)/mask_list.py --selftest --base $(MASK_SELFTEST_GDS) \
+	  --work $(CHECK_WORK)/masks/selftest
+
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
@@ -61,7 +78,7 @@ ir_estimate:
 
 # Each self-test runs its check on a faulty input and passes when the check
 # fails there
-checks_selftest: spares_selftest
+checks_selftest: spares_selftest masks_selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --selftest

@@ -120,6 +120,15 @@ spares-table: $(FINAL_DEF) $(SCRIPTS)/spares.py $(SPARE_PATCH)
 	$(PINNED) $(PYTHON) $(SCRIPTS)/spares.py --write --def $(FINAL_DEF) --table $(PROJECT_ROOT)/views/spares.csv \
 	  $(if $(SPARE_PATCH),--patch $(SPARE_PATCH),--no-patch)
 
+# Write the mask list of a metal revision: the final layout in RESULTS
+# against the base layout, layer by layer
+BASE_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base/6_final.gds
+MASK_LIST ?= $(PROJECT_ROOT)/views/masks.csv
+.PHONY: mask-list
+mask-list: $(BASE_GDS) $(FINAL_GDS) $(SCRIPTS)/mask_list.py
+	$(PINNED) $(PYTHON) $(SCRIPTS)/mask_list.py --base $(BASE_GDS) --final $(FINAL_GDS) --out $(MASK_LIST) \
+	  --command "make -f scripts/views.mk mask-list"
+
 # Copy the views that are committed: the abstract, the Liberty models and
 # the drop maps, beside the spare table
 views-update: views spares-table
