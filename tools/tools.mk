@@ -38,7 +38,7 @@ EQUIVALENCE_PASSED = $(FLOW_WORK)/equivalence/$(FLOW_VARIANT)/passed
 EQ_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
 MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-$(EQUIVALENCE_PASSED): $(RESULTS)/3_place.def
+$(EQUIVALENCE_PASSED): $(RESULTS)/3_place.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck_job.py --work $(EQ_DIR) --netlist $(realpath $(RESULTS))/3_place.v \
 	  --stages $(realpath $(RESULTS))/1_2_stages --lib $(EQ_LIBS) $(MACRO_LIB) --threads $(THREADS)
