@@ -27,7 +27,7 @@ CTS_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,cts_pre.tcl cts_post.tcl scan_rest
 ROUTE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,route_pre.tcl route_global_check.tcl)
 FINAL_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/,final_pre.tcl final_report.tcl)
 PLACE_HOOKS = $(filter-out $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) $(PROJECT_ROOT)/flow/eco.tcl \
-  $(PROJECT_ROOT)/flow/layout_image.tcl,$(wildcard $(PROJECT_ROOT)/flow/*.tcl))
+  $(PROJECT_ROOT)/flow/layout_image.tcl $(PROJECT_ROOT)/flow/patch.tcl,$(wildcard $(PROJECT_ROOT)/flow/*.tcl))
 
 # The platform's own list of barred cells would replace this one. The flops
 # map to DFFHQN, so that each has a scan twin, and the scan flops and the
@@ -90,7 +90,13 @@ check: place
 	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_floorplan.py --results $(RESULTS) \
 	  --config $(FLOW_CONFIG)
 
+# The base netlist is release 1.2's, so the patch variant's netlist is the one
+# proved against the RTL: the base's placed design with the patch's pins moved
+ifeq ($(FLOW_VARIANT),patch)
+equivalence: $(RESULTS)/1_2_yosys.v $(EQUIVALENCE_PASSED)
+else
 equivalence: place $(EQUIVALENCE_PASSED)
+endif
 
 # A change of a later stage's hooks or settings starts the layout again
 # from that stage
@@ -139,8 +145,62 @@ final: eco $(RESULTS)/final_settings
 
 gds: final
 
+# Metal-only patch
+# The patch variant takes the base variant's final layout, moves the pins
+# that the patch list names, routes the nets that it touches on M2 to M4 and
+# hands the result to the final stage in place of the filled route. Its own
+# synthesis of the RTL is the reference of the equivalence checks. The
+# routing runs in a scratch design of its own, written by patch_def.py,
+# where every other wire is held, and its routes are spliced back.
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+PATCH_LIST ?= $(PROJECT_ROOT)/views/patch.csv
+PATCH_LAYERS ?= M2-M4
+PATCH_WORK = $(RESULTS)/patch
+PATCH = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/patch.tcl PATCH_LIST=$(PATCH_LIST) \
+  PATCH_LAYERS=$(PATCH_LAYERS) PATCH_BASE=$(BASE_RESULTS)/6_final.odb \
+  PATCH_EDITED=$(PATCH_WORK)/edited.def PATCH_SCRATCH=$(PATCH_WORK)/scratch.def \
+  PATCH_ROUTED_LIST=$(PATCH_WORK)/routed.txt PATCH_ROUTED=$(PATCH_WORK)/routed.def \
+  PATCH_SPLICED=$(PATCH_WORK)/spliced.def PATCH_STUBS=$(PATCH_WORK)/stubs.txt
+PATCH_DEF = $(PYTHON) $(PROJECT_ROOT)/flow/patch_def.py
+PATCH_INPUTS = $(BASE_RESULTS)/6_final.def $(PATCH_LIST) $(PROJECT_ROOT)/flow/patch.tcl $(PROJECT_ROOT)/flow/patch_def.py
+
+.PHONY: patch cone-diff
+ifeq ($(FLOW_VARIANT),patch)
+$(RESULTS)/6_1_fill.odb: $(PATCH_INPUTS)
+	rm -rf $(PATCH_WORK) $(RESULTS)/6_*
+	mkdir -p $(PATCH_WORK) $(LOGS) $(REPORTS)
+	$(PATCH) PATCH_STEP=edit RUN_LOG_NAME_STEM=6_0_patch_edit
+	$(PATCH_DEF) scratch --base $(BASE_RESULTS)/6_final.def --edited $(PATCH_WORK)/edited.def \
+	  --patch $(PATCH_LIST) --out $(PATCH_WORK)/scratch.def --routed-list $(PATCH_WORK)/routed.txt \
+	  --stubs $(PATCH_WORK)/stubs.txt
+	$(PATCH) PATCH_STEP=route RUN_LOG_NAME_STEM=6_0_patch_route
+	$(PATCH_DEF) splice --base $(BASE_RESULTS)/6_final.def --edited $(PATCH_WORK)/edited.def \
+	  --patch $(PATCH_LIST) --scratch $(PATCH_WORK)/scratch.def --routed $(PATCH_WORK)/routed.def \
+	  --out $(PATCH_WORK)/spliced.def
+	$(PATCH) PATCH_STEP=load RUN_LOG_NAME_STEM=6_0_patch_load
+	$(PATCH_DEF) sdc --edited $(PATCH_WORK)/edited.def --sdc $(BASE_RESULTS)/6_1_fill.sdc \
+	  --out $(RESULTS)/6_1_fill.sdc
+
+$(RESULTS)/3_place.v: $(BASE_RESULTS)/3_place.odb $(PATCH_LIST) $(PROJECT_ROOT)/flow/patch.tcl
+	mkdir -p $(PATCH_WORK) $(LOGS) $(REPORTS)
+	$(PATCH) PATCH_STEP=edit RUN_LOG_NAME_STEM=3_patch_edit PATCH_BASE=$(BASE_RESULTS)/3_place.odb \
+	  PATCH_EDITED=$(PATCH_WORK)/placed.def PATCH_NETLIST=$@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	$(ORFS) $(KEEP_NETLIST) do-6_report
+	$(ORFS) $(KEEP_NETLIST) do-gds
+	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_routed.py --def $(RESULTS)/6_final.def
+endif
+
+patch: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.gds
+
+# List the register inputs, clock gate enables and outputs whose function
+# differs between the base netlist and this variant's synthesis of the RTL
+cone-diff: $(RESULTS)/1_2_yosys.v
+	$(PYTHON) $(PROJECT_ROOT)/scripts/cone_diff.py $(BASE_NETLIST) $(RESULTS)/1_2_yosys.v
+
 # Picture of the final layout for the documents, kept under 300 KB
-image: final
+image: $(if $(filter patch,$(FLOW_VARIANT)),patch,final)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_WIDTH=420 \
 	  IMAGE_FILE=$(PROJECT_ROOT)/doc/layout.png $(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
 	test $$(stat -c %s $(PROJECT_ROOT)/doc/layout.png) -lt 307200
