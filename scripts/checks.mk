@@ -3,7 +3,10 @@
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(PROJECT_ROOT)/tools/checks.mk
 
-CHECK_RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base
+# The final layout is the patch variant's, a metal revision of the base
+# variant, whose placed design the estimate and the self-tests read
+CHECK_RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/patch
+PLACED_RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
@@ -20,7 +23,7 @@ SCRIPTS = $(PROJECT_ROOT)/scripts
 .PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest \
   spares_selftest masks masks_selftest
 
-checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares
+checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares masks
 
 scan_shift:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
@@ -49,15 +52,12 @@ spares:
 
 # The spare self-test plants its faults in copies of the final DEF, or of the
 # placed one where no final DEF exists yet, since spares are added in placement
-SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_RESULTS)/3_place.def)
+SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_RESULTS)/3_place.def)
 spares_selftest:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(SPARE_SELFTEST_DEF) --selftest --work $(CHECK_WORK)/spares
 
-# A metal revision may change only M1 to M4 and V1 to V3 of the base
-# layout. FINAL_GDS is the patch variant's here unless it is given on the
-# command line, since the base variant would be compared with itself.
-BASE_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base/6_final.gds
-masks: FINAL_GDS = $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/patch/6_final.gds
+# A metal revision may change only M1 to M4 and V1 to V3 of the base layout
+BASE_GDS ?= $(PLACED_RESULTS)/6_final.gds
 masks:
 	mkdir -p $(CHECK_WORK)/masks
 	$(PINNED) $(PYTHON_EXE) $(SCRIPTS)/mask_list.py --base $(BASE_GDS) --final $(FINAL_GDS) \
@@ -72,9 +72,9 @@ masks_selftest:
 
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
-	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
-	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
-	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE)
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(PLACED_RESULTS)/3_place.def \
+	  --netlist $(PLACED_RESULTS)/3_place.v --sdc $(PLACED_RESULTS)/3_place.sdc \
+	  --sources $(PLACED_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE)
 
 # Each self-test runs its check on a faulty input and passes when the check
 # fails there
@@ -83,7 +83,7 @@ checks_selftest: spares_selftest masks_selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/clock_slew --tool $(OPENROAD) --work $(CHECK_WORK)/clock_slew --selftest
-	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(CHECK_RESULTS)/3_place.def \
-	  --netlist $(CHECK_RESULTS)/3_place.v --sdc $(CHECK_RESULTS)/3_place.sdc \
-	  --sources $(CHECK_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest
-	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(CHECK_RESULTS)/3_place.def --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(PLACED_RESULTS)/3_place.def \
+	  --netlist $(PLACED_RESULTS)/3_place.v --sdc $(PLACED_RESULTS)/3_place.sdc \
+	  --sources $(PLACED_RESULTS)/power_sources.txt --tool $(GRID_TOOL) --simulator $(SIMULATE) --selftest
+	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/pin_tables --def $(PLACED_RESULTS)/3_place.def --selftest

@@ -11,7 +11,7 @@ SCRIPTS = $(PROJECT_ROOT)/scripts
 
 # The final layout and the parasitics of each corner, where % stands for SS,
 # TT or FF. The parasitics are the ones that make views extracts.
-RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base
+RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/patch
 VIEWS ?= $(PROJECT_ROOT)/build/views
 MODEL_NETLIST ?= $(RESULTS)/6_final.v
 MODEL_DEF ?= $(RESULTS)/6_final.def

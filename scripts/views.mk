@@ -11,7 +11,7 @@ PINNED = taskset -c $(VIEWS_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
 # The final layout, and the whole sign-off run whose drop the maps show
-RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/base
+RESULTS ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/patch
 IR_RUN ?= $(PROJECT_ROOT)/build/signoff/komatiite_mrg
 IR_RUN_NAME ?= $(notdir $(IR_RUN))
 IR_DEF ?= $(IR_RUN)/layout/final.def

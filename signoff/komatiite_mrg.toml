@@ -4,15 +4,26 @@ design = "design.json"
 # reg_clk is divided from the source of clk, so its edges keep a fixed phase to clk's
 related_clocks = [["clk", "reg_clk"]]
 
-# The final layout by default; -D layout=3_place judges the placed design while working
+# The final layout of the patch by default; -D layout=3_place judges the placed
+# base design while working (with -D results= the base variant's folder)
 [vars]
 layout = "6_final"
-results = "build/flow/results/asap7/komatiite_mrg/base"
+results = "build/flow/results/asap7/komatiite_mrg/patch"
+base = "build/flow/results/asap7/komatiite_mrg/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
 def = "$results/$layout.def"
 gds = "$results/6_final.gds"
+
+# Release 1.3 changes the function in metal only. The base variant rebuilds
+# release 1.2's final layout, and the patch may change nothing but wires and
+# vias from M1 to M4 and V1 to V3.
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.3 is a metal revision of release 1.2, whose base layers are made"
 
 # Scan is stitched in the layout, and scan_out is gated by test_mode there
 [[inserted]]
