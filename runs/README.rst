@@ -61,3 +61,10 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``22-release-1.2.rst``
      - release 1.2: spare cells in the base layers, the margins of 1.1, the figures before and
        after, and DRC of all 252 windows of the new layout
+   * - ``23-leakage-and-hold-trace.rst``
+     - the causes of release 1.2's rise in standard-cell leakage and in hold buffers within
+       ``clk``, and what the next base layers would change
+   * - ``24-release-1.3.rst``
+     - release 1.3: the incomplete bit and the revision made in metal only on the base layers of
+       release 1.2, the patch and its routing, the masks, the spares in use, the figures before
+       and after, and DRC of all 252 windows of the patched layout

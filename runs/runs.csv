@@ -53,3 +53,8 @@ so-full-10,2026-12-24,509172a,sign-off,40.4,0,12.3,,0,9406,release 1.2 layout (5
 so-release-4,2026-12-25,cab14be,sign-off release,40.4,0,12.3,,0,9406,release 1.2; make signoff THREADS=4 --release in the clean checkout of so-full-10 brought to cab14be; SIGNOFF PASS 30 checks; goals 5 of 5 (power_mw 27.884 at most 30.4); record 17 of 17; rebuilt 7 of 7
 rebuild-1.1,2026-12-25,62dc5df,layout,,,,,,,clean checkout of release 1.1 built by make layout THREADS=2 with the tools of release 1.2; 6_final.def equal byte for byte to so-full-9's
 drc-1.2-seeds,2026-12-25,cab14be,sign-off DRC,,,,,0,,release 1.2 layout; 32 seeds run to the end (8 11 15 28 29 40 45 57 60 93 96 187 190 244 247 252 278 281 283 350 352 474 1006 1009 1017 1033 1035 1048 1204 1210 1211 1220) and all pass; with so-full-10: 252 of 252 windows; 78 seeds screened by their windows (1000-1055 on a development layout and 1202-1223 on the release layout)
+rebuild-1.1-trace,2026-12-25,62dc5df,layout,,,,,,,release 1.1 rebuilt by make layout THREADS=4 for the trace of runs/23
+so_power11,2026-12-25,62dc5df,sign-off power,,,,,,,27.711 mW as so-full-9; standard-cell leakage 347.1 uW
+so_slack11,2026-12-25,62dc5df,sign-off slack,41.1,0,17.2,,,,as so-full-9
+trial-nospare,2026-12-25,cab14be,layout,,,,,,,1.2 flow without spares; 7 tree levels; 3117 hold buffers (543 within clk); SLVT 3.20%; leakage about 376 uW (estimate); not signed off
+trial-nobound,2026-12-25,cab14be,layout,,,,,,,1.2 flow without the 65 um tree bound; 7 levels; 3817 hold buffers (682 within clk); SLVT 2.85%; leakage about 381 uW (estimate); not signed off
