@@ -19,6 +19,30 @@ def say(text):
     print(text, flush=True)
 
 
+class CannotRun(Exception):
+    pass
+
+
+# Cell families of each threshold, with the release that the flow reads
+FAMILIES = (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SEQ", "220123"), ("SIMPLE", "211120"))
+THRESHOLDS = ("LVT", "RVT", "SLVT")
+
+
+def corner_liberty(corner):
+    # Liberty of one corner for the three thresholds, and the macro's view
+    files = []
+    for threshold in THRESHOLDS:
+        for family, release in FAMILIES:
+            stem = os.path.join(PLATFORM, "lib", "NLDM", f"asap7sc7p5t_{family}_{threshold}_{corner}_nldm_{release}.lib")
+            found = [path for path in (stem, stem + ".gz") if os.path.exists(path)]
+            if len(found) != 1:
+                raise CannotRun(f"no single Liberty file for {family} {threshold} at {corner} ({stem}[.gz])")
+            files.append(found[0])
+    if not os.path.exists(MACRO_LIBERTY):
+        raise CannotRun(f"macro Liberty {MACRO_LIBERTY} is missing")
+    return files + [MACRO_LIBERTY]
+
+
 def slow_liberty():
     # Slow corner Liberty of the three thresholds the flow uses
     files = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM", "asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*")))

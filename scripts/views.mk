@@ -147,3 +147,17 @@ floorplan-picture: $(FINAL_DEF) $(PROJECT_ROOT)/flow/package.json $(SCRIPTS)/flo
 	  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	  --cell-lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --title "$(FLOORPLAN_TITLE)" --out $(PROJECT_ROOT)/doc/floorplan.png
+
+# Write the slack of every patched path, in both modes at SS, TT and FF, from
+# the final layout and the parasitics of a whole sign-off run (IR_RUN). The
+# self-test runs the functional mode with clk ten times too fast, which the
+# patched paths must fail.
+PATCH_TIMING ?= $(PROJECT_ROOT)/views/patch_timing.csv
+.PHONY: patch-timing patch-timing-selftest
+patch-timing: $(FINAL_DEF) $(PROJECT_ROOT)/views/patch.csv $(SCRIPTS)/patch_timing $(SCRIPTS)/patch_timing.tcl
+	$(PINNED) $(PYTHON) $(SCRIPTS)/patch_timing --def $(FINAL_DEF) --run $(IR_RUN) --out $(PATCH_TIMING) \
+	  --tool $(OPENROAD) --work $(VIEWS)/work/patch_timing --jobs 4
+
+patch-timing-selftest:
+	$(PINNED) $(PYTHON) $(SCRIPTS)/patch_timing --def $(FINAL_DEF) --run $(IR_RUN) --selftest \
+	  --tool $(OPENROAD) --work $(VIEWS)/work/patch_timing --jobs 4
