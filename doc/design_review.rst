@@ -476,6 +476,65 @@ with propagated clocks, and are not sign-off figures unless a sign-off run is na
      - ``tb/unit/run_clock_duty.sh``, and sign-off's power check on the routed layout, passing
        (27.711 mW against a goal of 30.4 mW)
 
+Incomplete bit and revision
+---------------------------
+
+Release 1.3 sets bit 16 of the list header beat when one or more regions had not committed the
+event at launch, and reads ``ID`` as 0x4D524702 (section RTL freeze of the specification). The RTL
+change is one term of ``header_data`` in ``mrg_list_out`` and the ``BLOCK_ID`` constant of
+``mrg_regs``. The layout change is a patch of spare cells in metal only, whose logic is that of
+the patch list and not of a synthesis, so the cases below were worked through both the RTL and the
+patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 42
+     - no change
+     - The header reads the missing regions of the head record, and the trailer reads them again
+       later. If the head changed between the two beats, bit 16 would disagree with the trailer.
+     - None needed. The head leaves the queue only with its trailer (``queue_pop`` is
+       ``send_trailer``), and a push behind it leaves entry 0 alone, so both beats read one
+       record.
+     - the bench's check of bit 16 against bits 23 to 16 of every trailer, on every run, passing
+   * - 43
+     - no change
+     - A BIST run aborts a frame whose header has left. The header's bit 16 must still describe the
+       event, and the aborted trailer must agree with it.
+     - None needed. The aborted trailer carries the head record's missing field as a normal
+       trailer does, and the header was formed before the abort.
+     - ``test=bist`` (a BIST run that aborts the frame of an event launched by time-out), passing
+   * - 44
+     - no change
+     - The beat register is cleared by ``rst_n``, and a header can be due in the cycle in which the
+       synchronized reset falls. A patch term that ignores the reset would set bit 16 there.
+     - None needed. The patch takes the header select from the next state of ``list_tuser``,
+       which includes the reset, and the beat gate opens on ``~rst_n`` as before.
+     - sign-off's ``equiv`` of the patched netlist against the synthesized RTL and ``rtl`` against
+       the RTL, passing
+   * - 45
+     - no change
+     - The patch changes bits 0 and 1 of the read data register. Any other address that sets
+       those bits, a read held while ``rvalid`` waits, or a read in reset, must read as before.
+     - None needed. The patch acts only when the address-0 decode is true in a capture cycle with
+       the reset released, and keeps the register's hold term. It takes the decode from the next state
+       of bit 30 of the same register, which in a capture cycle is the address-0 decode or bit 30
+       of ``EVENTS_OUT``, and masks the latter with the ``EVENTS_OUT`` select.
+     - ``test=registers`` (ID at reset, after a write and beside a write), the random-state
+       comparison of ``scripts/cone_diff.py``, and ``equiv`` and ``rtl``, passing
+   * - 46
+     - minor
+     - The new terms lengthen three register inputs, and the list output runs at ``clk``.
+     - None needed if the slack of each patched path holds in every mode and corner, which the
+       patch timing table of release 1.3 gives.
+     - ``scripts/patch_timing`` and sign-off's slack check on the patched layout
+
 Known misses
 ------------
 
