@@ -510,23 +510,28 @@ clock gate's clock included, is tied low and every output is open, so no spare i
 tree or a scan chain. In the database the spares and their tie nets are dont_touch, and
 ``make signoff`` holds the final layout's spares to the table (``scripts/spares.py``).
 
-A metal-only change uses the spares as follows.
+A metal-only change uses the spares as follows. Release 1.3 was made this way (see Metal revision
+1.3).
 
-#. Change the RTL, synthesize it, and find the gates and registers that the fix adds or changes
-   by comparing the new netlist with the old one.
-#. Take the spares from the group nearest the cells that the fix touches, kinds as the new logic
-   needs them, and leave the base layers as they are. No cell moves, and no cell changes its
-   master or threshold, so the threshold swap of the final ECO must not run again.
-#. Clear dont_touch on each spare that you use and on its tie net, move its inputs from the tie
-   net to the nets of the fix, and connect its output to the loads, taken off their old driver.
+#. Change the RTL and synthesize it (``make -f flow/flow.mk synth FLOW_VARIANT=patch``). ``make -f
+   flow/flow.mk cone-diff FLOW_VARIANT=patch`` then lists the register inputs and outputs whose
+   function differs from the base netlist, ``flow/base/komatiite_mrg.v``.
+#. Map the new logic onto the spares by hand, taking them from the groups nearest the cells that
+   the fix touches. No cell moves, and no cell changes its master or threshold, so the threshold
+   swap of the final ECO must not run again. Gates that the fix leaves dead stay in place.
+#. Write ``views/patch.csv``: each pin of each used spare with its net before and after, and each
+   input of an existing cell moved to a new net. New nets are named ``patch_*``.
 #. A spare flop takes its clock from the nearest leaf net of its domain's tree and ``SE`` from
    ``scan_en``, with ``SI`` left on the tie, so it stays off the chains. A spare clock gate takes
    ``CLK`` from a leaf net and ``SE`` from ``scan_en``, as the RTL's clock gate does.
-#. Route only the changed nets incrementally, stream the GDS again, and run the whole sign-off.
-   Equivalence then compares the patched netlist with the changed RTL.
-#. The spare check holds every spare of ``views/spares.csv`` to its tie and every group to the
-   full mix. A release with a metal change must therefore list the spares in use, and the check
-   must accept them, before the release is signed off.
+#. ``make layout`` rebuilds the base layout and then the patch variant, which moves the listed
+   pins and routes only the touched nets, on M2 to M4. ``make -f flow/flow.mk equivalence
+   FLOW_VARIANT=patch`` proves the base's placed netlist with the pins moved equal to the RTL.
+#. Write the spare table and the mask list again (``make -f scripts/views.mk spares-table
+   mask-list``) and run the whole sign-off, whose ``frozen`` check holds the base layers and M5 to
+   M9 to the rebuilt base layout and whose ``equiv`` compares the patched netlist with the new
+   synthesis. The spare check holds each used spare to the patch list and each free one to its
+   tie.
 
 Memory BIST
 -----------
