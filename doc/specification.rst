@@ -262,6 +262,10 @@ resizing, threshold swap or buffer removal touches them. Each is named by group,
 (``spare_g07_nand2_2``). The table ``views/spares.csv`` lists every spare with its cell, place and
 group, and the integration guide tells how a metal change uses them.
 
+Release 1.3 uses four spares of group g07 and eight of group g27 for its change (section RTL
+freeze). The table marks them used and gives their
+nets, and ``views/patch.csv`` lists the patch.
+
 Power grid
 ----------
 
