@@ -52,13 +52,16 @@ layout:
 
 # Sign-off holds the committed LEF abstract and Liberty models equal to the
 # ones rebuilt here. The six models are written side by side, one timer each.
+# The patched paths are timed last, on the run's parasitics.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 VIEW_CPUS ?= 0-13
 signoff: layout power-sources
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks; status=$$?; \
 	  $(MAKE) --no-print-directory -j 6 -f scripts/views.mk lef-check timing-models RESULTS=$(abspath $(RESULTS)) \
 	    VIEWS_CPUS=$(VIEW_CPUS) MODEL_CPUS=$(VIEW_CPUS) && \
-	  $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) && test $$status -eq 0
+	  $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) && \
+	  $(MAKE) --no-print-directory -f scripts/views.mk patch-timing RESULTS=$(abspath $(RESULTS)) \
+	    PATCH_TIMING=$(abspath build/checks/patch_timing.csv) VIEWS_CPUS=$(VIEW_CPUS) && test $$status -eq 0
 
 # Write sign-off's feed points, which the flow places under the bump pads of the package
 power-sources: signoff/komatiite_mrg.power.toml
