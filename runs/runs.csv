@@ -58,3 +58,6 @@ so_power11,2026-12-25,62dc5df,sign-off power,,,,,,,27.711 mW as so-full-9; stand
 so_slack11,2026-12-25,62dc5df,sign-off slack,41.1,0,17.2,,,,as so-full-9
 trial-nospare,2026-12-25,cab14be,layout,,,,,,,1.2 flow without spares; 7 tree levels; 3117 hold buffers (543 within clk); SLVT 3.20%; leakage about 376 uW (estimate); not signed off
 trial-nobound,2026-12-25,cab14be,layout,,,,,,,1.2 flow without the 65 um tree bound; 7 levels; 3817 hold buffers (682 within clk); SLVT 2.85%; leakage about 381 uW (estimate); not signed off
+so-dev-13,2026-12-25,75954bb,sign-off,40.4,0,12.2,,0,9406,release 1.3 patched layout in the working tree by make signoff THREADS=4; SIGNOFF FAIL on rebuilt alone (the Liberty models of release 1.2; reg_rst_n in shift mode); frozen 17 of 17; 27.885 mW
+so-full-11,2026-12-25,7efebe1,sign-off,40.4,0,12.2,,0,9406,release 1.3 (metal patch on the release 1.2 base) from a clean checkout by make signoff THREADS=4 --record; SIGNOFF PASS 30 checks; frozen 17 of 17 (0 cells added removed resized moved; 33 nets rerouted); 27.885 mW; drop VDD 1.70% VSS 1.69%; base DEF equal to release 1.2's byte for byte
+rebuild-1.2,2026-12-25,cab14be,layout,,,,,,,clean checkout of release 1.2 built by make layout THREADS=2; 6_final.def equal byte for byte to so-full-10's
