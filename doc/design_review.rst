@@ -533,7 +533,9 @@ patch.
      - The new terms lengthen three register inputs, and the list output runs at ``clk``.
      - None needed if the slack of each patched path holds in every mode and corner, which the
        patch timing table of release 1.3 gives.
-     - ``scripts/patch_timing`` and sign-off's slack check on the patched layout
+     - ``scripts/patch_timing`` on the parasitics of ``so-full-11`` (worst patched path +96.3 ps
+       setup at SS and +56.4 ps hold at FF) and sign-off's slack check on the patched layout
+       (48 of 48 items), passing
 
 Known misses
 ------------

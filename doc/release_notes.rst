@@ -1,6 +1,41 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``92698f0``. The release run ``so-release-5``, which is ``make signoff
+THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout brought to that commit, ended SIGNOFF PASS
+with 31 checks, and the project's own checks passed. The whole run ``so-full-11``, ``make signoff
+THREADS=4 SIGNOFF_ARGS=--record`` in the same checkout at commit ``7efebe1``, recorded the
+figures. Run record Release 1.3 gives the runs and the figures before and after. Release 1.3 is a
+metal revision of release 1.2, whose commit ``cab14be`` is its base: the base layers, the outline,
+the pins, the bumps, the grid, the clock tree and the LEF abstract are those of release 1.2.
+
+Changes since release 1.2
+   Bit 16 of the list header beat, incomplete, is 1 when one or more regions had not committed
+   the event at launch, the OR of the trailer's missing-regions field, so that a receiver can drop
+   or flag an incomplete event at its header. ``ID`` reads 0x4D524702, its low byte counting the
+   metal revision. The change is made with 12 spare cells of groups g07 and g27 and new wires on
+   M2 to M4. Only the masks of M2, M3, M4, V1, V2 and V3 differ from release 1.2
+   (``views/masks.csv``). No cell was added, removed, moved or resized, and 33 nets were routed
+   again. Setup is +40.4 ps and hold +12.2 ps, the power at the workload 27.89 mW and the drop
+   1.70% on VDD and 1.69% on VSS, as in release 1.2. The testbench checks the new bit on every
+   frame and now reaches the two front-end control mutants that only a unit bench caught.
+
+Hand-off
+   The LEF abstract is unchanged. The six Liberty models are written again from the patched
+   layout: in mode ``shift`` the setup and hold of ``reg_rst_n`` grow by 15 to 48 ps. The patch
+   list (``views/patch.csv``), the spare table with the spares in use, the mask list and the
+   timing of the patched paths (``views/patch_timing.csv``) are committed. The integration guide,
+   section Metal revision 1.3, lists the changes at the ports and the spares used and free.
+
+Known limits
+   The groups g07 and g27 no longer hold every kind of spare, so the reach of the free spares is
+   32.29 um. The old input net of ``list_tdata[16]`` keeps its release 1.2 wire as a dead end.
+   The staging macros have typical views only. Two mutants survive, both unobservable at the
+   ports. No capture pattern has been simulated through the clock gates.
+
 Release 1.2
 -----------
 

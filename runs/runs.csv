@@ -61,3 +61,5 @@ trial-nobound,2026-12-25,cab14be,layout,,,,,,,1.2 flow without the 65 um tree bo
 so-dev-13,2026-12-25,75954bb,sign-off,40.4,0,12.2,,0,9406,release 1.3 patched layout in the working tree by make signoff THREADS=4; SIGNOFF FAIL on rebuilt alone (the Liberty models of release 1.2; reg_rst_n in shift mode); frozen 17 of 17; 27.885 mW
 so-full-11,2026-12-25,7efebe1,sign-off,40.4,0,12.2,,0,9406,release 1.3 (metal patch on the release 1.2 base) from a clean checkout by make signoff THREADS=4 --record; SIGNOFF PASS 30 checks; frozen 17 of 17 (0 cells added removed resized moved; 33 nets rerouted); 27.885 mW; drop VDD 1.70% VSS 1.69%; base DEF equal to release 1.2's byte for byte
 rebuild-1.2,2026-12-25,cab14be,layout,,,,,,,clean checkout of release 1.2 built by make layout THREADS=2; 6_final.def equal byte for byte to so-full-10's
+so-release-5,2026-12-25,92698f0,sign-off release,40.4,0,12.2,,0,9406,release 1.3; make signoff THREADS=4 --release in the clean checkout of so-full-11 brought to 92698f0; SIGNOFF PASS 31 checks; frozen 17 of 17; goals 5 of 5; record 17 of 17; rebuilt 7 of 7; project checks and patch timing pass
+drc-1.3-seeds,2026-12-25,7efebe1,sign-off DRC,,,,,0,,release 1.3 patched layout; the 32 seeds of release 1.2 run to the end on the development layout (its GDS equal to so-full-11's on all 44 layers) and all pass; with so-full-11: 252 of 252 windows
