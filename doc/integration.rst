@@ -524,8 +524,10 @@ A metal-only change uses the spares as follows. Release 1.3 was made this way (s
 #. Write ``views/patch.csv``: each pin of each used spare with its net before and after, and each
    input of an existing cell moved to a new net. New nets are named ``patch_*``.
 #. A spare flop takes its clock from the nearest leaf net of its domain's tree and ``SE`` from
-   ``scan_en``, with ``SI`` left on the tie, so it stays off the chains. A spare clock gate takes
-   ``CLK`` from a leaf net and ``SE`` from ``scan_en``, as the RTL's clock gate does.
+   ``scan_en``, and joins the nearest scan chain of its domain (``SI`` from one flop's ``QN``, its
+   ``QN`` to the next flop's ``SI``), since the scan shift check holds every clocked flop to a
+   chain. A spare clock gate takes ``CLK`` from a leaf net and ``SE`` from ``scan_en``, as the
+   RTL's clock gate does. Release 1.3 uses neither.
 #. ``make layout`` rebuilds the base layout and then the patch variant, which moves the listed
    pins and routes only the touched nets, on M2 to M4. ``make -f flow/flow.mk equivalence
    FLOW_VARIANT=patch`` proves the base's placed netlist with the pins moved equal to the RTL.
