@@ -1,0 +1,52 @@
+# Scan test of the final netlist
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+SCAN_NETLIST ?= $(PROJECT_ROOT)/build/flow/results/asap7/komatiite_mrg/patch/6_final.v
+SCAN_PATTERNS ?= $(PROJECT_ROOT)/build/atpg/patterns.json
+SCAN_FAULTS ?= $(PROJECT_ROOT)/build/atpg/faults.csv
+SCAN_WORK ?= $(PROJECT_ROOT)/build/scan_test
+SCAN_STIL ?= $(SCAN_WORK)/komatiite_mrg.stil
+SCAN_PYTHON ?= python3
+SCAN_CPUS ?= 8-11
+PLANT_CPUS ?= 4-11
+PLANT_SEED ?= 1
+PLANT_DETECTED ?= 100
+PLANT_QUIET ?= 20
+
+SCRIPTS = $(PROJECT_ROOT)/scripts
+SCAN_PINNED = taskset -c $(SCAN_CPUS)
+
+.PHONY: stil stil_selftest capture_sim capture_selftest plant_faults plant_faults_selftest scan_test
+
+scan_test: stil capture_sim plant_faults
+
+stil: $(SCAN_STIL)
+
+$(SCAN_STIL): $(SCAN_PATTERNS) $(SCRIPTS)/stil.py
+	$(SCAN_PYTHON) $(SCRIPTS)/stil.py write --patterns $(SCAN_PATTERNS) --stil $@
+
+# The writer's round trip, and copies that the reader must refuse
+stil_selftest:
+	$(SCAN_PYTHON) $(SCRIPTS)/stil.py selftest --patterns $(SCAN_PATTERNS) --work $(SCAN_WORK)/stil_selftest
+
+capture_sim: $(SCAN_STIL)
+	$(SCAN_PINNED) $(SCAN_PYTHON) $(SCRIPTS)/capture_sim --stil $(SCAN_STIL) --netlist $(SCAN_NETLIST) \
+	  --work $(SCAN_WORK)/capture_sim
+
+# The self-test runs the first four patterns as written, with one expected
+# bit flipped and with two flops of a chain swapped
+capture_selftest: $(SCAN_STIL)
+	$(SCAN_PINNED) $(SCAN_PYTHON) $(SCRIPTS)/capture_sim --selftest --stil $(SCAN_STIL) --patterns $(SCAN_PATTERNS) \
+	  --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/capture_selftest
+
+# Eight single-thread simulations side by side
+plant_faults: $(SCAN_STIL)
+	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --faults $(SCAN_FAULTS) --stil $(SCAN_STIL) \
+	  --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
+	  --detected $(PLANT_DETECTED) --quiet $(PLANT_QUIET) --jobs 8
+
+plant_faults_selftest: $(SCAN_STIL)
+	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --selftest --faults $(SCAN_FAULTS) \
+	  --stil $(SCAN_STIL) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
+	  --detected 4 --quiet 4 --jobs 8
