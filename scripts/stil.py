@@ -20,8 +20,9 @@ ORDER_NOTE = """\
 // The first character of a scan_in string is shifted in first and ends in the
 // cell nearest scan_out. The first character of a scan_out string is strobed
 // first and is the cell nearest scan_out. ScanCells run from scan_in to
-// scan_out, and '!' marks a cell whose state is the inverse of the state
-// before it (the previous cell or scan_in).
+// scan_out. A '!' before a cell marks a cell whose state is the inverse of
+// the state before it (the previous cell or scan_in), and a '!' after the
+// last cell an inversion from that cell to scan_out.
 """
 
 
@@ -233,7 +234,8 @@ def write_stil(data, path, patterns_path):
     put('PatternBurst "scan_burst" {\n  PatList { "scan_patterns"; }\n}\n\n')
     put('PatternExec {\n  PatternBurst "scan_burst";\n}\n\n')
 
-    # Shift and capture
+    # Shift and capture, each cycle with inputs at 0 ns, the strobe and then
+    # the clock's rising edge
     shift = held_string(inputs, data["shift"])
     capture = held_string(inputs, data["capture_held"])
     all_x = repeat(len(outputs), "X")

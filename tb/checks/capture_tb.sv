@@ -27,13 +27,13 @@ module capture_tb;
   int capture_index = 0;
   int mismatches = 0;
   int reported = 0;
-  int report_limit = 200;
+  int report_limit = 0;  // 0 prints every mismatch
   int patterns_done = 0;
   bit stop_on_first = 1'b0;
 
   task automatic mismatch(int pattern, string place, logic expected, logic got);
     mismatches++;
-    if (reported < report_limit) begin
+    if (report_limit == 0 || reported < report_limit) begin
       reported++;
       $display("MISMATCH pattern %0d cycle %0d %s expected %b got %b", pattern, cycle, place, expected, got);
     end
@@ -73,6 +73,10 @@ module capture_tb;
     $display("CAPTURE START calls %0d shift %0d chains %0d inputs %0d outputs %0d",
              CALLS, SHIFT_LENGTH, CHAINS, INPUTS, OUTPUTS);
 
+    // A row left unknown by a short file would switch its compares off
+    if ($isunknown({setup_vector[0], shift_vector[0], call_rows[CALLS-1]}))
+      $fatal(1, "CAPTURE VECTORS setup, shift or call rows are missing");
+
     // Hold the setup values, then flush the reset synchronizers
     inputs = setup_vector[0];
     #(PERIOD);
@@ -91,6 +95,8 @@ module capture_tb;
       for (int shift = 0; shift < SHIFT_LENGTH; shift++) begin
         row = shift_rows[shift_index];
         shift_index++;
+        if ($isunknown(row))
+          $fatal(1, "CAPTURE VECTORS shift row %0d is not in shift.mem", shift_index - 1);
         inputs = shift_vector[0];
         for (int chain = 0; chain < CHAINS; chain++)
           inputs[SCAN_IN_BIT[chain]] = row[2*CHAINS + chain];
@@ -110,6 +116,8 @@ module capture_tb;
       if (capture_after) begin
         capture = capture_rows[capture_index];
         capture_index++;
+        if ($isunknown(capture))
+          $fatal(1, "CAPTURE VECTORS capture row %0d is not in capture.mem", capture_index - 1);
         {inputs, expected, care} = capture;
         #(STROBE);
         for (int bit_index = 0; bit_index < OUTPUTS; bit_index++)
