@@ -88,10 +88,7 @@ def serial_unload(states, parities, through, following, length):
 def check_patterns(data):
     inputs = data["inputs"]
     outputs = data["outputs"]
-    problems = []
-    for name in ("clk",):
-        if name not in inputs:
-            problems.append(f"input {name} is missing")
+    problems = [] if "clk" in inputs else ["input clk is missing"]
     scan_inputs = {chain["scan_in"] for chain in data["chains"]}
     scan_outputs = {chain["scan_out"] for chain in data["chains"]}
     for name in scan_inputs - set(inputs):
