@@ -716,6 +716,11 @@ def read_setup(stil, statement):
     stil.flush_cycles = int(loop.words[1])
 
 
+def mask(expected):
+    # 1 where a bit is compared
+    return "".join("0" if value == "X" else "1" for value in expected)
+
+
 def read_patterns(stil, statement, procedures):
     body = statement.block
     if statement.words != ["Pattern", '"scan_patterns"'] or len(body) < 2:
@@ -746,6 +751,7 @@ def read_patterns(stil, statement, procedures):
             unload = ["".join(stream) for stream in unload]
             if current is not None:
                 current["scan_out"] = unload
+                current["scan_out_mask"] = [mask(stream) for stream in unload]
             elif set("".join(unload)) != {"X"}:
                 raise StilError("the first load_unload cannot strobe scan_out")
             loads = [values[name] for name in stil.scan_inputs]
@@ -757,7 +763,7 @@ def read_patterns(stil, statement, procedures):
             if item.label != f"pattern {number}" or kind is None:
                 raise StilError(f"Pattern: pattern {number} expected, after its Ann, not {item.label}")
             current = {"index": number, "kind": kind, "capture": False, "scan_in": loads,
-                       "scan_out": None, "pi": "", "po": ""}
+                       "scan_out": None, "scan_out_mask": None, "pi": "", "po": "", "po_mask": ""}
             stil.patterns.append(current)
             kind = None
             continue
@@ -775,6 +781,7 @@ def read_patterns(stil, statement, procedures):
             current["capture"] = True
             current["pi"] = values.get("capture_inputs", "")
             current["po"] = "".join(FROM_EXPECT.get(value, "?") for value in values.get("compared_outputs", ""))
+            current["po_mask"] = mask(current["po"])
             if len(current["pi"]) != len(stil.pi_order) or set(current["pi"]) - set(SCAN_DATA):
                 raise StilError(f"{item.label}: capture_inputs needs {len(stil.pi_order)} values of 0 and 1")
             if len(current["po"]) != len(stil.po_order) or "?" in current["po"]:
