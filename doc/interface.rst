@@ -488,6 +488,29 @@ in flight when ``reg_rst_n`` falls may be lost and gets no response.
 A slot allocated during ``reg_rst_n`` copies either the settings as they were or their reset
 values, never a mixture, because the committed set changes in one ``reg_clk`` edge.
 
+Scan test
+---------
+
+The block is full scan on 16 chains. The chain definition, the patterns in STIL and the coverage
+report are in ``views/scan``. Apply each pattern as follows.
+
+1. Hold ``test_mode`` at 1, and ``trst_n``, ``tck``, ``tms``, ``tdi`` and ``reg_clk`` at 0, for the
+   whole test. The TAP then stays in reset, the register domain runs from ``clk`` and both resets
+   reach the flops without their synchronizers.
+2. Load: with ``scan_en`` at 1, ``rst_n`` and ``reg_rst_n`` at 1 and every other functional input
+   at 0, shift 801 cycles of ``clk`` at up to 100 MHz. In each cycle drive ``scan_in`` while
+   ``clk`` is low, strobe ``scan_out`` before the rising edge, then raise ``clk``. A chain shorter
+   than 801 takes its padding first.
+3. Capture: with ``clk`` low, set ``scan_en`` to 0, hold ``scan_in`` at 0 and drive the pattern's
+   capture inputs (``rst_n``, ``reg_rst_n``, the region streams and the register port's inputs).
+   Strobe the outputs, the scan outputs excepted, then pulse ``clk`` once.
+4. Unload: shift as in step 2, comparing ``scan_out`` with the pattern's expected unload where it
+   is not masked, while the next pattern's load goes in.
+
+Pattern 0 is a chain test: its load is shifted out again with no capture between. After the last
+pattern, one more unload runs with a padding load. A pattern takes 802 cycles, the longest chain
+and its capture, so 8.02 us at 100 MHz.
+
 Where requests meet
 -------------------
 

@@ -151,6 +151,95 @@ Memory BIST runs March C- on all eight macros at once, with writes through the w
 reads through the read port, in about 1,300 cycles. Each staging buffer's collar compares the
 read word one cycle after the read and keeps a sticky fail flag.
 
+Scan test
+---------
+
+The scan test is a stuck-at test of the final netlist. Patterns are loaded and unloaded through
+the 16 chains and each applies one capture pulse. The protocol is given as a procedure in the
+interface document (Scan test). This section defines how a pattern's outcome is computed and how
+faults are counted.
+
+Pattern 0 is a chain test. It shifts 0011 repeated into every chain and out again with no capture
+between, so every stage of every chain carries both values. Each later pattern loads the chains,
+applies its capture inputs with ``scan_en`` low, compares the outputs, pulses ``clk`` once, and is
+compared as it is unloaded. A pattern may drive ``rst_n``, ``reg_rst_n``, the region streams and
+the register port's inputs in capture. It holds ``test_mode`` at 1, ``trst_n``, ``tck``, ``tms``,
+``tdi`` and ``reg_clk`` at 0, and ``scan_in`` at 0. Outputs are compared in capture, the scan
+outputs excepted, and every chain flop is compared at unload.
+
+In capture a clock gate takes its enable while ``clk`` is low and passes the pulse only when the
+latched ``ENA`` or ``SE`` is 1. A flop behind a gate that stays shut keeps its shifted value. With
+``scan_en`` low the test enable is 0, so each gate follows its functional enable.
+
+These sources are unknown (X) in capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Why
+     - Handling
+   * - read data of the eight macros (512 bits)
+     - the macros are black boxes with no scan path
+     - a compared bit that depends on them is masked
+   * - the four reset synchronizer flops
+     - off the chains
+     - bypassed by ``test_mode``; they hold 1 after the shift, since the resets are high there
+   * - 54 TAP flops without reset (data register and status synchronizers)
+     - ``tck`` is held, so they are never clocked
+     - masked where they reach a compared bit; the 15 TAP flops with reset are known
+   * - 55 spare flops
+     - their clock is tied low
+     - they drive nothing
+
+A non-chain flop whose inputs a fault reaches is taken as unknown in the faulty machine.
+
+The fault model is single stuck-at 0 and stuck-at 1 on every pin of every standard cell of the
+final netlist, spares, clock gates and tie cells included, with pin lists from the cell library.
+Macro pins carry no faults. Faults are collapsed by equivalence: faults that put the same net at
+the same value, an input fault that forces a cell's output and the output fault it forces, and
+input faults of one cell that leave it the same function. Both the full and the collapsed counts
+are reported.
+
+Each fault falls in one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - detected
+     - a pattern makes an unmasked compared bit differ
+   * - untestable, tied
+     - the pin is held at the stuck value by tie cells
+   * - untestable, unused
+     - no path leads from the pin to a compared bit, even through a macro or a non-chain flop
+   * - untestable, redundant
+     - the solver proves that no assignment detects it, even with the held inputs, the macros'
+       outputs and the non-chain flops free and the macros' and non-chain flops' inputs compared
+   * - blocked, held
+     - undetectable only because the protocol holds inputs such as ``test_mode`` or ``trst_n``
+   * - blocked, shadow
+     - observable only through a macro's inputs, or controllable only from a macro's outputs or a
+       non-chain flop
+   * - possibly detected
+     - a difference appears only at masked bits or as an unknown
+   * - not detected
+     - none of the above, aborted solver runs included
+
+Unused is decided before tied. Test coverage is detected / (all - untestable), so blocked,
+possibly detected and not detected faults count against it. Fault coverage is detected / all.
+Both are computed on the collapsed list. The target is a test coverage of at least 95%, with
+98% aimed at.
+
+Faults on the shift path (a chain's SI, SE and clock pins, its buffers and inverters, the
+``scan_en`` and clock trees and the ``scan_out`` gates) change what a load leaves in the chains,
+so the capture model does not hold for them. They are judged by the chain test alone, simulated
+over the whole load and unload. A fault that leaves its net at the value the net has in shift
+anyway, such as a scan enable stuck at 1, is judged by capture. A fault that stops a flop's clock
+leaves the flop at its power-up value for the whole test, so it counts as detected when one scan
+output differs both from an all-0 and from an all-1 power-up state.
+
 Floorplan
 ---------
 
