@@ -813,7 +813,7 @@ static Rails source_rails(int n, int phase) {
     return c.fixed(0);
   }
   if (other_of_net[n] >= 0) {
-    if (c.mode & 2) return c.binary(c.fresh());
+    if (c.mode & 4) return c.binary(c.fresh());
     const Value &s = other_state[other_of_net[n] - chained];
     if (s.one) return c.fixed(0);
     if (s.zero) return c.fixed(1);
@@ -933,7 +933,7 @@ extern "C" int engine_cnf(int k, int mode, int limit, int *variables, int *liter
 
   // Cone of the site in both phases
   std::vector<int> start{c.site};
-  if (!(mode & 2))
+  if (!(mode & 4))
     for (int f : other_cone[c.site]) start.push_back(flops[f].qn);
   std::vector<int> order0;
   for (int s : start) if (!c.cone0[s]) { c.cone0[s] = 1; order0.push_back(s); }
@@ -977,14 +977,15 @@ extern "C" int engine_cnf(int k, int mode, int limit, int *variables, int *liter
   std::vector<int> differences;
   for (int f : seen_flops) differences.push_back(difference(flop_next(flops[f], false), flop_next(flops[f], true)));
   for (int o : seen_outputs) differences.push_back(difference(good_rails(outputs[o], 0), bad_rails(outputs[o], 0)));
-  if (mode & 2) {
+  if (mode & 6) {
     // Macro inputs and the pins of non-chain flops count as compared
     std::vector<int> observed;
-    for (auto &p : macro_pins) if (c.cone0[p.second]) observed.push_back(p.second);
-    for (size_t f = chained; f < flops.size(); f++)
+    if (mode & 2)
+      for (auto &p : macro_pins) if (c.cone0[p.second]) observed.push_back(p.second);
+    for (size_t f = chained; f < flops.size() && (mode & 4); f++)
       for (int pin : {flops[f].d, flops[f].si, flops[f].se, flops[f].clk, flops[f].setn, flops[f].resetn})
         if (pin >= 0 && c.cone0[pin]) observed.push_back(pin);
-    for (size_t f = chained; f < flops.size(); f++)
+    for (size_t f = chained; f < flops.size() && (mode & 4); f++)
       if (c.cone1[flops[f].clk]) observed.push_back(-1 - flops[f].clk);
     for (int n : observed) {
       if (n >= 0) differences.push_back(difference(good_rails(n, 0), bad_rails(n, 0)));
@@ -1047,7 +1048,7 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
   for (size_t gi = 0; gi < gates.size(); gi++) if (gates[gi].kind == LATCH) se_latches[gates[gi].ins[2]].push_back(gi);
 
   auto run = [&](const std::vector<int> &group, std::vector<Value> &strobes, bool record, int init,
-                 std::vector<word> &per_output) {
+                 std::vector<word> &per_output, const std::vector<int> *forced = nullptr, int forced_value = 0) {
     std::vector<char> set = fixed_set;
     std::vector<word> inj0(nets, 0), inj1(nets, 0);
     std::vector<char> injected(nets, 0);
@@ -1091,6 +1092,15 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
     word detected = 0, possible = 0;
     word lanes = group.size() == 64 ? ALL : ((1ULL << group.size()) - 1);
     for (int t = 0; t < cycles; t++) {
+      if (forced && t == cycles / 2) {
+        // Put each lane's stuck flop at a known state once the load is in
+        for (size_t lane = 0; lane < forced->size(); lane++) {
+          Value &s = state[(*forced)[lane]];
+          word bit = 1ULL << lane;
+          s.one = forced_value ? (s.one | bit) : (s.one & ~bit);
+          s.zero = forced_value ? (s.zero & ~bit) : (s.zero | bit);
+        }
+      }
       for (size_t i = 0; i < inputs.size(); i++) {
         const Input &in = inputs[i];
         Value v = in.role == CLOCK ? constant(0) : in.role == SCAN_ENABLE ? constant(1) : constant(in.shift);
@@ -1118,7 +1128,7 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
       for (int gi : list1) { p1[gates[gi].out] = gate_value(gates[gi], p1.data()); inject(p1[gates[gi].out], gates[gi].out); }
       for (size_t f = 0; f < flops.size(); f++) state[f] = next_state(flops[f], p0.data(), p1.data(), state[f]);
     }
-    if (init != 2) return;
+    if (init != 2 || forced) return;
     for (size_t lane = 0; lane < group.size(); lane++) {
       int k = group[lane];
       if (detected >> lane & 1) { status[k] = DETECTED; first_pattern[k] = 0; }
@@ -1178,5 +1188,39 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
   std::vector<std::thread> clock_pool;
   for (int t = 0; t < threads; t++) clock_pool.emplace_back(clock_work);
   for (auto &th : clock_pool) th.join();
+
+  // A flop whose scan enable is stuck at 0 takes D on every shift, and may
+  // hold an unknown state through the load. Once the load is in, its state
+  // is one unknown bit: the fault counts as detected when the unload differs
+  // with that bit at 0 and with it at 1, the rest simulated as it comes.
+  std::vector<int> se_single(nets, -1);
+  for (int f = 0; f < chained; f++) se_single[flops[f].se] = se_single[flops[f].se] == -1 ? f : -2;
+  std::vector<int> holding;
+  for (int k : pending)
+    if (status[k] == POSSIBLE && faults[k].value == 0 && se_single[faults[k].net] >= 0) holding.push_back(k);
+  std::vector<std::vector<int>> hold_groups;
+  for (size_t s = 0; s < holding.size(); s += 64)
+    hold_groups.push_back(std::vector<int>(holding.begin() + s, holding.begin() + std::min(holding.size(), s + 64)));
+  std::atomic<size_t> next_hold(0);
+  auto hold_work = [&]() {
+    std::vector<Value> local = strobes;
+    std::vector<word> low, high;
+    while (true) {
+      size_t g = next_hold.fetch_add(1);
+      if (g >= hold_groups.size()) break;
+      std::vector<int> forced;
+      for (int k : hold_groups[g]) forced.push_back(se_single[faults[k].net]);
+      run(hold_groups[g], local, false, 2, low, &forced, 0);
+      run(hold_groups[g], local, false, 2, high, &forced, 1);
+      word any_low = 0, any_high = 0;
+      for (int o = 0; o < outs; o++) { any_low |= low[o]; any_high |= high[o]; }
+      word both = any_low & any_high;
+      for (size_t lane = 0; lane < hold_groups[g].size(); lane++)
+        if (both >> lane & 1) { status[hold_groups[g][lane]] = DETECTED; first_pattern[hold_groups[g][lane]] = 0; }
+    }
+  };
+  std::vector<std::thread> hold_pool;
+  for (int t = 0; t < threads; t++) hold_pool.emplace_back(hold_work);
+  for (auto &th : hold_pool) th.join();
   return pending.size();
 }
