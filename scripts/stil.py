@@ -500,9 +500,9 @@ def read_stil(path):
     read_chains(stil, statements[4])
     read_timing(stil, statements[5])
     read_burst(statements[6], statements[7])
-    procedures = read_procedures(stil, statements[8])
+    read_procedures(stil, statements[8])
     read_setup(stil, statements[9])
-    read_patterns(stil, statements[10], procedures)
+    read_patterns(stil, statements[10])
     return stil
 
 
@@ -657,7 +657,7 @@ def held_values(stil, statement, what):
 
 
 def read_procedures(stil, statement):
-    found = {}
+    found = set()
     for item in statement.block:
         name = unquote(item.words[0], "Procedures")
         body = item.block
@@ -689,15 +689,14 @@ def read_procedures(stil, statement):
                 raise StilError("capture: the vector must pulse clk and take the capture groups")
         else:
             raise StilError(f"Procedures: unknown procedure {name}")
-        found[name] = True
-    if set(found) != {"load_unload", "capture"}:
+        found.add(name)
+    if found != {"load_unload", "capture"}:
         raise StilError("Procedures: load_unload and capture are both needed")
     for name in stil.scan_inputs:
         if stil.shift[name] != "0":
             raise StilError(f"load_unload: {name} must rest at 0 outside the Shift")
     if stil.shift["clk"] != "0" or stil.capture["clk"] != "0":
         raise StilError("the clock must rest low")
-    return found
 
 
 def read_setup(stil, statement):
@@ -721,7 +720,7 @@ def mask(expected):
     return "".join("0" if value == "X" else "1" for value in expected)
 
 
-def read_patterns(stil, statement, procedures):
+def read_patterns(stil, statement):
     body = statement.block
     if statement.words != ["Pattern", '"scan_patterns"'] or len(body) < 2:
         raise StilError("Pattern: scan_patterns expected")
