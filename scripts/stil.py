@@ -217,6 +217,8 @@ def write_stil(data, path, patterns_path):
     put("}\n\n")
 
     # One waveform table for shift and capture
+    put("// clk falls again at the start of the next period, so each P cycle holds\n")
+    put(f"// it high from {data['clock_rise_ns']} ns to the end of the period.\n")
     put("Timing {\n")
     put(f"  WaveformTable {quoted(TABLE)} {{\n")
     put(f"    Period '{data['period_ns']}ns';\n")
