@@ -9,7 +9,11 @@ RESULTS = build/flow/results/asap7/komatiite_mrg/patch
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 PATCH_FLOW = $(FLOW) FLOW_VARIANT=patch
 
-.PHONY: all ci bench model place floorplan-check equivalence early placed-checks layout signoff power-sources views clean
+SCAN_PATTERNS = $(MAKE) --no-print-directory -f scripts/atpg/atpg.mk
+SCAN_TEST = $(MAKE) --no-print-directory -f scripts/scan_test.mk SCAN_PYTHON=$(abspath build/venv/bin/python)
+
+.PHONY: all ci bench model place floorplan-check equivalence early placed-checks layout signoff power-sources views clean \
+  scan-selftests scan-test
 all: ci
 
 # Check the RTL against the bench, coverage and mutants
@@ -42,17 +46,41 @@ placed-checks: place
 	openroad -python -exit scripts/layout_checks.py --def $(BASE_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks_selftest FINAL_NETLIST=$(abspath $(BASE_RESULTS))/3_place.v
 
+# Run the scan test's tools on the hand-drawn case: the generator against the
+# classes derived by hand, the STIL round trip, the capture simulation and the
+# planted faults, each seen to fail on a bad input
+SMALL_CASE = SCAN_NETLIST=$(abspath tests/cases/atpg_small.v) SCAN_PATTERNS=$(abspath build/atpg_selftest/patterns.json) \
+  SCAN_FAULTS=$(abspath build/atpg_selftest/faults.csv) SCAN_WORK=$(abspath build/scan_selftest) \
+  SCAN_STIL=$(abspath build/scan_selftest/atpg_small.stil)
+scan-selftests:
+	$(SCAN_PATTERNS) atpg_selftest
+	$(SCAN_TEST) stil_selftest capture_selftest plant_faults_selftest $(SMALL_CASE) SCAN_CPUS=0-3 PLANT_CPUS=0-3
+
 # Run everything that CI runs
-ci: model bench floorplan-check equivalence early placed-checks
+ci: model bench floorplan-check equivalence early placed-checks scan-selftests
 
 # Build the base layout of release 1.2 to GDS, then the metal patch on it
 layout:
 	$(FLOW) gds
 	$(PATCH_FLOW) patch image
 
+# Generate the scan patterns of the final netlist, hold the chain definition,
+# the STIL and the coverage report equal to views/scan, simulate every pattern
+# on the final netlist and hold the coverage to its floor. Every step runs,
+# and the target fails if any step failed.
+scan-test:
+	status=0; \
+	  $(SCAN_PATTERNS) atpg SCAN_NETLIST=$(abspath $(RESULTS))/6_final.v ATPG_THREADS=8 ATPG_CPUS=0-7 || status=1; \
+	  $(SCAN_PATTERNS) scan_views_check || status=1; \
+	  $(SCAN_TEST) capture_sim SCAN_NETLIST=$(abspath $(RESULTS))/6_final.v \
+	    SCAN_STIL=$(abspath build/scan_views/komatiite_mrg.stil) SCAN_WORK=$(abspath build/scan_test) SCAN_CPUS=8-11 || status=1; \
+	  $(SCAN_PATTERNS) coverage_floor || status=1; \
+	  test $$status -eq 0
+
 # Sign-off holds the committed LEF abstract and Liberty models equal to the
 # ones rebuilt here. The six models are written side by side, one timer each.
-# The patched paths are timed last, on the run's parasitics.
+# The patched paths are timed last, on the run's parasitics, then the scan
+# test of the final netlist runs.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 VIEW_CPUS ?= 0-13
 signoff: layout power-sources
@@ -61,7 +89,9 @@ signoff: layout power-sources
 	    VIEWS_CPUS=$(VIEW_CPUS) MODEL_CPUS=$(VIEW_CPUS) && \
 	  $(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_ARGS) && \
 	  $(MAKE) --no-print-directory -f scripts/views.mk patch-timing RESULTS=$(abspath $(RESULTS)) \
-	    PATCH_TIMING=$(abspath build/checks/patch_timing.csv) VIEWS_CPUS=$(VIEW_CPUS) && test $$status -eq 0
+	    PATCH_TIMING=$(abspath build/checks/patch_timing.csv) VIEWS_CPUS=$(VIEW_CPUS) || status=1; \
+	  $(MAKE) --no-print-directory scan-test || status=1; \
+	  test $$status -eq 0
 
 # Write sign-off's feed points, which the flow places under the bump pads of the package
 power-sources: signoff/komatiite_mrg.power.toml

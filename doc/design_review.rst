@@ -547,5 +547,8 @@ the review's own copy, which is not in the repository. The committed model retur
 there, which a two-state run does not flag. The four-state run of row 32 is not in the repository
 either.
 
-No pattern generation or capture simulation exists for the block, so a capture cycle through the
-load-enabled gates of the merge nodes, the list output and the front ends is untested.
+Until release 1.4 no pattern generation or capture simulation existed for the block, so a capture
+cycle through the load-enabled gates of the merge nodes, the list output and the front ends was
+untested. Release 1.4 models each gate in capture as row 36 states, and the capture simulation runs
+every scan pattern on the final netlist with the kit's cell models through the gates (run record
+Scan test).

@@ -478,20 +478,53 @@ chains. The table gives the inversions along each chain of the release 1.2 layou
    14, ``clk``, 800, 830, true
    15, register domain, 758, 758, true
 
-For scan, hold ``test_mode`` high throughout. The register domain then runs from ``clk`` through
-its clock mux, ``reg_clk`` is held low, and ``rst_n`` and ``reg_rst_n`` reach the flops without
-their synchronizers. Hold them high unless a pattern drives them. ``scan_en`` high shifts and
-also enables all clock gates. ``scan_en`` low captures. Shift at up to 100 MHz on ``clk``. The
-longest chain takes 801 cycles, that is 8.01 us for each pattern at 100 MHz. Hold ``trst_n`` low
-during scan, so that the BIST request that the core captures from the TAP is a known 0.
+Scan test
+~~~~~~~~~
+
+The scan test of the final netlist is in ``views/scan``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``chains.csv``
+     - each chain's ``scan_in``, ``scan_out``, clock and edge, then its flops in shift order from
+       ``scan_in`` with the inversion ahead of each
+   * - ``komatiite_mrg.stil.gz``
+     - the patterns in STIL (IEEE 1450-1999): signals, scan structures, timing, the load, unload
+       and capture procedures and each pattern's load, capture and unload
+   * - ``coverage.rst``
+     - stuck-at faults by class and by unit, and the coverage figures
+
+Apply the patterns by the procedure of the interface document (Scan test). Hold ``test_mode``
+high and ``trst_n``, ``tck``, ``tms``, ``tdi`` and ``reg_clk`` low throughout. The register
+domain then runs from ``clk`` through its clock mux, and ``rst_n`` and ``reg_rst_n`` reach the
+flops without their synchronizers. They are high in shift, and a pattern may drive them in
+capture. ``scan_en`` high shifts and also enables all clock gates, and ``scan_en`` low captures.
+Shift at up to 100 MHz on ``clk``. A load takes 801 cycles, and with its capture a pattern takes
+802, that is 8.02 us at 100 MHz. In a capture cycle each clock gate follows its functional
+enable, so a flop whose gate stays shut keeps its shifted value.
+
+The set holds 2,393 patterns: the chain test, 1,477 random capture patterns and 915 that the
+solver generated. At 100 MHz they take 1,919,186 cycles, 19.19 ms. Of the 330,570 collapsed
+stuck-at faults (502,914 before collapsing), 282,617 are detected, which gives a test coverage of
+94.10% and a fault coverage of 85.49%. This misses the 95% floor of the specification (Scan test).
+The macros are black boxes, so the logic that only reaches them or only hears from them is
+blocked (13,916 faults, the readers' read-data capture and the macros' write ports), and the
+held TAP blocks 908 more. With every other fault detected the coverage would be 95.05%.
+``views/scan/coverage.rst`` gives the classes by unit, and the run record Scan test gives the
+test points proposed for the next base layers. The capture simulation, ``scripts/capture_sim``,
+runs every pattern serially through the chains on the final netlist with the kit's cell models,
+and ``make signoff`` fails on any mismatch and below the coverage floor.
 
 Capture is timed at 100 MHz, because the shift-mode constraints leave ``scan_en`` free, and shift
 setup has +748 ps at SS. Capture at the functional rate is not timed, because functional mode
-holds ``test_mode`` low. The load-enabled clock gates follow their functional enables in a
-capture cycle, so a flop whose gate stays shut keeps its shifted value. ``scripts/scan_shift``
-checks the length and inversions of each chain in the final netlist and shifts a pattern through
-all of them in simulation. Every chain passes on the release 1.2 layout's netlist, and the 55
-spare flops are on none of them.
+holds ``test_mode`` low. The patterns leave out transition faults and capture at the functional
+rate, the macros, which memory BIST tests (see Memory BIST), and the TAP, which stays in reset
+and is tested through its own instructions. ``scripts/scan_shift`` checks the length and
+inversions of each chain in the final netlist and shifts a pattern through all of them in
+simulation, and the 55 spare flops are on none of them.
 
 Spare cells
 -----------
