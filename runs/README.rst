@@ -68,3 +68,7 @@ run. Each record below gives the cause, the fix and the figures before and after
      - release 1.3: the incomplete bit and the revision made in metal only on the base layers of
        release 1.2, the patch and its routing, the masks, the spares in use, the figures before
        and after, and DRC of all 252 windows of the patched layout
+   * - ``25-scan-test.rst``
+     - release 1.4: the stuck-at scan test of release 1.3's final netlist, its faults by class and
+       unit, three attempts at the coverage floor and what limits them, the capture simulation of
+       every pattern, the cross-check of the verdicts and the self-tests
