@@ -1,6 +1,41 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``9b2f8fe``. It adds the scan test of release 1.3's final netlist and
+keeps that release's layout, RTL and base netlist: a clean checkout builds the DEF and the final
+netlist of release 1.3 byte for byte. The release run ``so-release-6``, which is ``make signoff
+THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of that commit, ended SIGNOFF PASS with 31
+checks and the record of ``so-full-11`` held (17 of 17). The project's checks and the patch timing
+passed, the scan views it built were equal to ``views/scan``, and the capture simulation of all
+2,393 patterns found no mismatch. ``make signoff`` then failed at the scan test's coverage floor,
+94.10% against 95% (see Known limits). Run record Scan test gives the runs and the figures.
+
+Changes since release 1.3
+   The specification and the interface document give the scan test's protocol, the sources that
+   are unknown in capture, the fault model and the classes. ``scripts/atpg`` generates stuck-at
+   patterns for the final netlist, random ones first and then from a solver, and classes every
+   fault. The capture simulation runs every pattern serially through the 16 chains on the final
+   netlist with the kit's cell models and found no mismatch. Of 120 faults planted in copies of
+   the netlist, each detected one failed and no untestable or blocked one did. ``make signoff``
+   runs the scan test after the sign-off run, and ``make ci`` runs its self-tests.
+
+Hand-off
+   ``views/scan`` holds the chain definition, the 2,393 patterns in STIL (compressed) and the
+   coverage report by class and unit. At 100 MHz the patterns take 19.19 ms. The integration
+   guide, section Scan test, gives the protocol and what the patterns leave out: transition
+   faults, capture at the functional rate, the macros and the TAP. The other views are those of
+   release 1.3.
+
+Known limits
+   The test coverage is 94.10%, below the 95% floor, and the fault coverage 85.49%. The macros are
+   black boxes, which blocks 13,916 faults in the readers' capture of read data and in the write
+   ports, and the TAP is held in reset. A macro test bypass and a scan mode of the TAP are proposed
+   for the next base layers. ``make signoff`` ends with the coverage floor failing. The limits of
+   release 1.3 remain.
+
 Release 1.3
 -----------
 

@@ -63,3 +63,9 @@ so-full-11,2026-12-25,7efebe1,sign-off,40.4,0,12.2,,0,9406,release 1.3 (metal pa
 rebuild-1.2,2026-12-25,cab14be,layout,,,,,,,clean checkout of release 1.2 built by make layout THREADS=2; 6_final.def equal byte for byte to so-full-10's
 so-release-5,2026-12-25,92698f0,sign-off release,40.4,0,12.2,,0,9406,release 1.3; make signoff THREADS=4 --release in the clean checkout of so-full-11 brought to 92698f0; SIGNOFF PASS 31 checks; frozen 17 of 17; goals 5 of 5; record 17 of 17; rebuilt 7 of 7; project checks and patch timing pass
 drc-1.3-seeds,2026-12-25,7efebe1,sign-off DRC,,,,,0,,release 1.3 patched layout; the 32 seeds of release 1.2 run to the end on the development layout (its GDS equal to so-full-11's on all 44 layers) and all pass; with so-full-11: 252 of 252 windows
+atpg-dev-1,2026-12-25,,scan test,,,,,,,first complete pattern generation on the release 1.3 final netlist (4 random rounds then the solver); test coverage 92.36%; 1962 patterns; 2954 aborted
+atpg-dev-2,2026-12-25,46a92e5,scan test,,,,,,,make -f scripts/atpg/atpg.mk atpg on the release 1.3 final netlist; test coverage 94.10% fault coverage 85.49% of 330570 collapsed faults; 2393 patterns; 19.19 ms at 100 MHz; wrote views/scan
+capture-dev-1,2026-12-25,46a92e5,scan test,,,,,,,capture simulation of all 2393 patterns of atpg-dev-2 on the final netlist; 1919991 cycles; 0 mismatches
+plant-dev-1,2026-12-25,46a92e5,scan test,,,,,,,seed 14; 100 detected and 20 untestable or blocked faults planted in copies of the final netlist; 120 of 120 agree
+so-release-6,2026-12-25,9b2f8fe,sign-off release,40.4,0,12.2,,0,9406,release 1.4; make signoff THREADS=4 --release in a clean checkout; SIGNOFF PASS 31 checks; record 17 of 17; DEF and final netlist equal to release 1.3's byte for byte; project checks and patch timing pass; scan views equal to views/scan; capture simulation 2393 patterns 0 mismatches; coverage floor fails (94.10% against 95%)
+rebuild-1.3,2026-12-25,92698f0,layout,,,,,,,clean checkout of release 1.3 built by make layout THREADS=2; 6_final.def and 6_final.v equal byte for byte to so-full-11's
