@@ -512,7 +512,7 @@ stuck-at faults (502,914 before collapsing), 282,617 are detected, which gives a
 94.10% and a fault coverage of 85.49%. This misses the 95% floor of the specification (Scan test).
 The macros are black boxes, so the logic that only reaches them or only hears from them is
 blocked (13,916 faults, the readers' read-data capture and the macros' write ports), and the
-held TAP blocks 908 more. With every other fault detected the coverage would be 95.05%.
+held TAP blocks 908 more. With every other fault detected the coverage would be 95.04%.
 ``views/scan/coverage.rst`` gives the classes by unit, and the run record Scan test gives the
 test points proposed for the next base layers. The capture simulation, ``scripts/capture_sim``,
 runs every pattern serially through the chains on the final netlist with the kit's cell models,
