@@ -36,7 +36,7 @@ clock latency at SS rises from 245 to 283 ps.
      - 95
      - 69.0 ps, leaf buffer input behind a node clock gate
    * - ``route-gate-3``
-     - 16 (laypnr's timer)
+     - 16 (the layout tool's timer)
      - 70 ps, the ICGx5 macro gates' outputs
    * - ``route-gate-4``
      - 0
