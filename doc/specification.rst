@@ -453,3 +453,157 @@ of release 1.2 are taken as made, so it is built from that release's spare cells
 metal and via layers from M1 to M4 and V1 to V3 (section Spare cells). The RTL change is one term
 of the list output's header and one constant of the registers. Its timing, area and power are
 those of the patch, which the run record of release 1.3 gives.
+
+Release 2.0
+-----------
+
+Release 1.4 tests the release 1.3 netlist at 94.10% collapsed test coverage, against a floor of
+95% (run record Scan test). Two structures hold it there. The staging macros are black boxes,
+so the readers' capture of the read data and every cell that drives only a macro input are in
+the macros' shadow (13,916 faults). The TAP is held in reset with ``tck`` stopped (908 faults).
+No pattern set reaches more than 95.04% with them. Release 2.0 is a new base-layer revision that
+opens both to the test and raises the floor to 98%, with 99% aimed at. The function at the ports
+in functional mode does not change, so this is the fourth change after the freeze, with the
+coverage report as its reason.
+
+Macro test bypass
+~~~~~~~~~~~~~~~~~
+
+Each ``mrg_sram_128x64`` wrapper takes ``test_mode`` and selects its read data from a bypass word
+while ``test_mode`` is 1. The bypass word is the write port's data, with the port's 16 control
+bits folded into its low 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the bypass word
+     - Value
+   * - 6 to 0
+     - ``wr_data[6:0]`` XOR ``wr_addr``
+   * - 7
+     - ``wr_data[7]`` XOR ``wr_en``
+   * - 14 to 8
+     - ``wr_data[14:8]`` XOR ``rd_addr``
+   * - 15
+     - ``wr_data[15]`` XOR ``rd_en``
+   * - 63 to 16
+     - ``wr_data[63:16]``
+
+The wrapper's ports are those after the BIST collar's selection, so the BIST's write data,
+addresses and enables are folded in the same way when ``bist_mode`` is 1. The selection is one
+AND-OR cell for each read data bit (``rd_data = test_mode ? bypass : macro``), so the macro's
+output meets ``test_mode`` low and the bypass word meets it high. ASAP7 has no mux cell, and
+synthesis maps the selection to AO22 cells with ``test_mode`` and its inverse.
+
+The bypass is combinational. A register bypass, loaded with the write data and observed through
+an XOR tree into one scan flop for each macro, was the alternative. It would keep a read's one
+cycle of latency in test, but it needs 64 more scan flops and a clock gate for each macro, and
+its register and the read data selection still cost the same AND-OR in the read path. The
+combinational bypass adds no state, so no flop has to hold still in functional mode, and every
+write port bit reaches a compared scan flop through the readers and the BIST collar in one
+capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Combinational bypass (chosen)
+     - Register bypass
+   * - Cells, eight macros
+     - 512 AO22, 128 XOR2 and the ``test_mode`` buffers, about 680
+     - 512 scan flops, 512 AO22, about 600 XOR2, 8 clock gates and 8 observation flops, about
+       1,650
+   * - Area
+     - about 90 um2, 1.0% of the standard-cell area
+     - about 330 um2, 3.5%
+   * - Read data path in ``func``
+     - one AO22x1, about 15 ps at SS
+     - the same
+   * - Power in ``func``
+     - the XOR cells follow the write data and controls, about 0.05 mW estimated
+     - gated flops, about the same
+
+In functional mode ``test_mode`` is 0 and the read data are the macro's, one cell later. The
+bypass cells switch with the write port in every mode, since they have no state to gate. The
+function, the BIST and the ports are those of release 1.4 while ``test_mode`` is 0.
+
+With ``test_mode`` at 1 the readers and the BIST collars never see the macro. The memory BIST is
+a functional-mode test and must run with ``test_mode`` at 0. A BIST run with ``test_mode`` at 1
+compares the bypass word and reports the macros as failing. In shift and capture the macro is still written and read
+when its enables are 1, and its content is lost, as in release 1.4.
+
+The constraints follow the modes. The functional mode holds ``test_mode`` at 0, so the bypass
+arcs are not timed and the read data path carries the AND-OR. The shift mode holds it at 1, so
+the paths from the write port's flops through the bypass into the readers and the collars are
+timed at 100 MHz, and the macro's read data are not timed.
+
+TAP test
+~~~~~~~~
+
+The TAP is tested through its own pins and stays off the chains. Its 15 flops with an
+asynchronous reset (the controller, the instruction shift register, the instruction, the BIST
+request and the ``tdo`` flops, seven of them on the falling edge) have no scan twin in ASAP7, and
+a clock mux in front of them would put a cell and a second clock on the functional ``tck`` path.
+The scan mode that the run record Scan test proposes was therefore not taken. Instead the pattern
+set ends with TAP patterns. A TAP pattern loads the chains, which sets the BIST status flops that
+the TAP samples, then pulses ``trst_n`` and runs ``tck`` at 50 MHz with ``tms`` and ``tdi`` from the
+tester, and compares ``tdo`` and ``tdo_en`` in every ``tck`` cycle. ``clk`` is stopped meanwhile, so
+the core holds its load. The program visits every controller state with both values of ``tms``,
+scans each of the 16 instruction codes, reads ``IDCODE``, writes and reads back the BIST request,
+reads the BIST status and resets the TAP once through ``trst_n`` and once through ``tms``. Two TAP
+patterns load complementary status words. The last ends with ``trst_n`` low, so the BIST request
+is low when the core runs again.
+
+The TAP's faults are graded by a sequential fault simulation of this program, from the TAP's
+unknown power-up state. ``tck`` stays asynchronous and its functional constraints do not change.
+Faults that only reach the core through the BIST request remain blocked, since the request's
+synchronizer in the core samples a level that the TAP patterns do not capture.
+
+Chain plan
+~~~~~~~~~~
+
+The bypass adds no flop, so the 16 chains keep their domains and lengths: 15 ``clk`` chains of
+800 or 801 flops and the register chain of 758. The second stitch, along the clock tree, also
+orders each chain so that the flops in a flop's fan-in on the same chain come before it, nearer
+``scan_in``. With its scan enable stuck at 0 such a flop takes known values in shift, so the chain
+test detects the fault. In release 1.4, 568 possibly detected faults of the merge nodes held
+their value through flops further down their own chain. Flops on a loop within one chain cannot
+all be ordered, and the stitch counts the pairs left out of order.
+
+Coverage and cost
+~~~~~~~~~~~~~~~~~
+
+The table estimates release 2.0's classes from the release 1.4 run (``atpg-dev-2``), with the
+bypass and the TAP patterns, before the new synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4
+     - Release 2.0, estimated
+   * - blocked, shadow
+     - 13,916
+     - under 100, the macros' clock pins and the gates that drive only them
+   * - blocked, held
+     - 967, 908 in the TAP
+     - under 150, the BIST request's branch into the core and inputs held by the protocol
+   * - possibly detected
+     - 2,744
+     - about 700, with the readers' read data known and the chains ordered
+   * - detected
+     - 282,617 (94.10% test coverage)
+     - about 300,000 of some 304,000 testable faults, about 98.9%
+
+The collapsed fault list also changes with the new synthesis, which maps an AO22 function to an
+AO22 cell rather than to an AO32 cell with two inputs joined (run record Synthesis of joined
+inputs). That removes redundant faults, which do not count in test coverage, and adds none that
+do. The bypass adds about 680 cells and 90 um2 of standard-cell area, about 0.4% of the frozen
+core's utilization. The test time stays near 19 ms at 100 MHz, and the TAP patterns add about
+40 us.
+
+Revision
+~~~~~~~~
+
+``ID`` reads 0x4D524703 (revision 3) and the TAP's ``IDCODE`` 0x24D52001 (version 2), so that
+software and the board test can tell the new base layers from releases 1.x.
