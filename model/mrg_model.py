@@ -13,7 +13,7 @@ IDLE_INVALIDATE = 1024
 COUNTER_MAX = 0xFFFF
 
 ID_ADDRESS = 0x000
-ID_VALUE = 0x4D524702
+ID_VALUE = 0x4D524703
 
 # Region words are placed by the cycle at which the pins present them. The RTL adds the
 # same few cycles of pipeline to every decision, so a decision that falls within GUARD

@@ -348,10 +348,10 @@ class IncompleteTest(unittest.TestCase):
             self.assertEqual(header >> 17, 0)
 
     def test_id_register(self):
-        print("ID reads 0x4D524702, ahead of the counters")
+        print("ID reads 0x4D524703, ahead of the counters")
         block, _ = run(event(10, 1, {}))
         values = block.register_values()
-        self.assertEqual(values[0], (0x000, 0x4D524702))
+        self.assertEqual(values[0], (0x000, 0x4D524703))
         self.assertEqual([a for a, _ in values[1:]], [a for _, _, a in mrg_model.COUNTER_ADDRESSES])
 
 

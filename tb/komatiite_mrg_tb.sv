@@ -35,8 +35,8 @@ module komatiite_mrg_tb;
   localparam logic [11:0] ADDR_BIST_LOST      = 12'h0D4;
   localparam logic [11:0] ADDR_EVENTS_OUT     = 12'h0D8;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4D524702;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14D52001;
+  localparam logic [31:0] ID_VALUE     = 32'h4D524703;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24D52001;
 
   // TAP instructions and states
   localparam logic [3:0] IR_IDCODE      = 4'b0001;

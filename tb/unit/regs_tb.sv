@@ -145,7 +145,7 @@ module regs_tb;
       return model_stage[address];
     end
     if (address == 12'h000) begin
-      return 32'h4D52_4702;
+      return 32'h4D52_4703;
     end
     if (address == 12'h010) begin
       return {16'd0, bist_fail, 5'd0, bist_pass, bist_done, bist_running};

@@ -141,7 +141,7 @@ module tap_tb;
     $display("tap: IDCODE after reset");
     steps(32'b0, 1);
     shift(1'b0, 32'hFFFF_FFFF, 32, value);
-    check(value == 32'h14D5_2001, $sformatf("IDCODE read 0x%08h", value));
+    check(value == 32'h24D5_2001, $sformatf("IDCODE read 0x%08h", value));
 
     $display("tap: BYPASS for 0b1111 and unused codes");
     for (int code = 0; code < 16; code++) begin
@@ -156,7 +156,7 @@ module tap_tb;
     $display("tap: IDCODE by instruction");
     load_instruction(4'b0001);
     shift(1'b0, 32'h0, 32, value);
-    check(value == 32'h14D5_2001, $sformatf("IDCODE read 0x%08h", value));
+    check(value == 32'h24D5_2001, $sformatf("IDCODE read 0x%08h", value));
 
     $display("tap: BIST_CTRL");
     load_instruction(4'b1000);
@@ -196,7 +196,7 @@ module tap_tb;
       value[index] = bit_out;
     end
     steps(32'b01, 2);
-    check(value == 32'h14D5_2001, $sformatf("IDCODE across a pause read 0x%08h", value));
+    check(value == 32'h24D5_2001, $sformatf("IDCODE across a pause read 0x%08h", value));
 
     $display("tap: Test-Logic-Reset by TMS clears the request");
     load_instruction(4'b1000);
@@ -207,7 +207,7 @@ module tap_tb;
     #1 check(bist_request == 1'b0, "request not cleared in Test-Logic-Reset");
     steps(32'b0, 1);
     shift(1'b0, 32'h0, 32, value);
-    check(value == 32'h14D5_2001, "IDCODE not selected by Test-Logic-Reset");
+    check(value == 32'h24D5_2001, "IDCODE not selected by Test-Logic-Reset");
 
     $display("tap: trst_n in Shift-DR with tck stopped");
     load_instruction(4'b1000);
@@ -226,7 +226,7 @@ module tap_tb;
     tms = 1'b0;
     steps(32'b0, 2);
     shift(1'b0, 32'h0, 32, value);
-    check(value == 32'h14D5_2001, "IDCODE not selected after trst_n");
+    check(value == 32'h24D5_2001, "IDCODE not selected after trst_n");
 
     if (errors == 0) begin
       $display("BENCH PASS");
