@@ -74,7 +74,7 @@
       "+test=registers",
       "+test=bist",
       "+test=bist_fault +fault_macro=5 +fault_stuck=77:5:0 +fault_coupling=20:100:41:fall:1",
-      "+test=tap",
+      "+test=test_mode",
       "+test=resets",
       "+test=reset_together"
     ]

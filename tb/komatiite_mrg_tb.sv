@@ -184,6 +184,9 @@ module komatiite_mrg_tb;
 
   // Generate both core-side clocks in one process so that reg_clk rises in
   // the same scheduling step as clk and the two domains stay synchronous.
+  // clk stays low, and reg_clk keeps its level, while clk_run is 0.
+  bit clk_run = 1;
+
   initial begin : core_clocks
     real half;
     clk = 0;
@@ -193,8 +196,10 @@ module komatiite_mrg_tb;
     drive_skew = period_ns / 4.0;
     forever begin
       #(half);
-      clk = 1;
-      reg_clk = !reg_clk;
+      if (clk_run) begin
+        clk = 1;
+        reg_clk = !reg_clk;
+      end
       #(half);
       clk = 0;
     end
@@ -889,6 +894,69 @@ module komatiite_mrg_tb;
     mon_beats++;
   endfunction
 
+  // Test mode: every region sends one word over and over, so the write port
+  // of its staging buffer carries that word, and the bypass word read back
+  // differs from it in bits 15 to 0 only. Once the region's trailer has
+  // committed, the port idles at the address of the last survivor, so bits
+  // 7 to 0 then differ by {0, slot, last index}. At most the two pairs that a
+  // reader prefetches before the commit are read while the port writes.
+  bit          bypass_check = 0;
+  logic [63:0] bypass_words[int];
+  int          bypass_last_index[int];
+  int          bypass_candidates = 0;
+  int          bypass_settled = 0;
+
+  function automatic string check_bypass_frame(int n);
+    string problem;
+    int key;
+    logic [15:0] fold;
+    int groups[int];
+    int settled[4][int];
+    int total[4];
+    int best;
+    for (int i = 0; i < exp_list.size(); i++)
+      exp_list[i][15:0] = 0;
+    for (int i = 0; i < got_list.size(); i++)
+      got_list[i][15:0] = 0;
+    problem = compare_lists(n);
+    if (problem != "")
+      return {problem, " (bits 15 to 0 left out in test mode)"};
+
+    // Count the candidates of each region whose low byte fits each slot
+    for (int i = 0; i < n; i++) begin
+      key = int'(mon_got[i][63:48]);
+      if (!bypass_words.exists(key))
+        return $sformatf("candidate %0d, word %h, has a pT that no region sent", i, mon_got[i]);
+      fold = mon_got[i][15:0] ^ bypass_words[key][15:0];
+      if (!groups.exists(key)) begin
+        groups[key] = 0;
+        for (int slot = 0; slot < 4; slot++)
+          settled[slot][key] = 0;
+      end
+      groups[key]++;
+      for (int slot = 0; slot < 4; slot++)
+        if (fold[7:0] == {1'b0, 2'(slot), 5'(bypass_last_index[key])})
+          settled[slot][key]++;
+    end
+    bypass_candidates += n;
+
+    // One slot must fit every region but for its prefetched candidates
+    best = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      total[slot] = 0;
+      foreach (groups[k])
+        total[slot] += settled[slot][k];
+      if (total[slot] > total[best])
+        best = slot;
+    end
+    foreach (groups[k])
+      if (settled[best][k] < groups[k] - 4)
+        return $sformatf("only %0d of the %0d candidates of pT %h show the write port idle at index %0d in bits 7 to 0",
+                         settled[best][k], groups[k], 16'(k), bypass_last_index[k]);
+    bypass_settled += total[best];
+    return "";
+  endfunction
+
   // Check a frame against one of the event's settings; return "" on a match
   function automatic string check_frame(int e, int k, logic [127:0] trailer);
     int n;
@@ -922,6 +990,8 @@ module komatiite_mrg_tb;
     sort_exp_list();
     got_list = mon_got;
     keys_only = 0;
+    if (bypass_check)
+      return check_bypass_frame(n);
     problem = compare_lists(n);
     return problem;
   endfunction
@@ -1053,12 +1123,13 @@ module komatiite_mrg_tb;
 
   function automatic void check_core_outputs();
     // Judge nothing until the reset has acted, and ignore the two beats that
-    // may still leave after rst_n falls.
+    // may still leave after rst_n falls. In test mode the reset bypasses its
+    // synchronizer, so only the first beat may leave.
     if (!rst_n) begin
       mon_open = 0;
       mon_header_prev_trailer = -1;
       prev_trailer_cycle = -1;
-      if (core_low_edges >= 3) begin
+      if (core_low_edges >= (test_mode ? 2 : 3)) begin
         out_check = 1;
         if (list_tvalid !== 1'b0)
           fail("list_tvalid is not low during rst_n");
@@ -1067,7 +1138,7 @@ module komatiite_mrg_tb;
     end
     if (!out_check)
       return;
-    if (scan_out !== 16'h0000)
+    if (!test_mode && scan_out !== 16'h0000)
       fail($sformatf("scan_out is %h in functional mode", scan_out));
     if (list_tvalid === 1'bx || list_tvalid === 1'bz)
       fail("list_tvalid is unknown");
@@ -2194,6 +2265,7 @@ module komatiite_mrg_tb;
     $readmemh("tests/cases/model_counters.hex", model_counters);
     model_on = 0;
     file_mode = 1;
+    got_list.delete();
     for (int i = 0; i < VECTOR_LINES && model_expected[i] != '1; i++)
       file_expected.push_back({model_expected[i][131:130], model_expected[i][127:0]});
     if (file_expected.size() == 0) begin
@@ -3348,7 +3420,10 @@ module komatiite_mrg_tb;
       fail($sformatf("instruction %b: %h shifted out for %h, expected a one-bit bypass", code, value[11:0], pattern[11:0]));
   endtask
 
-  task automatic tap_checks();
+  // In test mode the register domain runs from clk, which the bench's
+  // register port does not follow, so the BIST status is read through the
+  // TAP instead
+  task automatic tap_checks(input bit registers);
     logic [3:0] captured;
     logic [63:0] value;
     logic [63:0] part;
@@ -3403,7 +3478,14 @@ module komatiite_mrg_tb;
     tap_dr(1, 64'h0, value);
     if (value[0] !== 1'b0)
       fail("BIST_CTRL captures 1 after data scans with no shift");
-    expect_read(ADDR_STATUS, 0, "STATUS after data scans with no shift");
+    if (registers) begin
+      expect_read(ADDR_STATUS, 0, "STATUS after data scans with no shift");
+    end else begin
+      tap_ir(IR_BIST_STATUS, captured);
+      tap_dr(11, 64'h0, value);
+      if (value[10:0] !== 0)
+        fail($sformatf("BIST_STATUS %b after data scans with no shift", value[10:0]));
+    end
 
     $display("bench: trst_n with tck stopped");
     tap_ir(IR_BYPASS, captured);
@@ -3435,9 +3517,243 @@ module komatiite_mrg_tb;
       number += 4;
       t += 150;
     end
-    tap_checks();
+    tap_checks(1);
     drain(3000);
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode at the ports, with scan_en low
+  // ---------------------------------------------------------------------------
+
+  // Change test_mode while clk and reg_clk are both low, so that the register
+  // clock mux makes no edge
+  task automatic set_test_mode(input bit level);
+    @(negedge clk);
+    while (reg_clk)
+      @(negedge clk);
+    #(drive_skew);
+    test_mode = level;
+    $display("bench: test_mode %0d at cycle %0d", level, cycle);
+  endtask
+
+  task automatic stop_core_clock();
+    @(negedge clk);
+    clk_run = 0;
+    $display("bench: clk stopped at cycle %0d", cycle);
+  endtask
+
+  task automatic start_core_clock();
+    clk_run = 1;
+    wait_cycles(1);
+    $display("bench: clk runs again");
+  endtask
+
+  // One event in which every word of region r, header and trailer included,
+  // carries the same candidate in bits 63 to 16, and every data word is that
+  // candidate. Returns the last trailer's cycle.
+  function automatic int send_bypass_event(int start, bit [7:0] number, int max_count);
+    int at;
+    int last;
+    int n;
+    logic [63:0] word;
+    last = start;
+    gen_start();
+    bypass_words.delete();
+    bypass_last_index.delete();
+    for (int r = 0; r < 8; r++) begin
+      n = urange(0, max_count);
+      word = {fresh_pt(), 10'(rnd()), 10'(rnd()), 4'(rnd()), 8'h00, 16'(rnd())};
+      bypass_words[int'(word[63:48])] = word;
+      bypass_last_index[int'(word[63:48])] = (n > 32 ? 32 : n) - 1;
+      at = start + urange(0, 6);
+      put_word(r, at, 1, 0, {word[63:16], 8'h00, number});
+      for (int i = 0; i < n; i++) begin
+        at += chance(20) ? urange(2, 4) : 1;
+        put_word(r, at, 0, 0, word);
+      end
+      at += urange(4, 8);
+      put_word(r, at, 0, 1, {word[63:16], 16'(n)});
+      if (at > last)
+        last = at;
+    end
+    events_sent++;
+    return last;
+  endfunction
+
+  // Events one at a time, so that no frame is written while another is read
+  task automatic bypass_events(input int count, inout bit [7:0] number);
+    for (int k = 0; k < count; k++) begin
+      void'(send_bypass_event(cycle + 10, number, k % 2 == 0 ? 40 : 16));
+      number += 4;
+      drain(1500);
+    end
+  endtask
+
+  // Poll BIST_STATUS through the TAP until done takes the given value
+  task automatic wait_tap_done(input bit value, input int limit, input string what);
+    logic [10:0] status;
+    int start;
+    start = cycle;
+    tap_bist_status(status);
+    while (status[0] !== value) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: BIST_STATUS %b after %0d cycles", what, status, cycle - start));
+        return;
+      end
+      tap_bist_status(status);
+    end
+  endtask
+
+  task automatic test_test_mode();
+    bit [7:0] number;
+    logic [10:0] tap_status;
+    logic [3:0] captured;
+    logic [63:0] value;
+    int frames_before;
+    int t;
+
+    // The TAP in functional mode, as in the tap run
+    test_tap();
+
+    $display("bench: settings for test mode, then test_mode rises during rst_n");
+    number = 8'h70;
+    write_setting(ADDR_DEPTH, 100);
+    set_window(2, -100, 100, 0, 1023);
+    commit_settings();
+    idle_junk = 0;
+    @(posedge clk);
+    #(drive_skew);
+    rst_n = 0;
+    set_test_mode(1);
+    wait_cycles(8);
+    rst_n = 1;
+    wait_cycles(10);
+    bypass_check = 1;
+
+    $display("bench: list frames with test_mode high carry bypass words");
+    frames_before = frames_checked;
+    bypass_events(6, number);
+
+    $display("bench: IDCODE and BIST_STATUS with test_mode high beside traffic");
+    fork
+      bypass_events(4, number);
+      begin
+        tap_reset_by_tms();
+        tap_idle(1);
+        tap_expect_idcode("with test_mode high");
+        tap_bist_status(tap_status);
+        if (tap_status !== 0)
+          fail($sformatf("BIST_STATUS %b with test_mode high before any run", tap_status));
+      end
+    join
+
+    // rst_n reaches the flops without its synchronizer in test mode
+    $display("bench: rst_n with test_mode high while a frame leaves");
+    void'(send_bypass_event(cycle + 10, number, 40));
+    number += 4;
+    t = cycle;
+    while (!mon_open && cycle - t < 400)
+      wait_cycles(1);
+    if (!mon_open)
+      fail("no frame left before the reset in test mode");
+    wait_cycles(urange(1, 12));
+    @(posedge clk);
+    #(drive_skew);
+    rst_n = 0;
+    clear_schedules();
+    wait_cycles(8);
+    rst_n = 1;
+    wait_cycles(10);
+    bypass_events(3, number);
+
+    $display("bench: TAP checks with test_mode high and clk stopped");
+    stop_core_clock();
+    pulse_tap_reset(20.0);
+    tap_checks(0);
+    bist_request(1);
+    tap_ir(IR_BIST_CTRL, captured);
+    tap_dr(1, 64'h1, value);
+    if (value[0] !== 1'b1)
+      fail("BIST_CTRL does not capture the request with clk stopped");
+    pulse_tap_reset(20.0);
+    tap_idle(1);
+    tap_ir(IR_BIST_CTRL, captured);
+    tap_dr(1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      fail("BIST_CTRL captures 1 after trst_n with clk stopped");
+    start_core_clock();
+    wait_cycles(40);
+    tap_bist_status(tap_status);
+    if (tap_status !== 0)
+      fail($sformatf("BIST_STATUS %b after a request that rose and fell with clk stopped", tap_status));
+
+    $display("bench: BIST with test_mode high compares the bypass word and fails every macro");
+    bist_request(1);
+    wait_cycles(1);
+    model_bist_start();
+    t = cycle;
+    wait_tap_done(1, 3000, "BIST done in test mode");
+    $display("bench: BIST done in test mode within %0d cycles of the request", cycle - t);
+    tap_bist_status(tap_status);
+    if (tap_status !== {8'hFF, 3'b001})
+      fail($sformatf("BIST_STATUS %b in test mode, expected done and a fail on every macro", tap_status));
+    wait_cycles(1);
+    model_bist_end();
+
+    // The status holds while clk is stopped, and a TAP reset drops the request
+    $display("bench: BIST status through the TAP with clk stopped");
+    stop_core_clock();
+    tap_bist_status(tap_status);
+    if (tap_status !== {8'hFF, 3'b001})
+      fail($sformatf("BIST_STATUS %b with clk stopped, expected done and a fail on every macro", tap_status));
+    tap_ir(IR_IDCODE, captured);
+    tap_expect_idcode("with clk stopped in test mode");
+    pulse_tap_reset(20.0);
+    tap_idle(1);
+    start_core_clock();
+    wait_tap_done(0, 300, "BIST done clears after trst_n in test mode");
+    tap_bist_status(tap_status);
+    if (tap_status !== 0)
+      fail($sformatf("BIST_STATUS %b after the request fell in test mode", tap_status));
+    bypass_events(2, number);
+
+    if (frames_checked - frames_before < 14)
+      fail($sformatf("only %0d frames checked in test mode", frames_checked - frames_before));
+    if (bypass_settled == 0)
+      fail("no candidate in test mode differs from its staged word as the bypass word does");
+    $display("bench: %0d frames and %0d candidates in test mode, %0d of them read with the write port idle",
+             frames_checked - frames_before, bypass_candidates, bypass_settled);
+
+    $display("bench: test_mode falls during both resets");
+    @(posedge clk);
+    #(drive_skew);
+    rst_n = 0;
+    reg_rst_n = 0;
+    model_reg_reset();
+    wait_cycles(4);
+    set_test_mode(0);
+    bypass_check = 0;
+    idle_junk = 1;
+    wait_cycles(20);
+    rst_n = 1;
+    reg_rst_n = 1;
+    wait_cycles(8);
+
+    $display("bench: BIST passes every macro with test_mode low");
+    start_bist();
+    wait_status(1, 1, 3000, "BIST done after test mode");
+    check_bist_passed("after test mode");
+    wait_cycles(1);
+    model_bist_end();
+    bist_request(0);
+    wait_status(1, 0, 300, "BIST done clears after test mode");
+    expect_read(ADDR_ID, ID_VALUE, "ID after test mode");
+
+    $display("bench: the reference model's vectors after test mode");
+    pulse_core_reset(8);
+    wait_cycles(8);
+    test_model();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3839,6 +4155,14 @@ module komatiite_mrg_tb;
     end
   end
 
+  initial begin : run_test_mode
+    wait (test_go);
+    if (test_name == "test_mode") begin
+      test_test_mode();
+      finish_run();
+    end
+  end
+
   initial begin : run_resets
     wait (test_go);
     if (test_name == "resets") begin
@@ -3859,7 +4183,7 @@ module komatiite_mrg_tb;
   initial begin : run_unknown
     wait (test_go);
     if (!(test_name inside {"workload", "model", "frames", "truncate", "errors", "timeout", "registers", "bist",
-                            "bist_fault", "tap", "resets", "reset_together"})) begin
+                            "bist_fault", "tap", "test_mode", "resets", "reset_together"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -40,8 +40,14 @@ macro=tb/models/fakeregfile_128x64.sv
 mkdir -p $out/wrappers $out/staging $out/regs $out/mbist $out/tap
 build wrappers wrappers_tb $cells rtl/mrg_clock_gate.sv rtl/mrg_clock_mux.sv rtl/mrg_sync.sv \
   rtl/mrg_reset_sync.sv tb/unit/wrappers_tb.sv && run wrappers wrappers_tb PASS wrappers
-build staging staging_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sram_128x64.sv rtl/mrg_staging.sv \
-  tb/unit/staging_tb.sv && run staging staging_tb PASS staging
+if build staging staging_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sram_128x64.sv rtl/mrg_staging.sv \
+    tb/unit/staging_tb.sv; then
+  run staging staging_tb PASS staging
+
+  # A wrong bit in the expected bypass word, a control bit and a data bit
+  run staging staging_tb FAIL staging_flip_15 +bypass_flip=15
+  run staging staging_tb FAIL staging_flip_40 +bypass_flip=40
+fi
 build regs regs_tb $cells rtl/mrg_clock_gate.sv rtl/mrg_regs.sv tb/unit/regs_tb.sv \
   && run regs regs_tb PASS regs
 build tap tap_tb rtl/mrg_sync.sv rtl/mrg_tap.sv tb/unit/tap_tb.sv \
