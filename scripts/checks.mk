@@ -21,9 +21,9 @@ PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
 .PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest \
-  spares_selftest masks masks_selftest
+  spares_selftest masks masks_selftest lef_pins lef_pins_selftest
 
-checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares masks
+checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares masks lef_pins
 
 scan_shift:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
@@ -70,6 +70,20 @@ masks_selftest:
 	$(PINNED) $(PYTHON_EXE) $(SCRIPTS)/mask_list.py --selftest --base $(MASK_SELFTEST_GDS) \
 	  --work $(CHECK_WORK)/masks/selftest
 
+# The abstract that the chip's top reads keeps release 1.4's outline and
+# pins exactly, so that the top needs no change
+LEF_REFERENCE ?= $(PROJECT_ROOT)/views/release_1.4/komatiite_mrg.lef
+BUILT_LEF ?= $(PROJECT_ROOT)/build/views/lef/komatiite_mrg.lef
+lef_pins: $(BUILT_LEF)
+	$(CHECK_PYTHON) $(SCRIPTS)/lef_pins.py --reference $(LEF_REFERENCE) --lef $(BUILT_LEF)
+	$(CHECK_PYTHON) $(SCRIPTS)/lef_pins.py --reference $(LEF_REFERENCE) --lef $(PROJECT_ROOT)/views/komatiite_mrg.lef
+
+$(BUILT_LEF): $(FINAL_DEF)
+	$(MAKE) --no-print-directory -f $(SCRIPTS)/views.mk lef RESULTS=$(CHECK_RESULTS)
+
+lef_pins_selftest:
+	$(CHECK_PYTHON) $(SCRIPTS)/lef_pins.py --reference $(LEF_REFERENCE) --selftest --work $(CHECK_WORK)/lef_pins
+
 # The estimate is made on the placed design, where the grid is judged first
 ir_estimate:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/ir_estimate --def $(PLACED_RESULTS)/3_place.def \
@@ -78,7 +92,7 @@ ir_estimate:
 
 # Each self-test runs its check on a faulty input and passes when the check
 # fails there
-checks_selftest: spares_selftest masks_selftest
+checks_selftest: spares_selftest masks_selftest lef_pins_selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE) --selftest
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --selftest
