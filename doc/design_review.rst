@@ -537,6 +537,254 @@ patch.
        setup at SS and +56.4 ps hold at FF) and sign-off's slack check on the patched layout
        (48 of 48 items), passing
 
+Release 2.0 test logic
+----------------------
+
+Release 2.0 puts a test bypass behind each staging macro's wrapper, tests the TAP through its own
+pins with TAP patterns, orders the scan chains against their own feedback and raises the coverage
+floor to 98% (specification, section Release 2.0). The plan was reviewed by an engineer who had
+not written it, before any RTL change. The cases were worked through the plan, the RTL, the
+constraints and the scan protocol, with figures read again from release 1.4's layout and its
+pattern generator results (``atpg-dev-2``): static timing of the final layout with its extracted
+parasitics, the kit's Liberty tables at SS, and a trace of the final netlist against the chain
+list and the fault list. None of those is a sign-off figure. Row 47 changed the chain plan, and
+rows 48 to 57 changed the plan's figures and documents. The last column names the check that
+shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 47
+     - major
+     - The chain plan orders each chain so that every flop in a flop's fan-in on the same chain
+       comes before it. On release 1.4's chains 5,561 of the 12,766 chain flops have a later flop
+       of their own chain in their fan-in. That is 150,626 pairs, and only 10,872 of them lie on
+       one leaf clock net. A further 5,805 flops are in their own fan-in, so the rule cannot hold
+       for them. To follow the rule, the stitch must take links off their leaf. The run record
+       Hold buffers and area measured the cost: a link to a sibling leaf needed a hold buffer in
+       39% of cases, a link to a cousin in 76%, and 1.3 buffers each. Release 1.4 has 3,349 hold
+       buffers against the limit of 4,216, which leaves 867 for the whole of 2.0. The target of
+       the rule is smaller. The 568 possibly detected faults of the merge nodes are 482 scan
+       enables stuck at 0, and the other 86 are clock gate and inverter pins. All 482 flops
+       (``held_hi``, ``held_lo``, FIFO words, ``tail``, skid and output pairs) have a synchronous
+       reset, and so do 117 of the other 1,501 flops whose stuck scan enable is only possibly
+       detected.
+     - Taken. The general rule is dropped and the stitch stays along the tree. In the chain test,
+       ``rst_n`` and ``reg_rst_n`` are held low for one shift cycle just after the load is in. With
+       ``test_mode`` high both pins reach the flops directly. The good machine shifts as before,
+       because every scan flop takes ``SI`` and every gate is open with ``scan_en``. A flop whose
+       scan enable is stuck at 0 loads its reset value and stays known from then on. Order only
+       the flops without a reset that the generator still reports, such as the front ends'
+       ``wr_data`` behind ``in_data`` (133 in 1.4), and only within a leaf.
+     - the generator's chain test with the reset cycle (merge node possibly detected near 0),
+       planted stuck scan enables on ``held_hi`` and a FIFO word failing in the capture
+       simulation, and the hold buffer count of the layout against 4,216
+   * - 48
+     - minor
+     - The plan gives the read data selection as one AO22x1 of about 15 ps at SS. The cell drives
+       the read data nets that the macro drives now: 6 to 8 loads and 5.9 to 20.8 fF (mean 12.4
+       fF) on release 1.4's layout. The macro's delay of 239.8 ps does not depend on its load, so
+       no delay is saved on that side. From the kit's tables at SS (12 ps input slew, 5% derate)
+       the AO22x1 takes 57 to 137 ps, and an AO22x2 takes 44 to 82 ps. The worst read data path
+       is the collar compare of macro 6 (``rdata_out[3]`` to ``u_staging_6__fail_q``, +148.0 ps).
+       With the AO22x1 the worst would be about +58 ps (``rdata_out[2]``, now +148.6 ps), and
+       with the AO22x2 about +91 ps. With the AO22x1, 15 read data bits would have less than
+       +100 ps. The readers' own capture keeps more than +410 ps.
+     - Taken. The specification states the delay as 57 to 137 ps, and synthesis sizes the cell against the real load
+       (AO22x2 where the net is long). Keep the selection beside the macro's pins. Read the
+       collar's ``fail_q`` slack at SS on the first layout, because the 64-bit compare is now the
+       tightest read path.
+     - sign-off slack in ``func`` at SS, paths from ``rdata_out`` to the collars
+   * - 49
+     - minor
+     - The estimate of the classes leaves out the faults of the selection cells. In each bit's
+       AO22 the macro side (``A1``/``A2`` stuck at 0, ``A1`` stuck at 1, ``A2`` stuck at 1) and the
+       branch of the held ``test_mode`` (stuck at its held value) cannot be detected while
+       ``test_mode`` is 1 and ``rdata_out`` is unknown. That is 4 collapsed faults a bit, about
+       2,000 for 512 bits. The generator already classes the same pins of the ``scan_out`` gates
+       and the register clock mux as blocked, held. The table expects under 100 shadow and under
+       150 held faults. On the 1.4 netlist the shadow that a bypass at the wrapper ports leaves is
+       42 faults: 26 on the 16 hold buffers of private chains to 13 macro inputs and 16 in the
+       macro clock gates and buffers. The table's total of 300,000 detected of 304,000 is
+       98.7%, not 98.9%.
+     - Taken. The estimate counts the selection faults as blocked, held, about 2,050 with the 42 of the shadow. About
+       3,000 faults then stay undetected of some 305,000, which is about 99.0%. The 98% floor
+       holds, and the 99% aim rests on the possibly detected faults of row 47.
+     - the coverage report of the first release 2.0 pattern set
+   * - 50
+     - minor
+     - Utilization is not given right. The bypass adds about 90 um2, which is 0.42 points of the
+       21,317 um2 core. The synthesis fix for joined inputs adds about as much, which the plan
+       does not count. Release 1.4's synthesized netlist has 6,082 AO32 cells with two inputs on
+       one net, of 9,664. An AO22x1 is 0.13122 um2 against 0.11664 um2 for an AO32x1, so mapping
+       them to AO22 adds 88.7 um2, another 0.42 points. From 51.37% this gives 52.2% of the 53%
+       allowed, before the new spare groups. The 55 groups of release 1.2 take 137.1 um2
+       (0.64 points).
+     - Taken. The specification states both additions and sizes the new spare set to the 0.8 points that are left. Also
+       state whether the spares count at the floorplan, as the README's 51.37% says they do.
+     - the utilization check at the floorplan in CI
+   * - 51
+     - minor
+     - A BIST run with ``test_mode`` high reports every macro as failing. Take March element 1:
+       macro 0 is read at cycle t, and the collar compares at t+1, a write cycle, where bits 63 to
+       16 of the bypass word are ``bist_wr_value`` = 1 against an expected 0. ``STATUS`` then reads
+       fail 0xFF and pass 0, and the TAP's ``BIST_STATUS`` reads the same. A part with eight
+       failed macros reads exactly alike. In releases 1.x the collars compared the macro's data
+       in either mode. A chip test program that holds ``test_mode`` high for all of manufacturing
+       test and runs the BIST through the TAP would reject every good part.
+     - Taken. The design is kept. The interface document (Memory BIST) says that a run needs
+       ``test_mode`` low and what a run with it high reports. The integration guide must repeat
+       this in its test section. Gating the selection with ``~bist_mode`` would return the BIST
+       side of the staging multiplexers (about 650 pins) to the shadow.
+     - the bench section of row 52, which runs the BIST with ``test_mode`` high and expects fail
+       0xFF and done
+   * - 52
+     - minor
+     - The bench never raises ``test_mode`` (design review, Known misses), and all 12 of its runs
+       are taken. The new arm of ``rd_data = test_mode ? bypass : macro`` and the XOR fold are
+       reached by no run. A mutant drawn there survives, because ``test_mode`` is a real input and
+       not a clock gate's test pin. Release 1.4 caught 29 of 30 and 19 of 20 mutants and reached
+       98.03% of the branches. A further bench does not count at a release. The proofs hold
+       ``test_mode`` at 0 by the ``[[inserted]]`` table, so nothing compares the netlist's bypass
+       with the RTL's.
+     - Taken. A section is added to an existing run (``test=bist``). With ``rst_n`` low, raise ``test_mode``.
+       Send one event whose survivors and addresses are known, and check every candidate against
+       the bypass word that the bench computes. Then run the BIST and expect fail 0xFF. Finally
+       lower ``test_mode`` and reset. On the final netlist ``scan_out`` follows the chains while
+       ``test_mode`` is high, so the bench's ``scan_out`` check must skip that section.
+     - sign-off's coverage (both arms), mutants and gatesim of ``test=bist``
+   * - 53
+     - minor
+     - The TAP program resets the TAP through ``trst_n`` once. A reset or set pin of a TAP flop
+       stuck inactive shows only if the flop holds the opposite of its reset value at the pulse.
+       The controller's four state flops are set to 0xF through ``SETN``, so every state bit must
+       be 0 then, which is Exit2-DR (0x0). ``tdo`` and ``tdo_en`` can only be 1 after Shift-IR or
+       Shift-DR. ``ir_shift`` and ``instruction`` must hold 1110 against their reset value 0001,
+       and the BIST request must be 1. One pulse cannot meet all of this.
+     - Taken. The program pulses ``trst_n`` twice. The first pulse falls in Shift-DR of a ``BYPASS`` code 1110 with
+       the request high and ``tdo`` at 1. The second falls in Exit2-DR. After each pulse, clock
+       ``tms`` so that a TAP that was not reset leaves a different ``tdo_en`` sequence.
+     - the TAP fault grading, with every ``SETN`` and ``RSTN`` pin of the 15 TAP flops stuck
+       inactive detected
+   * - 54
+     - minor
+     - The TAP faults are to be graded by a sequential fault simulation that does not exist yet.
+       The plan gives no check of its verdicts. The capture simulation runs ``clk`` only, and the
+       STIL reader and writer know no ``tck`` waveform and no compare in each ``tck`` cycle.
+     - Taken. The capture simulation runs the TAP patterns on the final netlist. It drives ``tms``,
+       ``tdi`` and ``trst_n`` 1 to 5 ns after the falling edge of ``tck`` and compares ``tdo``
+       and ``tdo_en`` at the next rising edge, as the TAP constraints state. The planted faults
+       draw TAP faults too. The grader gets a self-test with a doctored verdict, seen to fail.
+     - capture simulation and planted faults on the release 2.0 patterns, both PASS, and the
+       grader's self-test in ``make ci``
+   * - 55
+     - minor
+     - ``test_mode`` now also selects the read data, and no document says when it may change.
+       Lowered while ``clk`` runs, it changes the read data under a reader's load and the
+       register clock mux under its flops. After the last unload, the reset synchronizers hold 1
+       and the core keeps the last load, so leaving test mode does not reset the core. The
+       ``mrg_mbist`` edge detector can then hold ``request_sync`` 1 and ``request_prev`` 0 from
+       that load.
+     - Taken. The interface document (Ports and Clocks, resets and modes) and the integration
+       guide say that ``test_mode`` changes only while ``rst_n`` and ``reg_rst_n`` are low with their
+       clocks running, and that both are held low for their minimum lengths after it falls.
+     - the bench section of row 52, which ends with this sequence
+   * - 56
+     - minor
+     - Other documents still describe release 1.4. The interface document's Scan test holds
+       ``trst_n``, ``tck``, ``tms`` and ``tdi`` at 0 for the whole test, which the TAP patterns
+       break. Its Registers give ``ID`` 0x4D524702, and it says that the revision counts metal
+       revisions and that ``IDCODE`` stays 0x14D52001. Its ``test_mode`` row says only "static".
+       The specification's unknown sources still list the macros' read data, and its Scan test
+       holds the TAP in reset. The units document has no row for the new ``test_mode`` port of
+       ``mrg_staging`` and ``mrg_sram_128x64``. The Release 2.0 section says that nothing at the
+       ports changes in functional mode, but ``ID`` and ``IDCODE`` do. It also cites a run record
+       Synthesis of joined inputs that does not exist. The bench (``ID_VALUE``,
+       ``IDCODE_VALUE``) and the register and TAP unit benches carry the 1.x values.
+     - Taken, in the commit that changes the RTL. The revision rule becomes "the revision
+       counts every revision of the block's layers".
+     - ``test=registers``, ``test=tap``, ``tb/unit/regs_tb.sv``, ``tb/unit/tap_tb.sv``
+   * - 57
+     - minor
+     - The plan of record covers only the test half of release 2.0. It does not give the six
+       proposals of the run record Leakage and hold buffer trace and which of them are taken. It
+       does not give the new spare groups: count, threshold (proposal 6 makes them RVT, the
+       section Spare cells says every spare is LVT) or their place in the flow (proposal 1 adds
+       them after the tree and hold repair). It also does not say what becomes of release 1.3's
+       used spares and patch list, or give the sign-off configuration's new ``[frozen]`` table
+       (outline, ports, pins and pin order only). The 53% utilization, the 4,216 hold buffers
+       and the 30.4 mW cannot be checked against a plan that does not state them.
+     - Taken. The section has a subsection Layout, with each proposal's expected effect on leakage, hold
+       buffers and levels of the tree. Give the spare plan and the frozen items.
+     - review of the subsection once written, then the layout's figures
+   * - 58
+     - no change
+     - The bypass could close a loop from the read port's controls into the read data.
+     - None needed. ``rd_data`` reaches only the reader's ``buffer_next`` (into the candidate
+       buffer flops) and the collar's compare (into ``fail_q``). ``rd_en`` and ``rd_addr`` come
+       from the reader's flops and the registered outputs of the front end and sequencer. The
+       BIST side comes from ``mrg_mbist`` flops.
+     - sign-off's structure check (loops) on the release 2.0 netlist
+   * - 59
+     - no change
+     - In capture the macro's ``rdata_out`` is unknown, and during shift and capture the macro
+       is written and read at whatever the chains hold.
+     - None needed. ``rdata_out`` meets ``~test_mode`` = 0 in each AO22, which gives 0 in
+       three-valued evaluation and in the kit's cell models. The collar and the readers see only
+       the bypass word, and nothing else reads the macro.
+     - the capture simulation, 0 mismatches
+   * - 60
+     - no change
+     - The bypass adds short paths that are timed only in ``shift``. The flow's layout stages time
+       ``func``, where ``test_mode`` = 0 disables them.
+     - None needed. The flow's ECO repairs hold in ``shift`` as well. On release 1.4's tree at
+       FF, region 7's ``wr_data`` is launched at 141.7 ps and reader 7's buffer captures at
+       170.4 ps, sharing only ``clkbuf_0_clk``. With 37 ps to ``QN``, the AO22 and the reader's
+       AO32, that leaves about +25 ps. The existing paths into the reader buffers have +33.6 to
+       +37.4 ps.
+     - sign-off slack in ``shift`` at FF
+   * - 61
+     - no change
+     - Combinational or register bypass.
+     - The combinational bypass stands. It costs 90 um2 against about 330 um2, inside the 0.8
+       points of row 50, and adds no state. Both need the same selection cell, so both leave the
+       blocked faults of row 49. A later transition test at the functional rate would need the
+       bypass paths timed at 941 ps, which neither mode does. No such test is planned.
+     - the utilization check, the coverage report
+   * - 62
+     - no change
+     - TAP tested through its pins, or a scan mode of the TAP behind a clock mux.
+     - The pins stand. ASAP7 has no scan flop with an asynchronous reset, 7 of the 15 TAP flops
+       use the falling edge, and a mux would put a cell and a second clock on ``tck``. Testing
+       through the pins also exercises the functional ``tck`` path. Only the request's branch
+       into the core stays blocked (2 faults).
+     - rows 53 and 54
+   * - 63
+     - no change
+     - The TAP patterns raise the BIST request, and ``trst_n`` is released while the core holds
+       a load.
+     - None needed. ``clk`` is stopped during a TAP pattern, so the core never samples the
+       request. The last pattern ends with ``trst_n`` low. The core's synchronizer and edge
+       detector reset to 1, so a request left high starts nothing after ``rst_n``. In the capture
+       patterns ``trst_n`` is held at 0, so the request is 0 at every capture. The release of
+       ``trst_n`` 1 to 5 ns after a falling edge is timed (recovery +4.89 ns at SS).
+     - ``test=bist``, ``test=tap``, sign-off slack (recovery and removal)
+
+The review also found sound the fold of the bypass word (every port bit reaches a distinct bit,
+and in BIST mode the two addresses, which are one net, fold into different bits), the power at
+the workload (about 0.1 mW added against 2.5 mW of margin), hold into the macros, the read port
+enable's margin, the crossings (none new), the ``ID`` and ``IDCODE`` fields, the scan shift and
+reset checks and the test time (801 cycles a load, about 40 us for the TAP patterns). It did not
+synthesize, place or simulate the bypass. The delays of row 48 are table lookups on release 1.4's
+loads, and races between flops behind gates of different depth on the new paths were not looked
+for.
+
 Known misses
 ------------
 

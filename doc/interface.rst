@@ -102,7 +102,7 @@ Ports
      - in
      - 1
      - static
-     - held high for all of scan
+     - high for all of scan and for the TAP patterns; low for functional use and the memory BIST
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
@@ -312,7 +312,7 @@ staging set reads back as written, after clamping.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D524702
+     - 0x4D524703
      - block identifier 0x4D5247 in bits 31 to 8, revision in bits 7 to 0
    * - 0x004
      - ``COMMIT``
@@ -395,9 +395,11 @@ The counters (0x080 to 0x0D8) are in the core domain. They saturate at their lar
 except ``EVENTS_OUT``, and are cleared only by ``rst_n``. While the core is in reset they read 0.
 The reset values of ``ETA[r]`` and ``PHI[r]`` pass every candidate.
 
-The revision in ``ID`` counts the metal revisions of the block, so that software can tell the
-parts apart. It is 1 in releases 1.0 to 1.2 and 2 from release 1.3, which changes only metal and
-via layers. The TAP's ``IDCODE`` stays 0x14D52001.
+The revision in ``ID`` counts every revision of the block's layers, so that software can tell the
+parts apart. It is 1 in releases 1.0 to 1.2, 2 in releases 1.3 and 1.4, which change only metal
+and via layers, and 3 from release 2.0, which has new base layers. The TAP's ``IDCODE`` carries
+the base-layer version in bits 31 to 28: 0x14D52001 in releases 1.0 to 1.4 and 0x24D52001 from
+release 2.0.
 
 Test access port
 ----------------
@@ -416,7 +418,7 @@ Test-Logic-Reset, whether it is reached through ``trst_n`` or through ``tms``.
      - Data register
    * - ``IDCODE``
      - 0b0001 (after reset)
-     - 32 bits, 0x14D52001
+     - 32 bits, 0x24D52001
    * - ``BIST_CTRL``
      - 0b1000
      - 1 bit: the BIST request level, captured as its current value and updated at Update-DR
@@ -437,6 +439,10 @@ both of its ports. At the end, done is set with a pass or fail flag for each mac
 returns to functional operation. Done, pass and fail stay until the request falls. A request that
 falls during a run cancels it, and so does ``rst_n``.
 
+A run must be made with ``test_mode`` low. With ``test_mode`` high every staging buffer reads the
+test bypass in place of its macro, so a run ends done with fail 0xFF and pass 0, however good the
+macros are.
+
 A run is a mode change. When it starts the block stops launching, closes an open list frame with a
 trailer whose aborted bit is set and whose count is the number of candidates already sent, clears
 the slots and the merge tree, and adds the events it discards to ``BIST_LOST``. While it runs,
@@ -455,6 +461,10 @@ Every flop of the core and register domains resets synchronously. Each of ``rst_
 ``reg_rst_n`` passes through two flops of its own domain, so both assertion and release take
 effect two rising edges after the pin changes. With ``test_mode`` high the resets are taken from
 their pins directly. The TAP resets asynchronously from ``trst_n``.
+
+``test_mode`` may change only while ``rst_n`` and ``reg_rst_n`` are low and ``clk`` runs. It
+selects the register clock and the staging buffers' read data, and leaving test mode does not
+reset the core, so hold both resets low for their minimum lengths after ``test_mode`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -462,9 +462,10 @@ Release 1.4 tests the release 1.3 netlist at 94.10% collapsed test coverage, aga
 so the readers' capture of the read data and every cell that drives only a macro input are in
 the macros' shadow (13,916 faults). The TAP is held in reset with ``tck`` stopped (908 faults).
 No pattern set reaches more than 95.04% with them. Release 2.0 is a new base-layer revision that
-opens both to the test and raises the floor to 98%, with 99% aimed at. The function at the ports
-in functional mode does not change, so this is the fourth change after the freeze, with the
-coverage report as its reason.
+opens both to the test and raises the floor to 98%, with 99% aimed at. Apart from ``ID`` and
+``IDCODE``, which carry the new revision, the function at the ports in functional mode does not
+change. This is the fourth change after the freeze, with the coverage report as its reason. The
+design review, section Release 2.0 test logic, gives the cases worked through this plan.
 
 Macro test bypass
 ~~~~~~~~~~~~~~~~~
@@ -498,10 +499,9 @@ synthesis maps the selection to AO22 cells with ``test_mode`` and its inverse.
 The bypass is combinational. A register bypass, loaded with the write data and observed through
 an XOR tree into one scan flop for each macro, was the alternative. It would keep a read's one
 cycle of latency in test, but it needs 64 more scan flops and a clock gate for each macro, and
-its register and the read data selection still cost the same AND-OR in the read path. The
-combinational bypass adds no state, so no flop has to hold still in functional mode, and every
-write port bit reaches a compared scan flop through the readers and the BIST collar in one
-capture.
+its read data selection costs the same AND-OR in the read path. The combinational bypass adds no
+state, so no flop has to hold still in functional mode, and every write port bit reaches a
+compared scan flop through the readers and the BIST collar in one capture.
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +514,21 @@ capture.
      - 512 scan flops, 512 AO22, about 600 XOR2, 8 clock gates and 8 observation flops, about
        1,650
    * - Area
-     - about 90 um2, 1.0% of the standard-cell area
+     - about 90 um2, 1.0% of the standard-cell area and 0.42 points of the core's utilization
      - about 330 um2, 3.5%
    * - Read data path in ``func``
-     - one AO22x1, about 15 ps at SS
+     - the AND-OR now drives the read data net (6 to 8 loads, 6 to 21 fF on the release 1.4
+       layout): 57 to 137 ps at SS for an AO22x1, 44 to 82 ps for an AO22x2
      - the same
    * - Power in ``func``
-     - the XOR cells follow the write data and controls, about 0.05 mW estimated
+     - the new input pins on the write port's nets and the XOR cells, about 0.1 mW estimated
      - gated flops, about the same
+
+The macro's own delay does not depend on its load, so the selection's delay adds to the read
+path in full. On the release 1.4 layout the tightest read path is the collar compare of macro 6
+(+148.0 ps at SS), which the AO22x1 would bring to about +58 ps, while the readers' capture keeps
+more than +410 ps. Synthesis and repair size the selection against its real load, and the
+layout places it beside the macro's read data pins.
 
 In functional mode ``test_mode`` is 0 and the read data are the macro's, one cell later. The
 bypass cells switch with the write port in every mode, since they have no state to gate. The
@@ -529,52 +536,72 @@ function, the BIST and the ports are those of release 1.4 while ``test_mode`` is
 
 With ``test_mode`` at 1 the readers and the BIST collars never see the macro. The memory BIST is
 a functional-mode test and must run with ``test_mode`` at 0. A BIST run with ``test_mode`` at 1
-compares the bypass word and reports the macros as failing. In shift and capture the macro is still written and read
-when its enables are 1, and its content is lost, as in release 1.4.
+compares the bypass word, whose upper bits carry the BIST's write value, and reports every macro
+as failing (fail 0xFF). In shift and capture the macro is still written and read when its
+enables are 1, and its content is lost, as in release 1.4.
+
+``test_mode`` now selects the read data as well as the register clock, so it may change only
+while ``rst_n`` and ``reg_rst_n`` are low with ``clk`` running. Both resets are then held low for
+their minimum lengths after ``test_mode`` falls, because leaving test mode does not reset the core.
 
 The constraints follow the modes. The functional mode holds ``test_mode`` at 0, so the bypass
 arcs are not timed and the read data path carries the AND-OR. The shift mode holds it at 1, so
 the paths from the write port's flops through the bypass into the readers and the collars are
-timed at 100 MHz, and the macro's read data are not timed.
+timed at 100 MHz for setup and for hold, and the macro's read data are not timed.
 
 TAP test
 ~~~~~~~~
 
 The TAP is tested through its own pins and stays off the chains. Its 15 flops with an
-asynchronous reset (the controller, the instruction shift register, the instruction, the BIST
-request and the ``tdo`` flops, seven of them on the falling edge) have no scan twin in ASAP7, and
-a clock mux in front of them would put a cell and a second clock on the functional ``tck`` path.
-The scan mode that the run record Scan test proposes was therefore not taken. Instead the pattern
-set ends with TAP patterns. A TAP pattern loads the chains, which sets the BIST status flops that
-the TAP samples, then pulses ``trst_n`` and runs ``tck`` at 50 MHz with ``tms`` and ``tdi`` from the
-tester, and compares ``tdo`` and ``tdo_en`` in every ``tck`` cycle. ``clk`` is stopped meanwhile, so
-the core holds its load. The program visits every controller state with both values of ``tms``,
-scans each of the 16 instruction codes, reads ``IDCODE``, writes and reads back the BIST request,
-reads the BIST status and resets the TAP once through ``trst_n`` and once through ``tms``. Two TAP
-patterns load complementary status words. The last ends with ``trst_n`` low, so the BIST request
-is low when the core runs again.
+asynchronous reset or set (the controller, the instruction shift register, the instruction, the
+BIST request and the ``tdo`` flops, seven of them on the falling edge) have no scan twin in
+ASAP7, and a clock mux in front of them would put a cell and a second clock on the functional
+``tck`` path. The scan mode that the run record Scan test proposes was therefore not taken.
+Testing through the pins also exercises the functional ``tck`` path.
+
+The pattern set ends with TAP patterns. A TAP pattern loads the chains, which sets the BIST status
+flops that the TAP samples, then runs ``tck`` at 50 MHz with ``trst_n``, ``tms`` and ``tdi`` from
+the tester, and compares ``tdo`` and ``tdo_en`` in every ``tck`` cycle. The tester drives its
+inputs 1 to 5 ns after the falling edge of ``tck`` and strobes the outputs before the next rising
+edge, as the TAP's port budgets state. ``clk`` is stopped meanwhile, so the core holds its load.
+The program visits every controller state with both values of ``tms``, scans each of the 16
+instruction codes, reads ``IDCODE``, writes and reads back the BIST request, reads the BIST
+status and resets the TAP through ``tms``. It pulses ``trst_n`` twice, once in Shift-DR with
+code 1110, the BIST request high and ``tdo`` at 1, and once in Exit2-DR, so that every reset and
+set pin of the 15 flops stuck inactive leaves a visible state. Two TAP patterns load
+complementary status words. The last ends with ``trst_n`` low, so the BIST request is low when
+the core runs again.
 
 The TAP's faults are graded by a sequential fault simulation of this program, from the TAP's
-unknown power-up state. ``tck`` stays asynchronous and its functional constraints do not change.
-Faults that only reach the core through the BIST request remain blocked, since the request's
-synchronizer in the core samples a level that the TAP patterns do not capture.
+unknown power-up state, and the capture simulation runs the TAP patterns on the final netlist.
+``tck`` stays asynchronous and its functional constraints do not change. The request's branch
+into the core's synchronizer stays blocked, since no TAP pattern captures it.
 
 Chain plan
 ~~~~~~~~~~
 
 The bypass adds no flop, so the 16 chains keep their domains and lengths: 15 ``clk`` chains of
-800 or 801 flops and the register chain of 758. The second stitch, along the clock tree, also
-orders each chain so that the flops in a flop's fan-in on the same chain come before it, nearer
-``scan_in``. With its scan enable stuck at 0 such a flop takes known values in shift, so the chain
-test detects the fault. In release 1.4, 568 possibly detected faults of the merge nodes held
-their value through flops further down their own chain. Flops on a loop within one chain cannot
-all be ordered, and the stitch counts the pairs left out of order.
+800 or 801 flops and the register chain of 758. The second stitch stays along the clock tree,
+because a link that leaves its leaf costs a hold buffer in 39 to 76% of cases and release 1.4
+leaves only 867 buffers under the limit.
+
+In release 1.4, 568 possibly detected faults of the merge nodes are mostly scan enables stuck at
+0 on flops that hold their value through flops further down their own chain. Every one of these
+flops has a synchronous reset. The chain test therefore holds ``rst_n`` and ``reg_rst_n`` low for
+one shift cycle after its load is in. A good chip shifts as before, since every scan flop takes
+``SI`` and every clock gate is open while ``scan_en`` is 1. A flop whose scan enable is stuck at
+0 takes its reset value in that cycle and is known from then on, so the unload shows it.
+
+Within each leaf the stitch also orders the flops so that a flop's fan-in on the same chain
+comes before it, nearer ``scan_in``, for the flops without a reset. Across leaves the order of the
+tree walk stands. Flops on a loop within one chain cannot all be ordered, and the stitch counts
+the pairs left out of order.
 
 Coverage and cost
 ~~~~~~~~~~~~~~~~~
 
 The table estimates release 2.0's classes from the release 1.4 run (``atpg-dev-2``), with the
-bypass and the TAP patterns, before the new synthesis.
+bypass, the TAP patterns and the reset cycle, before the new synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -584,23 +611,77 @@ bypass and the TAP patterns, before the new synthesis.
      - Release 2.0, estimated
    * - blocked, shadow
      - 13,916
-     - under 100, the macros' clock pins and the gates that drive only them
+     - about 40, the macros' clock gates and the hold buffers that drive only macro inputs
    * - blocked, held
      - 967, 908 in the TAP
-     - under 150, the BIST request's branch into the core and inputs held by the protocol
+     - about 2,050, most of them the macro side of the read data selection and its held
+       ``test_mode`` input, four faults a bit
    * - possibly detected
      - 2,744
-     - about 700, with the readers' read data known and the chains ordered
+     - about 700, with the read data known and the reset cycle in the chain test
    * - detected
      - 282,617 (94.10% test coverage)
-     - about 300,000 of some 304,000 testable faults, about 98.9%
+     - about 302,000 of some 305,000 testable faults, about 99.0%
 
-The collapsed fault list also changes with the new synthesis, which maps an AO22 function to an
-AO22 cell rather than to an AO32 cell with two inputs joined (run record Synthesis of joined
-inputs). That removes redundant faults, which do not count in test coverage, and adds none that
-do. The bypass adds about 680 cells and 90 um2 of standard-cell area, about 0.4% of the frozen
-core's utilization. The test time stays near 19 ms at 100 MHz, and the TAP patterns add about
-40 us.
+The bypass adds about 680 cells and 90 um2. The TAP patterns add about 40 us to a test time
+that stays near 19 ms at 100 MHz, and the chains keep their lengths.
+
+Synthesis
+~~~~~~~~~
+
+In release 1.2's synthesis 6,082 AO32x1 cells have two inputs on one net, and AO332x1, OA332x1 and
+OA331x1 cells have about 4,600 such pairs. An AO32x1 (0.117 um2) is smaller than an AO22x1
+(0.131 um2), so a mapping that prices area alone ties two inputs of the wider cell. Each such cell
+loads its net twice, and one of the joined pins is redundant for the scan test (21,748 of the
+24,020 redundant faults of release 1.4). Release 2.0's synthesis prices the load of every input
+pin, so a function maps to a cell with its own number of inputs. The run record Synthesis of
+joined inputs gives the cause, the setting and the figures before and after. Mapping these cells
+to AO22 adds about 89 um2, another 0.42 points of utilization.
+
+Layout
+~~~~~~
+
+The layout is built again inside the frozen outline. Each pin's name, layer and position, the
+reserved M7 tracks, the bumps and the grid's plan are those of release 1.4, so the chip's top
+needs no change. ``make signoff`` compares the LEF abstract with release 1.4's pin for pin. The
+six proposals of the run record Leakage and hold-buffer trace are tried, each at the stage where
+it can be judged, and kept where they gain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proposal
+     - Judged at
+     - Expected effect
+   * - spare groups placed after the tree and its hold repair, in free sites, so that registers
+       that talk to each other share their branch
+     - the tree
+     - one level less in the tree, leakage back toward 376 uW, fewer hold buffers inside ``clk``
+   * - gated branches balanced with the ungated leaves
+     - the tree
+     - less setup lost in the sequencer and less hold in the region inputs
+   * - each macro's clock buffer on its region's write-register branch
+     - the tree
+     - fewer hold buffers on the write ports
+   * - repair after global routing only on the cells of failing paths
+     - global route
+     - fewer SLVT cells, lower leakage
+   * - the clock gates' threshold chosen before the tree
+     - the tree
+     - up to about 100 uW of leakage
+   * - spare logic cells in RVT, a spare buffer kept in LVT
+     - placement
+     - about 9 uW of leakage
+
+The budgets are those of the limits: utilization at most 53% of the frozen core, at most 4,216
+hold buffers, at most 30.4 mW at the workload, at most 28% SLVT and a clock-path slew of 60 ps
+(55 ps aimed at). Release 2.0 aims to restore the hold margin at FF to +15 ps, against +12.2 ps
+in release 1.3. The bypass and the synthesis fix take utilization from 51.37% to about 52.2%, so
+the new spare groups, each holding every kind within 20 um of every cell, are sized to the 1 to
+2% of the standard-cell area that fits in the 0.8 points left. Release 1.3's patch list and its
+used spares do not carry over: the new groups are all free, and the patch list is empty until a
+metal revision of release 2.0. The sign-off configuration's frozen table then compares the patch
+variant with this base, as it compared release 1.3 with release 1.2.
 
 Revision
 ~~~~~~~~

@@ -210,9 +210,19 @@ Staging buffer (``mrg_staging``)
    * - ``bist_fail``
      - out
      - sticky: a BIST read returned a wrong word
+   * - ``test_mode``
+     - in
+     - the read data are the test bypass word, not the macro's
 
 No address is read in the cycle in which it is written. The macro's write mask is tied to all
 ones.
+
+The wrapper ``mrg_sram_128x64`` has the ports ``clk``, ``test_en``, ``test_mode``, ``wr_en``,
+``wr_addr``, ``wr_data``, ``rd_en``, ``rd_addr`` and ``rd_data``. It gates the macro's read and write
+clocks by the enables, with ``test_en`` as the gates' test enable. While ``test_mode`` is 1,
+``rd_data`` is the bypass word of the specification (section Release 2.0): the write data with
+the write address, the write enable, the read address and the read enable folded into bits 0 to
+15 by XOR. The word follows the ports in the same cycle, with no read latency.
 
 Clock gates
 -----------

@@ -185,6 +185,7 @@ module komatiite_mrg #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_en        (scan_en),
+    .test_mode      (test_mode),
     .wr_en          (wr_en),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),

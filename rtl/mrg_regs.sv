@@ -45,7 +45,7 @@ module mrg_regs (
   input  logic [7:0]   bist_fail
 );
 
-  localparam logic [31:0] BLOCK_ID        = 32'h4D52_4702;
+  localparam logic [31:0] BLOCK_ID        = 32'h4D52_4703;
   localparam logic [9:0]  ETA_LO_RESET    = 10'h200;
   localparam logic [9:0]  ETA_HI_RESET    = 10'h1FF;
   localparam logic [9:0]  PHI_LO_RESET    = 10'h000;

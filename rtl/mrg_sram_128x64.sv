@@ -3,6 +3,7 @@
 module mrg_sram_128x64 (
   input  logic        clk,
   input  logic        test_en,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -11,8 +12,10 @@ module mrg_sram_128x64 (
   output logic [63:0] rd_data
 );
 
-  logic read_clk;
-  logic write_clk;
+  logic        read_clk;
+  logic        write_clk;
+  logic [63:0] macro_rd_data;
+  logic [63:0] bypass_data;
 
   // Each clock pin of the macro costs energy on every edge, whether or not
   // the port is enabled, so each port's clock runs only in the cycles that
@@ -42,7 +45,17 @@ module mrg_sram_128x64 (
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
     .wmask_in  ({64{1'b1}}),
-    .rdata_out (rd_data)
+    .rdata_out (macro_rd_data)
   );
+
+  // In test mode the read data come from the write port, so that scan
+  // capture sees the port's data and controls and never the macro.
+  assign bypass_data[6:0]   = wr_data[6:0] ^ wr_addr;
+  assign bypass_data[7]     = wr_data[7] ^ wr_en;
+  assign bypass_data[14:8]  = wr_data[14:8] ^ rd_addr;
+  assign bypass_data[15]    = wr_data[15] ^ rd_en;
+  assign bypass_data[63:16] = wr_data[63:16];
+
+  assign rd_data = test_mode ? bypass_data : macro_rd_data;
 
 endmodule

@@ -4,6 +4,7 @@ module mrg_staging (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -41,13 +42,14 @@ module mrg_staging (
 
   mrg_sram_128x64 u_sram (
     .clk     (clk),
-    .test_en (test_en),
-    .wr_en   (sram_wr_en),
-    .wr_addr (sram_wr_addr),
-    .wr_data (sram_wr_data),
-    .rd_en   (sram_rd_en),
-    .rd_addr (sram_rd_addr),
-    .rd_data (rd_data)
+    .test_en   (test_en),
+    .test_mode (test_mode),
+    .wr_en     (sram_wr_en),
+    .wr_addr   (sram_wr_addr),
+    .wr_data   (sram_wr_data),
+    .rd_en     (sram_rd_en),
+    .rd_addr   (sram_rd_addr),
+    .rd_data   (rd_data)
   );
 
   // Clock the collar only in BIST mode, while a compare is pending and in reset

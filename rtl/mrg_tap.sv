@@ -36,7 +36,7 @@ module mrg_tap (
   localparam logic [3:0]  IDCODE      = 4'b0001;
   localparam logic [3:0]  BIST_CTRL   = 4'b1000;
   localparam logic [3:0]  BIST_STATUS = 4'b1001;
-  localparam logic [31:0] ID_VALUE    = 32'h14D5_2001;
+  localparam logic [31:0] ID_VALUE    = 32'h24D5_2001;
 
   // Controller
   tap_state_t state;
