@@ -16,14 +16,15 @@ synth = "$results/1_2_yosys.v"
 def = "$results/$layout.def"
 gds = "$results/6_final.gds"
 
-# Release 1.3 changes the function in metal only. The base variant rebuilds
-# release 1.2's final layout, and the patch may change nothing but wires and
-# vias from M1 to M4 and V1 to V3.
+# A metal revision of release 2.0 changes the function in metal only. The
+# base variant builds release 2.0's layout, and the patch may change nothing
+# but wires and vias from M1 to M4 and V1 to V3. Release 2.0's own patch
+# list is empty.
 [frozen]
 start = "$base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.3 is a metal revision of release 1.2, whose base layers are made"
+reason = "a metal revision of release 2.0 keeps the base layers of release 2.0, which are made"
 
 # Scan is stitched in the layout, and scan_out is gated by test_mode there
 [[inserted]]
