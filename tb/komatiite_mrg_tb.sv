@@ -900,11 +900,14 @@ module komatiite_mrg_tb;
   // committed, the port idles at the address of the last survivor, so bits
   // 7 to 0 then differ by {0, slot, last index}. At most the two pairs that a
   // reader prefetches before the commit are read while the port writes.
+  // Where bit 15 shows a read in the cycle of the capture, that read is of
+  // the same slot, so bits 14 to 8 differ by {slot, an index up to the last}.
   bit          bypass_check = 0;
   logic [63:0] bypass_words[int];
   int          bypass_last_index[int];
   int          bypass_candidates = 0;
   int          bypass_settled = 0;
+  int          bypass_reading = 0;
 
   function automatic string check_bypass_frame(int n);
     string problem;
@@ -954,6 +957,18 @@ module komatiite_mrg_tb;
         return $sformatf("only %0d of the %0d candidates of pT %h show the write port idle at index %0d in bits 7 to 0",
                          settled[best][k], groups[k], 16'(k), bypass_last_index[k]);
     bypass_settled += total[best];
+
+    // Reads under way when a candidate was taken
+    for (int i = 0; i < n; i++) begin
+      key = int'(mon_got[i][63:48]);
+      fold = mon_got[i][15:0] ^ bypass_words[key][15:0];
+      if (fold[15]) begin
+        if (fold[14:13] != 2'(best) || int'(fold[12:8]) > bypass_last_index[key])
+          return $sformatf("candidate %0d, word %h, shows a read of slot %0d index %0d in bits 15 to 8, in slot %0d with %0d survivors",
+                           i, mon_got[i], fold[14:13], fold[12:8], best, bypass_last_index[key] + 1);
+        bypass_reading++;
+      end
+    end
     return "";
   endfunction
 
@@ -3526,15 +3541,26 @@ module komatiite_mrg_tb;
   // Test mode at the ports, with scan_en low
   // ---------------------------------------------------------------------------
 
-  // Change test_mode while clk and reg_clk are both low, so that the register
-  // clock mux makes no edge
-  task automatic set_test_mode(input bit level);
+  // Change test_mode during both resets, and hold them for their minimum
+  // length after it. The change falls while clk and reg_clk are both low, so
+  // that the register clock mux makes no edge.
+  task automatic change_test_mode(input bit level);
+    @(posedge reg_clk);
+    #(drive_skew);
+    model_reg_reset();
+    rst_n = 0;
+    reg_rst_n = 0;
+    wait_cycles(4);
     @(negedge clk);
     while (reg_clk)
       @(negedge clk);
     #(drive_skew);
     test_mode = level;
     $display("bench: test_mode %0d at cycle %0d", level, cycle);
+    wait_cycles(20);
+    rst_n = 1;
+    reg_rst_n = 1;
+    wait_cycles(10);
   endtask
 
   task automatic stop_core_clock();
@@ -3616,19 +3642,12 @@ module komatiite_mrg_tb;
     // The TAP in functional mode, as in the tap run
     test_tap();
 
-    $display("bench: settings for test mode, then test_mode rises during rst_n");
+    // The register port is left alone with test_mode high, because the
+    // register domain then runs from clk, so the settings are the reset values
+    $display("bench: test_mode rises during both resets");
     number = 8'h70;
-    write_setting(ADDR_DEPTH, 100);
-    set_window(2, -100, 100, 0, 1023);
-    commit_settings();
     idle_junk = 0;
-    @(posedge clk);
-    #(drive_skew);
-    rst_n = 0;
-    set_test_mode(1);
-    wait_cycles(8);
-    rst_n = 1;
-    wait_cycles(10);
+    change_test_mode(1);
     bypass_check = 1;
 
     $display("bench: list frames with test_mode high carry bypass words");
@@ -3720,25 +3739,16 @@ module komatiite_mrg_tb;
 
     if (frames_checked - frames_before < 14)
       fail($sformatf("only %0d frames checked in test mode", frames_checked - frames_before));
-    if (bypass_settled == 0)
-      fail("no candidate in test mode differs from its staged word as the bypass word does");
-    $display("bench: %0d frames and %0d candidates in test mode, %0d of them read with the write port idle",
-             frames_checked - frames_before, bypass_candidates, bypass_settled);
+    if (bypass_settled == 0 || bypass_reading == 0)
+      fail($sformatf("in test mode %0d candidates show the write port idle and %0d a read under way, expected some of each",
+                     bypass_settled, bypass_reading));
+    $display("bench: %0d frames and %0d candidates in test mode, %0d of them taken with the write port idle and %0d during a read",
+             frames_checked - frames_before, bypass_candidates, bypass_settled, bypass_reading);
 
     $display("bench: test_mode falls during both resets");
-    @(posedge clk);
-    #(drive_skew);
-    rst_n = 0;
-    reg_rst_n = 0;
-    model_reg_reset();
-    wait_cycles(4);
-    set_test_mode(0);
     bypass_check = 0;
+    change_test_mode(0);
     idle_junk = 1;
-    wait_cycles(20);
-    rst_n = 1;
-    reg_rst_n = 1;
-    wait_cycles(8);
 
     $display("bench: BIST passes every macro with test_mode low");
     start_bist();

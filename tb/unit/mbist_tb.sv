@@ -28,6 +28,7 @@ module mbist_tb;
   logic        rd_en = 1'b0;
   logic [6:0]  rd_addr = '0;
   logic [63:0] rd_data [8];
+  logic        test_mode = 1'b0;
   int          errors = 0;
 
   always #0.47 clk = ~clk;
@@ -59,6 +60,7 @@ module mbist_tb;
       .clk            (clk),
       .rst_n          (rst_n),
       .test_en        (1'b0),
+      .test_mode      (test_mode),
       .wr_en          (wr_en),
       .wr_addr        (wr_addr),
       .wr_data        (wr_data),
@@ -213,10 +215,18 @@ module mbist_tb;
 
   initial begin
     logic [63:0] word;
+    int mode_value;
     if ($value$plusargs("expect_fail=%d", faulty_macro)) begin
       $display("mbist: expecting a fault in macro %0d", faulty_macro);
     end
     expected_fail = (faulty_macro >= 0) ? 8'(1 << faulty_macro) : 8'd0;
+
+    // With test_mode high the collars compare the bypass word, so every macro fails
+    if ($value$plusargs("test_mode=%d", mode_value) && mode_value == 1) begin
+      $display("mbist: test_mode high, expecting a fail on every macro");
+      test_mode = 1'b1;
+      expected_fail = 8'hFF;
+    end
     build_march();
 
     $display("mbist: request high through reset starts nothing");
@@ -245,7 +255,7 @@ module mbist_tb;
     @(negedge clk);
     rd_en = 1'b0;
     for (int macro = 0; macro < 8; macro++) begin
-      if (macro != faulty_macro) begin
+      if (macro != faulty_macro && !test_mode) begin
         check(rd_data[macro] == 64'hFEDC_BA98_7654_3210, $sformatf("functional read of macro %0d after the run", macro));
       end
     end

@@ -83,6 +83,36 @@ if build mbist mbist_tb $cells $macro $bist_rtl tb/unit/mbist_tb.sv; then
 
   # A fault where the bench expects none must fail the bench
   run mbist mbist_tb FAIL unexpected_fault +fault_macro=0 +fault_stuck=127:0:1
+
+  # With test_mode high the collars see the bypass word and fail every macro
+  run mbist mbist_tb PASS test_mode +test_mode=1
+fi
+
+# Copies of the wrapper and the staging buffer with the bypass broken: the
+# write enable's fold taken from the read enable, and test_mode tied low
+mkdir -p $out/bypass_enable $out/bypass_unused $out/mbist_unused
+sed 's/assign bypass_data\[7\]     = wr_data\[7\] ^ wr_en;/assign bypass_data[7]     = wr_data[7] ^ rd_en;/' \
+  rtl/mrg_sram_128x64.sv > $out/bypass_enable/mrg_sram_128x64.sv
+sed "s/\.test_mode (test_mode),/.test_mode (1'b0),/" rtl/mrg_staging.sv > $out/bypass_unused/mrg_staging.sv
+if cmp -s rtl/mrg_sram_128x64.sv $out/bypass_enable/mrg_sram_128x64.sv; then
+  echo "  rtl/mrg_sram_128x64.sv no longer holds the line that bypass_enable changes"
+  failures=$((failures + 1))
+elif build bypass_enable staging_tb $cells $macro rtl/mrg_clock_gate.sv $out/bypass_enable/mrg_sram_128x64.sv \
+    rtl/mrg_staging.sv tb/unit/staging_tb.sv; then
+  run bypass_enable staging_tb FAIL bypass_enable
+fi
+if cmp -s rtl/mrg_staging.sv $out/bypass_unused/mrg_staging.sv; then
+  echo "  rtl/mrg_staging.sv no longer holds the line that bypass_unused changes"
+  failures=$((failures + 1))
+else
+  if build bypass_unused staging_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sram_128x64.sv \
+      $out/bypass_unused/mrg_staging.sv tb/unit/staging_tb.sv; then
+    run bypass_unused staging_tb FAIL bypass_unused
+  fi
+  if build mbist_unused mbist_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sync.sv rtl/mrg_sram_128x64.sv \
+      $out/bypass_unused/mrg_staging.sv rtl/mrg_mbist.sv tb/unit/mbist_tb.sv; then
+    run mbist_unused mbist_tb FAIL test_mode +test_mode=1
+  fi
 fi
 
 if [ "$failures" -eq 0 ]; then
