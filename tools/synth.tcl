@@ -38,7 +38,12 @@ set_clock_gating -cells [setting SYNTH_CLOCK_GATE_CELLS] -min_bits 4 -max_bits 1
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
-set_layout_estimate
+
+# Price pin load at 1, not the default 0.25. At the default the mapper ties
+# two inputs of a wider cell to one net wherever that cell is the smaller
+# (AO32x1 against AO22x1 in ASAP7), which loads the net twice and leaves one
+# of the two inputs untestable.
+set_layout_estimate -figures {pin_price 1}
 
 # Constraints, which take port budgets from sign-off's helper
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
