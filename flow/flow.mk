@@ -39,11 +39,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RTL_FILE_LIST=$(RTL_FILE_LIST) NODE_FIFO_DEPTH=$(NODE_FIFO_DEPTH) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" $(TOOL_SETTINGS)
 
-# The base layers are those of release 1.2, whose netlist is committed, so the
-# base variant lays that netlist out again and every other variant
-# synthesizes the RTL
+# The base layers are those of release 2.0, whose netlist is committed, so the
+# base variant lays that netlist out and every other variant synthesizes the
+# RTL. A later metal revision keeps this netlist while its RTL changes.
 BASE_NETLIST ?= $(PROJECT_ROOT)/flow/base/komatiite_mrg.v
-BASE_RELEASE ?= release 1.2 (commit cab14be)
+BASE_RELEASE ?= release 2.0
 NETLIST_FROM ?= $(if $(filter base,$(FLOW_VARIANT)),$(BASE_NETLIST))
 
 .DEFAULT_GOAL := place
@@ -90,8 +90,8 @@ check: place
 	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_floorplan.py --results $(RESULTS) \
 	  --config $(FLOW_CONFIG)
 
-# The base netlist is release 1.2's, so the patch variant's netlist is the one
-# proved against the RTL: the base's placed design with the patch's pins moved
+# The patch variant's netlist is the one proved against the RTL: the base's
+# placed design with the patch's pins moved
 ifeq ($(FLOW_VARIANT),patch)
 equivalence: $(RESULTS)/1_2_yosys.v $(EQUIVALENCE_PASSED)
 else
