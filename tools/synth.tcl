@@ -39,11 +39,13 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Price pin load at 1, not the default 0.25. At the default the mapper ties
+# Price pin load at 0.75, not the default 0.25. At the default the mapper ties
 # two inputs of a wider cell to one net wherever that cell is the smaller
 # (AO32x1 against AO22x1 in ASAP7), which loads the net twice and leaves one
-# of the two inputs untestable.
-set_layout_estimate -figures {pin_price 1}
+# of the two inputs untestable. On the release 2.0 RTL a price of 0.75 leaves
+# about as many such joins as 1 and 30 um2 less area, which the frozen core
+# needs.
+set_layout_estimate -figures {pin_price 0.75}
 
 # Constraints, which take port budgets from sign-off's helper
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
