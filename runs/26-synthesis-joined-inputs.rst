@@ -266,6 +266,38 @@ change to the netlist, but it reaches only the AO32x1 joins, because AO332x1 and
 right-sized cell that is not larger still, and it would add a step outside synthesis that its
 stages do not describe. A price of 1 removes the most joins for the least area of those tried.
 
+The release 2.0 RTL
+-------------------
+
+The release 2.0 RTL adds the macros' test bypass. Synthesized at prices of 1 and 0.75 (runs
+``rtl20`` and ``p075``), it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Cells
+     - Area
+     - Wasted joins
+     - Estimated slack
+   * - pin load at 1
+     - 54,528
+     - 10,024.6 um2
+     - 1,482
+     - -44 ps
+   * - pin load at 0.75
+     - 53,702
+     - 9,995.1 um2
+     - 1,525
+     - +4 ps
+
+Between prices of 0.75 and 1 the differences follow the RTL rather than the price: on the release
+1.4 RTL 0.75 was the larger, and on the release 2.0 RTL it is the smaller. At a price of 1 the
+floorplan check read 53.13% of the frozen core (139.6 um2 of spares included), against at most
+53%. At 0.75 it reads 52.98% with 144.6 um2 of spares, so ``tools/synth.tcl`` prices pin load at
+0.75, and the base netlist of release 2.0 is that synthesis (53,702 cells with the 8 macros, at
+``NODE_FIFO_DEPTH`` 1). The joins removed are nearly the same.
+
 Equivalence
 -----------
 
@@ -297,7 +329,5 @@ No sign-off run was made on either layout, and neither was taken past the ECO, s
 final slack, drop, DRC by window or GDS. Each setting was built once, and run-to-run spread was
 not measured. The scan generator was not run on a new final netlist. Redundant faults are outside
 the test coverage of the specification (Scan test), so the fix raises fault coverage and leaves
-test coverage to the test points of release 2.0. The price was chosen on the RTL of release 1.4;
-the release 2.0 RTL should be counted again once synthesized. The base netlist was not
-regenerated, and ``cone-diff`` was not run on the new synthesis. Hold in both modes fell by
+test coverage to the test points of release 2.0. ``cone-diff`` was not run on the new synthesis. Hold in both modes fell by
 about 6 ps at the ECO and stays above the ECO's 10 ps margin; sign-off's hold was not run.

@@ -72,3 +72,6 @@ run. Each record below gives the cause, the fix and the figures before and after
      - release 1.4: the stuck-at scan test of release 1.3's final netlist, its faults by class and
        unit, three attempts at the coverage floor and what limits them, the capture simulation of
        every pattern, the cross-check of the verdicts and the self-tests
+   * - ``26-synthesis-joined-inputs.rst``
+     - release 2.0: the cells with two inputs on one net, their cause in the mapper's area choice,
+       the pin-load price that removes most of them, and the figures before and after

@@ -69,3 +69,7 @@ capture-dev-1,2026-12-25,46a92e5,scan test,,,,,,,capture simulation of all 2393 
 plant-dev-1,2026-12-25,46a92e5,scan test,,,,,,,seed 14; 100 detected and 20 untestable or blocked faults planted in copies of the final netlist; 120 of 120 agree
 so-release-6,2026-12-25,9b2f8fe,sign-off release,40.4,0,12.2,,0,9406,release 1.4; make signoff THREADS=4 --release in a clean checkout; SIGNOFF PASS 31 checks; record 17 of 17; DEF and final netlist equal to release 1.3's byte for byte; project checks and patch timing pass; scan views equal to views/scan; capture simulation 2393 patterns 0 mismatches; coverage floor fails (94.10% against 95%)
 rebuild-1.3,2026-12-25,92698f0,layout,,,,,,,clean checkout of release 1.3 built by make layout THREADS=2; 6_final.def and 6_final.v equal byte for byte to so-full-11's
+before,2026-12-25,7eb7884,eco,34.3,0,18.4,,0,9448,release 1.4 RTL synthesized with pin load at 0.25 and laid out to the ECO; 51197 cells from synthesis; 11569 wasted joins; 23158 in-cell redundant faults
+after,2026-12-25,71052e1,eco,34.6,0,12.0,,0,9609,release 1.4 RTL synthesized with pin load at 1 and laid out to the ECO; 52751 cells from synthesis; 1362 wasted joins; 2735 in-cell redundant faults
+rtl20,2026-12-25,e2ed5ba,synthesis,,,,,,,release 2.0 RTL with pin load at 1; 54528 cells; 1482 wasted joins; floorplan utilization 53.13% (fails at most 53%)
+p075,2026-12-25,e2ed5ba,synthesis,,,,,,,release 2.0 RTL with pin load at 0.75; 53702 cells; 1525 wasted joins; floorplan utilization 52.98%; the base netlist of release 2.0
