@@ -653,12 +653,17 @@ shows each fix.
        98.03% of the branches. A further bench does not count at a release. The proofs hold
        ``test_mode`` at 0 by the ``[[inserted]]`` table, so nothing compares the netlist's bypass
        with the RTL's.
-     - Taken. A section is added to an existing run (``test=bist``). With ``rst_n`` low, raise ``test_mode``.
-       Send one event whose survivors and addresses are known, and check every candidate against
-       the bypass word that the bench computes. Then run the BIST and expect fail 0xFF. Finally
-       lower ``test_mode`` and reset. On the final netlist ``scan_out`` follows the chains while
-       ``test_mode`` is high, so the bench's ``scan_out`` check must skip that section.
-     - sign-off's coverage (both arms), mutants and gatesim of ``test=bist``
+     - Taken in a run of its own. Sign-off allows twelve bench runs, so ``test=test_mode`` takes
+       the place of ``test=tap`` and first runs all of its checks. With both resets low it raises
+       ``test_mode``, sends events whose every word repeats one candidate, and checks bits 63 to
+       16 of every list candidate and the folded port bits in bits 15 to 0. It then runs the TAP
+       with ``clk`` stopped and a BIST that must end with fail 0xFF, lowers ``test_mode`` under
+       both resets, and runs a passing BIST and the reference model's vectors. It does not read
+       ``scan_out`` while ``test_mode`` is high.
+     - sign-off's bench, coverage (both arms of the selection) and mutants: 12 runs pass, 99.1% of
+       lines and 98.3% of branches, 29 of 30 and 19 of 20 mutants, one of them on the read data
+       selection, caught by the errors run; ``staging_tb`` and ``mbist_tb`` seen to fail on
+       wrapper copies with a wrong fold
    * - 53
      - minor
      - The TAP program resets the TAP through ``trst_n`` once. A reset or set pin of a TAP flop
@@ -788,7 +793,9 @@ for.
 Known misses
 ------------
 
-The top-level bench does not exercise ``test_mode``, which the scan shift simulation covers.
+Until release 2.0 the top-level bench did not exercise ``test_mode``. Its ``test_mode`` run does
+not use the register port while ``test_mode`` is high, since the register domain then runs from
+``clk``, and it does not read ``scan_out`` there.
 
 The bench's macro model stops a run at a read of the word being written in the same cycle only in
 the review's own copy, which is not in the repository. The committed model returns unknown data
