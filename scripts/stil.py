@@ -9,6 +9,8 @@ import sys
 
 SCRIPT = "scripts/stil.py"
 TABLE = "scan"
+TAP_TABLE = "tap"
+TAP_GROUPS = ("tap_held", "tap_drive", "tap_clocks", "tap_unstrobed", "tap_compare")
 FLUSH_CYCLES = 4
 DATA_WIDTH = 96
 SCAN_DATA = ("0", "1")
@@ -23,6 +25,12 @@ ORDER_NOTE = """\
 // scan_out. A '!' before a cell marks a cell whose state is the inverse of
 // the state before it (the previous cell or scan_in), and a '!' after the
 // last cell an inversion from that cell to scan_out.
+"""
+
+TAP_NOTE = """\
+// A TAP pattern runs its vectors in the tap table after its load, with clk
+// and tck stopped between them unless a vector pulses them. The next load's
+// unload compares only the chain cells that the TAP vectors load.
 """
 
 
@@ -124,6 +132,9 @@ def check_patterns(data):
         for chain, load in zip(data["chains"], loads):
             if len(load) != len(chain["flops"]) or set(load) - set(SCAN_DATA):
                 problems.append(f"pattern {number} chain {chain['index']} load is not {len(chain['flops'])} bits of 0 and 1")
+        if pattern.get("kind") == "tap":
+            problems += check_tap_pattern(data, pattern, number)
+            continue
         if not pattern["capture"]:
             continue
         for chain, unload in zip(data["chains"], pattern["unload"]):
@@ -133,8 +144,50 @@ def check_patterns(data):
             problems.append(f"pattern {number} capture inputs do not match pi_order")
         if len(pattern["po"]) != len(data["po_order"]) or set(pattern["po"]) - set("01X"):
             problems.append(f"pattern {number} expected outputs do not match po_order")
+    if any(pattern.get("kind") == "tap" for pattern in data["patterns"]):
+        problems += check_tap(data)
     if problems:
         raise StilError("; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else ""))
+
+
+TAP_VECTOR = re.compile(r"^[01][0P][01][01][0P] [01X][01X]$")
+
+
+def check_tap(data):
+    tap = data.get("tap")
+    if not tap:
+        return ["TAP patterns without the tap timing and ports"]
+    problems = []
+    drive = tap["drive"]
+    if len(drive) != 5 or len(tap["compare"]) != 2 or drive[4] != "clk":
+        problems.append("the TAP drives trst_n, tck, tms, tdi and clk and compares two outputs")
+    if set(drive) - set(data["inputs"]) or set(tap["compare"]) - set(data["outputs"]):
+        problems.append("a TAP port is not declared")
+    if set(tap["held"]) != set(data["inputs"]) - set(drive) or set(tap["held"].values()) - set(SCAN_DATA):
+        problems.append("the TAP's held values do not cover every other input with 0 or 1")
+    if not 0 < tap["drive_ns"] < tap["strobe_ns"] < tap["rise_ns"] < tap["period_ns"]:
+        problems.append("the TAP timing must drive, strobe and rise in that order within the period")
+    return problems
+
+
+def check_tap_pattern(data, pattern, number):
+    problems = []
+    if pattern["capture"] or not pattern.get("vectors"):
+        problems.append(f"TAP pattern {number} needs vectors and no capture")
+    for vector in pattern.get("vectors", []):
+        if not TAP_VECTOR.match(vector):
+            problems.append(f"TAP pattern {number} has the vector '{vector}'")
+            break
+    for chain, unload in zip(data["chains"], pattern.get("unload", [])):
+        if len(unload) != len(chain["flops"]) or set(unload) - set("01X"):
+            problems.append(f"TAP pattern {number} chain {chain['index']} unload is not {len(chain['flops'])} of 0, 1 and X")
+    return problems
+
+
+def unloaded_states(pattern, index):
+    # What a pattern leaves in a chain: the captured states, the cells that
+    # its TAP vectors load, or the load itself for the chain test
+    return pattern["unload"][index] if "unload" in pattern else pattern["load"][index]
 
 
 def quoted(name):
@@ -170,8 +223,11 @@ def write_stil(data, path):
     put = out.append
 
     # File head
+    tap = data.get("tap") if any(pattern.get("kind") == "tap" for pattern in data["patterns"]) else None
     put("STIL 1.0;\n")
     put(ORDER_NOTE)
+    if tap:
+        put(TAP_NOTE)
     put("\nHeader {\n")
     put(f'  Title "{data["design"]} scan patterns";\n')
     put(f'  Source "{data["netlist"]}";\n')
@@ -187,6 +243,8 @@ def write_stil(data, path):
     put("}\n\n")
     groups = [("all_inputs", inputs), ("all_outputs", outputs), ("capture_inputs", data["pi_order"]),
               ("compared_outputs", data["po_order"]), ("scan_inputs", scan_inputs), ("scan_outputs", scan_outputs)]
+    if tap:
+        groups += list(zip(TAP_GROUPS, tap_groups(data)))
     put("SignalGroups {\n")
     for name, members in groups:
         if members:
@@ -227,6 +285,17 @@ def write_stil(data, path):
     put(f"      \"clk\" {{ P {{ '0ns' D; '{data['clock_rise_ns']}ns' U; }} }}\n")
     put("    }\n")
     put("  }\n")
+    if tap:
+        put(f"  WaveformTable {quoted(TAP_TABLE)} {{\n")
+        put(f"    Period '{tap['period_ns']}ns';\n")
+        put("    Waveforms {\n")
+        put("      \"tap_held\" { 01 { '0ns' D/U; } }\n")
+        put(f"      \"tap_drive\" {{ 01 {{ '{tap['drive_ns']}ns' D/U; }} }}\n")
+        put(f"      \"tap_clocks\" {{ 0P {{ '0ns' D; '{tap['rise_ns']}ns' D/U; }} }}\n")
+        put("      \"tap_unstrobed\" { X { '0ns' X; } }\n")
+        put(f"      \"tap_compare\" {{ LHX {{ '0ns' X; '{tap['strobe_ns']}ns' L/H/X; }} }}\n")
+        put("    }\n")
+        put("  }\n")
     put("}\n\n")
 
     put('PatternBurst "scan_burst" {\n  PatList { "scan_patterns"; }\n}\n\n')
@@ -285,8 +354,8 @@ def write_stil(data, path):
             if previous is None:
                 unloads.append(repeat(length, "X"))
                 continue
-            states = previous["unload"][index] if previous["capture"] else previous["load"][index]
-            stream = serial_unload(states, inversion_out[index], through[index], loads[index], length)
+            stream = serial_unload(unloaded_states(previous, index), inversion_out[index], through[index],
+                                   loads[index], length)
             unloads.append("".join(EXPECT_DATA[value] for value in stream))
         if pattern:
             put(f"  Ann {{* {pattern['kind']} *}}\n")
@@ -298,6 +367,8 @@ def write_stil(data, path):
         for index, chain in enumerate(chains):
             put(f"    {quoted(chain['scan_out'])} = {wrapped(unloads[index], '      ')};\n")
         put("  }\n")
+        if pattern and pattern.get("kind") == "tap":
+            put_tap(put, data, pattern, number)
         if pattern and pattern["capture"]:
             put(f'  "capture {number}": Call "capture" {{\n')
             if data["pi_order"]:
@@ -312,6 +383,28 @@ def write_stil(data, path):
     with open(path, "w") as handle:
         handle.write("".join(out))
     return len(patterns), length
+
+
+def tap_groups(data):
+    # Held inputs, drive, clocks, unstrobed outputs and compared outputs
+    tap = data["tap"]
+    trst_n, tck, tms, tdi, clk = tap["drive"]
+    held = [name for name in data["inputs"] if name not in tap["drive"]]
+    unstrobed = [name for name in data["outputs"] if name not in tap["compare"]]
+    return held, [trst_n, tms, tdi], [tck, clk], unstrobed, list(tap["compare"])
+
+
+def put_tap(put, data, pattern, number):
+    held, _, _, unstrobed, _ = tap_groups(data)
+    values = "".join(data["tap"]["held"][name] for name in held)
+    put(f'  "tap {number}": W {quoted(TAP_TABLE)};\n')
+    put(f'  C {{ "tap_held" = {wrapped(values, "      ")};\n      "tap_unstrobed" = {repeat(len(unstrobed), "X")}; }}\n')
+    for vector in pattern["vectors"]:
+        drive, compare = vector.split()
+        expected = "".join(EXPECT_DATA[value] for value in compare)
+        put(f'  V {{ "tap_drive" = {drive[0]}{drive[2]}{drive[3]}; "tap_clocks" = {drive[1]}{drive[4]}; '
+            f'"tap_compare" = {expected}; }}\n')
+    put(f"  W {quoted(TABLE)};\n")
 
 
 # Reader
@@ -463,6 +556,7 @@ class Stil:
         self.capture = {}
         self.patterns = []
         self.final_load = []
+        self.tap = None
 
     @property
     def pi_order(self):
@@ -602,14 +696,13 @@ def read_chains(stil, statement):
         raise StilError("ScanStructures: chains and scan outputs are not in one order")
 
 
-def read_timing(stil, statement):
-    tables = statement.block
-    if len(tables) != 1 or tables[0].words != ["WaveformTable", quoted(TABLE)]:
-        raise StilError(f"Timing: one WaveformTable {TABLE} expected")
+def table_forms(table):
+    # Period and waveforms of one table, by signal or group and characters
+    period = None
     forms = {}
-    for item in tables[0].block:
+    for item in table.block:
         if item.words[0] == "Period" and len(item.words) == 2:
-            stil.period = time_ns(item.words[1])
+            period = time_ns(item.words[1])
         elif item.words == ["Waveforms"]:
             for wave in item.block:
                 target = unquote(wave.words[0], "Waveforms")
@@ -620,6 +713,18 @@ def read_timing(stil, statement):
                     forms[(target, form.words[0])] = events
         else:
             raise StilError(f"WaveformTable: unread statement {' '.join(item.words[:3])}")
+    return period, forms
+
+
+def read_timing(stil, statement):
+    tables = statement.block
+    names = [table.words for table in tables]
+    scan_only = [["WaveformTable", quoted(TABLE)]]
+    if names not in (scan_only, scan_only + [["WaveformTable", quoted(TAP_TABLE)]]):
+        raise StilError(f"Timing: WaveformTable {TABLE} expected, and {TAP_TABLE} after it if any")
+    stil.period, forms = table_forms(tables[0])
+    if len(tables) == 2:
+        read_tap_timing(stil, tables[1])
     inputs = forms.get(("all_inputs", "01"))
     outputs = forms.get(("all_outputs", "LHX"))
     clock = forms.get(("clk", "P"))
@@ -633,6 +738,33 @@ def read_timing(stil, statement):
     stil.clock_rise = clock[1][0]
     if not stil.period or not 0 < stil.strobe < stil.clock_rise < stil.period:
         raise StilError("Timing: the strobe must come before the clock edge, within the period")
+
+
+def read_tap_timing(stil, table):
+    period, forms = table_forms(table)
+    for name in TAP_GROUPS:
+        if name not in stil.groups:
+            raise StilError(f"SignalGroups: the tap table needs the group {name}")
+    held, drive, clocks, unstrobed, compare = (stil.groups[name] for name in TAP_GROUPS)
+    if sorted(held + drive + clocks) != sorted(stil.inputs) or sorted(unstrobed + compare) != sorted(stil.outputs):
+        raise StilError("SignalGroups: the tap groups must split the inputs and the outputs")
+    if len(drive) != 3 or len(clocks) != 2 or clocks[1] != "clk" or len(compare) != 2:
+        raise StilError("SignalGroups: the tap table drives trst_n, tms and tdi, pulses tck and clk, and compares two outputs")
+    wanted = {("tap_held", "01"), ("tap_drive", "01"), ("tap_clocks", "0P"), ("tap_unstrobed", "X"), ("tap_compare", "LHX")}
+    if set(forms) != wanted:
+        raise StilError("Timing: the tap table's waveforms are not those of its five groups")
+    drive_at = forms[("tap_drive", "01")]
+    clock_at = forms[("tap_clocks", "0P")]
+    strobe_at = forms[("tap_compare", "LHX")]
+    if (forms[("tap_held", "01")] != [(0.0, "D/U")] or forms[("tap_unstrobed", "X")] != [(0.0, "X")]
+            or len(drive_at) != 1 or drive_at[0][1] != "D/U" or len(clock_at) != 2 or clock_at[0] != (0.0, "D")
+            or clock_at[1][1] != "D/U" or len(strobe_at) != 2 or strobe_at[0] != (0.0, "X")
+            or strobe_at[1][1] != "L/H/X"):
+        raise StilError("Timing: the tap table must hold at 0 ns, drive once, strobe once and raise its clocks once")
+    stil.tap = {"period": period, "drive": drive_at[0][0], "strobe": strobe_at[1][0], "rise": clock_at[1][0],
+                "held_order": held, "drive_order": drive, "clock_order": clocks, "compare_order": compare}
+    if not period or not 0 < stil.tap["drive"] < stil.tap["strobe"] < stil.tap["rise"] < period:
+        raise StilError("Timing: the tap table must drive, strobe and rise in that order within its period")
 
 
 def read_burst(burst, execute):
@@ -732,10 +864,26 @@ def read_patterns(stil, statement):
     kind = None
     current = None
     ended = False
+    section = None
     for item in body[2:]:
         words = item.words
         if ended:
             raise StilError("Pattern: statements after the last unload")
+        if section is not None:
+            if words == ["W", quoted(TABLE)] and item.label is None:
+                if not section["vectors"]:
+                    raise StilError(f"tap {current['index']}: no vectors")
+                current["tap"] = section
+                section = None
+            else:
+                read_tap_statement(stil, item, section, current["index"])
+            continue
+        if words == ["W", quoted(TAP_TABLE)]:
+            if (stil.tap is None or current is None or current["kind"] != "tap" or "tap" in current
+                    or item.label != f"tap {current['index']}"):
+                raise StilError(f"Pattern: unexpected tap section {item.label}")
+            section = {"held": None, "vectors": []}
+            continue
         if words[0] == "Ann" and item.label is None:
             kind = words[1]
             continue
@@ -790,6 +938,39 @@ def read_patterns(stil, statement):
         raise StilError(f"Pattern: unread statement {' '.join(words[:3])}")
     if not ended:
         raise StilError("Pattern: the last unload is missing")
+    for pattern in stil.patterns:
+        if pattern["kind"] == "tap" and "tap" not in pattern:
+            raise StilError(f"pattern {pattern['index']}: a TAP pattern without its vectors")
+
+
+def read_tap_statement(stil, item, section, number):
+    # The held values once, then one vector a tck cycle
+    tap = stil.tap
+    what = f"tap {number}"
+    if item.label is not None or item.words not in (["C"], ["V"]) or item.block is None:
+        raise StilError(f"{what}: unread statement {' '.join(item.words[:3])}")
+    if item.words == ["C"]:
+        if section["held"] is not None or section["vectors"]:
+            raise StilError(f"{what}: the held values come once, before the vectors")
+        values = assignments(item.block, what, {"tap_held", "tap_unstrobed"})
+        held = values.get("tap_held", "")
+        if len(held) != len(tap["held_order"]) or set(held) - set(SCAN_DATA):
+            raise StilError(f"{what}: tap_held needs {len(tap['held_order'])} values of 0 and 1")
+        if values.get("tap_unstrobed") != "X" * len(stil.groups["tap_unstrobed"]):
+            raise StilError(f"{what}: tap_unstrobed must be unstrobed")
+        section["held"] = dict(zip(tap["held_order"], held))
+        return
+    if section["held"] is None:
+        raise StilError(f"{what}: a vector before the held values")
+    values = assignments(item.block, what, {"tap_drive", "tap_clocks", "tap_compare"})
+    drive = values.get("tap_drive", "")
+    clocks = values.get("tap_clocks", "")
+    compare = values.get("tap_compare", "")
+    if (len(values) != 3 or len(drive) != 3 or set(drive) - set(SCAN_DATA) or len(clocks) != 2
+            or set(clocks) - set("0P") or len(compare) != 2 or set(compare) - set(FROM_EXPECT)):
+        raise StilError(f"{what}: vector {len(section['vectors'])} needs tap_drive, tap_clocks and tap_compare")
+    expected = "".join(FROM_EXPECT[value] for value in compare)
+    section["vectors"].append(f"{drive[0]}{clocks[0]}{drive[1]}{drive[2]}{clocks[1]} {expected}")
 
 
 def cell_states(chain, stream, length):
@@ -833,9 +1014,12 @@ def compare_with_patterns(stil, data):
         for index, chain in enumerate(stil.chains):
             if cell_states(chain, pattern["scan_in"][index], length) != written["load"][index]:
                 problems.append(f"pattern {number} chain {index}: load differs")
-            wanted = written["unload"][index] if written["capture"] else written["load"][index]
+            wanted = unloaded_states(written, index)
             if captured_states(chain, pattern["scan_out"][index]) != wanted:
                 problems.append(f"pattern {number} chain {index}: unload differs")
+        if written.get("kind") == "tap" and (pattern["kind"] != "tap" or pattern["tap"]["vectors"] != written["vectors"]
+                                             or pattern["tap"]["held"] != data["tap"]["held"]):
+            problems.append(f"pattern {number}: TAP vectors or held values differ")
         if pattern["capture"] != written["capture"]:
             problems.append(f"pattern {number}: capture differs")
         elif pattern["capture"] and (pattern["pi"] != written["pi"] or pattern["po"] != written["po"]):
@@ -862,6 +1046,8 @@ def selftest(patterns_path, work):
         "a short scan_in string": re.sub(r'("pattern 0": Call "load_unload" \{\n    "[^"]+" = )[01]', r"\1", text, count=1),
         "a second waveform table": text.replace("  WaveformTable", '  WaveformTable "extra" { Period \'10ns\'; }\n  WaveformTable', 1),
     }
+    if '"tap_compare" = ' in text:
+        broken["a TAP vector without its compare"] = re.sub(r' "tap_compare" = [LHX]+;', "", text, count=1)
     for case, copy in broken.items():
         if copy == text:
             problems.append(f"the copy with {case} could not be made")

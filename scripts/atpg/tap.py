@@ -731,6 +731,19 @@ def judge_faults(cone, programs, faults, held, shift):
         for lane in lanes(possible):
             if lane - 1 not in verdicts:
                 verdicts[lane - 1] = ("possible", None, "simulated")
+
+    # The next load holds trst_n low with tck stopped, and the first capture
+    # pattern compares tdo and tdo_en. A flop whose reset a fault breaks keeps
+    # what the last program left in it, which that compare can see.
+    machine.apply(shift)
+    for slot in cone.compare_slots:
+        value_o, value_z = machine.values(slot)
+        if not (value_o | value_z) & 1:
+            continue
+        differ = (value_z if value_o & 1 else value_o) & ~1
+        for lane in lanes(differ):
+            if verdicts.get(lane - 1, ("",))[0] != "detected":
+                verdicts[lane - 1] = ("detected", len(programs), "next capture")
     open_lanes = [index for index, verdict in sorted(verdicts.items())
                   if verdict[0] == "possible" and faults[index][2] in ("clock", "reset")]
     if open_lanes:

@@ -18,13 +18,15 @@ module capture_tb;
   // Vectors from the pattern file
   logic [INPUTS-1:0]                     setup_vector [0:0];
   logic [INPUTS-1:0]                     shift_vector [0:0];
-  logic [32:0]                           call_rows [0:CALLS-1];
+  logic [48:0]                           call_rows [0:CALLS-1];
   logic [3*CHAINS-1:0]                   shift_rows [0:SHIFT_ROWS-1];
   logic [INPUTS+2*OUTPUTS-1:0]           capture_rows [0:CAPTURE_ROWS-1];
+  logic [INPUTS+2*OUTPUTS+1:0]           tap_rows [0:TAP_ROWS-1];
 
   int cycle = 0;
   int shift_index = 0;
   int capture_index = 0;
+  int tap_index = 0;
   int mismatches = 0;
   int reported = 0;
   int report_limit = 0;  // 0 prints every mismatch
@@ -54,12 +56,40 @@ module capture_tb;
     cycle++;
   endtask
 
+  // One TAP vector: clocks low from the start of the period, the TAP's
+  // inputs driven later, the strobe, then tck or clk high to the end
+  task automatic tap_vector(int pattern, int vector, logic [INPUTS+2*OUTPUTS+1:0] tap_row);
+    logic tck_pulse;
+    logic clk_pulse;
+    logic [INPUTS-1:0] driven;
+    logic [OUTPUTS-1:0] expected;
+    logic [OUTPUTS-1:0] care;
+    {tck_pulse, clk_pulse, driven, expected, care} = tap_row;
+    inputs = (inputs & TAP_DRIVEN) | (driven & ~TAP_DRIVEN);
+    inputs[TCK_BIT] = 1'b0;
+    #(TAP_DRIVE);
+    inputs = driven;
+    #(TAP_STROBE - TAP_DRIVE);
+    for (int bit_index = 0; bit_index < OUTPUTS; bit_index++)
+      if (care[bit_index] && outputs[bit_index] !== expected[bit_index])
+        mismatch(pattern, $sformatf("tap %0d output %s", vector, OUTPUT_NAMES[bit_index]),
+                 expected[bit_index], outputs[bit_index]);
+    #(TAP_RISE - TAP_STROBE);
+    inputs[TCK_BIT] = tck_pulse;
+    clk = clk_pulse;
+    #(TAP_PERIOD - TAP_RISE);
+    inputs[TCK_BIT] = 1'b0;
+    clk = 1'b0;
+    cycle++;
+  endtask
+
   initial begin
     logic [3*CHAINS-1:0] row;
     logic [INPUTS+2*OUTPUTS-1:0] capture;
     logic [OUTPUTS-1:0] expected;
     logic [OUTPUTS-1:0] care;
     logic capture_after;
+    int tap_count;
     int load_pattern;
     int unload_pattern;
 
@@ -70,6 +100,7 @@ module capture_tb;
     $readmemb("calls.mem", call_rows);
     $readmemb("shift.mem", shift_rows);
     $readmemb("capture.mem", capture_rows);
+    $readmemb("tap.mem", tap_rows);
     $display("CAPTURE START calls %0d shift %0d chains %0d inputs %0d outputs %0d",
              CALLS, SHIFT_LENGTH, CHAINS, INPUTS, OUTPUTS);
 
@@ -87,7 +118,8 @@ module capture_tb;
     end
 
     for (int call = 0; call < CALLS; call++) begin
-      capture_after = call_rows[call][32];
+      capture_after = call_rows[call][48];
+      tap_count = call_rows[call][47:32];
       load_pattern = call_rows[call][31:16];
       unload_pattern = call_rows[call][15:0];
 
@@ -110,6 +142,14 @@ module capture_tb;
       if (unload_pattern != NONE) begin
         patterns_done++;
         $display("CAPTURE UNLOADED pattern %0d mismatches %0d", unload_pattern, mismatches);
+      end
+
+      // TAP vectors of the pattern just loaded
+      for (int vector = 0; vector < tap_count; vector++) begin
+        if ($isunknown(tap_rows[tap_index]))
+          $fatal(1, "CAPTURE VECTORS tap row %0d is not in tap.mem", tap_index);
+        tap_vector(load_pattern, vector, tap_rows[tap_index]);
+        tap_index++;
       end
 
       // Capture cycle
