@@ -12,7 +12,7 @@ SCAN_VENV ?= $(PROJECT_ROOT)/build/venv
 VENV_PYTHON = $(SCAN_VENV)/bin/python
 SCAN_VIEWS ?= $(PROJECT_ROOT)/build/scan_views
 COMMITTED_VIEWS = $(PROJECT_ROOT)/views/scan
-COVERAGE_FLOOR ?= 95
+COVERAGE_FLOOR ?= 98
 
 .PHONY: venv atpg atpg_selftest scan_views scan_views_check coverage_floor
 
