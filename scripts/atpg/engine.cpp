@@ -1088,6 +1088,7 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
     std::vector<Value> p0(nets, unknown()), p1;
     Value start = init == 2 ? unknown() : constant(init);
     std::vector<Value> state(flops.size(), start);
+    std::vector<Value> latched(gates.size(), start);
     per_output.assign(outs, 0);
     word detected = 0, possible = 0;
     word lanes = group.size() == 64 ? ALL : ((1ULL << group.size()) - 1);
@@ -1109,7 +1110,19 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
       for (int s = 0; s < width; s++) p0[inputs[scan_inputs[s]].net] = constant(scan_bits[(size_t)t * width + s]);
       for (const Input &in : inputs) inject(p0[in.net], in.net);
       for (size_t f = 0; f < flops.size(); f++) { p0[flops[f].qn] = Value{state[f].zero, state[f].one}; inject(p0[flops[f].qn], flops[f].qn); }
-      for (int gi : list0) { p0[gates[gi].out] = gate_value(gates[gi], p0.data()); inject(p0[gates[gi].out], gates[gi].out); }
+      for (int gi : list0) {
+        const Gate &g = gates[gi];
+        if (g.kind == LATCH) {
+          // An enable latch keeps its value while its clock is high, so a
+          // clock stuck at 1 leaves it at its power-up value
+          const Value &ena = p0[g.ins[1]], &se = p0[g.ins[2]];
+          p0[g.out] = mux(p0[g.ins[0]], latched[gi], Value{ena.one | se.one, ena.zero & se.zero});
+        } else {
+          p0[g.out] = gate_value(g, p0.data());
+        }
+        inject(p0[g.out], g.out);
+        if (g.kind == LATCH) latched[gi] = p0[g.out];
+      }
       for (int o = 0; o < outs; o++) {
         if (!compare[(size_t)t * outs + o]) continue;
         const Value &v = p0[outputs[o]];
