@@ -261,6 +261,37 @@ dict for {clock names} $roots {
   }
 }
 
+# Order each chain so that the flops in a flop's fan-in come before it. A
+# flop whose scan enable is stuck low then loads known values during shift,
+# which the chain test can see. The order keeps the flops of a leaf together
+# where it can, and loops are broken at as few flops as the script finds.
+set walk_file $::env(RESULTS_DIR)/4_scan_walk.txt
+set rank_file $::env(RESULTS_DIR)/4_scan_rank.txt
+set walk [open $walk_file w]
+dict for {chain flops} $stitched {
+  foreach name $flops {
+    puts $walk "$chain $name [[[[$block findInst $name] findITerm CLK] getNet] getName] [dict get $::restitch_locations $name]"
+  }
+}
+close $walk
+file delete $rank_file
+puts [exec $::env(PYTHON_EXE) $::env(PROJECT_ROOT)/scripts/chain_order.py rank \
+  --netlist $::env(RESULTS_DIR)/3_place.v --walk $walk_file --out $rank_file]
+set ranked {}
+set ranks [open $rank_file]
+while {[gets $ranks line] >= 0} {
+  lassign $line name chain rank
+  dict lappend ranked $chain [list $rank $name]
+}
+close $ranks
+dict for {chain flops} $stitched {
+  set ordered [lmap entry [lsort -integer -index 0 [dict get $ranked $chain]] { lindex $entry 1 }]
+  if {[lsort $ordered] ne [lsort $flops]} {
+    utl::error FLW 795 "the chain order of chain $chain does not hold the chain's flops"
+  }
+  dict set stitched $chain $ordered
+}
+
 # Keep a synchronizer's first stage off the end of a chain, where the
 # captured value would leave the block unsynchronized
 dict for {chain flops} $stitched {
