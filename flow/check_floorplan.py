@@ -7,6 +7,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+import spares  # noqa: E402
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEF_FILES = [
     "lef/asap7_tech_1x_201209.lef",
@@ -26,6 +29,11 @@ CHAINS = 16
 WEST_SHARE = 0.36
 MIDDLE_REACH_UM = 10.0
 CLOCK_PORTS = {"clk", "rst_n", "reg_clk", "reg_rst_n"}
+
+# Inputs of each spare kind, tied low, sixteen to a tie cell
+SPARE_INPUTS = {"inv": "A", "buf": "A", "nand2": "AB", "nor2": "AB", "aoi21": ("A1", "A2", "B"),
+                "oai21": ("A1", "A2", "B"), "xor2": "AB", "xnor2": "AB", "ao22": ("A1", "A2", "B1", "B2"),
+                "sdff": ("CLK", "D", "SE", "SI"), "icg": ("CLK", "ENA", "SE")}
 
 failures = []
 
@@ -80,7 +88,23 @@ def check_settings(settings):
 
 
 # Outline and utilization at the floorplan
-def check_outline(block, placed):
+# Area of the spare groups that the clock tree stage will add: one group on
+# each point of the lattice, and a tenth more for the groups that the spare
+# script adds where the lattice leaves row points out of reach
+def spare_estimate(block, settings):
+    db = block.getDataBase()
+    core = block.getCoreArea()
+    pitch = float(settings["SPARE_PITCH_UM"])
+    columns = int(microns(block, core.dx()) / pitch) + 1
+    lines = int(microns(block, core.dy()) / pitch) + 1
+    points = sum(len(range(line % 2, columns + 1, 2)) for line in range(lines + 1))
+    group = sum(count * area(block, db.findMaster(master)) for master, count in spares.KINDS.values())
+    inputs = sum(count * len(SPARE_INPUTS[kind]) for kind, (_, count) in spares.KINDS.items())
+    group += -(-inputs // 16) * area(block, db.findMaster(spares.TIE_MASTER))
+    return points, 1.1 * points * group
+
+
+def check_outline(block, placed, settings):
     print("Outline")
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -88,17 +112,16 @@ def check_outline(block, placed):
     check(abs(ratio - ASPECT) <= ASPECT_TOLERANCE,
           f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, height over width {ratio:.3f}")
     cells = sum(area(block, inst.getMaster()) for inst in block.getInsts())
-    spares = sum(area(placed, inst.getMaster()) for inst in placed.getInsts()
-                 if re.match(r"spare_g[0-9]+_", inst.getName()))
-    cells += spares
+    points, spare_area = spare_estimate(block, settings)
+    cells += spare_area
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     utilization = 100.0 * cells / core_area
     # The outline was sized to 52% at RTL freeze and is fixed since, so a later
     # change that saves cells may leave the core emptier but never fuller
     check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
           f"utilization {utilization:.2f}% of a core {microns(block, core.dx()):.3f} x "
-          f"{microns(block, core.dy()):.3f} um (cells, taps and macros, and {spares:.1f} um2 of spares "
-          f"added at placement), at most "
+          f"{microns(block, core.dy()):.3f} um (cells, taps and macros, and {spare_area:.1f} um2 for the spares "
+          f"of {points} lattice points and a tenth more), at most "
           f"{UTILIZATION + UTILIZATION_TOLERANCE:.0f}% of the outline sized to {UTILIZATION:.0f}% at RTL freeze")
 
 
@@ -373,7 +396,7 @@ def main():
     check_settings(settings)
     floorplan_db, floorplan = load(os.path.join(arguments.results, arguments.floorplan))
     placed_db, placed = load(os.path.join(arguments.results, arguments.placed))
-    check_outline(floorplan, placed)
+    check_outline(floorplan, placed, settings)
     check_macros(placed, settings)
     check_pins(placed)
     check_m7(placed)

@@ -14,17 +14,28 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   $(CTS_TOOL_ARGS)
 export FLOW_SDC_FILE = $(SDC_FILE)
 
+# A clock gate stays LVT where its enable keeps this much setup slack on the
+# tree's estimate, twice the repair's setup margin below, since routing takes
+# from the enables what the estimate does not see
+export CLOCK_GATE_MARGIN = 30
+
 # Timing repair after the tree, at global routing and in the ECO
 # The constraints are read again after the tree, so the flow's own repair
-# right after the build is skipped. The margins cover the gap between the
-# estimates and the extracted wires. The ECO repairs on extracted wires and
-# keeps 10 ps of hold for the difference between its extraction and
-# sign-off's. A setup margin of 10 ps left sign-off at +30.2 ps once the
-# scan chains had been stitched along the tree, so 15 ps is kept.
+# right after the build is skipped. The repair at global routing runs in its
+# hook, limited to the cells of failing paths. The margins cover the gap
+# between the estimates and the extracted wires. A setup margin of 10 ps left
+# sign-off at +30.2 ps once the scan chains had been stitched along the tree,
+# so 15 ps is kept.
 export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
-export ECO_HOLD_MARGIN = 10
+
+# The ECO repairs hold on extracted wires to leave 15 ps at FF in sign-off,
+# which read functional hold 0.7 ps under the ECO. The ports' paths in shift
+# mode read 5 ps under it and get a margin of their own (flow/eco.tcl).
+export ECO_HOLD_MARGIN = 16
+export ECO_PORT_HOLD_MARGIN = 21
 
 # The ECO then swaps cells that keep 35 ps of setup slack on its wires to a
 # slower threshold. Sign-off's setup has read 7 to 11 ps above the ECO's, so

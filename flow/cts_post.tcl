@@ -2,37 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Returns the leaf nets of the ungated tree below a clock net: nets reached
-# through buffers and an even number of inverters that drive a register
-# clock pin
-proc ungated_leaves {root} {
-  set leaves {}
-  set nets [list [list $root 0]]
-  while {[llength $nets]} {
-    set nets [lassign $nets entry]
-    lassign $entry net inverted
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match BUF* $name]} {
-        lappend nets [list [[$inst findITerm Y] getNet] $inverted]
-      } elseif {[string match INV* $name]} {
-        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
-      } elseif {[regexp {^(SDFH|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set leaf 1
-      }
-    }
-    if {$leaf && !$inverted} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 # Returns the driver pin of a net
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -79,19 +48,83 @@ proc tree_ancestors {leaf} {
 # edge at the slow corner: 148 ps from the ICGx2 of the RTL, 70 ps from an
 # ICGx5. Hung on the leaf itself, the macros came 30 to 75 ps after the flops
 # that feed them, and hold into the macros needed three buffers on each
-# input. The feed is the net above the nearest ungated leaf whose arrival,
-# with the buffer, its wire and the gate, brings the macro closest to 10 ps
-# before the mean flop at the slow corner. A fixed number of levels up left
-# the macros 14 to 32 ps late on one tree and up to 58 ps early on another.
+# input. The feed is the net on the branch of the region's write registers
+# whose arrival, with the buffer, its wire and the gate, brings the macro
+# closest to 40 ps before the mean of those registers at the slow corner.
+# Aimed at 10 ps before the mean of all flops, from the nearest leaf, a macro
+# could meet its write registers only at the root buffer, and its write data
+# took up to 136 hold buffers. At 20 ps before its write registers the write
+# data of the eight macros still took some 500.
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
-set leaves {}
+set macro_lead 40.0
+set writer_pins {}
 set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name gate_name
   dict lappend macros $inst_name [list $pin $net_name $gate_name]
+}
+
+# Returns the registers of a macro's region that reach its write port
+# (wen_in, waddr_in and wdata_in) through logic alone
+proc write_registers {macro} {
+  if {![regexp {u_staging\\?[\[_]([0-9]+)} [$macro getName] -> region]} {
+    utl::error FLW 763 "macro [$macro getName] names no region"
+  }
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[regexp {^(wen_in|waddr_in|wdata_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen {}
+  set writers {}
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        if {[regexp [format {^u_region_in\\?[\[_]%d\\?[\]_]} $region] [$cell getName]]} {
+          lappend writers [$cell getName]
+        }
+      } elseif {![regexp {^(ICG|fakeregfile|TIE)} $master]} {
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $writers]
+}
+
+# Returns the nets driven by buffers above a register clock net, from the
+# first one above its clock gate, if it has one, up to the root
+proc ungated_ancestors {leaf} {
+  set net $leaf
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[[$driver getInst] getMaster] getName]]} {
+      return [tree_ancestors $leaf]
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [tree_ancestors [[[$driver getInst] findITerm CLK] getNet]]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 # Hangs a macro's buffer on a feed net, beside the net's driver. Where the
@@ -118,13 +151,6 @@ set index 0
 set candidates {}
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
-  set net_name [lindex $pins 0 1]
-  if {![dict exists $leaves $net_name]} {
-    dict set leaves $net_name [ungated_leaves [$block findNet $net_name]]
-    if {![llength [dict get $leaves $net_name]]} {
-      utl::error FLW 752 "the tree of $net_name has no ungated leaf"
-    }
-  }
   # The clock pins lie on the edge that faces the channel: step out of the
   # macro and its halo on that side
   set box [$inst getBBox]
@@ -143,21 +169,35 @@ dict for {inst_name pins} $macros {
     set outside [expr {[$box xMax] + $step}]
     set side 1
   }
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $leaves $net_name] {
-    lassign [[driver_of $leaf] getAvgXY] ok leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $outside) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  # The feeds are the ungated nets above the clock pins of most of the
+  # region's write registers, which launch the write port's data. The write
+  # data hang below the region's gate, and the enable and address may hang on
+  # other leaves, so that all of them could meet only near the root.
+  set writers [write_registers $inst]
+  if {![llength $writers]} {
+    utl::error FLW 762 "no write register of its region reaches the write port of $inst_name"
+  }
+  set shares {}
+  set chains {}
+  foreach writer $writers {
+    set chain [ungated_ancestors [[[$block findInst $writer] findITerm CLK] getNet]]
+    foreach net $chain {
+      dict incr shares [$net getName]
+    }
+    lappend chains $chain
+  }
+  set ancestors {}
+  foreach chain $chains {
+    set held [lmap net $chain { if {2 * [dict get $shares [$net getName]] > [llength $writers]} { set net } else continue }]
+    if {[llength $held] > [llength $ancestors]} {
+      set ancestors $held
     }
   }
-  set ancestors [tree_ancestors $best]
   if {![llength $ancestors]} {
-    utl::error FLW 757 "no buffer drives [$best getName]"
+    utl::error FLW 757 "most write registers of $inst_name share no ungated buffered net"
   }
   dict set candidates $inst_name $ancestors
+  dict set writer_pins $inst_name [lmap writer $writers { string cat $writer /CLK }]
 
   # Start two levels above the leaf
   set feed [lindex $ancestors [expr {min(2, [llength $ancestors] - 1)}]]
@@ -189,19 +229,13 @@ if {$::slow_scene eq ""} {
 }
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set arrivals {}
-set count 0
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  set name [get_full_name $pin]
-  if {[incr count] % 10 == 0 && ![string match *u_macro/* $name]} {
-    set arrival [clock_arrival $name 0]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
-  }
+set targets {}
+dict for {inst_name pins} $writer_pins {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  dict set targets $inst_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+  puts [format "Clock: %s aimed at %.1f ps at the slow corner, %.0f ps ahead of %d write registers" $inst_name \
+    [dict get $targets $inst_name] $macro_lead [llength $arrivals]]
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 10.0}]
-puts [format "Clock: macros aimed at %.1f ps at the slow corner, from %d flops" $target [llength $arrivals]]
 
 # Returns the worst slew at the loads of a net, slow corner
 proc worst_load_slew {net} {
@@ -237,7 +271,10 @@ for {set round 0} {$round < 2} {incr round} {
     set ranked {}
     foreach candidate [dict get $candidates $inst_name] {
       set driver [[driver_of $candidate] getInst]
-      lappend ranked [list [expr {abs([clock_arrival "[$driver getName]/Y"] + $path - $target)}] $candidate]
+      # Lateness counts double: it costs hold buffers on the write data,
+      # while the write and read paths have time to spare for an early macro
+      set error [expr {[clock_arrival "[$driver getName]/Y"] + $path - [dict get $targets $inst_name]}]
+      lappend ranked [list [expr {$error > 0 ? 2 * $error : -$error}] $candidate]
     }
     set ranked [lsort -real -index 0 $ranked]
     set nearest [lindex $ranked 0 0]
@@ -269,11 +306,47 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
 }
+
+# Delay a macro that still comes early by buffers in front of its own, one
+# at a time, as long as each brings it nearer its target. The feeds lie a
+# whole level of the tree apart, some 30 ps at SS.
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 dict for {inst_name entry} $macros {
   lassign $entry pins buffer
   set macro_pin "$inst_name/[lindex $pins 0 0]"
-  puts [format "Clock: %s gates on %s, fed from %s, %.1f ps against the mean flop" $inst_name \
-    [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival $macro_pin] - $target - 10.0}]]
+  set target [dict get $targets $inst_name]
+  set feed_name [[[$buffer findITerm A] getNet] getName]
+  set delays 0
+  while {$delays < 3} {
+    set error [expr {[clock_arrival $macro_pin] - $target}]
+    if {$error >= 0} {
+      break
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay_$delays]
+    set net [odb::dbNet_create $block clknet_[string range [$buffer getName] 7 end]_delay_$delays]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    if {abs([clock_arrival $macro_pin] - $target) >= abs($error)} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    $delay setDoNotTouch 1
+    incr delays
+  }
+  puts [format "Clock: %s gates on %s, fed from %s through %d delay buffers, %.1f ps against its write registers" \
+    $inst_name [$buffer getName] $feed_name $delays [expr {[clock_arrival $macro_pin] - $target - $macro_lead}]]
 }
 
 # Returns the mean arrival of a clock's rising edge at its flops, midway
@@ -302,8 +375,14 @@ proc mean_flop_arrival {clock scene} {
 # meets clk's mean at the fast corner, where hold is tight. The tree builder
 # balances the register domain through the mux's clk input, which hangs below
 # the root buffer, so reg_clk came 34 ps early at SS and 18 ps at FF, and the
-# committed settings needed some 780 hold buffers into the clk domain. A
-# buffer that leaves a larger gap than it found is taken out again.
+# committed settings needed some 780 hold buffers into the clk domain. The
+# aim is reg_clk a little after clk, since those settings cross on far more
+# paths than the few that go from clk into the register domain: reg_clk read
+# 8.9 ps after clk at FF in release 1.2, with 324 hold buffers on the
+# register port, and a trial layout that left it 3 ps before clk took 764. A
+# buffer that leaves reg_clk further from its aim than it found is taken out
+# again.
+set register_lag 8.0
 set fast_scene [lindex $scene_names [lsearch -glob $scene_names *fast*]]
 if {$fast_scene eq ""} {
   utl::error FLW 760 "no fast scene among $scene_names"
@@ -320,7 +399,7 @@ while {$delays < 6} {
     -net [get_nets reg_clk] -location $location -buffer_name clkbuf_reg_clk_delay -net_name clknet_reg_clk_delay]]]
   estimate_parasitics -placement
   set new_gap [expr {[mean_flop_arrival clk $fast_scene] - [mean_flop_arrival reg_clk $fast_scene]}]
-  if {abs($new_gap) >= abs($gap)} {
+  if {abs($new_gap + $register_lag) >= abs($gap + $register_lag)} {
     set input_net [[$delay findITerm A] getNet]
     set output_net [[$delay findITerm Y] getNet]
     foreach iterm [$output_net getITerms] {
@@ -358,11 +437,42 @@ set_propagated_clock [all_clocks]
 # hold repair
 unset_case_analysis [get_ports scan_en]
 
-# Repair setup at the slow corner and hold at the fast one
+# Give SLVT to the clock gates whose enable keeps less setup slack than the
+# margin on the tree as built, and keep every gate as it stands from here on,
+# so that no repair moves the tree's arrivals. The gates of the macros keep
+# the cell that they were given above.
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+unset_dont_use {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}
+set macro_gates [lmap entry $::macro_clock_pins { lindex $entry 3 }]
+set gate_count 0
+set fast_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICG.*_ASAP7_75t_)L$} $master -> stem] || [$inst getName] in $macro_gates} {
+    continue
+  }
+  set slack [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/ENA] slack_max]
+  if {[string is double -strict $slack] && $slack < $::env(CLOCK_GATE_MARGIN)} {
+    $inst swapMaster [$db findMaster ${stem}SL]
+    lappend fast_gates [format "%s %.1f" [$inst getName] $slack]
+  }
+  $inst setDoNotTouch 1
+  incr gate_count
+}
+puts "Clock: [llength $fast_gates] of $gate_count clock gates to SLVT, for an enable under $::env(CLOCK_GATE_MARGIN) ps: $fast_gates"
+
+# Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+
+# Add the spare groups in the sites that the tree and the repair left free.
+# Placed before the tree, the spares had pushed it to an eighth level.
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/unclocked.tcl
+puts "Clock: [check_unclocked 761] unclocked register pins, all of them tied clocks of spare flops"
 check_placement -verbose
 estimate_parasitics -placement
 

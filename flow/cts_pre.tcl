@@ -38,3 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock: [llength $::macro_clock_pins] macro clock gates taken off the tree"
+
+# Build the tree around LVT clock gates. Left free, the tree builder made
+# two gates in three SLVT for the delay of their branch rather than for their
+# enable, and still balanced the gated registers some 10 ps after the
+# ungated ones. cts_post.tcl then gives SLVT only to the gates whose enable
+# needs it.
+set_dont_use {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}

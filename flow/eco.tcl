@@ -167,7 +167,26 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
 
 # Repair only what fails, so that a clean route passes through unchanged
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-if {$setup >= 0 && $hold >= $hold_margin && $limits == 0} {
+
+# In shift mode the ports' budgets count from one reference pin for both
+# corners here, and from each corner's own in sign-off, which read the
+# register port's inputs 5 ps under this session. Paths from the ports are
+# repaired to a wider margin of their own, in a pass that leaves out the
+# paths from registers.
+proc port_hold_slack {} {
+  set_false_path -hold -from [all_registers -clock_pins]
+  set slack [worst_slack min]
+  unset_path_exceptions -hold -from [all_registers -clock_pins]
+  return $slack
+}
+set port_margin $hold_margin
+set port_hold $hold
+if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  set port_margin $::env(ECO_PORT_HOLD_MARGIN)
+  set port_hold [port_hold_slack]
+  puts "ECO: shift mode, hold from the ports $port_hold ps"
+}
+if {$setup >= 0 && $hold >= $hold_margin && $port_hold >= $port_margin && $limits == 0} {
   puts "ECO: nothing to repair in $::env(ECO_MODE) mode"
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
@@ -183,8 +202,16 @@ if {$limits > 0} {
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap
 }
+# Mend only the ends under the margin. Left to itself the repair also pads
+# every end that meets hold narrowly, some 700 buffers on a layout with three
+# ends under it.
 if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+if {$port_margin != $hold_margin && $port_hold < $port_margin} {
+  set_false_path -hold -from [all_registers -clock_pins]
+  repair_timing -hold -hold_margin $port_margin -hold_missed_only
+  unset_path_exceptions -hold -from [all_registers -clock_pins]
 }
 detailed_placement
 check_placement -verbose
@@ -200,6 +227,9 @@ check_placement
 # Time the repaired design on its new wires
 extract_both_corners ${stem}_after
 report_state "$::env(ECO_MODE) mode after repair,"
+if {$port_margin != $hold_margin} {
+  puts "ECO: shift mode after repair, hold from the ports [port_hold_slack] ps"
+}
 report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1 \
   > $::env(REPORTS_DIR)/${stem}_after.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 \

@@ -2,17 +2,14 @@
 
 set block [ord::get_db_block]
 
-# Add the spare groups, so that the checks below cover them
-source $::env(FLOW_DIR)/spares.tcl
-
 # Refuse untimed endpoints, now that the scan chains are stitched
 if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -generated_clocks -loops]} {
   utl::error FLW 741 "the placed design has untimed ports or endpoints"
 }
 
-# Refuse an unclocked register pin, but for the spare flops' tied clocks
+# Refuse an unclocked register pin. The spares come after the clock tree.
 source $::env(FLOW_DIR)/unclocked.tcl
-puts "Placement: [check_unclocked 743] unclocked register pins, all of them tied clocks of spare flops"
+check_unclocked 743
 
 # Refuse a supply pin that reaches no net, and a grid with a gap
 global_connect
@@ -41,3 +38,14 @@ report_checks -path_delay max -digits 1 -fields {fanout cap slew} \
 
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_place.v
+
+# Write a copy with the spare groups laid as the clock tree stage lays them,
+# for the spare check's self-test before the layout is routed, and take them
+# out again
+begin_trial
+source $::env(FLOW_DIR)/spares.tcl
+write_def $::env(RESULTS_DIR)/3_place_spares.def
+end_trial -undo
+if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] spare_g*]]} {
+  utl::error FLW 744 "the spare groups of the self-test copy stayed in the placed design"
+}

@@ -11,21 +11,23 @@ set dbu [$block getDbUnitsPerMicron]
 # Group contents: kind, master, count and the input pins that are tied low.
 # The library has no multiplexer, so AO22 with an inverter on the select
 # stands in for a 2-to-1 mux. The flop and the clock gate are those of the
-# design, with every input tied, the clock too.
+# design, with every input tied, the clock too. The logic cells and the ties
+# are RVT, which leak a fifth of LVT or less, and the buffers stay LVT for a
+# fix that has to be fast.
 set spare_kinds {
-  inv   INVx1_ASAP7_75t_L   4 {A}
+  inv   INVx1_ASAP7_75t_R   4 {A}
   buf   BUFx2_ASAP7_75t_L   2 {A}
-  nand2 NAND2x1_ASAP7_75t_L 2 {A B}
-  nor2  NOR2x1_ASAP7_75t_L  2 {A B}
-  aoi21 AOI21x1_ASAP7_75t_L 2 {A1 A2 B}
-  oai21 OAI21x1_ASAP7_75t_L 2 {A1 A2 B}
-  xor2  XOR2x2_ASAP7_75t_L  1 {A B}
-  xnor2 XNOR2x2_ASAP7_75t_L 1 {A B}
-  ao22  AO22x1_ASAP7_75t_L  2 {A1 A2 B1 B2}
+  nand2 NAND2x1_ASAP7_75t_R 2 {A B}
+  nor2  NOR2x1_ASAP7_75t_R  2 {A B}
+  aoi21 AOI21x1_ASAP7_75t_R 2 {A1 A2 B}
+  oai21 OAI21x1_ASAP7_75t_R 2 {A1 A2 B}
+  xor2  XOR2x2_ASAP7_75t_R  1 {A B}
+  xnor2 XNOR2x2_ASAP7_75t_R 1 {A B}
+  ao22  AO22x1_ASAP7_75t_R  2 {A1 A2 B1 B2}
   sdff  SDFHx1_ASAP7_75t_L  1 {CLK D SE SI}
   icg   ICGx2_ASAP7_75t_L   1 {CLK ENA SE}
 }
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set tie_fanout 16
 set pitch [expr {round($::env(SPARE_PITCH_UM) * $dbu)}]
 set reach [expr {round($::env(SPARE_REACH_UM) * $dbu)}]

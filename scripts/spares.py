@@ -25,19 +25,19 @@ PATCH_COLUMNS = ["change", "instance", "group", "kind", "master", "pin", "net", 
 # Contents of every group: kind, master and count. Tie cells come on top,
 # one for every sixteen inputs.
 KINDS = {
-    "inv": ("INVx1_ASAP7_75t_L", 4),
+    "inv": ("INVx1_ASAP7_75t_R", 4),
     "buf": ("BUFx2_ASAP7_75t_L", 2),
-    "nand2": ("NAND2x1_ASAP7_75t_L", 2),
-    "nor2": ("NOR2x1_ASAP7_75t_L", 2),
-    "aoi21": ("AOI21x1_ASAP7_75t_L", 2),
-    "oai21": ("OAI21x1_ASAP7_75t_L", 2),
-    "xor2": ("XOR2x2_ASAP7_75t_L", 1),
-    "xnor2": ("XNOR2x2_ASAP7_75t_L", 1),
-    "ao22": ("AO22x1_ASAP7_75t_L", 2),
+    "nand2": ("NAND2x1_ASAP7_75t_R", 2),
+    "nor2": ("NOR2x1_ASAP7_75t_R", 2),
+    "aoi21": ("AOI21x1_ASAP7_75t_R", 2),
+    "oai21": ("OAI21x1_ASAP7_75t_R", 2),
+    "xor2": ("XOR2x2_ASAP7_75t_R", 1),
+    "xnor2": ("XNOR2x2_ASAP7_75t_R", 1),
+    "ao22": ("AO22x1_ASAP7_75t_R", 2),
     "sdff": ("SDFHx1_ASAP7_75t_L", 1),
     "icg": ("ICGx2_ASAP7_75t_L", 1),
 }
-TIE_MASTER = "TIELOx1_ASAP7_75t_L"
+TIE_MASTER = "TIELOx1_ASAP7_75t_R"
 TIE_PIN = "L"
 KIND_ORDER = list(KINDS) + ["tie"]
 SPARE_NAME = re.compile(r"spare_(g\d+)_([a-z0-9]+)_(\d+)$")
