@@ -160,7 +160,7 @@ PATCH = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/patch.tcl PATCH_LIST=$(PATCH
   PATCH_LAYERS=$(PATCH_LAYERS) PATCH_BASE=$(BASE_RESULTS)/6_final.odb \
   PATCH_EDITED=$(PATCH_WORK)/edited.def PATCH_SCRATCH=$(PATCH_WORK)/scratch.def \
   PATCH_ROUTED_LIST=$(PATCH_WORK)/routed.txt PATCH_ROUTED=$(PATCH_WORK)/routed.def \
-  PATCH_SPLICED=$(PATCH_WORK)/spliced.def PATCH_STUBS=$(PATCH_WORK)/stubs.txt
+  PATCH_SPLICED=$(PATCH_WORK)/spliced.def
 PATCH_DEF = $(PYTHON) $(PROJECT_ROOT)/flow/patch_def.py
 PATCH_INPUTS = $(BASE_RESULTS)/6_final.def $(PATCH_LIST) $(PROJECT_ROOT)/flow/patch.tcl $(PROJECT_ROOT)/flow/patch_def.py
 
@@ -171,8 +171,7 @@ $(RESULTS)/6_1_fill.odb: $(PATCH_INPUTS)
 	mkdir -p $(PATCH_WORK) $(LOGS) $(REPORTS)
 	$(PATCH) PATCH_STEP=edit RUN_LOG_NAME_STEM=6_0_patch_edit
 	$(PATCH_DEF) scratch --base $(BASE_RESULTS)/6_final.def --edited $(PATCH_WORK)/edited.def \
-	  --patch $(PATCH_LIST) --out $(PATCH_WORK)/scratch.def --routed-list $(PATCH_WORK)/routed.txt \
-	  --stubs $(PATCH_WORK)/stubs.txt
+	  --patch $(PATCH_LIST) --out $(PATCH_WORK)/scratch.def --routed-list $(PATCH_WORK)/routed.txt
 	$(PATCH) PATCH_STEP=route RUN_LOG_NAME_STEM=6_0_patch_route
 	$(PATCH_DEF) splice --base $(BASE_RESULTS)/6_final.def --edited $(PATCH_WORK)/edited.def \
 	  --patch $(PATCH_LIST) --scratch $(PATCH_WORK)/scratch.def --routed $(PATCH_WORK)/routed.def \

@@ -134,34 +134,25 @@ if {$step eq "edit"} {
   set_net_routing -layers $::env(PATCH_LAYERS) [get_nets $names]
   puts "PATCH: routing [llength $names] nets on $::env(PATCH_LAYERS)"
 
-  # Route without timing, which might move wires of other nets to make way
-  global_route -allow_congestion
-  detailed_route -no_timing -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt
+  # Route without timing, which might move wires of other nets to make way.
+  # An empty patch routes nothing.
+  if {[llength $names]} {
+    global_route -allow_congestion
+    detailed_route -no_timing -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt
+  }
   write_def $::env(PATCH_ROUTED)
 
 } elseif {$step eq "load"} {
   read_libraries
   read_def $::env(PATCH_SPLICED)
 
-  # A net that keeps base wire above M4 may keep it past a pin that left it,
-  # as a dead end, which is allowed on the nets that patch_def.py lists.
-  # Any other wiring fault stops the stage.
-  set stubs [split [string trim [read [open $::env(PATCH_STUBS)]]] "\n"]
+  # Stop at any wiring fault, a dead end included: patch_def.py removes the
+  # wire that led only to a pin which left its net
   with_output_to_variable report { set faults [check_wiring -verbose] }
-  set allowed 0
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\w+) (\S+) (\S+) \(} $line -> kind net layer]} {
-      if {$kind eq "DeadEnd" && $net in $stubs} {
-        incr allowed
-      } else {
-        error "PATCH: wiring fault: $line"
-      }
-    }
+  if {$faults != 0} {
+    error "PATCH: check_wiring found $faults faults: [string trim $report]"
   }
-  if {$allowed != $faults} {
-    error "PATCH: check_wiring found $faults faults and listed $allowed"
-  }
-  puts "PATCH: check_wiring found $faults dead ends, all on the base wire kept by [join $stubs { }]"
+  puts "PATCH: check_wiring found no fault"
 
   # Check the rules on the whole layout
   detailed_route -check_only -output_drc $::env(REPORTS_DIR)/6_0_patch_check.rpt

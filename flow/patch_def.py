@@ -11,7 +11,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 CELL_LEFS = [os.path.join(PLATFORM, "lef", name) for name in
              ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-              "asap7sc7p5t_28_SL_1x_220121a.lef")]
+              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef")]
 UPPER_LAYERS = {"M5", "M6", "M7", "M8", "M9", "Pad"}
 HELD_PREFIX = "patch_held_"
 
@@ -42,7 +42,7 @@ def read_widths(path):
     return widths
 
 
-# Size and M1 and M2 pin rectangles of every cell
+# Size and pin rectangles of every cell and macro, on M1 to M4
 def read_cells(paths):
     cells = {}
     for path in paths:
@@ -61,7 +61,7 @@ def read_cells(paths):
                 cells[macro]["pins"][pin] = []
             elif macro and pin and words[0] == "LAYER":
                 layer = words[1]
-            elif macro and pin and layer in ("M1", "M2") and words[0] == "RECT":
+            elif macro and pin and layer in ("M1", "M2", "M3", "M4") and words[0] == "RECT":
                 cells[macro]["pins"][pin].append((layer,) + tuple(float(value) for value in words[1:5]))
             elif macro and pin and words[:2] == ["END", pin]:
                 pin = layer = None
@@ -264,7 +264,7 @@ def touched_nets(rows):
 
 # Remove the vias that land on pins which have left the net. A wire that
 # runs on a pin's own layer over the pin is not handled.
-def drop_pin_vias(net, lost, design, cells):
+def drop_pin_vias(net, lost, design, cells, required=True):
     boxes = []
     for instance, pin in lost:
         master, origin, orient = design.components[instance]
@@ -285,17 +285,202 @@ def drop_pin_vias(net, lost, design, cells):
         if match and on_pin(match.group(1), int(match.group(2)), int(match.group(3))):
             dropped += 1
             continue
-        if not match:
+        if not match and "RECT" not in statement:
             layer = statement.split()[0]
-            points = [tuple(int(value) if value != "*" else None for value in point.split())
-                      for point in re.findall(r"\(\s*([^)]*)\)", statement) if "RECT" not in statement]
-            for point in points:
-                if len(point) == 2 and None not in point and on_pin(layer, *point):
+            last = None
+            for point in re.findall(r"\(\s*([^)]*)\)", statement):
+                values = point.split()
+                if len(values) < 2:
+                    continue
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                last = (x, y)
+                if on_pin(layer, x, y):
                     raise PatchError(f"net {net.name}: wire {statement} lies on a pin that leaves it")
         kept.append(statement)
-    if lost and dropped == 0:
+    if required and lost and dropped == 0:
         raise PatchError(f"net {net.name}: no via found on the pins that leave it")
     return kept, dropped
+
+
+# Leave out the vias, patches and short wires of M1 to M3 that lie within
+# a reach of a pin
+def clear_pin(routing, pin, design, cells, reach=150):
+    instance, name = pin
+    master, origin, orient = design.components[instance]
+    boxes = [placed_rect(rect, origin, orient, cells[master]["size"], design.units)
+             for layer, *rect in cells[master]["pins"].get(name, [])]
+
+    def near(x, y):
+        return any(x1 - reach <= x <= x2 + reach and y1 - reach <= y <= y2 + reach for x1, y1, x2, y2 in boxes)
+
+    kept = []
+    for statement in routing:
+        layer = statement.split()[0]
+        points = [tuple(int(value) for value in point.split()[:2])
+                  for point in re.findall(r"\(\s*(-?\d+ -?\d+)[^)]*\)", statement.split(" RECT ")[0])]
+        if layer in ("M1", "M2", "M3") and points and all(near(*point) for point in points[:2]):
+            continue
+        kept.append(statement)
+    return kept
+
+
+def via_layers(layer, via):
+    # The two layers that a via joins, from its name (VIA23 joins M2 and M3)
+    match = re.match(r"VIA(\d)(\d)", via)
+    if not match:
+        raise PatchError(f"via {via} names no layers")
+    return f"M{match.group(1)}", f"M{match.group(2)}"
+
+
+# Split a net's wiring into elements: each straight piece of wire, each via
+# and each patch of metal, with the points where it meets other elements
+def wire_elements(net):
+    elements = []
+    for statement in net.routing:
+        tokens = re.findall(r"\(\s*[^)]*\)|\S+", statement)
+        layer = tokens[0]
+        points = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+                index += 1 if token == "TAPER" else 2
+                continue
+            if token.startswith("("):
+                values = token.strip("() ").split()
+                last = points[-1] if points else None
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                points.append((x, y))
+            elif token == "RECT":
+                elements.append({"kind": "rect", "layer": layer, "points": [points[-1]],
+                                 "text": f"{layer} ( {points[-1][0]} {points[-1][1]} ) RECT {tokens[index + 1]}"})
+                index += 1
+            else:
+                lower, upper = via_layers(layer, token)
+                x, y = points[-1]
+                elements.append({"kind": "via", "layers": (lower, upper), "points": [(x, y)],
+                                 "text": f"{layer} ( {x} {y} ) {token}"})
+            index += 1
+        for first, second in zip(points, points[1:]):
+            elements.append({"kind": "wire", "layer": layer, "points": [first, second]})
+    return elements
+
+
+# Cut each piece of wire where another element of its layer meets it
+def split_wires(elements):
+    nodes = {}
+    for element in elements:
+        for layer in element.get("layers", (element.get("layer"),)):
+            for point in element["points"]:
+                nodes.setdefault(layer, set()).add(point)
+    pieces = []
+    for element in elements:
+        if element["kind"] != "wire":
+            pieces.append(element)
+            continue
+        (x1, y1), (x2, y2) = element["points"]
+        inside = sorted(point for point in nodes[element["layer"]]
+                        if min(x1, x2) <= point[0] <= max(x1, x2) and min(y1, y2) <= point[1] <= max(y1, y2)
+                        and (x1 == x2 == point[0] or y1 == y2 == point[1]))
+        if (x1, y1) > (x2, y2):
+            inside.reverse()
+        for first, second in zip(inside, inside[1:]):
+            if first != second:
+                pieces.append({"kind": "wire", "layer": element["layer"], "points": [first, second]})
+    return pieces
+
+
+# Remove the wire that leads only to pins which left the net, piece by piece
+# from each open end. Only M1 to M4 may lose wire, so that the upper masks
+# stay as made: a dead branch that reaches higher stops the patch.
+def prune_dead_ends(net, kept_pins, design, cells):
+    terminals = []
+    for instance, pin in kept_pins:
+        if instance == "PIN":
+            raise PatchError(f"net {net.name} reaches a port, whose wire is not pruned")
+        master, origin, orient = design.components[instance]
+        for layer, *rect in cells[master]["pins"].get(pin, []):
+            terminals.append((layer, placed_rect(rect, origin, orient, cells[master]["size"], design.units)))
+
+    def terminal(layer, point):
+        return any(box_layer == layer and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+                   for box_layer, box in terminals)
+
+    pieces = split_wires(wire_elements(net))
+    ends = {}
+    for number, piece in enumerate(pieces):
+        for node in piece_nodes(piece):
+            ends.setdefault(node, set()).add(number)
+    alive = set(range(len(pieces)))
+    removed = []
+    changed = True
+    while changed:
+        changed = False
+        for (layer, point), members in ends.items():
+            live = members & alive
+            if not live or terminal(layer, point):
+                continue
+            solid = [number for number in live if pieces[number]["kind"] != "rect"]
+            if len(solid) > 1:
+                continue
+            for number in solid or live:
+                alive.discard(number)
+                removed.append(pieces[number])
+            changed = True
+    # The wire that stays must still join every pin that stays: a pin that
+    # left may have been where two parts of the net met
+    parent = {number: number for number in alive}
+
+    def root(number):
+        while parent[number] != number:
+            parent[number] = parent[parent[number]]
+            number = parent[number]
+        return number
+
+    for node, members in ends.items():
+        live = sorted(members & alive)
+        for number in live[1:]:
+            parent[root(number)] = root(live[0])
+    joined = set()
+    for layer, box in terminals:
+        for (node_layer, point), members in ends.items():
+            if node_layer == layer and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
+                joined |= {root(number) for number in members & alive}
+    if len(joined) > 1:
+        raise PatchError(f"net {net.name}: a pin that left it joined parts of its wire, which now fall apart "
+                         f"into {len(joined)} pieces")
+    upper = [piece for piece in removed if (set(piece.get("layers", ())) | {piece.get("layer")}) & UPPER_LAYERS]
+    if upper:
+        raise PatchError(f"net {net.name}: the wire to a pin that left it runs on "
+                         f"{sorted((set(upper[0].get('layers', ())) | {upper[0].get('layer')}) & UPPER_LAYERS)}, "
+                         f"which the patch may not change, so a dead end would remain")
+    if not removed:
+        return net.routing, 0
+    routing = []
+    for number in sorted(alive):
+        piece = pieces[number]
+        if piece["kind"] == "wire":
+            (x1, y1), (x2, y2) = piece["points"]
+            routing.append(f"{piece['layer']} ( {x1} {y1} ) ( {x2} {y2} )")
+        else:
+            routing.append(piece["text"])
+    return routing, len(removed)
+
+
+def piece_nodes(piece):
+    layers = piece["layers"] if piece["kind"] == "via" else (piece["layer"],)
+    return {(layer, point) for layer in layers for point in piece["points"]}
+
+
+# The wire that a net keeps from the base layout: without the vias onto the
+# pins that left it and without the wire that led only to them
+def kept_wire(net, lost, kept_pins, design, cells):
+    held = Net(net.name, [], [], net.routing)
+    held.routing, dropped = drop_pin_vias(held, lost, design, cells)
+    routing, pruned = prune_dead_ends(held, kept_pins, design, cells)
+    return routing, dropped, pruned
 
 
 def centre(design, instance):
@@ -355,11 +540,17 @@ def scratch(arguments):
             continue
         kind, anchor, lost, gained = plans[name]
         if kind == "kept":
-            held = Net(name, [], [], base.nets[name].routing)
-            held.routing, dropped = drop_pin_vias(held, lost, base, cells)
-            say(f"{name}: wire above M4 held, {dropped} vias dropped on {len(lost)} pins that left it, "
-                f"{len(gained)} new pins joined at {anchor[0]}/{anchor[1] if anchor else ''}"
-                if anchor else f"{name}: wire above M4 held, {dropped} vias dropped on {len(lost)} pins that left it")
+            kept_pins = [pin for pin in net.pins if pin in base.nets[name].pins]
+            routing, dropped, pruned = kept_wire(base.nets[name], lost, kept_pins, base, cells)
+            held = Net(name, [], [], routing)
+            if anchor:
+                # Leave the anchor pin open to the router, which finds no
+                # access to it past held metal of another net's name. The
+                # splice puts that metal back.
+                held.routing = clear_pin(held.routing, anchor, base, cells)
+            say(f"{name}: wire above M4 held, {dropped} vias dropped and {pruned} pieces of dead wire removed "
+                f"on {len(lost)} pins that left it"
+                + (f", {len(gained)} new pins joined at {anchor[0]}/{anchor[1]}" if anchor else ""))
             specials.append(held_text(held, widths, base.units))
             if gained:
                 nets.append(Net(name, [anchor] + gained, net.properties, []))
@@ -371,8 +562,6 @@ def scratch(arguments):
     edited.write(arguments.out, nets, specials)
     with open(arguments.routed_list, "w") as handle:
         handle.write("\n".join(routed) + "\n")
-    with open(arguments.stubs, "w") as handle:
-        handle.write("\n".join(name for name, (kind, _, lost, _) in plans.items() if kind == "kept" and lost) + "\n")
     say(f"wrote {arguments.out}: {len(routed)} nets to route, {len(specials) - neighbours} patched nets and "
         f"{neighbours} other nets held")
     return 0
@@ -404,8 +593,11 @@ def splice(arguments):
         kind, anchor, lost, gained = plans[name]
         wire = routed.nets[name].routing if name in routed.nets else []
         if kind == "kept":
-            kept, _ = drop_pin_vias(Net(name, [], [], base.nets[name].routing), lost, base, cells)
-            wire = kept + wire
+            kept_pins = [pin for pin in net.pins if pin in base.nets[name].pins]
+            kept, _, _ = kept_wire(base.nets[name], lost, kept_pins, base, cells)
+            # The router may land on the anchor pin where the kept wire does
+            wire = kept + [statement for statement in wire if " ".join(statement.split()) not in
+                           {" ".join(other.split()) for other in kept}]
         if not wire:
             raise PatchError(f"net {name} has no wire after routing")
         nets.append(Net(name, net.pins, net.properties, wire))
@@ -456,7 +648,6 @@ def main():
     first.add_argument("--patch", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--routed-list", required=True, help="file that lists the nets to route")
-    first.add_argument("--stubs", required=True, help="file that lists the nets that may keep a dead end")
     second = commands.add_parser("splice")
     second.add_argument("--base", required=True)
     second.add_argument("--edited", required=True)
