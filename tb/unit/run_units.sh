@@ -40,8 +40,14 @@ macro=tb/models/fakeregfile_128x64.sv
 mkdir -p $out/wrappers $out/staging $out/regs $out/mbist $out/tap
 build wrappers wrappers_tb $cells rtl/mrg_clock_gate.sv rtl/mrg_clock_mux.sv rtl/mrg_sync.sv \
   rtl/mrg_reset_sync.sv tb/unit/wrappers_tb.sv && run wrappers wrappers_tb PASS wrappers
-build staging staging_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sram_128x64.sv rtl/mrg_staging.sv \
-  tb/unit/staging_tb.sv && run staging staging_tb PASS staging
+if build staging staging_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sram_128x64.sv rtl/mrg_staging.sv \
+    tb/unit/staging_tb.sv; then
+  run staging staging_tb PASS staging
+
+  # A wrong bit in the expected bypass word, a control bit and a data bit
+  run staging staging_tb FAIL staging_flip_15 +bypass_flip=15
+  run staging staging_tb FAIL staging_flip_40 +bypass_flip=40
+fi
 build regs regs_tb $cells rtl/mrg_clock_gate.sv rtl/mrg_regs.sv tb/unit/regs_tb.sv \
   && run regs regs_tb PASS regs
 build tap tap_tb rtl/mrg_sync.sv rtl/mrg_tap.sv tb/unit/tap_tb.sv \
@@ -77,6 +83,36 @@ if build mbist mbist_tb $cells $macro $bist_rtl tb/unit/mbist_tb.sv; then
 
   # A fault where the bench expects none must fail the bench
   run mbist mbist_tb FAIL unexpected_fault +fault_macro=0 +fault_stuck=127:0:1
+
+  # With test_mode high the collars see the bypass word and fail every macro
+  run mbist mbist_tb PASS test_mode +test_mode=1
+fi
+
+# Copies of the wrapper and the staging buffer with the bypass broken: the
+# write enable's fold taken from the read enable, and test_mode tied low
+mkdir -p $out/bypass_enable $out/bypass_unused $out/mbist_unused
+sed 's/assign bypass_data\[7\]     = wr_data\[7\] ^ wr_en;/assign bypass_data[7]     = wr_data[7] ^ rd_en;/' \
+  rtl/mrg_sram_128x64.sv > $out/bypass_enable/mrg_sram_128x64.sv
+sed "s/\.test_mode (test_mode),/.test_mode (1'b0),/" rtl/mrg_staging.sv > $out/bypass_unused/mrg_staging.sv
+if cmp -s rtl/mrg_sram_128x64.sv $out/bypass_enable/mrg_sram_128x64.sv; then
+  echo "  rtl/mrg_sram_128x64.sv no longer holds the line that bypass_enable changes"
+  failures=$((failures + 1))
+elif build bypass_enable staging_tb $cells $macro rtl/mrg_clock_gate.sv $out/bypass_enable/mrg_sram_128x64.sv \
+    rtl/mrg_staging.sv tb/unit/staging_tb.sv; then
+  run bypass_enable staging_tb FAIL bypass_enable
+fi
+if cmp -s rtl/mrg_staging.sv $out/bypass_unused/mrg_staging.sv; then
+  echo "  rtl/mrg_staging.sv no longer holds the line that bypass_unused changes"
+  failures=$((failures + 1))
+else
+  if build bypass_unused staging_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sram_128x64.sv \
+      $out/bypass_unused/mrg_staging.sv tb/unit/staging_tb.sv; then
+    run bypass_unused staging_tb FAIL bypass_unused
+  fi
+  if build mbist_unused mbist_tb $cells $macro rtl/mrg_clock_gate.sv rtl/mrg_sync.sv rtl/mrg_sram_128x64.sv \
+      $out/bypass_unused/mrg_staging.sv rtl/mrg_mbist.sv tb/unit/mbist_tb.sv; then
+    run mbist_unused mbist_tb FAIL test_mode +test_mode=1
+  fi
 fi
 
 if [ "$failures" -eq 0 ]; then
