@@ -261,16 +261,17 @@ dict for {clock names} $roots {
   }
 }
 
-# Order each chain so that the flops in a flop's fan-in come before it. A
-# flop whose scan enable is stuck low then loads known values during shift,
-# which the chain test can see. The order keeps the flops of a leaf together
-# where it can, and loops are broken at as few flops as the script finds.
+# Order the flops of each leaf so that the flops in the fan-in of a flop
+# without reset come before it. A flop whose scan enable is stuck low then
+# loads known values during shift, which the chain test can see; the chain
+# test's reset cycle covers the flops with a reset. The leaves keep the
+# walk's order, since a neighbour on another leaf costs hold buffers.
 set walk_file $::env(RESULTS_DIR)/4_scan_walk.txt
 set rank_file $::env(RESULTS_DIR)/4_scan_rank.txt
 set walk [open $walk_file w]
 dict for {chain flops} $stitched {
   foreach name $flops {
-    puts $walk "$chain $name [[[[$block findInst $name] findITerm CLK] getNet] getName] [dict get $::restitch_locations $name]"
+    puts $walk "$chain $name [[[[$block findInst $name] findITerm CLK] getNet] getName]"
   }
 }
 close $walk

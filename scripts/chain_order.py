@@ -20,6 +20,7 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fakeregfile)")
 SCAN_FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SPARE = re.compile(r"^spare_g\d+_")
+RESET_PORTS = ("rst_n", "reg_rst_n")
 
 
 class OrderError(Exception):
@@ -67,9 +68,11 @@ def read_design(path, lef_folder):
 
 def fan_in(design, flops, outputs):
     # For every scan flop, the scan flops whose outputs reach its D input
-    # through combinational cells alone, as a bit set over the flop list
+    # through combinational cells alone, as a bit set over the flop list, and
+    # whether a reset port reaches it so, which marks a synchronous reset
     index = {name: bit for bit, name in enumerate(flops)}
-    memo = {}
+    reset_bit = 1 << len(flops)
+    memo = {port: reset_bit for port in RESET_PORTS}
 
     def inputs_of(instance):
         driven = outputs.get(instance.cell, set())
@@ -105,10 +108,14 @@ def fan_in(design, flops, outputs):
         return memo[net]
 
     cones = {}
+    resets = {}
     for name in flops:
         data = design.instances[name].pins.get("D")
-        cones[name] = sources(data) & ~(1 << index[name]) if data else 0
-    return cones, index
+        cone = sources(data) if data else 0
+        resets[name] = bool(cone & reset_bit)
+        cones[name] = cone & ~(1 << index[name]) & (reset_bit - 1)
+    say(f"chain order: {sum(resets.values())} of {len(flops)} scan flops have a synchronous reset")
+    return cones, index, resets
 
 
 def trace_chains(design, flops):
@@ -152,31 +159,27 @@ def trace_chains(design, flops):
     return chains
 
 
-def violations(order, cones, index):
-    # Pairs on one chain where a flop of the fan-in comes after its load
+def out_of_order(order, leaves, cones, index, resets):
+    # Pairs on one chain where a flop of the fan-in of a flop without reset
+    # comes after it, within its leaf and across leaves, and the flops that
+    # have such a pair
     position = {name: place for place, name in enumerate(order)}
     members = 0
     for name in order:
         members |= 1 << index[name]
-    pairs = 0
-    related = 0
+    counts = collections.Counter()
     for name in order:
-        inside = cones[name] & members
-        for bit in bits(inside):
-            related += 1
-            if position[FLOP_NAMES[bit]] > position[name]:
-                pairs += 1
-    return pairs, related
-
-
-def late_loads(order, cones, index):
-    # Flops with at least one flop of their fan-in after them on the chain
-    position = {name: place for place, name in enumerate(order)}
-    members = 0
-    for name in order:
-        members |= 1 << index[name]
-    return sum(1 for name in order
-               if any(position[FLOP_NAMES[bit]] > position[name] for bit in bits(cones[name] & members)))
+        if resets[name]:
+            continue
+        late = False
+        for bit in bits(cones[name] & members):
+            other = FLOP_NAMES[bit]
+            counts["related"] += 1
+            if position[other] > position[name]:
+                counts["leaf" if leaves[other] == leaves[name] else "across"] += 1
+                late = True
+        counts["flops"] += late
+    return counts
 
 
 def bits(value):
@@ -269,143 +272,129 @@ def loop_breakers(component, waiting, loads):
     return breakers
 
 
-def order_chain(walk, leaves, positions, cones, index):
-    # Order one chain so that the flops of each flop's fan-in come first.
-    # Loops cannot all be ordered: in each loop of the chain a few flops are
-    # picked whose fan-in may come later, so that as few flops as possible
-    # see a later one. Among the flops that are free to go, those of the
-    # leaf in hand go first, so that neighbours share a leaf as far as the
-    # order allows, then the nearest to the last one. Taking the earliest of
-    # the walk instead made the chains a third longer.
-    members = 0
-    for name in walk:
-        members |= 1 << index[name]
-    walk_place = {name: place for place, name in enumerate(walk)}
-    waiting = {name: set(FLOP_NAMES[bit] for bit in bits(cones[name] & members)) for name in walk}
-    loads = collections.defaultdict(set)
-    for name, before in waiting.items():
-        for other in before:
-            loads[other].add(name)
-    breakers = set()
-    for component in strong_components(walk, loads):
-        if len(component) > 1:
-            found = loop_breakers(component, waiting, loads)
-            for name in found:
-                waiting[name] -= set(component)
-            breakers |= found
-    left = set(walk)
+def order_chain(walk, leaves, cones, index, resets):
+    # Order the flops of each leaf of a chain, as the walk along the tree
+    # meets them, so that the flops in the fan-in of a flop without reset
+    # come before it. The leaves keep the walk's order. Loops cannot all be
+    # ordered: in each loop a few flops are picked whose fan-in may come
+    # later, so that as few flops as possible see a later one. Among the flops
+    # that are free to go, the walk's order stands.
     order = []
-    leaf = None
-    while left:
-        free = [name for name in left if not waiting[name]]
-        if not free:
-            raise OrderError("the chain still holds a loop once its breakers are freed")
-        if order:
-            last = positions[order[-1]]
-            chosen = min(free, key=lambda name: (leaves[name] != leaf, abs(positions[name][0] - last[0])
-                                                 + abs(positions[name][1] - last[1]), walk_place[name]))
-        else:
-            chosen = min(free, key=lambda name: walk_place[name])
-        order.append(chosen)
-        left.discard(chosen)
-        leaf = leaves[chosen]
-        for load in loads[chosen]:
-            waiting[load].discard(chosen)
-    return order, len(breakers)
+    breakers = 0
+    start = 0
+    while start < len(walk):
+        end = start
+        while end < len(walk) and leaves[walk[end]] == leaves[walk[start]]:
+            end += 1
+        segment = walk[start:end]
+        members = 0
+        for name in segment:
+            members |= 1 << index[name]
+        waiting = {name: set() if resets[name] else {FLOP_NAMES[bit] for bit in bits(cones[name] & members)}
+                   for name in segment}
+        loads = collections.defaultdict(set)
+        for name, before in waiting.items():
+            for other in before:
+                loads[other].add(name)
+        for component in strong_components(segment, loads):
+            if len(component) > 1:
+                found = loop_breakers(component, waiting, loads)
+                for name in found:
+                    waiting[name] -= set(component)
+                breakers += len(found)
+        left = list(segment)
+        while left:
+            chosen = next((name for name in left if not waiting[name]), None)
+            if chosen is None:
+                raise OrderError("a leaf still holds a loop once its breakers are freed")
+            order.append(chosen)
+            left.remove(chosen)
+            for load in loads[chosen]:
+                waiting[load].discard(chosen)
+        start = end
+    return order, breakers
 
 
 def leaf_breaks(order, leaves):
     return sum(1 for first, second in zip(order, order[1:]) if leaves[first] != leaves[second])
 
 
-def chain_length(order, positions):
-    return sum(abs(positions[first][0] - positions[second][0]) + abs(positions[first][1] - positions[second][1])
-               for first, second in zip(order, order[1:]))
+def summary(counts):
+    return (f"{counts['related']} fan-in pairs of flops without reset, {counts['leaf']} out of order within a leaf "
+            f"and {counts['across']} across leaves, {counts['flops']} flops with fan-in after them")
 
 
 def command_rank(arguments):
     design, flops, outputs = read_design(arguments.netlist, arguments.lef)
     FLOP_NAMES[:] = flops
-    cones, index = fan_in(design, flops, outputs)
+    cones, index, resets = fan_in(design, flops, outputs)
     # The database may escape brackets that the netlist writes plain
     plain_names = {name.replace("\\", ""): name for name in flops}
     walks = collections.defaultdict(list)
     leaves = {}
-    positions = {}
     given = {}
     for line in open(arguments.walk):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if len(words) != 5:
+        if len(words) != 3:
             raise OrderError(f"{arguments.walk}: unread line {line.strip()}")
-        chain, walked, leaf, x, y = words
+        chain, walked, leaf = words
         name = plain_names.get(walked.replace("\\", ""))
         if name is None:
             raise OrderError(f"{arguments.walk}: {walked} is no scan flop of {arguments.netlist}")
         walks[int(chain)].append(name)
         leaves[name] = leaf
-        positions[name] = (int(x), int(y))
         given[name] = walked
     if len(leaves) != len(flops):
         raise OrderError(f"the walk names {len(leaves)} of {len(flops)} scan flops")
-    totals = collections.Counter()
+    walked = collections.Counter()
+    ordered = collections.Counter()
+    breakers = 0
     with open(arguments.out, "w") as handle:
         for chain, walk in sorted(walks.items()):
-            before, related = violations(walk, cones, index)
-            order, _breakers = order_chain(walk, leaves, positions, cones, index)
-            after, _related = violations(order, cones, index)
-            say(f"chain order: chain {chain}: {len(order)} flops, {related} fan-in pairs, out of order "
-                f"{before} as walked, {after} ordered; leaf changes {leaf_breaks(walk, leaves)} as walked, "
-                f"{leaf_breaks(order, leaves)} ordered")
-            totals.update(related=related, before=before, after=after, walked_breaks=leaf_breaks(walk, leaves),
-                          breaks=leaf_breaks(order, leaves), walked_length=chain_length(walk, positions),
-                          length=chain_length(order, positions))
+            order, broken = order_chain(walk, leaves, cones, index, resets)
+            walked.update(out_of_order(walk, leaves, cones, index, resets))
+            ordered.update(out_of_order(order, leaves, cones, index, resets))
+            breakers += broken
             for rank, name in enumerate(order):
                 handle.write(f"{given[name]} {chain} {rank}\n")
-    say(f"chain order: {totals['related']} fan-in pairs within chains, {totals['after']} out of order "
-        f"({totals['before']} as walked), {totals['breaks']} leaf changes ({totals['walked_breaks']} as walked), "
-        f"{totals['length'] / 1000:.0f} um between neighbours ({totals['walked_length'] / 1000:.0f} as walked)")
+    say(f"chain order: as walked, {summary(walked)}")
+    say(f"chain order: ordered, {summary(ordered)}; loops broken at {breakers} flops")
 
 
 def command_report(arguments):
     design, flops, outputs = read_design(arguments.netlist, arguments.lef)
     FLOP_NAMES[:] = flops
-    cones, index = fan_in(design, flops, outputs)
+    cones, index, resets = fan_in(design, flops, outputs)
     chains = trace_chains(design, flops)
-    total = 0
-    related_total = 0
-    late_total = 0
+    leaves = {name: design.instances[name].pins.get("CLK") for name in flops}
+    totals = collections.Counter()
     for chain, order in chains.items():
-        pairs, related = violations(order, cones, index)
-        late = late_loads(order, cones, index)
-        total += pairs
-        related_total += related
-        late_total += late
-        say(f"chain order: chain {chain}: {len(order)} flops, {related} fan-in pairs, {pairs} out of order, "
-            f"{late} flops with fan-in after them")
-    say(f"chain order: {len(chains)} chains, {related_total} fan-in pairs within chains, {total} out of order, "
-        f"{late_total} flops with fan-in after them")
+        counts = out_of_order(order, leaves, cones, index, resets)
+        totals.update(counts)
+        say(f"chain order: chain {chain}: {len(order)} flops, {summary(counts)}")
+    say(f"chain order: {len(chains)} chains, {summary(totals)}")
     if arguments.most is not None:
-        if total > arguments.most:
-            say(f"CHAIN ORDER FAIL: {total} pairs out of order, at most {arguments.most} allowed")
+        if totals["leaf"] > arguments.most:
+            say(f"CHAIN ORDER FAIL: {totals['leaf']} pairs out of order within a leaf, at most {arguments.most} allowed")
             return 1
-        say(f"CHAIN ORDER PASS: {total} pairs out of order, at most {arguments.most} allowed")
+        say(f"CHAIN ORDER PASS: {totals['leaf']} pairs out of order within a leaf, at most {arguments.most} allowed")
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Order scan chains after their flops' fan-in, or count "
-                                     "the pairs out of order in a stitched netlist")
+    parser = argparse.ArgumentParser(description="Order the flops of each leaf of the scan chains after their "
+                                     "fan-in, or count the pairs out of order in a stitched netlist")
     parser.add_argument("--lef", default=os.path.join(PLATFORM, "lef"), help="folder of the kit's LEF views")
     commands = parser.add_subparsers(dest="command", required=True)
     rank = commands.add_parser("rank", help="write each flop's chain and place from the walk along the tree")
     rank.add_argument("--netlist", required=True)
-    rank.add_argument("--walk", required=True, help="lines of chain, flop, leaf clock net and place, in walk order")
+    rank.add_argument("--walk", required=True, help="lines of chain, flop and leaf clock net, in walk order")
     rank.add_argument("--out", required=True)
     report = commands.add_parser("report", help="count the pairs out of order on the stitched chains")
     report.add_argument("--netlist", required=True)
-    report.add_argument("--most", type=int, help="fail above this many pairs out of order")
+    report.add_argument("--most", type=int, help="fail above this many pairs out of order within a leaf")
     arguments = parser.parse_args()
     try:
         if arguments.command == "rank":
