@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Bring the test bypass's fold cells beside their macro's pins
+source $::env(FLOW_DIR)/bypass_place.tcl
+
 # Refuse untimed endpoints, now that the scan chains are stitched
 if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -generated_clocks -loops]} {
   utl::error FLW 741 "the placed design has untimed ports or endpoints"
