@@ -33,9 +33,10 @@ export HOLD_SLACK_MARGIN = 20
 
 # The ECO repairs hold on extracted wires to leave 15 ps at FF in sign-off,
 # which read functional hold 0.7 ps under the ECO. The ports' paths in shift
-# mode read 5 ps under it and get a margin of their own (flow/eco.tcl).
+# mode read 5 ps under it and get a margin of their own (flow/eco.tcl), and
+# the routing of the ECO's own buffers takes up to 1.3 ps more.
 export ECO_HOLD_MARGIN = 16
-export ECO_PORT_HOLD_MARGIN = 21
+export ECO_PORT_HOLD_MARGIN = 23
 
 # The ECO then swaps cells that keep 35 ps of setup slack on its wires to a
 # slower threshold. Sign-off's setup has read 7 to 11 ps above the ECO's, so

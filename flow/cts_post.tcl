@@ -444,9 +444,11 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 unset_dont_use {ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}
+set gate_slew_limit 45.0
 set macro_gates [lmap entry $::macro_clock_pins { lindex $entry 3 }]
 set gate_count 0
 set fast_gates {}
+set strong_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(ICG.*_ASAP7_75t_)L$} $master -> stem] || [$inst getName] in $macro_gates} {
@@ -457,10 +459,22 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster ${stem}SL]
     lappend fast_gates [format "%s %.1f" [$inst getName] $slack]
   }
+
+  # Give the strongest gate of its threshold to a gate whose own edge comes
+  # near the clock-path limit. The tree builder sizes gates for the slew at
+  # the registers, and an LVT gate that drove six leaf buffers read 56 ps at
+  # their inputs at SS.
+  set slew [worst_load_slew [[$inst findITerm GCLK] getNet]]
+  if {$slew > $gate_slew_limit} {
+    regexp {_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> threshold
+    $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_$threshold]
+    lappend strong_gates [format "%s %.1f" [$inst getName] $slew]
+  }
   $inst setDoNotTouch 1
   incr gate_count
 }
 puts "Clock: [llength $fast_gates] of $gate_count clock gates to SLVT, for an enable under $::env(CLOCK_GATE_MARGIN) ps: $fast_gates"
+puts "Clock: [llength $strong_gates] clock gates to the strongest cell, for an edge over $gate_slew_limit ps: $strong_gates"
 
 # Repair setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
