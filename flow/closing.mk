@@ -32,10 +32,13 @@ export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 20
 
 # The ECO repairs hold on extracted wires to leave 15 ps at FF in sign-off,
-# which read functional hold 0.7 ps under the ECO. The ports' paths in shift
-# mode read 5 ps under it and get a margin of their own (flow/eco.tcl), and
-# the routing of the ECO's own buffers takes up to 1.3 ps more.
+# which read functional hold 0.7 ps under the ECO and shift mode 1.8 to 3 ps
+# under it, on the committed settings that cross from the register domain
+# while both domains run on clk. The ports' paths in shift mode read 5 ps under it
+# and get a margin of their own (flow/eco.tcl), and the routing of the ECO's
+# own buffers takes up to 1.3 ps more.
 export ECO_HOLD_MARGIN = 16
+export ECO_SHIFT_HOLD_MARGIN = 19
 export ECO_PORT_HOLD_MARGIN = 23
 
 # The ECO then swaps cells that keep 35 ps of setup slack on its wires to a

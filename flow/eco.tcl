@@ -167,6 +167,9 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
 
 # Repair only what fails, so that a clean route passes through unchanged
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+}
 
 # In shift mode the ports' budgets count from one reference pin for both
 # corners here, and from each corner's own in sign-off, which read the
