@@ -181,13 +181,16 @@ These sources are unknown (X) in capture:
      - Handling
    * - read data of the eight macros (512 bits)
      - the macros are black boxes with no scan path
-     - a compared bit that depends on them is masked
+     - stopped at each wrapper's read data selection, which passes the bypass word while
+       ``test_mode`` is 1 (section Release 2.0); until release 1.4 a compared bit that depended
+       on them was masked
    * - the four reset synchronizer flops
      - off the chains
      - bypassed by ``test_mode``; they hold 1 after the shift, since the resets are high there
    * - 54 TAP flops without reset (data register and status synchronizers)
-     - ``tck`` is held, so they are never clocked
-     - masked where they reach a compared bit; the 15 TAP flops with reset are known
+     - ``tck`` is held in the capture patterns, so they are never clocked there
+     - masked where they reach a compared bit; the 15 TAP flops with reset are known; the TAP
+       patterns clock them from an unknown state (section Release 2.0)
    * - 55 spare flops
      - their clock is tied low
      - they drive nothing
