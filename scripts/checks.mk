@@ -50,9 +50,10 @@ SPARE_TABLE ?= $(PROJECT_ROOT)/views/spares.csv
 spares:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(FINAL_DEF) --table $(SPARE_TABLE)
 
-# The spare self-test plants its faults in copies of the final DEF, or of the
-# placed one where no final DEF exists yet, since spares are added in placement
-SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_RESULTS)/3_place.def)
+# The spare self-test plants its faults in copies of the final DEF or, where
+# no final DEF exists yet, of the placed design with the groups laid as the
+# tree stage lays them
+SPARE_SELFTEST_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_RESULTS)/3_place_spares.def)
 spares_selftest:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/spares.py --def $(SPARE_SELFTEST_DEF) --selftest --work $(CHECK_WORK)/spares
 
