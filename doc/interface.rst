@@ -462,6 +462,11 @@ Every flop of the core and register domains resets synchronously. Each of ``rst_
 effect two rising edges after the pin changes. With ``test_mode`` high the resets are taken from
 their pins directly. The TAP resets asynchronously from ``trst_n``.
 
+Assert ``trst_n`` at power-up no later than ``rst_n``, or reset the TAP through ``tms`` before
+``rst_n`` is released. The TAP's BIST request reaches the core, and a TAP that has never been
+reset holds an unknown request. The core's edge detector starts no run from a request that stays
+high or low, but a TAP left unreset while ``tck`` runs can raise it.
+
 ``test_mode`` may change only while ``rst_n`` and ``reg_rst_n`` are low and ``clk`` runs. It
 selects the register clock and the staging buffers' read data, and leaving test mode does not
 reset the core, so hold both resets low for their minimum lengths after ``test_mode`` falls.

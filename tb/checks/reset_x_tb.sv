@@ -170,12 +170,14 @@ module reset_x_tb;
         tap_reset(tck_stopped);
       join
     end else begin
+      // Reset the TAP first, because its BIST request reaches the core and
+      // is unknown until trst_n
       repeat (5) @(posedge clk);
+      tap_reset(tck_stopped);
+      repeat (20) @(posedge clk);
       core_reset();
       repeat (20) @(posedge clk);
       register_reset();
-      repeat (20) @(posedge clk);
-      tap_reset(tck_stopped);
     end
 
     // Run idle after every release
