@@ -456,14 +456,20 @@ class Model:
         return chains
 
     def _reaches(self, net, target, driver):
-        # True when a net is the target behind buffers
-        for _ in range(16):
+        # True when a net is the target behind buffers, or behind an even
+        # number of inverters, as repair leaves on long nets
+        parity = 0
+        for _ in range(32):
             if net == target:
-                return True
+                return parity == 0
             gate = driver.get(net)
             if gate is None or gate[0] not in (GATE, COPY):
                 return False
-            if gate[0] == GATE and not BUFFER.match(self.netlist.instances[gate[4]].cell):
-                return False
+            if gate[0] == GATE:
+                cell = self.netlist.instances[gate[4]].cell
+                if INVERTER.match(cell):
+                    parity ^= 1
+                elif not BUFFER.match(cell):
+                    return False
             net = gate[3][0]
         return False
