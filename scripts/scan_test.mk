@@ -13,6 +13,7 @@ PLANT_CPUS ?= 4-11
 PLANT_SEED ?= 1
 PLANT_DETECTED ?= 100
 PLANT_QUIET ?= 20
+PLANT_NAMED ?=
 
 SCRIPTS = $(PROJECT_ROOT)/scripts
 SCAN_PINNED = taskset -c $(SCAN_CPUS)
@@ -60,17 +61,24 @@ ifneq ($(TAP_CASE),)
 	  --last 4
 endif
 
-# Eight single-thread simulations side by side
+# Eight single-thread simulations side by side. PLANT_NAMED lists faults
+# to plant besides the drawn ones, as INSTANCE/PIN/VALUE.
 plant_faults: $(SCAN_STIL)
 	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --faults $(SCAN_FAULTS) --stil $(SCAN_STIL) \
 	  --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
-	  --detected $(PLANT_DETECTED) --quiet $(PLANT_QUIET) --jobs 8
+	  --detected $(PLANT_DETECTED) --quiet $(PLANT_QUIET) --jobs 8 $(addprefix --plant ,$(PLANT_NAMED))
 
-# On the TAP case every drawn fault must also agree, the TAP faults among them
+# The stuck scan enables that the chain test's reset cycle detects are
+# planted on the hand-drawn case as it is and under the opposite class. On
+# the TAP case every drawn fault must also agree, the TAP faults among them.
+PLANT_SMALL_NAMED ?= u_pick_b_q/SE/0 u_keep_q/SE/0
 plant_faults_selftest: $(SCAN_STIL) $(if $(TAP_CASE),$(TAP_CASE_STIL))
+	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --faults $(SCAN_FAULTS) \
+	  --stil $(SCAN_STIL) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
+	  --detected 4 --quiet 4 --jobs 8 $(addprefix --plant ,$(PLANT_SMALL_NAMED))
 	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --selftest --faults $(SCAN_FAULTS) \
 	  --stil $(SCAN_STIL) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
-	  --detected 4 --quiet 4 --jobs 8
+	  --detected 4 --quiet 4 --jobs 8 $(addprefix --plant ,$(PLANT_SMALL_NAMED))
 ifneq ($(TAP_CASE),)
 	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --faults $(TAP_CASE)/faults.csv \
 	  --stil $(TAP_CASE_STIL) --netlist $(TAP_CASE_NETLIST) --work $(TAP_CASE_WORK)/plant_faults --seed $(PLANT_SEED) \

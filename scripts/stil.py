@@ -9,6 +9,7 @@ import sys
 
 SCRIPT = "scripts/stil.py"
 TABLE = "scan"
+RESET_GROUP = "chain_reset"
 TAP_TABLE = "tap"
 TAP_GROUPS = ("tap_held", "tap_drive", "tap_clocks", "tap_unstrobed", "tap_compare")
 FLUSH_CYCLES = 4
@@ -25,6 +26,12 @@ ORDER_NOTE = """\
 // scan_out. A '!' before a cell marks a cell whose state is the inverse of
 // the state before it (the previous cell or scan_in), and a '!' after the
 // last cell an inversion from that cell to scan_out.
+"""
+
+RESET_NOTE = """\
+// load_unload_reset shifts as load_unload does, but drives the chain_reset
+// signals to their reset values in its first cycle, with scan_en still 1.
+// It unloads the chain test.
 """
 
 TAP_NOTE = """\
@@ -146,8 +153,30 @@ def check_patterns(data):
             problems.append(f"pattern {number} expected outputs do not match po_order")
     if any(pattern.get("kind") == "tap" for pattern in data["patterns"]):
         problems += check_tap(data)
+    problems += check_reset(data)
     if problems:
         raise StilError("; ".join(problems[:8]) + (f" and {len(problems) - 8} more" if len(problems) > 8 else ""))
+
+
+def unload_reset(data):
+    # The values that the first cycle of a reset unload drives, the same for
+    # every pattern that asks for one
+    found = {tuple(sorted(pattern["unload_reset"].items())) for pattern in data["patterns"] if "unload_reset" in pattern}
+    return dict(found.pop()) if len(found) == 1 else {} if not found else None
+
+
+def check_reset(data):
+    reset = unload_reset(data)
+    if reset is None:
+        return ["patterns ask for different reset cycles"]
+    scan_inputs = {chain["scan_in"] for chain in data["chains"]}
+    problems = []
+    for name, value in reset.items():
+        if name not in data["inputs"] or name == "clk" or name in scan_inputs:
+            problems.append(f"the reset cycle drives {name}, which is not a data input")
+        elif value not in SCAN_DATA:
+            problems.append(f"the reset cycle drives {name} to {value}")
+    return problems
 
 
 TAP_VECTOR = re.compile(r"^[01][0P][01][01][0P] [01X][01X]$")
@@ -219,6 +248,8 @@ def write_stil(data, path):
     length = max(len(chain["flops"]) for chain in chains)
     scan_inputs = [chain["scan_in"] for chain in chains]
     scan_outputs = [chain["scan_out"] for chain in chains]
+    reset = unload_reset(data)
+    reset_names = [name for name in inputs if name in reset]
     out = []
     put = out.append
 
@@ -226,6 +257,8 @@ def write_stil(data, path):
     tap = data.get("tap") if any(pattern.get("kind") == "tap" for pattern in data["patterns"]) else None
     put("STIL 1.0;\n")
     put(ORDER_NOTE)
+    if reset:
+        put(RESET_NOTE)
     if tap:
         put(TAP_NOTE)
     put("\nHeader {\n")
@@ -242,7 +275,8 @@ def write_stil(data, path):
         put(f"  {quoted(name)} Out" + (" { ScanOut; }\n" if name in scan_outputs else ";\n"))
     put("}\n\n")
     groups = [("all_inputs", inputs), ("all_outputs", outputs), ("capture_inputs", data["pi_order"]),
-              ("compared_outputs", data["po_order"]), ("scan_inputs", scan_inputs), ("scan_outputs", scan_outputs)]
+              ("compared_outputs", data["po_order"]), ("scan_inputs", scan_inputs), ("scan_outputs", scan_outputs),
+              (RESET_GROUP, reset_names)]
     if tap:
         groups += list(zip(TAP_GROUPS, tap_groups(data)))
     put("SignalGroups {\n")
@@ -313,6 +347,16 @@ def write_stil(data, path):
     put(f'    Shift {{ V {{ "clk" = P; "scan_inputs" = {repeat(len(chains), "#")}; '
         f'"scan_outputs" = {repeat(len(chains), "#")}; }} }}\n')
     put("  }\n")
+    if reset:
+        low = "".join(reset[name] for name in reset_names)
+        high = "".join(data["shift"][name] for name in reset_names)
+        scan = f'"scan_inputs" = {repeat(len(chains), "#")}; "scan_outputs" = {repeat(len(chains), "#")};'
+        put('  "load_unload_reset" {\n')
+        put(f"    W {quoted(TABLE)};\n")
+        put(f'    C {{ "all_inputs" = {wrapped(shift, "      ")};\n      "all_outputs" = {all_x}; }}\n')
+        put(f'    V {{ {quoted(RESET_GROUP)} = {low}; "clk" = P; {scan} }}\n')
+        put(f'    Shift {{ V {{ {quoted(RESET_GROUP)} = {high}; "clk" = P; {scan} }} }}\n')
+        put("  }\n")
     put('  "capture" {\n')
     put(f"    W {quoted(TABLE)};\n")
     put(f'    C {{ "all_inputs" = {wrapped(capture, "      ")};\n      "all_outputs" = {all_x}; }}\n')
@@ -357,11 +401,12 @@ def write_stil(data, path):
             stream = serial_unload(unloaded_states(previous, index), inversion_out[index], through[index],
                                    loads[index], length)
             unloads.append("".join(EXPECT_DATA[value] for value in stream))
+        procedure = "load_unload_reset" if previous is not None and "unload_reset" in previous else "load_unload"
         if pattern:
             put(f"  Ann {{* {pattern['kind']} *}}\n")
-            put(f'  "pattern {number}": Call "load_unload" {{\n')
+            put(f'  "pattern {number}": Call "{procedure}" {{\n')
         else:
-            put('  "unload": Call "load_unload" {\n')
+            put(f'  "unload": Call "{procedure}" {{\n')
         for index, chain in enumerate(chains):
             put(f"    {quoted(chain['scan_in'])} = {wrapped(loads[index], '      ')};\n")
         for index, chain in enumerate(chains):
@@ -557,6 +602,8 @@ class Stil:
         self.patterns = []
         self.final_load = []
         self.tap = None
+        self.reset = {}
+        self.reset_shift = {}
 
     @property
     def pi_order(self):
@@ -820,16 +867,48 @@ def read_procedures(stil, statement):
                 wanted["compared_outputs"] = "#" * len(stil.po_order)
             if assignments(body[2].block, "capture", set(wanted)) != wanted:
                 raise StilError("capture: the vector must pulse clk and take the capture groups")
+        elif name == "load_unload_reset":
+            read_reset_procedure(stil, body)
         else:
             raise StilError(f"Procedures: unknown procedure {name}")
         found.add(name)
-    if found != {"load_unload", "capture"}:
+    if found - {"load_unload_reset"} != {"load_unload", "capture"}:
         raise StilError("Procedures: load_unload and capture are both needed")
+    if stil.reset and stil.reset_shift != stil.shift:
+        raise StilError("load_unload_reset: its held values differ from those of load_unload")
     for name in stil.scan_inputs:
         if stil.shift[name] != "0":
             raise StilError(f"load_unload: {name} must rest at 0 outside the Shift")
     if stil.shift["clk"] != "0" or stil.capture["clk"] != "0":
         raise StilError("the clock must rest low")
+
+
+def read_reset_procedure(stil, body):
+    # As load_unload, with one vector ahead of the Shift that drives the
+    # chain_reset group and takes one bit of every scan signal
+    if len(body) != 4 or body[1].words != ["C"] or body[2].words != ["V"] or body[3].words != ["Shift"]:
+        raise StilError("load_unload_reset: C, V and Shift expected")
+    if RESET_GROUP not in stil.groups:
+        raise StilError(f"load_unload_reset: no group {RESET_GROUP}")
+    names = stil.groups[RESET_GROUP]
+    if set(names) & ({"clk"} | set(stil.scan_inputs)) or set(names) - set(stil.inputs):
+        raise StilError(f"load_unload_reset: {RESET_GROUP} must hold data inputs only")
+    stil.reset_shift = held_values(stil, body[1], "load_unload_reset")
+    scan = {"clk": "P", "scan_inputs": "#" * len(stil.scan_inputs), "scan_outputs": "#" * len(stil.scan_outputs)}
+    allowed = set(scan) | {RESET_GROUP}
+    first = assignments(body[2].block, "load_unload_reset", allowed)
+    vectors = body[3].block
+    if len(vectors) != 1 or vectors[0].words != ["V"]:
+        raise StilError("load_unload_reset: the Shift must hold one vector")
+    rest = assignments(vectors[0].block, "load_unload_reset", allowed)
+    for vector in (first, rest):
+        values = vector.pop(RESET_GROUP, "")
+        if vector != scan or len(values) != len(names) or set(values) - set(SCAN_DATA):
+            raise StilError("load_unload_reset: each vector must drive the reset group, pulse clk and take every scan signal")
+        vector[RESET_GROUP] = values
+    if rest[RESET_GROUP] != "".join(stil.reset_shift[name] for name in names):
+        raise StilError("load_unload_reset: the Shift must return the reset group to its shift values")
+    stil.reset = dict(zip(names, first[RESET_GROUP]))
 
 
 def read_setup(stil, statement):
@@ -887,7 +966,11 @@ def read_patterns(stil, statement):
         if words[0] == "Ann" and item.label is None:
             kind = words[1]
             continue
-        if words == ["Call", '"load_unload"'] and item.block is not None:
+        if words in (["Call", '"load_unload"'], ["Call", '"load_unload_reset"']) and item.block is not None:
+            if words[1] == '"load_unload_reset"':
+                if current is None or not stil.reset:
+                    raise StilError(f"Pattern: {item.label} calls load_unload_reset with nothing to unload")
+                current["unload_reset"] = dict(stil.reset)
             values = assignments(item.block, f"load_unload {item.label}", signals)
             if set(values) != signals:
                 raise StilError(f"load_unload {item.label}: every scan signal needs data")
@@ -1020,6 +1103,8 @@ def compare_with_patterns(stil, data):
         if written.get("kind") == "tap" and (pattern["kind"] != "tap" or pattern["tap"]["vectors"] != written["vectors"]
                                              or pattern["tap"]["held"] != data["tap"]["held"]):
             problems.append(f"pattern {number}: TAP vectors or held values differ")
+        if pattern.get("unload_reset") != written.get("unload_reset"):
+            problems.append(f"pattern {number}: the reset cycle of its unload differs")
         if pattern["capture"] != written["capture"]:
             problems.append(f"pattern {number}: capture differs")
         elif pattern["capture"] and (pattern["pi"] != written["pi"] or pattern["po"] != written["po"]):
@@ -1046,6 +1131,9 @@ def selftest(patterns_path, work):
         "a short scan_in string": re.sub(r'("pattern 0": Call "load_unload" \{\n    "[^"]+" = )[01]', r"\1", text, count=1),
         "a second waveform table": text.replace("  WaveformTable", '  WaveformTable "extra" { Period \'10ns\'; }\n  WaveformTable', 1),
     }
+    if '"load_unload_reset" {' in text:
+        broken["a reset cycle that leaves the resets low"] = re.sub(
+            r'(Shift \{ V \{ "chain_reset" = )1', r"\g<1>0", text, count=1)
     if '"tap_compare" = ' in text:
         broken["a TAP vector without its compare"] = re.sub(r' "tap_compare" = [LHX]+;', "", text, count=1)
     for case, copy in broken.items():

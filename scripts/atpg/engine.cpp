@@ -1007,9 +1007,11 @@ extern "C" void engine_cnf_fetch(int *lits, int *sources) {
 }
 
 // Chain test: shift a load through and out again with no capture. Judges the
-// faults on the shift path, 64 at a time.
+// faults on the shift path, 64 at a time. In the reset cycle the listed
+// inputs take their reset values instead of their shift values.
 
-extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uint8_t *compare, uint8_t *good_out) {
+extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uint8_t *compare, uint8_t *good_out,
+                                 int reset_cycle, const int *reset_nets, const int *reset_values, int reset_count) {
   std::vector<int> scan_inputs;
   for (size_t i = 0; i < inputs.size(); i++) if (inputs[i].role == SCAN_IN) scan_inputs.push_back(i);
   int width = scan_inputs.size();
@@ -1107,6 +1109,8 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
         Value v = in.role == CLOCK ? constant(0) : in.role == SCAN_ENABLE ? constant(1) : constant(in.shift);
         p0[in.net] = v;
       }
+      if (t == reset_cycle)
+        for (int r = 0; r < reset_count; r++) p0[reset_nets[r]] = constant(reset_values[r]);
       for (int s = 0; s < width; s++) p0[inputs[scan_inputs[s]].net] = constant(scan_bits[(size_t)t * width + s]);
       for (const Input &in : inputs) inject(p0[in.net], in.net);
       for (size_t f = 0; f < flops.size(); f++) { p0[flops[f].qn] = Value{state[f].zero, state[f].one}; inject(p0[flops[f].qn], flops[f].qn); }

@@ -18,7 +18,8 @@ module capture_tb;
   // Vectors from the pattern file
   logic [INPUTS-1:0]                     setup_vector [0:0];
   logic [INPUTS-1:0]                     shift_vector [0:0];
-  logic [48:0]                           call_rows [0:CALLS-1];
+  logic [INPUTS-1:0]                     reset_vector [0:0];
+  logic [49:0]                           call_rows [0:CALLS-1];
   logic [3*CHAINS-1:0]                   shift_rows [0:SHIFT_ROWS-1];
   logic [INPUTS+2*OUTPUTS-1:0]           capture_rows [0:CAPTURE_ROWS-1];
   logic [INPUTS+2*OUTPUTS+1:0]           tap_rows [0:TAP_ROWS-1];
@@ -89,6 +90,7 @@ module capture_tb;
     logic [OUTPUTS-1:0] expected;
     logic [OUTPUTS-1:0] care;
     logic capture_after;
+    logic reset_first;
     int tap_count;
     int load_pattern;
     int unload_pattern;
@@ -97,6 +99,7 @@ module capture_tb;
     stop_on_first = $test$plusargs("stop_on_first");
     $readmemb("setup.mem", setup_vector);
     $readmemb("shift_vector.mem", shift_vector);
+    $readmemb("reset_vector.mem", reset_vector);
     $readmemb("calls.mem", call_rows);
     $readmemb("shift.mem", shift_rows);
     $readmemb("capture.mem", capture_rows);
@@ -105,8 +108,8 @@ module capture_tb;
              CALLS, SHIFT_LENGTH, CHAINS, INPUTS, OUTPUTS);
 
     // A row left unknown by a short file would switch its compares off
-    if ($isunknown({setup_vector[0], shift_vector[0], call_rows[CALLS-1]}))
-      $fatal(1, "CAPTURE VECTORS setup, shift or call rows are missing");
+    if ($isunknown({setup_vector[0], shift_vector[0], reset_vector[0], call_rows[CALLS-1]}))
+      $fatal(1, "CAPTURE VECTORS setup, shift, reset or call rows are missing");
 
     // Hold the setup values, then flush the reset synchronizers
     inputs = setup_vector[0];
@@ -118,6 +121,7 @@ module capture_tb;
     end
 
     for (int call = 0; call < CALLS; call++) begin
+      reset_first = call_rows[call][49];
       capture_after = call_rows[call][48];
       tap_count = call_rows[call][47:32];
       load_pattern = call_rows[call][31:16];
@@ -129,7 +133,8 @@ module capture_tb;
         shift_index++;
         if ($isunknown(row))
           $fatal(1, "CAPTURE VECTORS shift row %0d is not in shift.mem", shift_index - 1);
-        inputs = shift_vector[0];
+        // The resets go low in the first cycle of the chain test's unload
+        inputs = (reset_first && shift == 0) ? reset_vector[0] : shift_vector[0];
         for (int chain = 0; chain < CHAINS; chain++)
           inputs[SCAN_IN_BIT[chain]] = row[2*CHAINS + chain];
         #(STROBE);

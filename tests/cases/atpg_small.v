@@ -27,6 +27,9 @@ module atpg_small (clk,
  wire read_qn;
  wire hold_qn_1;
  wire held_qn;
+ wire keep_qn;
+ wire keep_q;
+ wire keep_d;
  wire pick_a_d;
  wire pick_b_d;
  wire enable_d;
@@ -153,8 +156,13 @@ module atpg_small (clk,
     .D(held_d),
     .SE(scan_en),
     .SI(hold_qn_1));
+ SDFHx1_ASAP7_75t_R u_keep_q (.CLK(clk),
+    .QN(keep_qn),
+    .D(keep_d),
+    .SE(scan_en),
+    .SI(held_qn));
  AND2x2_ASAP7_75t_R scan_out_gate_1 (.A(test_mode),
-    .B(held_qn),
+    .B(keep_qn),
     .Y(scan_out[1]));
 
  // Clock gate of the hold register
@@ -178,6 +186,13 @@ module atpg_small (clk,
  AND2x2_ASAP7_75t_R reset_and_hold_0 (.A(din[1]),
     .B(reset_n_buf),
     .Y(hold_d_0));
+
+ // Flop that keeps its own value until a reset
+ INVx1_ASAP7_75t_R keep_inverter (.A(keep_qn),
+    .Y(keep_q));
+ AND2x2_ASAP7_75t_R reset_and_keep (.A(keep_q),
+    .B(reset_n_buf),
+    .Y(keep_d));
 
  // Select with a consensus term
  // The b&c term is the consensus of a&b and ~a&c, so it never changes select.
