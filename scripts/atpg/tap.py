@@ -291,14 +291,29 @@ def full_program(spec, status_word, request_at_end):
     program.dr_scan([1])
 
     # trst_n in Shift-DR with every instruction bit opposite to IDCODE, the
-    # request set and tdo_en high. No falling edge of tck comes in
+    # request set, tdo at 1 and tdo_en high. No falling edge of tck comes in
     # Test-Logic-Reset, so only the asynchronous reset clears the registers.
+    # A state flop left unset there gives Capture-IR, Pause-IR or Select-DR,
+    # and tms 0, 0, 1, 0 then gives tdo_en another sequence than from
+    # Test-Logic-Reset. The scans after it read the instruction and the
+    # request back.
     program.ir_scan(complement)
     program.move("shift_dr")
     program.cycle(0, 1)
     program.cycle(0, 0, trst_n=0, tck=False)
-    program.walk([0])
+    program.walk([0, 0, 1, 0])
     program.dr_scan(alternating(8, 0))
+    program.ir_scan(codes["BIST_CTRL"])
+    program.dr_scan([1])
+
+    # trst_n again in Exit2-DR, whose code 0x0 needs every state flop set.
+    # A flop left unset gives Capture-IR, Update-IR, Pause-IR or Select-DR,
+    # which tms 1, 0, 0, 1, 0 tells apart from Test-Logic-Reset by tdo_en.
+    program.ir_scan(complement)
+    program.move("exit2_dr")
+    program.cycle(0, 0, trst_n=0, tck=False)
+    program.walk([1, 0, 0, 1, 0])
+    program.dr_scan(alternating(8, 1))
     program.ir_scan(codes["BIST_CTRL"])
     program.dr_scan([1])
 
