@@ -345,6 +345,12 @@ def short_program(spec, status_word, request_at_end):
     program.dr_scan([1 - request_at_end])
     program.dr_scan([request_at_end])
     program.cycle(0, tck=False, clk=True)
+
+    # End in Shift-DR with tdo at 1. The next load holds trst_n low, which
+    # must clear tdo, and the first capture pattern compares it.
+    program.move("shift_dr")
+    program.cycle(0, 1)
+    program.cycle(0, 1)
     return program
 
 
