@@ -140,12 +140,17 @@ of 16 chains. Chains 0 to 14 hold ``clk`` flops and chain 15 holds the register 
 chain crosses a clock and no lockup latch is needed. ASAP7 scan flops have only an inverted
 output, so every stage inverts. Each ``scan_out`` is gated by ``test_mode`` and is low in
 functional mode. The TAP's ``tck`` domain resets asynchronously and stays out of the chains.
+It is tested through its own pins by the TAP patterns of the scan test.
 
 The chains are stitched by location after the first global placement, and stitched again along
-the clock tree once it is built, ahead of hold repair. The second stitch takes the flops of each
-leaf clock net in turn and deals the walk out to the domain's chains in equal parts, 801 or 800
-flops on each ``clk`` chain and 758 on the register chain. Neighbours on a chain then share a
-leaf, so the shift path no longer pays the skew between leaves in hold buffers.
+the clock tree once it is built, ahead of hold repair. The second stitch walks the tree from the
+leaves up, takes the flops of each leaf clock net in turn and deals the walk out to the domain's
+chains in equal parts, 801 or 800 flops on each ``clk`` chain and 758 on the register chain.
+Neighbours on a chain then share a leaf, so the shift path no longer pays the skew between leaves
+in hold buffers. Within a leaf the flops are ordered so that a flop without a reset comes after
+the flops of its own chain that feed it, nearer ``scan_in``. The leaves keep the order of the
+walk. The order therefore changes with every layout, and ``views/scan/chains.csv`` gives it for
+the final netlist.
 
 Memory BIST runs March C- on all eight macros at once, with writes through the write port and
 reads through the read port, in about 1,300 cycles. Each staging buffer's collar compares the
@@ -155,17 +160,31 @@ Scan test
 ---------
 
 The scan test is a stuck-at test of the final netlist. Patterns are loaded and unloaded through
-the 16 chains and each applies one capture pulse. The protocol is given as a procedure in the
-interface document (Scan test). This section defines how a pattern's outcome is computed and how
-faults are counted.
+the 16 chains. The set opens with a chain test, then two TAP patterns exercise the TAP through its
+pins, and the capture patterns follow. The protocol is given as a procedure in the interface
+document (Scan test). This section defines how a pattern's outcome is computed and how faults are
+counted.
 
-Pattern 0 is a chain test. It shifts 0011 repeated into every chain and out again with no capture
-between, so every stage of every chain carries both values. Each later pattern loads the chains,
-applies its capture inputs with ``scan_en`` low, compares the outputs, pulses ``clk`` once, and is
-compared as it is unloaded. A pattern may drive ``rst_n``, ``reg_rst_n``, the region streams and
-the register port's inputs in capture. It holds ``test_mode`` at 1, ``trst_n``, ``tck``, ``tms``,
-``tdi`` and ``reg_clk`` at 0, and ``scan_in`` at 0. Outputs are compared in capture, the scan
-outputs excepted, and every chain flop is compared at unload.
+Pattern 0 is the chain test. It shifts 0011 repeated into every chain and out again with no
+capture between, so every stage of every chain carries both values. The first cycle of its
+unload is the reset cycle: ``rst_n`` and ``reg_rst_n`` are low for that one shift cycle, while
+``scan_en`` and ``test_mode`` stay 1. In a good chip every scan flop still takes ``SI`` and every
+clock gate is open, so the expected unload is the load. A flop whose scan enable is stuck at 0
+takes its reset value at that edge and is known from then on (section Release 2.0, Chain plan).
+
+A TAP pattern loads the chains, which sets the BIST status flops that the TAP samples, and then
+runs a program on ``trst_n``, ``tms``, ``tdi`` and ``tck`` with ``scan_en`` low, comparing
+``tdo`` and ``tdo_en`` in every ``tck`` cycle (section Release 2.0, TAP test). ``clk`` is pulsed
+once near the end of the program, which takes the BIST request into the core's synchronizer, and
+the next unload compares only the chain cells that the program loads.
+
+Each capture pattern loads the chains, applies its capture inputs with ``scan_en`` low, compares
+the outputs, pulses ``clk`` once, and is compared as it is unloaded. It may drive ``rst_n``,
+``reg_rst_n``, the region streams and the register port's inputs in capture. Every pattern holds
+``test_mode`` at 1 and ``reg_clk`` at 0, and outside the TAP programs it holds ``trst_n``,
+``tck``, ``tms`` and ``tdi`` at 0, so the TAP is in reset in every load, unload and capture.
+``scan_in`` is 0 in capture. Outputs are compared in capture, the scan outputs excepted, and every
+chain flop is compared at unload.
 
 In capture a clock gate takes its enable while ``clk`` is low and passes the pulse only when the
 latched ``ENA`` or ``SE`` is 1. A flop behind a gate that stays shut keeps its shifted value. With
@@ -191,7 +210,7 @@ These sources are unknown (X) in capture:
      - ``tck`` is held in the capture patterns, so they are never clocked there
      - masked where they reach a compared bit; the 15 TAP flops with reset are known; the TAP
        patterns clock them from an unknown state (section Release 2.0)
-   * - 55 spare flops
+   * - 58 spare flops
      - their clock is tied low
      - they drive nothing
 
@@ -232,8 +251,8 @@ Each fault falls in one class:
 
 Unused is decided before tied. Test coverage is detected / (all - untestable), so blocked,
 possibly detected and not detected faults count against it. Fault coverage is detected / all.
-Both are computed on the collapsed list. The target is a test coverage of at least 95%, with
-98% aimed at.
+Both are computed on the collapsed list. From release 2.0 the floor is a test coverage of 98%,
+with 99% aimed at. Release 1.4 had a floor of 95%.
 
 Faults on the shift path (a chain's SI, SE and clock pins, its buffers and inverters, the
 ``scan_en`` and clock trees and the ``scan_out`` gates) change what a load leaves in the chains,
@@ -241,7 +260,25 @@ so the capture model does not hold for them. They are judged by the chain test a
 over the whole load and unload. A fault that leaves its net at the value the net has in shift
 anyway, such as a scan enable stuck at 1, is judged by capture. A fault that stops a flop's clock
 leaves the flop at its power-up value for the whole test, so it counts as detected when one scan
-output differs both from an all-0 and from an all-1 power-up state.
+output differs both from an all-0 and from an all-1 power-up state. A scan enable stuck at 0
+counts as detected when the chain test's unload differs with the flop forced to 0 and with it
+forced to 1 at the start of the reset cycle.
+
+The faults of the cone that ``tck`` clocks are graded by a sequential simulation of both TAP
+programs, all faults at once, each program from an unknown power-up state. A fault counts as
+detected when a compared ``tdo`` or ``tdo_en`` bit, or a chain cell that the next unload
+compares, differs from the good value. These detections are credited to the TAP patterns, which
+stand after the chain test, for the faults that the random patterns left. Two rules settle the
+faults that three-valued simulation leaves possibly detected:
+
+- Power-up rule. A fault on the ``tck`` network or on a reset or set pin is simulated again with
+  every flop of the cone powering up at 0, and again at 1, each state carried from the first
+  program to the second. It counts as detected when both runs detect it.
+- First-capture rule. The load after the last program holds ``trst_n`` low with ``tck`` stopped,
+  and the first capture pattern compares ``tdo`` and ``tdo_en`` at their reset values. A fault
+  that breaks a flop's reset leaves what the last program left there, and counts as detected by
+  that capture pattern when that value differs. The second program ends in Shift-DR with ``tdo``
+  at 1 for this rule.
 
 Floorplan
 ---------
@@ -284,8 +321,9 @@ Spare cells
 
 Spare cells let a logic fix found after the base layers are made go in by a change of metal alone.
 They stand in groups, and each group holds every kind that a small fix of control logic needs.
-Every cell is LVT, the threshold that synthesis maps to first, so a spare is as fast as the cell
-that synthesis would have chosen.
+From release 2.0 the logic cells and the tie cells are RVT, which leak a fifth of LVT or less.
+The buffers stay LVT for a fix that has to be fast, and the flop and the clock gate are LVT too.
+In release 1.2 every spare was LVT.
 
 .. list-table:: Contents of one spare group
    :header-rows: 1
@@ -333,17 +371,22 @@ that synthesis would have chosen.
 
 A fix of a control term most often needs an inverter and one or two gates, so the inverters come
 four to a group and the gates two. A fix that adds state seldom adds more than a bit, so each
-group holds one flop and one clock gate. The 55 groups hold 1,100 spares and 165 tie cells, of
-137.1 um2.
+group holds one flop and one clock gate. Release 2.0 has 58 groups, which hold 1,160 spares and
+174 tie cells, of 144.6 um2 (``views/spares.csv``). Release 1.2 had 55 groups of 137.1 um2.
 
-``flow/spares.tcl`` places the groups after detailed placement. It reads the rows and the placed
+From release 2.0 the groups are laid at the end of the clock tree stage, after the tree and its
+hold repair, in the sites that are left free (``flow/cts_post.tcl`` sources ``flow/spares.tcl``).
+In the placement they had pushed apart registers that talk to each other, which cost the tree a
+level. Release 1.2 placed them after detailed placement. The script reads the rows and the placed
 cells, and puts each spare into the free sites nearest its group's point. The points lie on a
 diagonal lattice of 16 um: rows of points 16 um apart, with a point every 32 um in each row and
 the rows offset by 16 um. The diamonds of 16 um (Manhattan) around the points tile the core. A
 group's cells lie within about 3 um of its point, the widest placed first, so each row site lies
 within 20 um of every kind in one group. The script then samples each row every micron and adds a
 group wherever a sample lies beyond 19.5 um of every kind in each group, which keeps half a micron
-for the sampling. The lattice is uniform. The control logic (sequencer, merge-node control and
+for the sampling. On release 2.0 the lattice gives 54 groups and the samples add four, and the
+farthest cell lies 19.39 um from a complete group (run ``run14`` of the run record Layout of
+release 2.0). The lattice is uniform. The control logic (sequencer, merge-node control and
 list output) gets no extra groups, because a late fix there needs a few cells, and one group
 within 20 um holds them.
 
@@ -354,9 +397,10 @@ resizing, threshold swap or buffer removal touches them. Each is named by group,
 (``spare_g07_nand2_2``). The table ``views/spares.csv`` lists every spare with its cell, place and
 group, and the integration guide tells how a metal change uses them.
 
-Release 1.3 uses four spares of group g07 and eight of group g27 for its change (section RTL
-freeze). The table marks them used and gives their
-nets, and ``views/patch.csv`` lists the patch.
+Release 1.3 used four spares of group g07 and eight of group g27 of release 1.2's placement for
+its change (section RTL freeze), and release 1.4 kept them. That patch does not carry over to
+release 2.0, whose base layers carry the change in their own logic. Every spare of release 2.0 is
+free, and ``views/patch.csv`` holds no row until a metal revision of release 2.0 needs one.
 
 Power grid
 ----------
@@ -422,12 +466,12 @@ and all-ones starts. On the final RTL and testbench the figures are 99.6% and 98
 limits with the freeze. A later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/``.
 
-Three changes have been made since the freeze. In the first, each staging macro's read clock is
-gated by its read enable and its write clock by its write enable, through the project's clock
-gate with ``scan_en`` as test enable (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs
-1.345 pJ on every edge, enabled or not, so the sixteen ungated pins took about 45.7 mW of the
-78.1 mW that sign-off measured at the workload (run ``so-full-5``), and each macro counted
-5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.8 mW (run ``so-full-8``). The run
+Four changes have been made since the freeze. The fourth is release 2.0, which has a section of
+its own. In the first, each staging macro's read clock is gated by its read enable and its write
+clock by its write enable, through the project's clock gate with ``scan_en`` as test enable
+(``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs 1.345 pJ on every edge,
+enabled or not, so the sixteen ungated pins took about 45.7 mW of the 78.1 mW that sign-off
+measured at the workload (run ``so-full-5``), and each macro counted 5.9 mW. Gated, each macro counts about 1.8 mW and the block 33.8 mW (run ``so-full-8``). The run
 record Staging macro clock gating gives the runs and figures, and the design review, section Gated
 staging macro clocks, the cases worked through the change.
 
@@ -455,7 +499,8 @@ and software can tell the revised part from the first. The change is made after 
 of release 1.2 are taken as made, so it is built from that release's spare cells and changes only
 metal and via layers from M1 to M4 and V1 to V3 (section Spare cells). The RTL change is one term
 of the list output's header and one constant of the registers. Its timing, area and power are
-those of the patch, which the run record of release 1.3 gives.
+those of the patch, which the run record of release 1.3 gives. Release 2.0 synthesizes the same
+RTL term into its new base layers, so there it needs no spare.
 
 Release 2.0
 -----------
@@ -469,6 +514,10 @@ opens both to the test and raises the floor to 98%, with 99% aimed at. Apart fro
 ``IDCODE``, which carry the new revision, the function at the ports in functional mode does not
 change. This is the fourth change after the freeze, with the coverage report as its reason. The
 design review, section Release 2.0 test logic, gives the cases worked through this plan.
+
+The subsections below give the plan as it was made before the layout. Where the layout (run
+``run14`` of the run record Layout of release 2.0) or the first pattern set of the new netlist
+(run ``atpg-dev-3``) has measured a figure, it is given beside the plan with its run.
 
 Macro test bypass
 ~~~~~~~~~~~~~~~~~
@@ -533,6 +582,14 @@ path in full. On the release 1.4 layout the tightest read path is the collar com
 more than +410 ps. Synthesis and repair size the selection against its real load, and the
 layout places it beside the macro's read data pins.
 
+Placement left the selection of the low 16 bits of the east column's macros, with its fold cells,
+behind the macro, and placement regions for them made the tree deeper. ``flow/bypass_place.tcl``
+therefore moves each selection cell more than 4 um from its read data pin, and the fold cell
+that feeds it, in front of the pin after detailed placement. On release 2.0 every selection cell
+then lies within 5.5 um of its macro's pin face and every fold cell within 4.3 um, and the
+tightest read path is the collar compare of macro 0 at +84.8 ps at SS (sign-off's slack check on
+``lay-run12``, run record Layout of release 2.0).
+
 In functional mode ``test_mode`` is 0 and the read data are the macro's, one cell later. The
 bypass cells switch with the write port in every mode, since they have no state to gate. The
 function, the BIST and the ports are those of release 1.4 while ``test_mode`` is 0.
@@ -562,23 +619,52 @@ ASAP7, and a clock mux in front of them would put a cell and a second clock on t
 ``tck`` path. The scan mode that the run record Scan test proposes was therefore not taken.
 Testing through the pins also exercises the functional ``tck`` path.
 
-The pattern set ends with TAP patterns. A TAP pattern loads the chains, which sets the BIST status
-flops that the TAP samples, then runs ``tck`` at 50 MHz with ``trst_n``, ``tms`` and ``tdi`` from
-the tester, and compares ``tdo`` and ``tdo_en`` in every ``tck`` cycle. The tester drives its
-inputs 1 to 5 ns after the falling edge of ``tck`` and strobes the outputs before the next rising
-edge, as the TAP's port budgets state. ``clk`` is stopped meanwhile, so the core holds its load.
-The program visits every controller state with both values of ``tms``, scans each of the 16
-instruction codes, reads ``IDCODE``, writes and reads back the BIST request, reads the BIST
-status and resets the TAP through ``tms``. It pulses ``trst_n`` twice, once in Shift-DR with
-code 1110, the BIST request high and ``tdo`` at 1, and once in Exit2-DR, so that every reset and
-set pin of the 15 flops stuck inactive leaves a visible state. Two TAP patterns load
-complementary status words. The last ends with ``trst_n`` low, so the BIST request is low when
-the core runs again.
+Two TAP patterns follow the chain test. Each loads the chains, which sets the BIST status flops
+that the TAP samples, and then runs its program with ``scan_en`` low, ``test_mode`` at 1 and both
+resets high. The program runs ``tck`` at 20 ns. The tester drives ``trst_n``, ``tms`` and ``tdi``
+2 ns after the falling edge of ``tck``, strobes ``tdo`` and ``tdo_en`` 5 ns after it and raises
+``tck`` 10 ns after it, within the TAP's port budgets. ``clk`` stays low except for one pulse
+near the end of each program, with ``tck`` stopped, which takes the BIST request into the core's
+synchronizer. The next unload compares it.
 
-The TAP's faults are graded by a sequential fault simulation of this program, from the TAP's
-unknown power-up state, and the capture simulation runs the TAP patterns on the final netlist.
-``tck`` stays asynchronous and its functional constraints do not change. The request's branch
-into the core's synchronizer stays blocked, since no TAP pattern captures it.
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - ``tck`` cycles
+     - Contents
+   * - full
+     - 989
+     - reset by ``trst_n``, every transition of the controller with both values of ``tms``,
+       ``IDCODE`` from reset and held in Pause-DR, all 16 instruction codes and their registers,
+       the BIST request written and read back, ``trst_n`` pulsed in Shift-DR and in Exit2-DR, the
+       status word of its load and its complement, the request left high for the ``clk`` pulse
+   * - short
+     - 109
+     - the status word of its own load, which is the complement of the first, the request left
+       low for the ``clk`` pulse, and an end in Shift-DR with ``tdo`` at 1
+
+The two pulses of ``trst_n`` make every reset and set pin of the 15 flops visible when it is stuck
+inactive. The first falls in Shift-DR of code 1110 (a one-bit register) with the request and
+``tdo`` at 1, so that the reset of the instruction, the request and ``tdo_en`` can each be seen.
+The second falls in Exit2-DR, whose state code 0x0 needs every state flop set. A state flop left
+unset puts the controller in another state, and the ``tms`` that follows each pulse (0, 0, 1, 0
+after Shift-DR and 1, 0, 0, 1, 0 after Exit2-DR) makes ``tdo_en`` rise in another cycle than it
+does from Test-Logic-Reset. The load that follows the last program holds ``trst_n`` low again,
+so the request is 0 in every capture pattern.
+
+The faults of the ``tck`` cone are graded by a sequential fault simulation of both programs, with
+the power-up and first-capture rules of section Scan test, and the capture simulation runs the
+TAP patterns on the final netlist. ``tck`` stays asynchronous and its functional constraints do
+not change.
+
+In ``atpg-dev-3`` the TAP patterns judged 944 collapsed faults of the cone that the random
+patterns had left, and detected 884 of them: 760 in simulation, 123 by the power-up rule and one
+at the first capture pattern. Eleven of the 15 flops have every reset and set pin stuck inactive
+detected. The four of the instruction shift register cannot show theirs, because Capture-IR
+loads the reset value 0001 before any Shift-IR reads it, and they stay held. Of the 60 faults
+left, 40 are held (23 feed the data register's shift stage, 10 the core's request synchronizer
+and 6 the instruction shift register), 14 are redundant, 5 possibly detected and one aborted.
 
 Chain plan
 ~~~~~~~~~~
@@ -590,44 +676,75 @@ leaves only 867 buffers under the limit.
 
 In release 1.4, 568 possibly detected faults of the merge nodes are mostly scan enables stuck at
 0 on flops that hold their value through flops further down their own chain. Every one of these
-flops has a synchronous reset. The chain test therefore holds ``rst_n`` and ``reg_rst_n`` low for
-one shift cycle after its load is in. A good chip shifts as before, since every scan flop takes
-``SI`` and every clock gate is open while ``scan_en`` is 1. A flop whose scan enable is stuck at
-0 takes its reset value in that cycle and is known from then on, so the unload shows it.
+flops has a synchronous reset. The chain test therefore holds ``rst_n`` and ``reg_rst_n`` low in
+the first cycle of its unload, which is shift cycle 802 of the test, with ``scan_en`` and
+``test_mode`` still 1. A good chip shifts as before, since every scan flop takes ``SI`` and every
+clock gate is open while ``scan_en`` is 1. A flop whose scan enable is stuck at 0 takes its reset
+value in that cycle and is known from then on, so the unload shows it. The reset synchronizer
+flops take 0 there and hold 1 again two cycles later, long before the next capture.
 
 Within each leaf the stitch also orders the flops so that a flop's fan-in on the same chain
 comes before it, nearer ``scan_in``, for the flops without a reset. Across leaves the order of the
 tree walk stands. Flops on a loop within one chain cannot all be ordered, and the stitch counts
-the pairs left out of order.
+the pairs left out of order. On release 2.0 (``run14``), 8,030 of the 12,766 scan flops have a
+synchronous reset. Among the flops without one, 15,092 pairs feed a flop of their own chain. 48
+pairs stay out of order within a leaf, where loops were broken at 24 flops, and 11,955 lie across
+leaves.
+
+The shift path took 1,152 hold buffers on release 2.0 (``run14``) against 534 in release 1.4,
+591 of them on links within one leaf of the merge nodes, where release 1.4 had 185. Their cause
+was not traced. All hold buffers together stay at 3,188, under the limit of 4,216.
 
 Coverage and cost
 ~~~~~~~~~~~~~~~~~
 
-The table estimates release 2.0's classes from the release 1.4 run (``atpg-dev-2``), with the
-bypass, the TAP patterns and the reset cycle, before the new synthesis.
+The plan estimated release 2.0's classes from the release 1.4 run (``atpg-dev-2``), with the
+bypass, the TAP patterns and the reset cycle, before the new synthesis. The last column gives the
+first pattern set on the release 2.0 development layout (``atpg-dev-3``, ``views/scan``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
+   * - Class (collapsed)
      - Release 1.4
      - Release 2.0, estimated
+     - Release 2.0, ``atpg-dev-3``
    * - blocked, shadow
      - 13,916
      - about 40, the macros' clock gates and the hold buffers that drive only macro inputs
+     - 3,646
    * - blocked, held
      - 967, 908 in the TAP
      - about 2,050, most of them the macro side of the read data selection and its held
        ``test_mode`` input, four faults a bit
+     - 82, 40 in the TAP's cone
    * - possibly detected
      - 2,744
      - about 700, with the read data known and the reset cycle in the chain test
+     - 1,046
+   * - not detected
+     -
+     -
+     - 68, 66 of them aborted (61 in the sequencer)
    * - detected
      - 282,617 (94.10% test coverage)
      - about 302,000 of some 305,000 testable faults, about 99.0%
+     - 306,166 of 311,008 testable faults, 98.44% test coverage and 94.84% fault coverage of
+       322,825
 
-The bypass adds about 680 cells and 90 um2. The TAP patterns add about 40 us to a test time
-that stays near 19 ms at 100 MHz, and the chains keep their lengths.
+The macro side of the read data selection fell in the shadow class, not in held. Its pins can be
+set only from the macros' read data, and a pin that only a macro output controls is shadow by
+definition, whatever ``test_mode`` holds. Of the 3,646 shadow faults, 3,111 are on the inverters
+and selection pins that carry the macros' read data, 512 on the tie cells that hold the macros'
+write masks high, which the estimate left out, and 16 on the outputs of the macros' clock gates.
+The held class keeps 82 faults, 40 of them in the TAP's cone. Of the 1,046 possibly detected
+faults, 881 are scan enables of chain flops and 124 test enables of clock gates, all stuck at 0,
+and 430 lie in the merge nodes. The coverage meets the floor of 98% and misses the aim of 99%.
+
+The bypass adds about 680 cells and 90 um2. The estimate had the TAP patterns add about 40 us to
+a test time near 19 ms. The first set holds 3,036 patterns (the chain test, 2 TAP patterns, 1,266
+random and 1,767 from the solver) and takes about 24.4 ms at 100 MHz, of which the TAP programs
+take 1,098 ``tck`` cycles (22 us). The chains keep their lengths.
 
 Synthesis
 ~~~~~~~~~
@@ -637,9 +754,14 @@ OA331x1 cells have about 4,600 such pairs. An AO32x1 (0.117 um2) is smaller than
 (0.131 um2), so a mapping that prices area alone ties two inputs of the wider cell. Each such cell
 loads its net twice, and one of the joined pins is redundant for the scan test (21,748 of the
 24,020 redundant faults of release 1.4). Release 2.0's synthesis prices the load of every input
-pin, so a function maps to a cell with its own number of inputs. The run record Synthesis of
-joined inputs gives the cause, the setting and the figures before and after. Mapping these cells
-to AO22 adds about 89 um2, another 0.42 points of utilization.
+pin, so a function maps to a cell with its own number of inputs. Mapping these cells to AO22 adds
+about 89 um2, another 0.42 points of utilization.
+
+The run record Synthesis: inputs on one net gives the cause, the settings tried and the figures.
+A price of 1 removed the most joins for the least area on the release 1.4 RTL. On the release 2.0
+RTL it left the floorplan at 53.13% of the frozen core, over the limit of 53%, so the price is
+0.75. The base netlist of release 2.0 has 53,702 cells with the 8 macros, 9,995.1 um2 with them,
+and 1,525 wasted joins in 1,063 cells.
 
 Layout
 ~~~~~~
@@ -647,8 +769,10 @@ Layout
 The layout is built again inside the frozen outline. Each pin's name, layer and position, the
 reserved M7 tracks, the bumps and the grid's plan are those of release 1.4, so the chip's top
 needs no change. ``make signoff`` compares the LEF abstract with release 1.4's pin for pin. The
-six proposals of the run record Leakage and hold-buffer trace are tried, each at the stage where
-it can be judged, and kept where they gain:
+six proposals of the run record Leakage and hold buffer trace are tried, each at the stage where
+it can be judged, and kept where they gain. The last column gives the layout of ``run14`` against
+release 1.4 (run record Layout of release 2.0). Leakage there is estimated from the cells'
+mean leakage.
 
 .. list-table::
    :header-rows: 1
@@ -656,25 +780,41 @@ it can be judged, and kept where they gain:
    * - Proposal
      - Judged at
      - Expected effect
+     - Measured, ``run14`` (release 1.4)
    * - spare groups placed after the tree and its hold repair, in free sites, so that registers
        that talk to each other share their branch
      - the tree
      - one level less in the tree, leakage back toward 376 uW, fewer hold buffers inside ``clk``
+     - kept: 8 levels (8), 257 to 280 ps of latency on the estimate (251 to 278 ps)
    * - gated branches balanced with the ungated leaves
      - the tree
      - less setup lost in the sequencer and less hold in the region inputs
+     - kept: the gated registers of the region inputs and the sequencer arrive 6.3 and 9.5 ps
+       before the ungated ones at SS on the mean (8.7 and 13.1 ps after), 1,745 hold buffers in
+       the region inputs (1,816)
    * - each macro's clock buffer on its region's write-register branch
      - the tree
      - fewer hold buffers on the write ports
+     - kept: each macro clocked 32 to 43 ps before its write registers at SS, with 40 ps aimed
+       at, and 111 hold buffers within ``clk`` (671)
    * - repair after global routing only on the cells of failing paths
      - global route
      - fewer SLVT cells, lower leakage
+     - kept: 2.63% SLVT (3.44%)
    * - the clock gates' threshold chosen before the tree
      - the tree
      - up to about 100 uW of leakage
+     - kept: LVT gates during the tree, 8 of 335 made SLVT after it, 30.8 uW in the gates
+       (126.2 uW)
    * - spare logic cells in RVT, a spare buffer kept in LVT
      - placement
      - about 9 uW of leakage
+     - kept: 6.1 uW in the spares (10.8 uW)
+
+The tree kept eight levels. The spares after the tree gave seven on a trial of release 1.2's
+netlist, but the LVT clock gates, and on release 2.0 the move of the selection cells beside the
+macro pins, each brought the eighth level back. The standard cells of ``run14`` leak about
+299 uW against 411.6 uW in release 1.4, both estimated the same way.
 
 The budgets are those of the limits: utilization at most 53% of the frozen core, at most 4,216
 hold buffers, at most 30.4 mW at the workload, at most 28% SLVT and a clock-path slew of 60 ps
@@ -685,6 +825,45 @@ the new spare groups, each holding every kind within 20 um of every cell, are si
 used spares do not carry over: the new groups are all free, and the patch list is empty until a
 metal revision of release 2.0. The sign-off configuration's frozen table then compares the patch
 variant with this base, as it compared release 1.3 with release 1.2.
+
+.. list-table:: Budgets against ``run14``
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - ``run14``
+     - Release 1.4
+   * - utilization at the floorplan, spares counted
+     - at most 53%
+     - 52.98%
+     - 51.37%
+   * - hold buffers
+     - at most 4,216
+     - 3,188
+     - 3,349
+   * - hold slack at FF, sign-off's slack check
+     - +15 ps aimed at
+     - +17.4 ps (shift mode), +17.9 ps in functional mode
+     - +12.2 ps
+   * - setup slack, sign-off's slack check
+     - positive
+     - +40.8 ps
+     - +40.4 ps
+   * - SLVT share
+     - at most 28%
+     - 2.63%
+     - 3.44%
+   * - clock-path slew at SS (``scripts/clock_slew``)
+     - 60 ps, 55 ps aimed at
+     - 49.8 ps
+     - 52.6 ps
+   * - spares
+     - 1 to 2% of the standard-cell area
+     - 58 groups, 144.6 um2, 1.490%, every cell within 19.39 um of a complete group
+     - 55 groups, 137.1 um2, 1.458%
+
+The utilization leaves 0.02 points under the limit. Power at the workload was not measured on
+``run14``, and the run record estimates about 28 mW against the 30.4 mW allowed.
 
 Revision
 ~~~~~~~~
