@@ -469,7 +469,9 @@ high or low, but a TAP left unreset while ``tck`` runs can raise it.
 
 ``test_mode`` may change only while ``rst_n`` and ``reg_rst_n`` are low and ``clk`` runs. It
 selects the register clock and the staging buffers' read data, and leaving test mode does not
-reset the core, so hold both resets low for their minimum lengths after ``test_mode`` falls.
+reset the core, so hold both resets low for their minimum lengths after ``test_mode`` falls. The
+scan test is the one exception. It raises ``test_mode`` in its first vector with both resets
+high, because its loads set every flop that it compares (see Scan test).
 
 .. list-table::
    :header-rows: 1
@@ -506,25 +508,60 @@ values, never a mixture, because the committed set changes in one ``reg_clk`` ed
 Scan test
 ---------
 
-The block is full scan on 16 chains. The chain definition, the patterns in STIL and the coverage
-report are in ``views/scan``. Apply each pattern as follows.
+The block is full scan on 16 chains, and the TAP is tested through its own pins. The chain
+definition, the patterns in STIL and the coverage report are in ``views/scan``. The STIL holds
+every vector. It applies a setup, the chain test (pattern 0), two TAP patterns (patterns 1 and 2),
+the capture patterns and a final unload, in that order, with two waveforms:
 
-1. Hold ``test_mode`` at 1, and ``trst_n``, ``tck``, ``tms``, ``tdi`` and ``reg_clk`` at 0, for the
-   whole test. The TAP then stays in reset, the register domain runs from ``clk`` and both resets
-   reach the flops without their synchronizers.
-2. Load: with ``scan_en`` at 1, ``rst_n`` and ``reg_rst_n`` at 1 and every other functional input
-   at 0, shift 801 cycles of ``clk`` at up to 100 MHz. In each cycle drive ``scan_in`` while
-   ``clk`` is low, strobe ``scan_out`` before the rising edge, then raise ``clk``. A chain shorter
-   than 801 takes its padding first.
-3. Capture: with ``clk`` low, set ``scan_en`` to 0, hold ``scan_in`` at 0 and drive the pattern's
-   capture inputs (``rst_n``, ``reg_rst_n``, the region streams and the register port's inputs).
-   Strobe the outputs, the scan outputs excepted, then pulse ``clk`` once.
-4. Unload: shift as in step 2, comparing ``scan_out`` with the pattern's expected unload where it
-   is not masked, while the next pattern's load goes in.
+.. list-table::
+   :header-rows: 1
 
-Pattern 0 is a chain test: its load is shifted out again with no capture between. After the last
-pattern, one more unload runs with a padding load. A pattern takes 802 cycles, the longest chain
-and its capture, so 8.02 us at 100 MHz.
+   * - Waveform
+     - Period
+     - Inputs driven
+     - Outputs strobed
+     - Clock
+   * - scan: setup, load, unload and capture
+     - 10 ns
+     - at 0 ns
+     - at 4 ns
+     - ``clk`` high from 5 to 10 ns
+   * - tap: the vectors of a TAP pattern
+     - 20 ns
+     - ``trst_n``, ``tms`` and ``tdi`` at 2 ns, the other inputs held
+     - ``tdo`` and ``tdo_en`` at 5 ns
+     - ``tck`` high from 10 to 20 ns, or ``clk`` in the one vector of each program that pulses it
+
+``test_mode`` is 1 and ``reg_clk`` is 0 in every vector. In every vector of the scan waveform
+``trst_n``, ``tck``, ``tms`` and ``tdi`` are 0, so the TAP is in reset during every load, unload
+and capture. The register domain then runs from ``clk``, and ``rst_n`` and ``reg_rst_n`` reach
+the flops without their synchronizers. The shift values are ``test_mode``, ``scan_en``,
+``rst_n`` and ``reg_rst_n`` at 1 and every other input but ``scan_in`` at 0.
+
+1. Setup: drive the shift values and give four cycles of ``clk``.
+2. Load and unload: with the shift values, shift 801 cycles of ``clk``, up to 100 MHz. In each
+   cycle drive ``scan_in`` at 0 ns, strobe ``scan_out`` at 4 ns where the pattern expects a
+   value, and raise ``clk`` at 5 ns. A chain shorter than 801 takes its padding first. Each load
+   unloads the pattern before it.
+3. Chain test: pattern 0 is loaded and then unloaded by the load of pattern 1, with no capture
+   between. The first cycle of that unload is the reset cycle, shift cycle 802 of the test:
+   ``rst_n`` and ``reg_rst_n`` are 0 while ``scan_en`` and ``test_mode`` stay 1, and they return
+   to 1 for the rest of the unload. The expected unload is the load.
+4. TAP patterns: after the load, hold ``scan_en`` at 0, ``rst_n`` and ``reg_rst_n`` at 1 and
+   every other functional input and ``scan_in`` at 0, and apply the program's vectors with the
+   tap waveform (989 in pattern 1, 109 in pattern 2). ``tdo`` and ``tdo_en`` are compared where
+   the vector expects a value. Near the end of each program one vector leaves ``tck`` low and
+   pulses ``clk``. The load that follows compares only the chain cells that the program loads.
+5. Capture patterns: after the load, with ``clk`` low, set ``scan_en`` to 0, hold ``scan_in`` at
+   0 and drive the pattern's capture inputs (``rst_n``, ``reg_rst_n``, the region streams and the
+   register port's inputs) at 0 ns. Strobe the outputs at 4 ns, the scan outputs excepted, and
+   pulse ``clk`` at 5 ns. ``tdo`` and ``tdo_en`` are compared at their reset values.
+6. Final unload: after the last capture, one more load of padding unloads it.
+
+The patterns of ``views/scan`` take 2,435,674 cycles of ``clk`` at 10 ns (the setup, 3,037
+loads of 801 cycles and 3,033 captures) and 1,098 cycles of ``tck`` at 20 ns, about 24.38 ms in
+all. To use the block again after the test, lower ``test_mode`` as Clocks, resets and modes
+states.
 
 Where requests meet
 -------------------
