@@ -9,14 +9,23 @@ from the package bumps above the block, on M9, and every third M7 track across t
 free for the chip's buses.
 
 The behaviour at the ports and registers is specified in Komatiite-MRG interface, and the design,
-its floorplan and its budgets in Komatiite-MRG specification. Release 1.2 keeps the outline,
-pins, bumps and LEF abstract of release 1.1 and adds spare cells for fixes in metal only (see
-Spare cells). Release 1.3 is a metal revision of release 1.2, which changes only M2 to M4 and V1
-to V3 (see Metal revision 1.3). Figures come from the release 1.2 layout and its whole sign-off
-run ``so-full-10`` (a clean checkout of commit ``509172a``) unless the text names another source,
-and each of them holds for release 1.3 unless that section gives another. Where a figure of
-release 1.1 is given beside it, it comes from the layout of commit ``62dc5df`` and its whole
-sign-off run ``so-full-9``, and a figure of release 1.0 from commit ``d3db0e2`` and ``so-full-8``.
+its floorplan and its budgets in Komatiite-MRG specification.
+
+Release 2.0 has new base layers, built inside the outline and pins of release 1.4. The pins, the
+bumps, the grid's plan and the reserved M7 tracks are unchanged, and the LEF abstract is that of
+release 1.4, which ``make signoff`` holds pin for pin (name, direction, use, layer and shape).
+The chip's top therefore needs no change. Inside, release 2.0 adds a test bypass behind each
+staging macro, tests the TAP through its pins, and lays new spare groups. ``ID`` and ``IDCODE``
+read the new revision (see Memory BIST), and the scan patterns and their protocol are new (see
+Scan test). Releases 1.2 to 1.4 share one set of base layers, and 1.3 and 1.4 add a metal
+revision to them (see Metal revision 1.3).
+
+Figures of release 2.0 come from its whole sign-off run ``so-full-12``, or from run ``run14`` of
+the run record Layout of release 2.0 where the text names it. ``run14`` is the layout from which
+the committed views were written. A figure of an earlier release names that release. Those of
+release 1.2 come from its layout and the whole sign-off run ``so-full-10`` (commit ``509172a``),
+those of release 1.1 from commit ``62dc5df`` and ``so-full-9``, and those of release 1.0 from
+commit ``d3db0e2`` and ``so-full-8``.
 
 Views
 -----
@@ -43,9 +52,10 @@ the cell rows and the eight staging macros, lies 2.16 um inside the die on each 
 stand in four rows of two in the west third of the core, row j holding the buffers of regions 2j
 and 2j+1.
 
-The release 1.2 layout holds 60,582 instances (60,277 in release 1.1), of which 1,265 are spare
-and tie cells and 3,349 are hold buffers (4,003). Its standard cells take 9,405.6 um2
-(9,346.5 um2), and 2,082 of its 60,574 standard cells are SLVT, that is 3.44% (2.25%).
+The release 2.0 layout (``run14``) holds 62,896 instances (60,582 in release 1.2), of which
+1,334 are spare and tie cells (1,265) and 3,188 are hold buffers (3,349). Its standard cells take
+about 9,706 um2 (9,405.6 um2), and 1,651 of its 62,888 standard cells are SLVT, that is 2.63%
+(3.44%).
 
 You place the block unrotated and unmirrored (R0) and keep it on two grids:
 
@@ -117,11 +127,11 @@ reserved for the chip's buses across the whole height of the die: x = 0.016 + 0.
 tracks from x = 0.016 to 131.728 um (the Reserved tracks table above). The block has no shape on a
 reserved track or within the M7 spacing of 0.032 um from its wire, in the DEF or in the GDS. The
 landing pads of the supply via stacks on M7 keep to minimum width between the reserved tracks.
-``scripts/layout_checks.py`` checks this on each layout. On the release 1.0 layout it found no
-shape on or beside a reserved track among the 24,593 M7 shapes of the DEF and the 24,608 of the
-GDS. The
-LEF abstract leaves each reserved track open over the whole height of the block, 0.096 um wide
-(the wire and the M7 spacing on either side), and obstructs M7 between them.
+``scripts/layout_checks.py`` checks this on each layout. On the release 2.0 layout (``run14``)
+it found no shape on or beside a reserved track among the 24,817 M7 shapes of the DEF. On the
+release 1.0 layout it found none among the 24,593 M7 shapes of the DEF and the 24,608 of the GDS.
+The LEF abstract leaves each reserved track open over the whole height of the block, 0.096 um
+wide (the wire and the M7 spacing on either side), and obstructs M7 between them.
 
 Route the chip's buses on these tracks at the M7 minimum width of 0.032 um. A wider wire would
 reach the wires of the block on the neighbouring tracks.
@@ -181,7 +191,12 @@ one. Sign-off measures the power at the SS corner (0.63 V, 100 C) from the workl
 the routed netlist. The read and write clocks of each staging macro are gated by the port's
 enable, so a macro draws clock power only in the cycles in which it is read or written. The
 registers of the merge nodes, the list output and the front ends are gated on their loads, so
-most of them see a clock edge only when they take new data. The parts below are those of
+most of them see a clock edge only when they take new data.
+
+On release 2.0 sign-off measures FIGURE mW at the workload (``so-full-12``), against 27.89 mW in
+releases 1.3 and 1.4 (``so-full-11``) and the limit of 30.4 mW. The standard cells of ``run14``
+leak about 299 uW against 411.6 uW in release 1.4, both estimated from each cell's mean leakage
+(run record Layout of release 2.0). The table breaks down the power of releases 1.2 and 1.1 by
 ``scripts/power_breakdown``.
 
 .. list-table:: Power at the workload, SS (mW)
@@ -221,7 +236,8 @@ most of them see a clock edge only when they take new data. The parts below are 
 The drop limit is 3% at 1.25 times the peak power, which is 2.4% (15.12 mV) at the power of the
 workload. It covers the block from its bumps down. The drop in the package and the bumps adds to
 it. Sign-off counts each macro at its Liberty power, which is above the 1.5 mW that the
-requirements count, so its drop check is at least as strict as the limit asks.
+requirements count, so its drop check is at least as strict as the limit asks. On the release
+2.0 layout sign-off reads a worst drop of FIGURE on VDD and FIGURE on VSS (``so-full-12``).
 
 .. list-table:: Static drop at the workload's power, SS
    :header-rows: 1
@@ -231,7 +247,13 @@ requirements count, so its drop check is at least as strict as the limit asks.
      - VDD average
      - VSS worst
      - VSS average
-   * - Sign-off, macros at their Liberty power
+   * - Project estimate (``scripts/ir_estimate``) on the release 2.0 layout (``run14``), macros
+       at 1.5 mW, placed, as ``make signoff`` runs it
+     - 9.3 mV (1.47%) at the macro of ``u_staging[2]``
+     - 2.7 mV
+     - 8.7 mV (1.39%)
+     - 2.8 mV
+   * - Sign-off on the release 1.2 layout (``so-full-10``)
      - 10.7 mV (1.70%) at the macro of ``u_staging[2]``
      - 3.5 mV
      - 10.7 mV (1.69%) at the macro of ``u_staging[6]``
@@ -254,12 +276,14 @@ requirements count, so its drop check is at least as strict as the limit asks.
      - 10.6 mV (1.68%) at the macro of ``u_staging[6]``
      - 4.0 mV
 
-Both rails meet the limit in every analysis. The worst point of VDD lies at the staging macro of region 2, midway between
-the two VDD bump rows. The worst point of VSS lies at the macro of region 6 near the north edge,
-about 75 um from the only VSS bump row on the die. The maps below show the sign-off drop of each
-rail with the rail's bump pads, the feed points, the macros and the worst point, on the release
-1.3 layout (``so-full-11``), whose drop equals release 1.2's. They are generated by ``scripts/ir_maps.py`` (Project checks, Drop
-maps).
+Both rails meet the limit in every analysis of releases 1.0 to 1.2 and in the project's
+estimate of release 2.0. The worst point of VDD lies at the staging macro of region 2, midway
+between the two VDD bump rows. The worst point of VSS lies at the macro of region 6 near the north
+edge, about 75 um from the only VSS bump row on the die. The maps below show the sign-off drop of
+each rail with the rail's bump pads, the feed points, the macros and the worst point, on the
+release 1.3 layout (``so-full-11``), whose drop equals release 1.2's. They are generated by
+``scripts/ir_maps.py`` (Project checks, Drop maps) and have not been drawn again for release
+2.0.
 
 .. image:: ir_vdd.png
    :width: 320
@@ -277,42 +301,50 @@ Clocks
      - Pin, x (um)
      - Functional mode
      - Shift mode
-     - Insertion delay SS, TT, FF (ps)
+     - Insertion delay SS, TT, FF (ps), ``so-full-12``
    * - ``clk``
      - 63.036
      - 1.0625 GHz (941.18 ps)
      - 100 MHz, and it also clocks the register domain
-     - 227, 168, 135
+     - FIGURE
    * - ``reg_clk``
      - 66.876
      - 531.25 MHz, divided from the source of ``clk``
      - held low
-     - 192, 144, 117
+     - FIGURE
    * - ``tck``
      - 76.908
      - 50 MHz, asynchronous to both
      - 50 MHz
-     - 74, 54, 43
+     - FIGURE
 
 The insertion delay is the mean arrival of the clock at the block's port registers, from the pin,
-which the chip's clock tree must match (see Port budgets). In functional mode the port registers
-of one clock lie within 16.6 ps of their mean (``clk`` at SS). In shift mode every scan flop is a
-port register through its chain, and they lie within 27.1 ps.
+which the chip's clock tree must match (see Port budgets). In shift mode every scan flop is a
+port register through its chain. Sign-off's clocks check reads a port skew of 16.2 ps and a clock
+skew of 31.7 ps on the tree of release 2.0 (``lay-run12`` of the run record Layout of release 2.0,
+whose tree ``run14`` keeps), against 27.1 and 44.5 ps in release 1.4. The tree has eight levels.
 
 The constraints limit the slew on every clock path to 60 ps in both modes, and the tree was built
 for a sink slew of 45 ps, with no net of the tree longer than 65 um, so that it meets the limit
-at SS. Sign-off reads at most 25.6 ps at the register clock pins at TT. The project's check of
-all 15,015 pins of the clock trees (``scripts/clock_slew``) reads at most 52.6 ps at SS, at the
-clock pin of a front end's clock gate (``u_region_in[6]``), 39.0 ps at TT and 36.1 ps at FF. That
-leaves 7.4 ps under the limit, against 1.1 ps on the release 1.1 layout (58.9 ps).
+at SS. A clock gate whose own edge would read over 45 ps gets the strongest gate of its threshold.
+The project's check of all 15,041 pins of the clock trees (``scripts/clock_slew``) reads at most
+49.8 ps at SS, at the clock pin of a front end's clock gate (``u_region_in[2]``), 39.5 ps at TT and
+37.9 ps at FF on ``run14``. That leaves 10.2 ps under the limit, against 7.4 ps in release 1.2.
 
 Rising edges of ``reg_clk`` must fall on every other rising edge of ``clk`` at the pins, with
 ``reg_clk`` high for the first ``clk`` period of its cycle. Paths between the two domains are timed
 as synchronous, with both clocks ideal at the pins and 28 ps of setup and 8 ps of hold uncertainty.
-The skew that you leave between the two pins therefore comes out of the crossing paths' slack. On
-the release 1.0 layout at FF, ``reg_clk`` may arrive up to 24.8 ps before ``clk`` (hold of the register
-to core paths) and up to 48.9 ps after it (hold of the core to register paths). Setup leaves more
-room in both directions, 320.9 ps or more at SS.
+The skew that you leave between the two pins therefore comes out of the crossing paths' slack.
+
+Inside the block ``reg_clk`` is delayed ahead of the register clock mux. In release 2.0 the tree
+aims it 8 ps after ``clk`` at FF, since the committed settings cross from the register domain on
+far more paths than go the other way. Sign-off's clocks check reads it 15.6 ps after ``clk`` at
+FF and 27.1 ps after it at SS (``lay-run12``), against 8.9 and 10.9 ps in release 1.2. The
+register port took 178 hold buffers on ``run14``, against 324 in release 1.2. On the release 1.0
+layout at FF, ``reg_clk`` could arrive at the pin up to 24.8 ps before ``clk`` (hold of the
+register to core paths) and up to 48.9 ps after it (hold of the core to register paths), and setup
+left more room in both directions, 320.9 ps or more at SS. This window has not been measured on
+release 2.0, whose ``reg_clk`` lands later inside the block, so keep the two pins aligned.
 
 ``tck`` has no phase relation to the other clocks. The only paths across are the BIST request and
 the BIST status, each through a two-flop synchronizer.
@@ -352,6 +384,16 @@ states.
 
 At power-up, hold ``rst_n`` and ``reg_rst_n`` low until ``clk`` and ``reg_clk`` have each run for
 their minimum length. ``trst_n`` can be low from power-up with ``tck`` stopped.
+
+Assert ``trst_n`` no later than ``rst_n``, or reset the TAP through ``tms`` before you release
+``rst_n``. The TAP's BIST request reaches the core, and a TAP that has never been reset holds an
+unknown request. On release 2.0's netlist a four-state simulation that released ``rst_n`` with the
+TAP never reset kept the list outputs unknown to its end, so the project's reset check resets the
+TAP first. ``trst_n`` held low from power-up meets the rule.
+
+``test_mode`` changes only while ``rst_n`` and ``reg_rst_n`` are low with ``clk`` running, and
+both stay low for their minimum lengths after it falls, because leaving test mode does not reset
+the core. The scan test raises it in its first vector without a reset (see Scan test).
 
 Port budgets
 ------------
@@ -440,43 +482,46 @@ Scan
 
 All flops of the core and register domains except the two reset synchronizers are scan flops on
 16 chains. Chains 0 to 14 hold ``clk`` flops and chain 15 holds the register domain, and no chain
-crosses a clock. The TAP is not on any chain.
+crosses a clock. The TAP is not on any chain and is tested through its own pins (see Scan test).
 
 The chains are stitched twice. After the first global placement they are stitched by location,
 so that the flow can place and build the clock tree with them. Once the tree is built, and ahead
 of hold repair, ``flow/scan_restitch.tcl`` stitches them again along the tree. It groups each
 domain's scan flops by the leaf clock net that they hang on and walks the tree from the leaves up,
-taking the children of a net and the flops of a leaf nearest first. The walk is dealt out to the
-domain's chains in equal parts in port order, so neighbours on a chain nearly always share a leaf
-net and the shift path needs few hold buffers (534 end on an SI pin, against 4,713 in release
-1.0). Each chain keeps its ports and its ``scan_out`` gate, and a synchronizer's first stage is
-kept off the end of a chain. The order of the flops therefore follows the tree of the layout and
-changes with every new layout. Take it from the final netlist, not from an earlier one.
+taking the children of a net and the flops of a leaf nearest first. Within each leaf,
+``scripts/chain_order.py`` orders the flops so that a flop without a reset comes after the flops of
+its own chain that feed it. The walk is dealt out to the domain's chains in equal parts in port
+order, so neighbours on a chain nearly always share a leaf net. On release 2.0 (``run14``) 1,152
+hold buffers lie on the shift path, against 534 in release 1.2. Each chain keeps its ports and its
+``scan_out`` gate, and a synchronizer's first stage is kept off the end of a chain. The order of
+the flops therefore follows the tree of the layout and changes with every new layout. Take it
+from ``views/scan/chains.csv`` or from the final netlist, not from an earlier one.
 
 ASAP7 scan flops have only an inverted output, and the layout added buffers and inverters on the
-chains. The table gives the inversions along each chain of the release 1.2 layout's netlist, as
-``scripts/scan_shift`` counts them.
+chains. The table gives the inversions along each chain of the release 2.0 layout's netlist
+(``run14``), as ``scripts/scan_shift`` counts them. The parity of each chain agrees with
+``views/scan/chains.csv``.
 
 .. csv-table:: Chains of the final netlist
    :header: "Chain", "Clock", "Flops", "Inversions", "``scan_out`` carries ``scan_in``"
    :widths: 6, 14, 8, 10, 14
 
-   0, ``clk``, 801, 809, inverted
-   1, ``clk``, 801, 805, inverted
-   2, ``clk``, 801, 805, inverted
-   3, ``clk``, 801, 807, inverted
-   4, ``clk``, 801, 801, inverted
-   5, ``clk``, 801, 807, inverted
-   6, ``clk``, 801, 817, inverted
-   7, ``clk``, 801, 805, inverted
-   8, ``clk``, 800, 808, true
-   9, ``clk``, 800, 814, true
+   0, ``clk``, 801, 807, inverted
+   1, ``clk``, 801, 811, inverted
+   2, ``clk``, 801, 809, inverted
+   3, ``clk``, 801, 829, inverted
+   4, ``clk``, 801, 833, inverted
+   5, ``clk``, 801, 801, inverted
+   6, ``clk``, 801, 805, inverted
+   7, ``clk``, 801, 823, inverted
+   8, ``clk``, 800, 834, true
+   9, ``clk``, 800, 802, true
    10, ``clk``, 800, 810, true
-   11, ``clk``, 800, 804, true
-   12, ``clk``, 800, 854, true
-   13, ``clk``, 800, 844, true
-   14, ``clk``, 800, 830, true
-   15, register domain, 758, 758, true
+   11, ``clk``, 800, 806, true
+   12, ``clk``, 800, 808, true
+   13, ``clk``, 800, 804, true
+   14, ``clk``, 800, 810, true
+   15, register domain, 758, 760, true
 
 Scan test
 ~~~~~~~~~
@@ -492,50 +537,125 @@ The scan test of the final netlist is in ``views/scan``:
      - each chain's ``scan_in``, ``scan_out``, clock and edge, then its flops in shift order from
        ``scan_in`` with the inversion ahead of each
    * - ``komatiite_mrg.stil.gz``
-     - the patterns in STIL (IEEE 1450-1999): signals, scan structures, timing, the load, unload
-       and capture procedures and each pattern's load, capture and unload
+     - the patterns in STIL (IEEE 1450-1999): signals, scan structures, the scan and TAP
+       waveforms, the load, unload and capture procedures, the reset cycle, and each pattern's
+       load, capture or TAP vectors and unload
    * - ``coverage.rst``
-     - stuck-at faults by class and by unit, and the coverage figures
+     - stuck-at faults by class and by unit, the TAP patterns' share, and the coverage figures
 
-Apply the patterns by the procedure of the interface document (Scan test). Hold ``test_mode``
-high and ``trst_n``, ``tck``, ``tms``, ``tdi`` and ``reg_clk`` low throughout. The register
-domain then runs from ``clk`` through its clock mux, and ``rst_n`` and ``reg_rst_n`` reach the
-flops without their synchronizers. They are high in shift, and a pattern may drive them in
-capture. ``scan_en`` high shifts and also enables all clock gates, and ``scan_en`` low captures.
-Shift at up to 100 MHz on ``clk``. A load takes 801 cycles, and with its capture a pattern takes
-802, that is 8.02 us at 100 MHz. In a capture cycle each clock gate follows its functional
-enable, so a flop whose gate stays shut keeps its shifted value.
+Apply the patterns by the procedure of the interface document (Scan test). The set opens with a
+setup of four ``clk`` cycles and the chain test. The chain test's unload begins with the reset
+cycle, in which ``rst_n`` and ``reg_rst_n`` are low for one shift cycle with ``scan_en`` still
+high. Two TAP patterns follow. Each loads the chains and then runs a program on ``trst_n``,
+``tms``, ``tdi`` and ``tck`` at 50 MHz, driving the inputs 2 ns after the falling edge of ``tck``
+and strobing ``tdo`` and ``tdo_en`` 5 ns after it, with one ``clk`` pulse near its end. The
+capture patterns follow, and a final unload ends the test.
 
-The set holds 2,393 patterns: the chain test, 1,477 random capture patterns and 915 that the
-solver generated. At 100 MHz they take 1,919,186 cycles, 19.19 ms. Of the 330,570 collapsed
-stuck-at faults (502,914 before collapsing), 282,617 are detected, which gives a test coverage of
-94.10% and a fault coverage of 85.49%. This misses the 95% floor of the specification (Scan test).
-The macros are black boxes, so the logic that only reaches them or only hears from them is
-blocked (13,916 faults, the readers' read-data capture and the macros' write ports), and the
-held TAP blocks 908 more. With every other fault detected the coverage would be 95.04%.
-``views/scan/coverage.rst`` gives the classes by unit, and the run record Scan test gives the
-test points proposed for the next base layers. The capture simulation, ``scripts/capture_sim``,
-runs every pattern serially through the chains on the final netlist with the kit's cell models,
-and ``make signoff`` fails on any mismatch and below the coverage floor.
+Hold ``test_mode`` high and ``reg_clk`` low throughout, and ``trst_n``, ``tck``, ``tms`` and
+``tdi`` low in every vector outside the TAP programs. The register domain then runs from ``clk``
+through its clock mux, and ``rst_n`` and ``reg_rst_n`` reach the flops without their
+synchronizers. They are high in shift but for the reset cycle, and a capture pattern may drive
+them. ``scan_en`` high shifts and also enables all clock gates, and ``scan_en`` low captures.
+Shift at up to 100 MHz on ``clk``. A load takes 801 cycles. In a capture cycle each clock gate
+follows its functional enable, so a flop whose gate stays shut keeps its shifted value. The scan
+test raises ``test_mode`` in its first vector with both resets high. To use the block afterwards,
+lower ``test_mode`` under both resets as Resets states.
 
-Capture is timed at 100 MHz, because the shift-mode constraints leave ``scan_en`` free, and shift
-setup has +748 ps at SS. Capture at the functional rate is not timed, because functional mode
-holds ``test_mode`` low. The patterns leave out transition faults and capture at the functional
-rate, the macros, which memory BIST tests (see Memory BIST), and the TAP, which stays in reset
-and is tested through its own instructions. ``scripts/scan_shift`` checks the length and
-inversions of each chain in the final netlist and shifts a pattern through all of them in
-simulation, and the 55 spare flops are on none of them.
+The memory BIST tests the macros, which the scan test leaves out. Run it with ``test_mode`` low,
+before the scan test or after you have left test mode, because with ``test_mode`` high it fails
+every macro (see Memory BIST).
+
+The set of ``views/scan`` (run ``atpg-dev-3`` on the release 2.0 layout) holds 3,036 patterns:
+the chain test, 2 TAP patterns, 1,266 random capture patterns and 1,767 that the solver
+generated. They take 2,435,674 cycles of ``clk`` and 1,098 of ``tck``, about 24.38 ms at 100 MHz.
+The coverage report gives 24.37 ms, because it counts 802 cycles a pattern and leaves out the
+setup and the final unload. Of the 322,825 collapsed stuck-at faults (494,474 before collapsing),
+306,166 are detected, which gives a test coverage of 98.44% and a fault coverage of 94.84%. This
+meets the floor of 98% of the specification (Scan test), which aims at 99%.
+
+.. list-table:: Collapsed faults by class, ``atpg-dev-3``
+   :header-rows: 1
+
+   * - Class
+     - Faults
+     - Most of them
+   * - detected
+     - 306,166
+     - 884 of them in the TAP's cone, by the TAP patterns
+   * - untestable (tied, unused, redundant)
+     - 534, 6,050, 5,233
+     - the unused ones almost all in the spare cells, whose outputs are open
+   * - blocked, shadow
+     - 3,646
+     - the macro side of the read data selection, and the ties of the macros' write masks
+   * - blocked, held
+     - 82
+     - 40 in the TAP's cone
+   * - possibly detected
+     - 1,046
+     - scan enables and clock gate test enables stuck at 0
+   * - not detected
+     - 68
+     - 66 aborted by the solver, 61 of them in the sequencer
+
+The macros are black boxes, so the logic that hears only from their read data or reaches only
+their inputs stays in the shadow. ``views/scan/coverage.rst`` gives the classes by unit and the
+TAP patterns' share. The capture simulation, ``scripts/capture_sim``, runs every pattern serially
+through the chains on the final netlist with the kit's cell models, the reset cycle and the TAP
+vectors included, and ``make signoff`` fails on any mismatch and below the coverage floor.
+
+Capture is timed at 100 MHz by the shift-mode constraints, which leave ``scan_en`` free and time
+the bypass paths from the write ports into the readers and collars. Capture at the functional
+rate is not timed, because functional mode holds ``test_mode`` low. The patterns leave out
+transition faults, capture at the functional rate, and the macros, which memory BIST tests (see
+Memory BIST). ``scripts/scan_shift`` checks the length and inversions of each chain in the final
+netlist and shifts a pattern through all of them in simulation, and the 58 spare flops are on none
+of them.
 
 Spare cells
 -----------
 
-The block carries 55 groups of spare cells in its base layers, so that a logic fix found after
-the base layers are made can go in by a change of metal alone. Each group holds four ``INVx1``,
-two each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``AO22x1``, one each
-of ``XOR2x2``, ``XNOR2x2``, ``SDFHx1`` and ``ICGx2``, all LVT, and three ``TIELOx1`` that tie
-their inputs. The specification, section Spare cells, gives the reasons for the mix. ``AO22x1``
+Release 2.0 carries 58 new groups of spare cells in its base layers, so that a logic fix found
+after the base layers are made can go in by a change of metal alone. They are laid after the
+clock tree and its hold repair, in the sites that the tree stage leaves free. Each group holds
+four ``INVx1``, two each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and
+``AO22x1``, one each of ``XOR2x2``, ``XNOR2x2``, ``SDFHx1`` and ``ICGx2``, and three ``TIELOx1``
+that tie their inputs. The logic cells and the ties are RVT. The buffers, the flop and the clock
+gate are LVT. The specification, section Spare cells, gives the reasons for the mix. ``AO22x1``
 with an inverter on the select serves as the 2-to-1 mux, since the library has none. Every
-standard cell lies within 20 um (Manhattan) of a group that holds every kind.
+standard cell lies within 20 um (Manhattan) of a group that holds every kind, 19.39 um at the
+farthest (``run14``).
+
+.. list-table:: Spares of release 2.0 (``views/spares.csv``), all free
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``
+     - ``INVx1``, RVT
+     - 232
+   * - ``buf``
+     - ``BUFx2``, LVT
+     - 116
+   * - ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao22``
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, RVT
+     - 116 each
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``, RVT
+     - 58 each
+   * - ``sdff``, ``icg``
+     - ``SDFHx1``, ``ICGx2``, LVT
+     - 58 each
+   * - ``tie``
+     - ``TIELOx1``, RVT
+     - 174
+   * - all
+     -
+     - 1,334 cells, 144.6 um2, 1.49% of the standard-cell area
+
+These groups are new, and their names and places are not those of releases 1.2 to 1.4. No spare of
+release 2.0 is used, and ``views/patch.csv`` holds its header alone.
 
 ``views/spares.csv`` lists each spare with its cell, lower-left corner, orientation, group and
 kind, and ``doc/floorplan.png`` marks each group with its number. Spares are named
@@ -545,8 +665,10 @@ clock gate's clock included, is tied low and every output is open, so no spare i
 tree or a scan chain. In the database the spares and their tie nets are dont_touch, and
 ``make signoff`` holds the final layout's spares to the table (``scripts/spares.py``).
 
-A metal-only change uses the spares as follows. Release 1.3 was made this way (see Metal revision
-1.3).
+A metal revision of release 2.0 uses the spares as follows. Release 1.3 was made this way on the
+base layers of release 1.2 (see Metal revision 1.3). For release 2.0 itself the patch list is
+empty, the patch variant routes nothing and reproduces the base layout's DEF, and
+``views/masks.csv`` finds every layer equal to the base.
 
 #. Change the RTL and synthesize it (``make -f flow/flow.mk synth FLOW_VARIANT=patch``). ``make -f
    flow/flow.mk cone-diff FLOW_VARIANT=patch`` then lists the register inputs and outputs whose
@@ -564,6 +686,16 @@ A metal-only change uses the spares as follows. Release 1.3 was made this way (s
 #. ``make layout`` rebuilds the base layout and then the patch variant, which moves the listed
    pins and routes only the touched nets, on M2 to M4. ``make -f flow/flow.mk equivalence
    FLOW_VARIANT=patch`` proves the base's placed netlist with the pins moved equal to the RTL.
+   The patch leaves no dead end. Where a moved pin leaves its net, ``flow/patch_def.py`` removes
+   the wire that led only to that pin on M1 to M4. It stops the patch when that wire climbs to M5
+   or above, which the revision may not change, or when the wire left behind falls apart, and the
+   load step stops at any wiring fault. Release 1.3's patch, replayed on release 1.2's layout,
+   now stops at net ``_025005_`` for this reason, since the old wire of one of its loads runs on
+   M5.
+#. Generate the scan test again on the patched netlist (``make -f scripts/atpg/atpg.mk atpg
+   scan_views``, about 70 minutes at four threads) and commit ``build/scan_views`` as
+   ``views/scan``, since the patterns and chains are those of the final netlist and ``make
+   signoff`` compares them.
 #. Write the spare table and the mask list again (``make -f scripts/views.mk spares-table
    mask-list``) and run the whole sign-off, whose ``frozen`` check holds the base layers and M5 to
    M9 to the rebuilt base layout and whose ``equiv`` compares the patched netlist with the new
@@ -572,6 +704,10 @@ A metal-only change uses the spares as follows. Release 1.3 was made this way (s
 
 Metal revision 1.3
 ------------------
+
+This section applies to releases 1.3 and 1.4 only. Release 2.0 carries the incomplete bit of the
+list header in its own logic, synthesized into its new base layers, and none of its spares is
+used (see Spare cells). Its ``ID`` reads 0x4D524703.
 
 Release 1.3 keeps the base layers of release 1.2 and changes the masks of M2, M3, M4, V1, V2 and
 V3 alone (``views/masks.csv``). Its figures come from the whole sign-off run ``so-full-11`` on
@@ -646,12 +782,22 @@ Memory BIST
 The BIST tests all eight staging macros at once with March C- through both ports of each. You
 start it through the TAP. The register port can only read its status. Instructions, codes and
 status bits are given in Komatiite-MRG interface, Test access port. The testbench's BIST runs,
-one of them with a faulty macro, and its TAP run pass on the RTL and on the release 1.0 netlist.
+one of them with a faulty macro, pass on the RTL of release 2.0, and so does its ``test_mode``
+run, which begins with the checks of the TAP and runs a BIST with ``test_mode`` high that must
+fail every macro (testbench guide, Test mode).
+
+The BIST is a functional-mode test, so ``test_mode`` must be low. With ``test_mode`` high every
+staging buffer reads the test bypass instead of its macro, and a run ends done with fail 0xFF and
+pass 0 however good the macros are. A chip test program that holds ``test_mode`` high through all
+of manufacturing test and runs the BIST would therefore reject every good part.
 
 The TAP is a plain IEEE 1149.1 controller with a 4-bit instruction register, which captures
 0b0001, and no boundary-scan register. ``IDCODE`` (0b0001, selected after reset) reads
-0x14D52001, which is a quick check of the chip's JTAG chain. To run the BIST:
+0x24D52001 from release 2.0 (0x14D52001 in releases 1.0 to 1.4), which is a quick check of the
+chip's JTAG chain and of the base layers that it carries. ``ID`` (0x000) reads 0x4D524703. To
+run the BIST:
 
+#. Hold ``test_mode`` low. If it was high, lower it under both resets as Resets states.
 #. Release ``rst_n`` with ``clk`` running, and reset the TAP with ``trst_n`` or five ``tck`` cycles
    with ``tms`` high. The core must see the request low before it rises, because a request that is
    already high when ``rst_n`` ends starts nothing.
@@ -681,7 +827,10 @@ their wire capacitance.
 No port path passes through a staging macro, because each input reaches a register or a reset
 synchronizer before any macro, and each output is driven from registers. The timer finds no path
 from an input to a macro pin or from a macro pin to an output on the final layout. The model's port
-arcs therefore do not rest on the macro's typical-only timing view.
+arcs therefore do not rest on the macro's typical-only timing view. The test bypass adds paths
+from the write ports' registers to the readers and the collars, which lie inside the block and
+are timed in mode ``shift`` alone. The six models in ``views/`` are written from the release 2.0
+layout.
 
 Estimates
 ---------
@@ -695,13 +844,13 @@ figures rest on it and are estimates:
    * - Figure
      - How it rests on the typical view
    * - Timing of the paths into and out of the macros, at all corners, and the slack of the
-       macros' minimum period check (0.784 ns in functional mode)
+       macros' minimum period check (FIGURE ns in functional mode, ``so-full-12``)
      - the typical delays and checks, with 10% on-chip variation in place of 5%
-   * - Power at the workload (27.71 mW) and the macros' share of it (14.40 mW)
+   * - Power at the workload and the macros' share of it (see Power and static drop)
      - the typical clock and access energy of the macro
-   * - Sign-off's static drop (1.70% and 1.68%)
+   * - Sign-off's static drop
      - the macro power above
-   * - The project's drop estimate (1.76% and 1.68% on the release 1.0 layout)
+   * - The project's drop estimate
      - none, because it counts 1.5 mW a macro
 
 The power and both drop figures are estimates for a further reason. The activity comes from a
@@ -741,6 +890,13 @@ The runs that stand behind this guide are:
   among them.
 - Release 1.3 (commit ``92698f0``) is signed off by the release run ``so-release-5``, which
   ended SIGNOFF PASS with 31 checks.
+- Release 1.4 (commit ``9b2f8fe``), the scan test of release 1.3's final netlist, is signed off
+  by the release run ``so-release-6``, which ended SIGNOFF PASS with 31 checks. ``make signoff``
+  then failed at the scan test's coverage floor, 94.10% against 95%.
+- The whole run ``so-full-12``, ``make signoff --record`` in a clean checkout, built the release
+  2.0 layout, ended SIGNOFF PASS and recorded the release 2.0 figures.
+- Release 2.0 (commit ``RELEASE``) is signed off by the release run ``so-release-7``, which ended
+  SIGNOFF PASS.
 
 Some checks passed with limits that you should know about:
 
@@ -751,11 +907,16 @@ Some checks passed with limits that you should know about:
   three others, at the east edge and near the top east corner, were drawn by none of 259 seeds.
   On the release 1.1 layout, 27 seeded runs and ``so-full-9`` judged 244 windows (96.8%), all
   clean. On the release 1.2 layout, 32 seeded runs and ``so-full-10`` judged all 252 windows, all
-  clean, and on the release 1.3 layout the same 32 seeds and ``so-full-11`` did too. ``scripts/drc_windows.py`` counts the windows.
+  clean, and on the release 1.3 layout the same 32 seeds and ``so-full-11`` did too. On the
+  release 2.0 layout FIGURE windows have been judged. ``scripts/drc_windows.py`` counts the
+  windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.
 - On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random
   cycles for 12 of its 39,875 compare points.
-- The port slacks other than those of ``list_*`` and ``trst_n``, the skew window between ``clk``
-  and ``reg_clk``, the reserved-track count and the drop maps are those of the release 1.0
-  layout.
+- The port slacks of Port budgets and the skew window between ``clk`` and ``reg_clk`` were read
+  on the release 1.0 and 1.1 layouts and not again on release 2.0, and the drop maps are those of
+  release 1.3. Sign-off checks every port path against its budget in each run.
+- The paths of the test bypass are timed in mode ``shift`` alone, at 100 MHz.
+- The scan test reaches 98.44% test coverage, over the floor of 98% and under the 99% aimed at.
+  It leaves out transition faults and the macros (see Scan test).
