@@ -1,6 +1,90 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``RELEASE``. It has new base layers, built for the scan test inside the
+outline, pins, bumps, grid and reserved M7 tracks of release 1.4. The release run
+``so-release-7``, which is ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout
+of that commit, ended SIGNOFF PASS with FIGURE checks, and the project's own checks and the scan
+test passed. The whole run ``so-full-12`` recorded the figures. The run records Synthesis: inputs
+on one net and Layout of release 2.0 give the runs and the figures before and after, and the
+specification, section Release 2.0, gives the plan with the measured figures beside it.
+
+At the chip
+   The pins, the outline, the bumps, the grid and the LEF abstract are those of release 1.4, and
+   ``make signoff`` holds the abstract to release 1.4's pin for pin. In functional mode the ports
+   behave as in release 1.4, cycle for cycle on every bench run of the RTL, except that ``ID``
+   reads 0x4D524703 (revision 3) and ``IDCODE`` 0x24D52001 (version 2). ``test_mode`` now also
+   selects the staging buffers' read data, so it may change only while ``rst_n`` and ``reg_rst_n``
+   are low with ``clk`` running, and both stay low for their minimum lengths after it falls. The
+   scan test alone raises it without a reset. Assert ``trst_n`` at power-up no later than
+   ``rst_n``, since an unreset TAP holds an unknown BIST request that reaches the core. Run the
+   memory BIST with ``test_mode`` low: with it high every staging buffer reads the test bypass, and
+   the run ends with fail 0xFF.
+
+Test
+   While ``test_mode`` is 1 each staging buffer's read data are its write port's data, with the
+   port's 16 control bits folded into the low 16 bits, so the readers and the BIST collars take
+   known data in capture. The TAP stays off the chains and is tested through its own pins by two
+   TAP patterns at 50 MHz. The chain test holds both resets low in the first cycle of its unload,
+   and the chains are ordered within each leaf of the clock tree. The pattern set of ``views/scan``
+   (run ``atpg-dev-3``) has 3,036 patterns: the chain test, 2 TAP patterns, 1,266 random and 1,767
+   from the solver. It detects 306,166 of 322,825 collapsed faults, a test coverage of 98.44%
+   against the new floor of 98% and a fault coverage of 94.84%, and takes about 24.38 ms. The
+   interface document, section Scan test, gives the procedure step by step.
+
+Changes since release 1.4
+   The RTL adds the test bypass, one AND-OR cell a read data bit and a fold of XOR cells, and the
+   new ``ID`` and ``IDCODE``. Synthesis prices the load of every input pin, so that it no longer
+   ties two inputs of a wider cell to save area: the base netlist has 53,702 cells with the 8
+   macros and 1,525 wasted joins, against 11,030 in release 1.2's base netlist. The layout keeps
+   all six proposals of the run record Leakage and hold buffer trace. The spare groups are laid
+   after the clock tree and its hold repair, the tree is built around LVT clock gates, each macro's
+   clock hangs on its write registers' branch, and the repair after global routing touches only the
+   cells of failing paths. ``reg_clk`` is aimed 8 ps after ``clk`` at FF, the final ECO mends only
+   the hold endpoints under its margin, and the bypass cells are moved beside the macros' read data
+   pins. On ``run14`` setup is +40.8 ps and hold +17.4 ps at FF (+12.2 ps in release 1.4), with
+   3,188 hold buffers (3,349), 2.63% SLVT (3.44%), a clock-path slew of 49.8 ps at SS (52.6 ps) and
+   52.98% utilization at the floorplan. The integration guide gives the power and the drop that
+   ``so-full-12`` measured.
+
+Spares
+   The base layers carry 58 new spare groups, 1,160 spares and 174 tie cells (144.6 um2, 1.49% of
+   the standard-cell area), all free. The logic cells and ties are RVT, and the buffers, the flop and the clock gate
+   LVT. Release 1.3's patch does not carry over, since release 2.0 carries the incomplete bit in
+   its own logic. The patch list is empty, and the patch variant reproduces the base layout with
+   every mask equal. A metal revision now leaves no dead end: the patch flow removes the wire that
+   led only to a moved pin on M1 to M4, and stops where that wire climbs to M5.
+
+Hand-off
+   The LEF abstract is release 1.4's, byte for byte. The six Liberty models are written again from
+   the release 2.0 layout. ``views/scan`` holds the chains, the patterns in STIL (compressed) with
+   the TAP waveform and the reset cycle, and the coverage report. ``views/spares.csv`` lists the
+   new groups, ``views/patch.csv`` holds its header alone and ``views/masks.csv`` finds every layer
+   equal. The integration guide gives the new chains, the scan test, the spares and the metal
+   revision procedure of release 2.0.
+
+Known limits
+   The test coverage misses the 99% aimed at. Of the faults not detected, 3,646 are in the macros'
+   shadow (the macro side of the read data selection and the ties of the write masks), 1,046 are
+   possibly detected, most of them scan enables and clock gate test enables stuck at 0, and 66
+   aborted by the solver, 61 of them in the sequencer. In the TAP's cone 40 faults stay held: 23 in
+   the data register's shift stage, 10 on the path into the core's request synchronizer, and 6 in
+   the instruction shift register, whose reset and set pins Capture-IR hides. The patterns leave
+   out transition faults, capture at the functional rate and the macros, and the bypass paths are
+   timed in shift mode alone. The tree kept eight levels, and the scan shift took 1,152 hold
+   buffers against 534 in release 1.4, 591 of them within leaves of the merge nodes, for a cause
+   not traced. Utilization at the floorplan leaves 0.02 points under its limit. The final ECO's
+   reference for the port budgets in shift mode still differs from sign-off's by some 5 ps, which
+   its margin covers. The dead-end removal of the patch flow has been tried on one test patch only.
+   The skew window between ``clk`` and ``reg_clk`` at the pins and the drop maps have not been
+   measured again. The bench's ``test_mode`` run takes the place of the ``tap`` run in sign-off,
+   and it neither uses the register port nor reads ``scan_out`` while ``test_mode`` is high. The
+   staging macros have typical views only, so the power, the drop and the macro timing are
+   estimates. Two mutants survive sign-off's mutant runs, as in release 1.4.
+
 Release 1.4
 -----------
 
