@@ -52,11 +52,12 @@ Changes since release 1.4
 
 Spares
    The base layers carry 58 new spare groups, 1,160 spares and 174 tie cells (144.6 um2, 1.49% of
-   the standard-cell area), all free. The logic cells and ties are RVT, and the buffers, the flop and the clock gate
-   LVT. Release 1.3's patch does not carry over, since release 2.0 carries the incomplete bit in
-   its own logic. The patch list is empty, and the patch variant reproduces the base layout with
-   every mask equal. A metal revision now leaves no dead end: the patch flow removes the wire that
-   led only to a moved pin on M1 to M4, and stops where that wire climbs to M5.
+   the standard-cell area), all free. The logic cells and ties are RVT, and the buffers, the flop
+   and the clock gate LVT. Release 1.3's patch does not carry over, since release 2.0 carries the
+   incomplete bit in its own logic. The patch list is empty, and the patch variant reproduces the
+   base layout with every mask equal. A metal revision now leaves no dead end: the patch flow
+   removes the wire that led only to a moved pin on M1 to M4, and stops where that wire climbs to
+   M5.
 
 Hand-off
    The LEF abstract is release 1.4's, byte for byte. The six Liberty models are written again from
