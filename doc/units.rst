@@ -292,9 +292,10 @@ depends on the sequencer's admission, which settles late in its cycle.
 Registers (``mrg_regs``)
 ------------------------
 
-Holds ``ID`` as a constant, 0x4D524702 from release 1.3, and outputs the committed set as ``cfg_eta_lo``, ``cfg_eta_hi``, ``cfg_phi_lo``, ``cfg_phi_hi``
-(80 bits each, region r in bits 10r+9 to 10r), ``cfg_depth`` [7:0] and ``cfg_timeout`` [8:0], and
-reads the core's counters and BIST status as inputs.
+Holds ``ID`` as a constant, 0x4D524703 from release 2.0, and outputs the committed set as
+``cfg_eta_lo``, ``cfg_eta_hi``, ``cfg_phi_lo``, ``cfg_phi_hi`` (80 bits each, region r in bits
+10r+9 to 10r), ``cfg_depth`` [7:0] and ``cfg_timeout`` [8:0], and reads the core's counters and
+BIST status as inputs.
 
 BIST and TAP
 ------------
