@@ -551,6 +551,12 @@ high. Two TAP patterns follow. Each loads the chains and then runs a program on 
 and strobing ``tdo`` and ``tdo_en`` 5 ns after it, with one ``clk`` pulse near its end. The
 capture patterns follow, and a final unload ends the test.
 
+The STIL's scan waveform changes the inputs 5 ns after each rising edge of ``clk`` and strobes the
+outputs 1 ns before the next one. The shift-mode budget of Port budgets lets the inputs change up
+to 4 ns after the edge, so the STIL takes 1 ns more than the constraints time. The worst port
+setup slack in shift mode, 1.61 ns on the release 1.0 layout, covers it. It has not been read on
+release 2.0, and a tester that keeps to the budget is safe either way.
+
 Hold ``test_mode`` high and ``reg_clk`` low throughout, and ``trst_n``, ``tck``, ``tms`` and
 ``tdi`` low in every vector outside the TAP programs. The register domain then runs from ``clk``
 through its clock mux, and ``rst_n`` and ``reg_rst_n`` reach the flops without their
