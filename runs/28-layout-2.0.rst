@@ -69,7 +69,7 @@ floorplan check counts the spares as one group on each lattice point and a tenth
 .. code-block:: text
 
    Spares: 54 groups on the lattice of 16.0 um
-   Spares: 59 groups, inv 236 buf 118 nand2 118 nor2 118 aoi21 118 oai21 118 xor2 59 xnor2 59 ao22 118 sdff 59 icg 59 tie 177, 147.1 um2
+   Spares: 58 groups, inv 232 buf 116 nand2 116 nor2 116 aoi21 116 oai21 116 xor2 58 xnor2 58 ao22 116 sdff 58 icg 58 tie 174, 144.6 um2
    PASS every standard cell lies within 20 um of a group holding every kind (0 beyond)
      worst distance 19.386 um at _071658_ (23.355, 57.645) um
    PASS spares take 1.490% of the standard-cell area, 1 to 2% wanted
@@ -328,7 +328,7 @@ standard cells alone.
    * - Spares: groups, area, share, reach
      - 55, 137.1 um2, 1.458%, 19.47 um
      - 57, 142.1 um2, 1.511%, 19.52 um
-     - 59, 144.6 um2, 1.490%, 19.39 um
+     - 58, 144.6 um2, 1.490%, 19.39 um
 
 Power at the workload was not measured. From the leakage above and the tree's cells, release
 2.0 should come to about 28 mW, near release 1.4's 27.89 mW and under the 30.4 mW limit: the
@@ -352,5 +352,4 @@ The ECO's reference for the ports' budgets still differs from sign-off's by some
 mode, and the 23 ps margin covers it rather than removing it. On release 1.2's netlist the region
 inputs took 231 more hold buffers than in release 1.4 (on release 2.0, 71 fewer). The utilization
 at the floorplan, 52.98%, leaves 0.02 points under the limit. The dead-end removal of the patch flow was tried on one
-test patch only. ``make ci``'s spare self-test reads ``3_place.def``, which no longer holds
-spares; it needs ``3_place_spares.def``.
+test patch only.
