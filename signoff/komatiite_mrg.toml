@@ -16,15 +16,13 @@ synth = "$results/1_2_yosys.v"
 def = "$results/$layout.def"
 gds = "$results/6_final.gds"
 
-# A metal revision of release 2.0 changes the function in metal only. The
-# base variant builds release 2.0's layout, and the patch may change nothing
-# but wires and vias from M1 to M4 and V1 to V3. Release 2.0's own patch
-# list is empty.
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "a metal revision of release 2.0 keeps the base layers of release 2.0, which are made"
+# Release 2.0 has new base layers and an empty patch list, so its final
+# layout is the base variant's and no frozen table applies; sign-off refuses
+# a start that is the final layout itself. A metal revision of release 2.0
+# adds the table again, with start = "$base/6_final.def", keep =
+# ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"] and
+# the layers M5 to M9 and V4 to V9. make signoff holds the pins to release
+# 1.4's LEF abstract instead.
 
 # Scan is stitched in the layout, and scan_out is gated by test_mode there
 [[inserted]]
