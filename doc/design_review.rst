@@ -781,6 +781,26 @@ shows each fix.
        ``trst_n`` 1 to 5 ns after a falling edge is timed (recovery +4.89 ns at SS).
      - ``test=bist``, ``test=tap``, sign-off slack (recovery and removal)
 
+The checks named in the last column gave these results on the release 2.0 layout (runs
+``so-full-12``, ``atpg-dev-3`` and ``plant-dev-2``):
+
+- Row 47: the chain test's reset cycle is in the generator, the STIL and the capture simulation.
+  The merge nodes keep 430 possibly detected faults (568 in release 1.4), and over the block 881
+  stuck scan enables stay possibly detected. The layout has 3,188 hold buffers (at most 4,216).
+- Row 48: sign-off's worst setup is +40.8 ps, on a sequencer path, and the tightest read path
+  through the selection keeps +84.8 ps at SS in the layout's own sign-off run ``lay-run12``.
+- Row 49: the macro side of the selection is classed as shadow (3,646 with the write masks' tie
+  cells), 82 faults stay held, and test coverage is 98.44%.
+- Row 50: 52.98% of the frozen core at the floorplan, 53.00% as the check counts the spares.
+- Row 53: 11 of the 15 TAP flops have every reset and set pin stuck inactive detected. The four
+  of ``ir_shift`` stay held, since Capture-IR loads the reset value before any Shift-IR reads it.
+- Row 54: the capture simulation ran all 3,036 patterns, the TAP patterns among them, with no
+  mismatch. Of 120 planted faults, 119 agree, among them 10 that fail at the TAP patterns. The one
+  miss is a blocked fault on the macro side of a selection, which the simulation's macro model
+  detects (run record Scan test of release 2.0).
+- Row 58: sign-off's structure check finds no loop.
+- Row 60: sign-off's hold at FF is +17.4 ps in mode ``shift`` and +17.9 ps in ``func``.
+
 The review also found sound the fold of the bypass word (every port bit reaches a distinct bit,
 and in BIST mode the two addresses, which are one net, fold into different bits), the power at
 the workload (about 0.1 mW added against 2.5 mW of margin), hold into the macros, the read port

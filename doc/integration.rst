@@ -193,7 +193,8 @@ enable, so a macro draws clock power only in the cycles in which it is read or w
 registers of the merge nodes, the list output and the front ends are gated on their loads, so
 most of them see a clock edge only when they take new data.
 
-On release 2.0 sign-off measures FIGURE mW at the workload (``so-full-12``), against 27.89 mW in
+On release 2.0 sign-off measures 27.66 mW at the workload, 14.20 mW of it in the macros
+(``so-full-12``), against 27.89 mW in
 releases 1.3 and 1.4 (``so-full-11``) and the limit of 30.4 mW. The standard cells of ``run14``
 leak about 299 uW against 411.6 uW in release 1.4, both estimated from each cell's mean leakage
 (run record Layout of release 2.0). The table breaks down the power of releases 1.2 and 1.1 by
@@ -237,7 +238,8 @@ The drop limit is 3% at 1.25 times the peak power, which is 2.4% (15.12 mV) at t
 workload. It covers the block from its bumps down. The drop in the package and the bumps adds to
 it. Sign-off counts each macro at its Liberty power, which is above the 1.5 mW that the
 requirements count, so its drop check is at least as strict as the limit asks. On the release
-2.0 layout sign-off reads a worst drop of FIGURE on VDD and FIGURE on VSS (``so-full-12``).
+2.0 layout sign-off reads a worst drop of 1.65% on VDD and 1.67% on VSS (``so-full-12``), at
+macros 2 and 6.
 
 .. list-table:: Static drop at the workload's power, SS
    :header-rows: 1
@@ -306,17 +308,17 @@ Clocks
      - 63.036
      - 1.0625 GHz (941.18 ps)
      - 100 MHz, and it also clocks the register domain
-     - FIGURE
+     - 252.0, 186.7, 149.1
    * - ``reg_clk``
      - 66.876
      - 531.25 MHz, divided from the source of ``clk``
      - held low
-     - FIGURE
+     - 279.1, 206.4, 164.7
    * - ``tck``
      - 76.908
      - 50 MHz, asynchronous to both
      - 50 MHz
-     - FIGURE
+     - 105.2, 76.6, 60.1
 
 The insertion delay is the mean arrival of the clock at the block's port registers, from the pin,
 which the chip's clock tree must match (see Port budgets). In shift mode every scan flop is a
@@ -850,7 +852,7 @@ figures rest on it and are estimates:
    * - Figure
      - How it rests on the typical view
    * - Timing of the paths into and out of the macros, at all corners, and the slack of the
-       macros' minimum period check (FIGURE ns in functional mode, ``so-full-12``)
+       macros' minimum period check (0.784 ns in functional mode, ``so-full-12``)
      - the typical delays and checks, with 10% on-chip variation in place of 5%
    * - Power at the workload and the macros' share of it (see Power and static drop)
      - the typical clock and access energy of the macro
@@ -899,10 +901,10 @@ The runs that stand behind this guide are:
 - Release 1.4 (commit ``9b2f8fe``), the scan test of release 1.3's final netlist, is signed off
   by the release run ``so-release-6``, which ended SIGNOFF PASS with 31 checks. ``make signoff``
   then failed at the scan test's coverage floor, 94.10% against 95%.
-- The whole run ``so-full-12``, ``make signoff --record`` in a clean checkout, built the release
-  2.0 layout, ended SIGNOFF PASS and recorded the release 2.0 figures.
-- Release 2.0 (commit ``RELEASE``) is signed off by the release run ``so-release-7``, which ended
-  SIGNOFF PASS.
+- The whole run ``so-full-12``, ``make signoff --record`` in a clean checkout of commit
+  ``d229a81``, built the release 2.0 layout and passed every check but ``frozen``, which refused
+  a start equal to the final layout, since release 2.0's patch list is empty. With that table
+  removed, the sign-off run ``so-full-13`` in the same checkout recorded the release 2.0 figures.
 
 Some checks passed with limits that you should know about:
 

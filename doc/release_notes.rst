@@ -4,13 +4,14 @@ Komatiite-MRG release notes
 Release 2.0
 -----------
 
-Release 2.0 is commit ``RELEASE``. It has new base layers, built for the scan test inside the
-outline, pins, bumps, grid and reserved M7 tracks of release 1.4. The release run
-``so-release-7``, which is ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout
-of that commit, ended SIGNOFF PASS with FIGURE checks, and the project's own checks and the scan
-test passed. The whole run ``so-full-12`` recorded the figures. The run records Synthesis: inputs
-on one net and Layout of release 2.0 give the runs and the figures before and after, and the
-specification, section Release 2.0, gives the plan with the measured figures beside it.
+Release 2.0 has new base layers, built for the scan test inside the outline, pins, bumps, grid and
+reserved M7 tracks of release 1.4. The whole run ``so-full-12``, which is ``make signoff THREADS=4
+SIGNOFF_ARGS=--record`` in a clean checkout of commit ``d229a81``, built the layout and passed
+every check but ``frozen``, which refused a start equal to the final layout since the patch list
+is empty. With that table removed, the sign-off run ``so-full-13`` in the same checkout recorded
+the figures. The run records Synthesis: inputs on one net, Scan test of release 2.0 and Layout of
+release 2.0 give the runs and the figures before and after, and the specification, section
+Release 2.0, gives the plan with the measured figures beside it.
 
 At the chip
    The pins, the outline, the bumps, the grid and the LEF abstract are those of release 1.4, and

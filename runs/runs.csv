@@ -73,3 +73,9 @@ before,2026-12-25,7eb7884,eco,34.3,0,18.4,,0,9448,release 1.4 RTL synthesized wi
 after,2026-12-25,71052e1,eco,34.6,0,12.0,,0,9609,release 1.4 RTL synthesized with pin load at 1 and laid out to the ECO; 52751 cells from synthesis; 1362 wasted joins; 2735 in-cell redundant faults
 rtl20,2026-12-25,e2ed5ba,synthesis,,,,,,,release 2.0 RTL with pin load at 1; 54528 cells; 1482 wasted joins; floorplan utilization 53.13% (fails at most 53%)
 p075,2026-12-25,e2ed5ba,synthesis,,,,,,,release 2.0 RTL with pin load at 0.75; 53702 cells; 1525 wasted joins; floorplan utilization 52.98%; the base netlist of release 2.0
+rebuild-1.4,2026-12-25,9b2f8fe,layout,,,,,,,clean checkout of release 1.4 built by make layout THREADS=2; base and patch 6_final.def and 6_final.v equal byte for byte to so-release-6's
+atpg-dev-3,2026-12-25,e418d37,scan test,,,,,,,make -f scripts/atpg/atpg.mk atpg scan_views ATPG_THREADS=8 on the release 2.0 final netlist of make layout THREADS=4 at 8d8bcb3; test coverage 98.44% fault coverage 94.84% of 322825 collapsed faults; 3036 patterns (2 TAP); 24.37 ms; wrote views/scan
+plant-dev-2,2026-12-25,e418d37,scan test,,,,,,,seed 20; 100 detected 11 untestable 9 blocked planted in copies of the release 2.0 final netlist; 119 of 120 agree; one blocked fault on the macro side of a read data selection failed at pattern 22
+so-full-12,2026-12-25,d229a81,sign-off,40.8,0,17.4,,0,9706,release 2.0 from a clean checkout by make signoff THREADS=4 --record; 29 checks pass; frozen stopped (start equals the final layout with the empty patch list); project checks pass; LEF pins equal to release 1.4's; 27.656 mW; drop VDD 1.65% VSS 1.67%; scan views equal; capture simulation 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; DEF and netlist equal to the development layout's
+so-full-13,2026-12-25,4dcc158,sign-off,40.8,0,17.4,,0,9706,signoff run --record alone in the clean checkout of so-full-12 at 4dcc158 (frozen table removed) on its layout; SIGNOFF PASS 29 checks; wrote runs/signoff.csv
+drc-2.0-seeds,2026-12-25,8d8bcb3,sign-off DRC,,,,,0,,release 2.0 layout; 19 of the 32 seeds of release 1.2 run with --only drc -j 2 on the development layout (its GDS equal to so-full-12's); all pass; with so-full-12: 229 of 252 windows

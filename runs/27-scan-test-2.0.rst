@@ -1,0 +1,177 @@
+Scan test of release 2.0
+========================
+
+Stage: test of the final netlist of release 2.0, whose base layers open the macros' shadow and
+the TAP to the test (specification, section Release 2.0). The runs below are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+   * - ``atpg-dev-3``
+     - ``make -f scripts/atpg/atpg.mk atpg scan_views ATPG_THREADS=8`` with the generator of
+       commit ``e418d37``, on the final netlist of ``make layout THREADS=4`` at ``8d8bcb3``,
+       which the release layout equals byte for byte; it wrote ``views/scan``
+   * - ``plant-dev-2``
+     - ``scripts/plant_faults --seed 20 --detected 100 --quiet 20`` on the patterns of
+       ``atpg-dev-3`` and the same netlist
+   * - ``so-full-12``
+     - the whole run ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a clean checkout of
+       ``d229a81``, whose scan test generated the patterns again, held them equal to
+       ``views/scan`` and simulated every one on the final netlist
+
+The generator's changes since release 1.4 are the TAP patterns, the reset cycle of the chain
+test and the rules that follow them (specification, Scan test). The netlist holds 62,896
+instances, of which 12,766 scan flops on 16 chains of 801 (fifteen) and 758 flops, 8 macros and
+1,334 spare and tie cells.
+
+Faults and coverage
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, collapsed
+     - Release 1.4 (``atpg-dev-2``)
+     - Release 2.0 (``atpg-dev-3``)
+   * - detected
+     - 282,617
+     - 306,166
+   * - untestable, tied
+     - 537
+     - 534
+   * - untestable, unused
+     - 5,672
+     - 6,050
+   * - untestable, redundant
+     - 24,020
+     - 5,233
+   * - blocked, held
+     - 967
+     - 82
+   * - blocked, shadow
+     - 13,916
+     - 3,646
+   * - possibly detected
+     - 2,744
+     - 1,046
+   * - not detected, aborted
+     - 90
+     - 66
+   * - not detected
+     - 7
+     - 2
+   * - all
+     - 330,570
+     - 322,825
+   * - test coverage
+     - 94.10%
+     - 98.44%
+   * - fault coverage
+     - 85.49%
+     - 94.84%
+
+The full list gives 98.34% test coverage and 95.46% fault coverage of 494,474 faults. The floor of
+98% is met. The 99% aimed at is not: 4,842 collapsed faults stay blocked, possibly detected or not
+detected, and 1,732 more detections would be needed. The redundant faults fell from 24,020 to
+5,233 with the synthesis fix (run record Synthesis: inputs on one net), which does not move test
+coverage, since redundant faults are left out of it.
+
+What remains
+------------
+
+- Blocked, shadow (3,646, staging 2,962 and readers 684): the macro side of each read data
+  selection. Synthesis inverts each macro output bit (an ``INVx1`` on each of the 512
+  ``rdata_out`` bits) into the AO22 that selects it, and with ``test_mode`` at 1 neither is seen.
+  The 512 tie cells that hold the macros' write masks high are in the same class. The memory BIST
+  reads through both in functional mode, and the scan test cannot.
+- Possibly detected (1,046): scan enables stuck at 0, 881 on scan flops and 116 on clock gates.
+  The reset cycle and the order within leaves left them, so they are most likely flops without a
+  reset, or flops whose feedback runs through flops of their own chain on another leaf, which the
+  chain plan leaves in the walk's order. They were not traced one by one.
+- Aborted (66, 61 in the sequencer): the slot bookkeeping of the admission logic, where the solver
+  ran out of budget twice, as in release 1.4.
+- Blocked, held (82): 30 in the TAP (the data register's upper bits, which other instructions
+  clear before they reach ``tdo``, and ``ir_shift``'s reset, which Capture-IR overwrites before
+  any Shift-IR reads it), 19 on the ``scan_out`` gates' ``test_mode`` input and 14 on the clock
+  and reset paths that ``test_mode`` holds, the rest on held inputs.
+
+By unit, test coverage is 99.70% in the merge nodes, 99.78% in the region front ends, 97.84% in
+the readers, 99.55% in the sequencer, 99.95% in the registers, 71.34% in staging (the shadow
+above), 98.66% in the list output, 100% in the memory BIST and 96.19% in the TAP
+(``views/scan/coverage.rst``).
+
+TAP test
+--------
+
+The two TAP patterns judged 944 faults of the cone that ``tck`` clocks and detected 884 of them:
+760 in the sequential simulation, 123 by the power-up rule and 1 at the first capture pattern
+after them. In release 1.4 the TAP's 908 faults were all held.
+
+Patterns and test time
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 2.0
+   * - patterns
+     - 2,393
+     - 3,036
+   * - of which chain test, TAP, random, deterministic
+     - 1, 0, 1,477, 915
+     - 1, 2, 1,266, 1,767
+   * - longest chain
+     - 801
+     - 801
+   * - scan clock cycles, tck cycles
+     - 1,919,186, 0
+     - 2,434,870, 1,098
+   * - test time at 100 MHz and 50 MHz
+     - 19.19 ms
+     - 24.37 ms
+   * - coverage after the random patterns
+     - 89.28%
+     - 92.74%
+
+The test is longer because the bypass opens the readers' capture and the write ports (13,916
+faults blocked in release 1.4), which the random patterns mostly leave to the solver. The generator took 1,387 s at 8 threads.
+
+Cross-check of the verdicts
+---------------------------
+
+``plant-dev-2`` drew 120 faults with seed 20 over 13 units: 100 detected, 11 untestable and 9
+blocked. Each is a copy of the final netlist with one pin tied, simulated by the capture
+simulation at one thread, eight side by side (36 minutes).
+
+.. code-block:: text
+
+   planted faults: 119 agree, 1 disagree, 0 did not run
+   FAIL miss: fault 141731 _075798_/B1 stuck-at-1 is blocked but the planted run failed at pattern 22
+   PLANTED FAULTS FAIL (1 failures)
+
+Every detected fault failed, 62 of them at the chain test and 10 at the TAP patterns. The one
+miss is on the macro side of a read data selection (unit readers): ``B1`` is the inverse of
+``test_mode``, so stuck at 1 it lets the macro's inverted read data into the selection while
+``test_mode`` is 1. The generator takes the macro's read data as unknown and calls the fault
+blocked. The simulation's macro model holds what the shifts wrote into it, and in pattern 22 that
+word differed from the bypass word at a compared bit. On silicon the macro's content after a
+load also follows from the patterns, so the fault may well be detected there too, but the
+generator does not credit it. The verdict is conservative, and the cross-check, which asks that no
+blocked fault fail, is listed as missed by this one fault. Modelling the macros' read data as
+unknown in the planted runs, as the generator does, would judge the generator's verdict alone; it
+was not done.
+
+What was not checked
+--------------------
+
+Transition faults and capture at the functional rate are not covered, and the capture
+simulation has no delays. The shift inputs change 5 ns after ``clk`` in the STIL, 1 ns after the
+shift mode's port budget, which release 1.0's port slack covers and which was not read again on
+release 2.0. Possibly detected and not detected faults are not planted. A later change of the
+generator (a stuck scan enable forced at the last load cycle as well as at the reset cycle, 111
+more shift-path faults detected on a development netlist) was made after these views were
+written and is not in release 2.0.
