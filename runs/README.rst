@@ -75,3 +75,12 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``26-synthesis-joined-inputs.rst``
      - release 2.0: the cells with two inputs on one net, their cause in the mapper's area choice,
        the pin-load price that removes most of them, and the figures before and after
+   * - ``27-scan-test-2.0.rst``
+     - release 2.0: the scan test with the test bypass, the TAP patterns and the chain test's reset
+       cycle, the faults by class against release 1.4, what remains, and the planted faults
+   * - ``28-layout-2.0.rst``
+     - release 2.0: the six proposals of the leakage and hold-buffer trace tried and kept, the
+       chain order, the spares after the tree, the test bypass beside the macros, and the figures
+   * - ``29-release-2.0.rst``
+     - release 2.0: the record and release runs, every figure beside release 1.4's, the bench's
+       changes, the rebuild of release 1.4 and DRC of the new layout
