@@ -904,6 +904,9 @@ The runs that stand behind this guide are:
   a start equal to the final layout, since release 2.0's patch list is empty. With that table
   removed, the sign-off run ``so-full-13`` in the same checkout recorded the release 2.0 figures.
 
+- Release 2.0 (commit ``e2d0184``) is signed off by the release run ``so-release-7``, which ended
+  SIGNOFF PASS with 30 checks, the record held, and ``make signoff`` ended without failure.
+
 Some checks passed with limits that you should know about:
 
 - The staging macros have typical-only views, so the power, the drop and the timing of the
@@ -914,8 +917,8 @@ Some checks passed with limits that you should know about:
   On the release 1.1 layout, 27 seeded runs and ``so-full-9`` judged 244 windows (96.8%), all
   clean. On the release 1.2 layout, 32 seeded runs and ``so-full-10`` judged all 252 windows, all
   clean, and on the release 1.3 layout the same 32 seeds and ``so-full-11`` did too. On the
-  release 2.0 layout ``so-full-12`` and 19 of those seeds have judged 229 windows, all clean,
-  and 23 are not yet judged. ``scripts/drc_windows.py`` counts the windows.
+  release 2.0 layout ``so-full-12`` and 27 of those seeds have judged 244 windows, all clean,
+  and 8 are not yet judged. ``scripts/drc_windows.py`` counts the windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.
 - On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random

@@ -4,8 +4,13 @@ Komatiite-MRG release notes
 Release 2.0
 -----------
 
-Release 2.0 has new base layers, built for the scan test inside the outline, pins, bumps, grid and
-reserved M7 tracks of release 1.4. The whole run ``so-full-12``, which is ``make signoff THREADS=4
+Release 2.0 is commit ``e2d0184``. It has new base layers, built for the scan test inside the
+outline, pins, bumps, grid and reserved M7 tracks of release 1.4. The release run ``so-release-7``,
+which is ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in the clean checkout of ``so-full-12``
+brought to that commit, ended SIGNOFF PASS with 30 checks and the record held (17 of 17). The
+project's checks and the patch timing passed, the scan views it built were equal to
+``views/scan``, the capture simulation of all 3,036 patterns found no mismatch and the coverage,
+98.44%, met its floor of 98%, so ``make signoff`` ended without failure. The whole run ``so-full-12``, which is ``make signoff THREADS=4
 SIGNOFF_ARGS=--record`` in a clean checkout of commit ``d229a81``, built the layout and passed
 every check but ``frozen``, which refused a start equal to the final layout since the patch list
 is empty. With that table removed, the sign-off run ``so-full-13`` in the same checkout recorded

@@ -49,6 +49,17 @@ the scan views check, the capture simulation of all 3,036 patterns (0 mismatches
 floor (98.44% against 98%) passed in ``so-full-12``. The patch timing was not run there, since
 ``make signoff`` skips it after a failed sign-off run; with the empty patch list it times no path.
 
+The release run ``so-release-7``, in the same checkout brought to ``e2d0184``, rebuilt nothing of
+the layout and views, since none of their inputs had changed, and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS komatiite_mrg: 30 passed; not applicable: frozen, antenna, levels, faults
+   PATCH TIMING PASS
+   SCAN VIEWS PASS
+   capture: 3036 patterns unloaded, 0 mismatches
+   scan coverage: test coverage 98.44%, floor 98%
+
 Figures against release 1.4
 ---------------------------
 
@@ -126,7 +137,7 @@ Figures against release 1.4
      - equal to release 1.4's, pin for pin and byte for byte
    * - DRC windows judged
      - 252 of 252
-     - 229 of 252
+     - 244 of 252
 
 Testbench changes since release 1.4
 -----------------------------------
@@ -150,7 +161,7 @@ DRC
 ---
 
 Sign-off's DRC check judges 51 of the die's 252 windows a run. Of the 32 seeds of release 1.2,
-19 were run on the development layout, all clean, and with ``so-full-12`` they judged 229 windows
+27 were run on the development layout, all clean, and with ``so-full-12`` they judged 244 windows
 (``scripts/drc_windows.py``):
 
 .. code-block:: text
@@ -158,14 +169,14 @@ Sign-off's DRC check judges 51 of the die's 252 windows a run. Of the 32 seeds o
    s8: 51 windows, DRC pass
    ...
    so-full-12: 51 windows, DRC pass
-   windows checked at least once: 229 of 252 (90.9%)
+   windows checked at least once: 244 of 252 (96.8%)
 
-The other 13 seeds were not run in the time of this release, so 23 windows are not yet judged.
+The other 5 seeds were not run in the time of this release, so 8 windows are not yet judged.
 
 What was not checked
 --------------------
 
-The 23 DRC windows above. The port slacks of the integration guide's port budgets and the skew
+The 8 DRC windows above. The port slacks of the integration guide's port budgets and the skew
 window between ``clk`` and ``reg_clk`` at the pins were not read again. Power, drop and the macro
 paths rest on the typical-only macro view. The capture simulation has no delays, and transition
 faults are not covered.

@@ -78,4 +78,5 @@ atpg-dev-3,2026-12-25,e418d37,scan test,,,,,,,make -f scripts/atpg/atpg.mk atpg 
 plant-dev-2,2026-12-25,e418d37,scan test,,,,,,,seed 20; 100 detected 11 untestable 9 blocked planted in copies of the release 2.0 final netlist; 119 of 120 agree; one blocked fault on the macro side of a read data selection failed at pattern 22
 so-full-12,2026-12-25,d229a81,sign-off,40.8,0,17.4,,0,9706,release 2.0 from a clean checkout by make signoff THREADS=4 --record; 29 checks pass; frozen stopped (start equals the final layout with the empty patch list); project checks pass; LEF pins equal to release 1.4's; 27.656 mW; drop VDD 1.65% VSS 1.67%; scan views equal; capture simulation 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; DEF and netlist equal to the development layout's
 so-full-13,2026-12-25,4dcc158,sign-off,40.8,0,17.4,,0,9706,signoff run --record alone in the clean checkout of so-full-12 at 4dcc158 (frozen table removed) on its layout; SIGNOFF PASS 29 checks; wrote runs/signoff.csv
-drc-2.0-seeds,2026-12-25,8d8bcb3,sign-off DRC,,,,,0,,release 2.0 layout; 19 of the 32 seeds of release 1.2 run with --only drc -j 2 on the development layout (its GDS equal to so-full-12's); all pass; with so-full-12: 229 of 252 windows
+drc-2.0-seeds,2026-12-25,8d8bcb3,sign-off DRC,,,,,0,,release 2.0 layout; 27 of the 32 seeds of release 1.2 run with --only drc -j 2 on the development layout (its GDS equal to so-full-12's); all pass; with so-full-12: 244 of 252 windows
+so-release-7,2026-12-25,e2d0184,sign-off release,40.8,0,17.4,,0,9706,release 2.0; make signoff THREADS=4 --release in the clean checkout of so-full-12 brought to e2d0184; SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; LEF pins equal to release 1.4's; patch timing pass (empty patch); scan views equal to views/scan; capture simulation 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; make signoff exit 0
