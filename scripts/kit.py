@@ -51,10 +51,26 @@ def slow_liberty():
     return files
 
 
-def cell_models(folder):
+def power_up_state(text, value):
+    # Give the state of each flop and latch primitive an initial value, so
+    # that every register powers up at 0 or at 1. The error-tracking
+    # primitives (*_err) stay unknown until their first clock edge.
+    def initialize(match):
+        block = match.group(0)
+        name = match.group(1)
+        if name.endswith("_err"):
+            return block
+        output = re.search(r"\boutput\s+(\w+)\s*;", block).group(1)
+        return re.sub(r"(\n\s*)(table\b)", r"\1initial " + output + f" = 1'b{value};" + r"\1\2", block, count=1)
+    return re.sub(r"\bprimitive\s+(\w+)\b.*?\bendprimitive\b", initialize, text, flags=re.S)
+
+
+def cell_models(folder, power_up=None):
     # The kit ships Verilog models for RVT alone. Copy them with the L and SL
     # names, leaving the shared primitives in the RVT copies only, and list
     # the RVT copies first, because a primitive must be defined before use.
+    # With power_up 0 or 1, every register starts at that value instead of
+    # unknown.
     sources = sorted(glob.glob(os.path.join(CELL_MODELS, "asap7sc7p5t_*_RVT_*.v")))
     sources.append(os.path.join(CELL_MODELS, "empty.v"))
     if len(sources) < 6:
@@ -64,6 +80,8 @@ def cell_models(folder):
     for threshold in ("R", "L", "SL"):
         for source in sources:
             text = open(source).read()
+            if power_up is not None:
+                text = power_up_state(text, power_up)
             shared_free = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
             body = text if threshold == "R" else shared_free.replace("_ASAP7_75t_R", f"_ASAP7_75t_{threshold}")
             path = os.path.join(folder, f"{threshold}_{os.path.basename(source)}")

@@ -29,20 +29,27 @@ module capture_tb;
   int capture_index = 0;
   int tap_index = 0;
   int mismatches = 0;
+  int definite = 0;  // mismatches whose output is 0 or 1, not unknown
   int reported = 0;
   int report_limit = 0;  // 0 prints every mismatch
   int patterns_done = 0;
   bit stop_on_first = 1'b0;
 
+  // Every mismatch fails a run of the patterns as written. A planted fault
+  // counts as detected only where an output is 0 or 1 against the other
+  // value, so a run told to stop does so at the first such mismatch.
   task automatic mismatch(int pattern, string place, logic expected, logic got);
     mismatches++;
+    if (!$isunknown(got))
+      definite++;
     if (report_limit == 0 || reported < report_limit) begin
       reported++;
       $display("MISMATCH pattern %0d cycle %0d %s expected %b got %b", pattern, cycle, place, expected, got);
     end
-    if (stop_on_first) begin
+    if (stop_on_first && !$isunknown(got)) begin
       $display("CAPTURE STOPPED pattern %0d", pattern);
-      $display("CAPTURE DONE patterns %0d mismatches %0d cycles %0d", patterns_done, mismatches, cycle);
+      $display("CAPTURE DONE patterns %0d mismatches %0d definite %0d cycles %0d", patterns_done, mismatches,
+               definite, cycle);
       $finish;
     end
   endtask
@@ -173,7 +180,8 @@ module capture_tb;
       end
     end
 
-    $display("CAPTURE DONE patterns %0d mismatches %0d cycles %0d", patterns_done, mismatches, cycle);
+    $display("CAPTURE DONE patterns %0d mismatches %0d definite %0d cycles %0d", patterns_done, mismatches,
+             definite, cycle);
     $finish;
   end
 
