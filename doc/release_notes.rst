@@ -82,8 +82,9 @@ Known limits
    the instruction shift register, whose reset and set pins Capture-IR hides. The patterns leave
    out transition faults, capture at the functional rate and the macros, and the bypass paths are
    timed in shift mode alone. The tree kept eight levels, and the scan shift took 1,152 hold
-   buffers against 534 in release 1.4, 591 of them within leaves of the merge nodes, for a cause
-   not traced. Utilization at the floorplan leaves 0.02 points under its limit. The final ECO's
+   buffers against 534 in release 1.4, 591 of them within leaves of the merge nodes: a later trace
+   (run record Layout of release 2.0) found the links within a leaf a few picoseconds above the
+   repair's hold margin and release 2.0's lighter output loads moving some 500 under it. Utilization at the floorplan leaves 0.02 points under its limit. The final ECO's
    reference for the port budgets in shift mode still differs from sign-off's by some 5 ps, which
    its margin covers. The dead-end removal of the patch flow has been tried on one test patch only.
    The skew window between ``clk`` and ``reg_clk`` at the pins and the drop maps have not been

@@ -692,8 +692,11 @@ pairs stay out of order within a leaf, where loops were broken at 24 flops, and 
 leaves.
 
 The shift path took 1,152 hold buffers on release 2.0 (``run14``) against 534 in release 1.4,
-591 of them on links within one leaf of the merge nodes, where release 1.4 had 185. Their cause
-was not traced. All hold buffers together stay at 3,188, under the limit of 4,216.
+591 of them on links within one leaf of the merge nodes, where release 1.4 had 185. A link
+within a leaf keeps some 24 ps of hold slack at FF on the tree's estimate, a few picoseconds above
+the repair's margin of 20 ps; release 2.0's flops drive lighter loads and so reach QN about 1 ps
+sooner, which moved some 500 more links under the margin (run record Layout of release 2.0,
+``hold-trace-2.0``). All hold buffers together stay at 3,188, under the limit of 4,216.
 
 Coverage and cost
 ~~~~~~~~~~~~~~~~~

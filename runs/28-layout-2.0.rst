@@ -42,6 +42,10 @@ the specification, section Release 2.0.
    * - ``run14``, sign-off ``lay-run14`` (slack, electrical)
      - 2.0
      - the same with the ECO's shift-mode margin at 19 ps, the layout to integrate
+   * - ``hold-trace-2.0``
+     - 1.2 and 2.0
+     - the chain links' hold slack on the tree's databases of ``rebuild-1.4`` and
+       ``so-release-7``, each read by the timer at FF in shift mode with the tree's wire estimate
 
 Spare groups after the tree
 ---------------------------
@@ -336,8 +340,44 @@ standard cells leak about 110 uW less, the tree has 732 buffers against 719, and
 specification estimates the bypass at about 0.1 mW.
 
 The scan shift takes 1,152 hold buffers on release 2.0 against 534 in release 1.4, 591 of them
-on links between flops of one leaf in the merge nodes, where release 1.4 had 185. Their cause was
-not traced.
+on links between flops of one leaf in the merge nodes, where release 1.4 had 185.
+
+Trace of the scan shift's hold buffers (``hold-trace-2.0``). Nearly all of them come from the
+repair after the tree: the chain links between flops of one leaf held 282 of its buffers in
+release 1.4 and 739 in release 2.0, and global routing and the ECO added few more. The links did
+not become shorter or more numerous (11,965 and 12,017; median 1.13 and 1.08 um between the
+flops), and the buffered share rose in every leaf size and every distance band. The timer, run
+on the tree's database of each release at FF in shift mode with the tree's wire estimate, gives
+each link's hold slack without its chain buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Within-leaf chain links, FF, tree's estimate
+     - Release 1.4
+     - Release 2.0
+   * - clock to QN of the launching flop, mean
+     - 39.87 ps
+     - 38.82 ps
+   * - required time less the capture clock (hold time, uncertainty, common-path credit), mean
+     - -7.76 ps
+     - -7.12 ps
+   * - capture clock late less launch clock early, mean
+     - 21.66 ps
+     - 21.48 ps
+   * - slack without chain buffers, mean and median
+     - 25.96, 24.45 ps
+     - 24.46, 23.42 ps
+   * - links under the repair's 20 ps margin
+     - 342
+     - 840
+
+The links sit a few picoseconds above the repair's hold margin of 20 ps, so a shift of 1.5 ps
+moves some 500 of them under it. The shift comes from the launching flops' clock to QN, 1.05 ps
+faster, and from the capture side, 0.64 ps. The QN nets carry fewer loads since the synthesis
+fix of the joined inputs (2.51 load pins a launching net against 2.77), which is the likely cause
+of the faster clock to QN; the capture side's part was not split further. The buffers cost no
+figure that this release holds: the total stays at 3,188 against 3,349.
 
 What was not checked
 --------------------
