@@ -797,7 +797,9 @@ The checks named in the last column gave these results on the release 2.0 layout
 - Row 54: the capture simulation ran all 3,036 patterns, the TAP patterns among them, with no
   mismatch. Of 120 planted faults, 119 agree, among them 10 that fail at the TAP patterns. The one
   miss is a blocked fault on the macro side of a selection, which the simulation's macro model
-  detects (run record Scan test of release 2.0).
+  detects (run record Scan test of release 2.0). Judged again with the macros' read data unknown,
+  as the generator takes them, and stopped clocks judged from both power-up states, all 120 agree
+  (``plant-dev-3``).
 - Row 58: sign-off's structure check finds no loop.
 - Row 60: sign-off's hold at FF is +17.4 ps in mode ``shift`` and +17.9 ps in ``func``.
 

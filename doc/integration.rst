@@ -607,8 +607,9 @@ meets the floor of 98% of the specification (Scan test), which aims at 99%.
 The macros are black boxes, so the logic that hears only from their read data or reaches only
 their inputs stays in the shadow. ``views/scan/coverage.rst`` gives the classes by unit and the
 TAP patterns' share. The capture simulation, ``scripts/capture_sim``, runs every pattern serially
-through the chains on the final netlist with the kit's cell models, the reset cycle and the TAP
-vectors included, and ``make signoff`` fails on any mismatch and below the coverage floor.
+through the chains on the final netlist with the kit's cell models and the macros' read data
+unknown, as the generator takes them, the reset cycle and the TAP vectors included, and ``make
+signoff`` fails on any mismatch and below the coverage floor.
 
 Capture is timed at 100 MHz by the shift-mode constraints, which leave ``scan_en`` free and time
 the bypass paths from the write ports into the readers and collars. Capture at the functional

@@ -20,6 +20,13 @@ the TAP to the test (specification, section Release 2.0). The runs below are:
      - the whole run ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a clean checkout of
        ``d229a81``, whose scan test generated the patterns again, held them equal to
        ``views/scan`` and simulated every one on the final netlist
+   * - ``capture-dev-3``
+     - ``scripts/capture_sim`` of commit ``019b518`` on the release views and final netlist of
+       ``so-release-7``, with the macros' read data unknown, and again from the all-zero and the
+       all-one power-up state
+   * - ``plant-dev-3``
+     - ``make -f scripts/scan_test.mk plant_faults PLANT_SEED=20`` with the scripts of commit
+       ``019b518`` on the same views and netlist: the draw of ``plant-dev-2`` judged again
 
 The generator's changes since release 1.4 are the TAP patterns, the reset cycle of the chain
 test and the rules that follow them (specification, Scan test). The netlist holds 62,896
@@ -160,10 +167,41 @@ miss is on the macro side of a read data selection (unit readers): ``B1`` is the
 blocked. The simulation's macro model holds what the shifts wrote into it, and in pattern 22 that
 word differed from the bypass word at a compared bit. On silicon the macro's content after a
 load also follows from the patterns, so the fault may well be detected there too, but the
-generator does not credit it. The verdict is conservative, and the cross-check, which asks that no
-blocked fault fail, is listed as missed by this one fault. Modelling the macros' read data as
-unknown in the planted runs, as the generator does, would judge the generator's verdict alone; it
-was not done.
+generator does not credit it. The verdict is conservative, and the cross-check, which asked that no
+blocked fault fail, missed by this one fault.
+
+The cross-check then judged the simulation under assumptions other than the generator's: the
+generator takes each macro as a black box whose read data is unknown in every cycle, while the
+simulation returned the words written by earlier patterns, an order that a tester need not keep.
+The capture simulation now reads unknown data from the macros (``tb/checks/macro_unknown.sv``),
+and the bench counts apart the mismatches whose output is 0 or 1 against the other value, which
+are detections, from those whose output is unknown, which are not. A detected fault must give a
+detection, a blocked one none (an unknown from the macros is what blocks it), and an untestable
+one no mismatch at all. A fault that stops a clock leaves its flops at their power-up value,
+which the simulation keeps unknown and which the generator credits only when the all-zero and
+the all-one power-up states both show it; such a fault, when its run shows unknowns alone, runs
+again from those two states and must fail in both (scripts guide, Scan test).
+
+The fault-free run stays clean under the new model, and the same draw agrees throughout:
+
+.. code-block:: text
+
+   capture-dev-3, macros unknown:   3,036 patterns, 0 mismatches, 2,436,773 cycles   271 s
+   capture-dev-3, power-up 0:       3,036 patterns, 0 mismatches                      304 s
+   capture-dev-3, power-up 1:       3,036 patterns, 0 mismatches                      279 s
+   plant-dev-3, seed 20:            planted faults: 120 agree, 0 disagree, 0 did not run
+                                    PLANTED FAULTS PASS
+
+Of the 100 detected faults, 83 failed with a known output from the unknown power-up state, and
+17 showed only unknowns and failed from both power-up states: all 17 stop a clock (flop clock
+pins, clock tree buffers, the register clock multiplexer and a TAP flop's clock). Each failed at
+the generator's first pattern or before it. Fault 141731 gives unknowns at 779 compares from
+pattern 4 and no detection, as its class says; the 8 other blocked and the 11 untestable faults
+change no compared bit. With the held model (``--macro held``) the same fault gives 195
+mismatches with a known output, the first at pattern 30, and the cross-check fails on it;
+planted under the opposite class (``--selftest``) it shows no detection from either power-up
+state, and the self-test passes. The hand-drawn cases' self-tests pass with the new rules, among
+them two stopped TAP clocks of ``tap_small`` that now agree from both power-up states.
 
 What was not checked
 --------------------

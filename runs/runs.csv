@@ -81,3 +81,5 @@ so-full-13,2026-12-25,4dcc158,sign-off,40.8,0,17.4,,0,9706,signoff run --record 
 drc-2.0-seeds,2026-12-25,8d8bcb3,sign-off DRC,,,,,0,,release 2.0 layout; 27 of the 32 seeds of release 1.2 run with --only drc -j 2 on the development layout (its GDS equal to so-full-12's); all pass; with so-full-12: 244 of 252 windows
 so-release-7,2026-12-25,e2d0184,sign-off release,40.8,0,17.4,,0,9706,release 2.0; make signoff THREADS=4 --release in the clean checkout of so-full-12 brought to e2d0184; SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; LEF pins equal to release 1.4's; patch timing pass (empty patch); scan views equal to views/scan; capture simulation 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; make signoff exit 0
 hold-trace-2.0,2026-12-25,019b518,trace,,,,,,,scan shift hold buffers: within-leaf chain links on the tree databases of rebuild-1.4 and so-release-7 timed at FF in shift mode on the tree estimate; 282 and 739 buffered; mean slack without chain buffers 25.96 and 24.46 ps; 342 and 840 links under the 20 ps repair margin; clock to QN 1.05 ps faster on release 2.0 (2.51 load pins a launching net against 2.77)
+capture-dev-3,2026-12-25,019b518,scan test,,,,,,,capture simulation of the release 2.0 views on the final netlist of so-release-7 with the macros' read data unknown: 3036 patterns 0 mismatches; again from the all-zero and all-one power-up states: 0 mismatches each
+plant-dev-3,2026-12-25,019b518,scan test,,,,,,,seed 20 (the draw of plant-dev-2) judged with the macros' read data unknown and stopped clocks from both power-up states; 100 detected 11 untestable 9 blocked; 120 of 120 agree; 17 detected faults agree from both power-up states; fault 141731 unknown at 779 compares and no detection
