@@ -340,11 +340,12 @@ Inside the block ``reg_clk`` is delayed ahead of the register clock mux. In rele
 aims it 8 ps after ``clk`` at FF, since the committed settings cross from the register domain on
 far more paths than go the other way. Sign-off's clocks check reads it 15.6 ps after ``clk`` at
 FF and 27.1 ps after it at SS (``lay-run12``), against 8.9 and 10.9 ps in release 1.2. The
-register port took 178 hold buffers on ``run14``, against 324 in release 1.2. On the release 1.0
-layout at FF, ``reg_clk`` could arrive at the pin up to 24.8 ps before ``clk`` (hold of the
-register to core paths) and up to 48.9 ps after it (hold of the core to register paths), and setup
-left more room in both directions, 320.9 ps or more at SS. This window has not been measured on
-release 2.0, whose ``reg_clk`` lands later inside the block, so keep the two pins aligned.
+register port took 178 hold buffers on ``run14``, against 324 in release 1.2. On the release 2.0
+layout at FF (``port-read-2.0``, sign-off's parasitics of ``so-release-7``), ``reg_clk`` may
+arrive at the pin up to 31.4 ps before ``clk`` (hold of the register to core paths, into a front
+end's bounds) and up to 28.2 ps after it (hold of the core to register paths, into the read data
+register), and setup leaves more room in both directions, 353.8 ps or more at SS. On release 1.0
+the window was 24.8 ps before and 48.9 ps after. Keep the two pins aligned.
 
 ``tck`` has no phase relation to the other clocks. The only paths across are the BIST request and
 the BIST status, each through a two-flop synchronizer.
@@ -416,38 +417,38 @@ on-chip variation, and 10% on the macros.
    * - ``rgn_*``
      - ``clk``
      - input 0 to 470 ps
-     - 191.9 ps
-     - 22.1 ps
+     - 178.7 ps
+     - 20.2 ps
    * - ``list_*``
      - ``clk``
      - output 0 to 375 ps
-     - 288.7 ps
-     - 60.3 ps
+     - 253.8 ps
+     - 57.1 ps
    * - ``rst_n``
      - ``clk``
      - input 0 to 470 ps
-     - 236.5 ps
-     - 32.0 ps
+     - 223.4 ps
+     - 30.1 ps
    * - ``scan_in``
      - ``clk``
      - input 0 to 470 ps
-     - 210.0 ps
-     - 25.3 ps
+     - 184.8 ps
+     - 23.6 ps
    * - ``axil_*`` inputs
      - ``reg_clk``
      - input 0 to 850 ps
-     - 642.1 ps
-     - 28.4 ps
+     - 622.8 ps
+     - 19.9 ps
    * - ``axil_*`` outputs
      - ``reg_clk``
      - output 0 to 850 ps
-     - 630.9 ps
-     - 63.4 ps
+     - 632.2 ps
+     - 57.4 ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - input 0 to 850 ps
-     - 805.1 ps
-     - 36.7 ps
+     - 811.1 ps
+     - 24.9 ps
    * - ``tms``, ``tdi``, ``trst_n``
      - falling edge of ``tck``
      - input 1 to 5 ns
@@ -459,17 +460,19 @@ on-chip variation, and 10% on the macros.
      - 4.78 ns
      - 10.06 ns
 
-Setup is worst at SS and hold at FF. The slacks were read on the release 1.0 layout and its
-parasitics with the project's constraints, for the paths from or to each group of ports. On the
-release 1.1 layout sign-off reads the ``list_*`` outputs at +59.6 ps of setup at SS (from the
-core reset synchronizer to ``list_tvalid``) and +61.9 ps of hold at FF, the recovery of
-``trst_n`` at 4.89 ns and its removal at 0.99 ns. The other rows have not been read again.
+Setup is worst at SS and hold at FF. The slacks were read on the release 2.0 layout with
+sign-off's parasitics of ``so-release-7`` and the project's constraints, for the paths from or to
+each group of ports (``port-read-2.0``). On the release 1.0 layout the same table read 191.9,
+288.7, 236.5, 210.0, 642.1, 630.9 and 805.1 ps of setup and 22.1, 60.3, 32.0, 25.3, 28.4, 63.4 and
+36.7 ps of hold for the first seven rows; release 2.0 keeps every budget with less hold on the
+``axil_*`` inputs (19.9 ps at FF, ``axil_bready``).
 
 In functional mode ``scan_en`` and ``test_mode`` are held low and take no budget, and ``scan_out``
 is low. In shift mode all ports but the TAP's may change up to 4 ns after the ``clk`` edge and are
-strobed 4 ns before the next one, and the TAP keeps its functional budgets. On the release 1.0
-layout the worst port slack in shift mode is 1.61 ns for setup and 22.5 ps for hold. On the
-release 1.1 layout sign-off reads 1.45 ns of output setup in shift mode.
+strobed 4 ns before the next one, and the TAP keeps its functional budgets. On the release 2.0
+layout the worst port slack in shift mode is 1.58 ns for setup (``reg_rst_n`` to
+``axil_arready``, SS) and 19.4 ps for hold (``rgn_tdata[449]``, FF); on release 1.0 it was 1.61 ns
+and 22.5 ps.
 
 The budgets are set in ``constraints/komatiite_mrg_func.sdc`` and
 ``constraints/komatiite_mrg_shift.sdc``, and bound by the sign-off limits in
@@ -554,8 +557,10 @@ capture patterns follow, and a final unload ends the test.
 The STIL's scan waveform changes the inputs 5 ns after each rising edge of ``clk`` and strobes the
 outputs 1 ns before the next one. The shift-mode budget of Port budgets lets the inputs change up
 to 4 ns after the edge, so the STIL takes 1 ns more than the constraints time. The worst port
-setup slack in shift mode, 1.61 ns on the release 1.0 layout, covers it. It has not been read on
-release 2.0, and a tester that keeps to the budget is safe either way.
+setup slack in shift mode covers it: on release 2.0 (``so-release-7``, SS) the worst path from
+a tester input keeps +1.58 ns (``reg_rst_n`` to ``axil_arready``), and the only endpoints under
++1.0 ns are synchronizers' first stages fed by a flop, so the STIL's drive leaves at least
++0.58 ns. A tester that keeps to the budget is safe either way.
 
 Hold ``test_mode`` high and ``reg_clk`` low throughout, and ``trst_n``, ``tck``, ``tms`` and
 ``tdi`` low in every vector outside the TAP programs. The register domain then runs from ``clk``
@@ -925,8 +930,9 @@ Some checks passed with limits that you should know about:
 - On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random
   cycles for 12 of its 39,875 compare points.
 - The port slacks of Port budgets and the skew window between ``clk`` and ``reg_clk`` were read
-  on the release 1.0 and 1.1 layouts and not again on release 2.0. The drop maps are those of
-  ``so-full-12``. Sign-off checks every port path against its budget in each run.
+  on the release 2.0 layout with sign-off's parasitics, by the project's own timing run
+  (``port-read-2.0``). The drop maps are those of ``so-full-12``. Sign-off checks every port path
+  against its budget in each run.
 - The paths of the test bypass are timed in mode ``shift`` alone, at 100 MHz.
 - The scan test reaches 98.44% test coverage, over the floor of 98% and under the 99% aimed at.
   It leaves out transition faults and the macros (see Scan test).

@@ -208,8 +208,9 @@ What was not checked
 
 Transition faults and capture at the functional rate are not covered, and the capture
 simulation has no delays. The shift inputs change 5 ns after ``clk`` in the STIL, 1 ns after the
-shift mode's port budget, which release 1.0's port slack covers and which was not read again on
-release 2.0. Possibly detected and not detected faults are not planted. A later change of the
+shift mode's port budget. Sign-off's shift-mode timing of ``so-release-7`` covers it: the worst
+path from a tester input keeps +1.58 ns at SS (``reg_rst_n`` to ``axil_arready``), and the 12
+endpoints under +1.0 ns are synchronizers' first stages fed by a flop. Possibly detected and not detected faults are not planted. A later change of the
 generator (a stuck scan enable forced at the last load cycle as well as at the reset cycle, 111
 more shift-path faults detected on a development netlist) was made after these views were
 written and is not in release 2.0.

@@ -177,6 +177,7 @@ What was not checked
 --------------------
 
 The 8 DRC windows above. The port slacks of the integration guide's port budgets and the skew
-window between ``clk`` and ``reg_clk`` at the pins were not read again. Power, drop and the macro
+window between ``clk`` and ``reg_clk`` at the pins were read later (``port-read-2.0``,
+integration guide, Port budgets and Clocks). Power, drop and the macro
 paths rest on the typical-only macro view. The capture simulation has no delays, and transition
 faults are not covered.
