@@ -911,7 +911,9 @@ The runs that stand behind this guide are:
   removed, the sign-off run ``so-full-13`` in the same checkout recorded the release 2.0 figures.
 
 - Release 2.0 (commit ``e2d0184``) is signed off by the release run ``so-release-7``, which ended
-  SIGNOFF PASS with 30 checks, the record held, and ``make signoff`` ended without failure.
+  SIGNOFF PASS with 30 checks, the record held, and ``make signoff`` ended without failure. The
+  release run ``so-release-8`` repeated it from a clean checkout of ``09e3976`` with the capture
+  simulation reading unknown data from the macros, with the same result.
 
 Some checks passed with limits that you should know about:
 

@@ -19,6 +19,9 @@ of release 2.0 and Layout of release 2.0 give the work behind it. The runs below
    * - ``so-release-7``
      - ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in the same checkout brought to the
        release commit
+   * - ``so-release-8``
+     - ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of ``09e3976``, whose
+       capture simulation reads unknown data from the macros (run record Scan test of release 2.0)
    * - ``rebuild-1.4``
      - ``make layout THREADS=2`` in a clean checkout of release 1.4's commit ``9b2f8fe``
    * - ``drc-2.0-seed-N``
@@ -58,6 +61,21 @@ the layout and views, since none of their inputs had changed, and passed every s
    PATCH TIMING PASS
    SCAN VIEWS PASS
    capture: 3036 patterns unloaded, 0 mismatches
+   scan coverage: test coverage 98.44%, floor 98%
+
+The release run ``so-release-8``, from a clean checkout of ``09e3976``, built the layout, the
+views and the scan test from the committed files in 62 minutes and passed every step with the
+same figures: setup +40.8 ps, hold +17.4 ps, 27.66 mW, drop 1.67%. Its final DEF, LEF and six
+Liberty models equal ``so-release-7``'s byte for byte, its GDS equals it shape for shape (a layout
+comparison; the files differ in 1,722 bytes of header and dates), the scan views are equal, and the capture simulation, now with the macros' read data unknown, without a
+mismatch (excerpt ``signoff/excerpts/so-release-8.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS komatiite_mrg: 30 passed; not applicable: frozen, antenna, levels, faults
+   PATCH TIMING PASS
+   SCAN VIEWS PASS
+   capture: 3036 patterns unloaded, 0 mismatches (0 with a known output), 2436773 cycles
    scan coverage: test coverage 98.44%, floor 98%
 
 Figures against release 1.4

@@ -83,4 +83,5 @@ so-release-7,2026-12-25,e2d0184,sign-off release,40.8,0,17.4,,0,9706,release 2.0
 hold-trace-2.0,2026-12-25,019b518,trace,,,,,,,scan shift hold buffers: within-leaf chain links on the tree databases of rebuild-1.4 and so-release-7 timed at FF in shift mode on the tree estimate; 282 and 739 buffered; mean slack without chain buffers 25.96 and 24.46 ps; 342 and 840 links under the 20 ps repair margin; clock to QN 1.05 ps faster on release 2.0 (2.51 load pins a launching net against 2.77)
 capture-dev-3,2026-12-25,019b518,scan test,,,,,,,capture simulation of the release 2.0 views on the final netlist of so-release-7 with the macros' read data unknown: 3036 patterns 0 mismatches; again from the all-zero and all-one power-up states: 0 mismatches each
 plant-dev-3,2026-12-25,019b518,scan test,,,,,,,seed 20 (the draw of plant-dev-2) judged with the macros' read data unknown and stopped clocks from both power-up states; 100 detected 11 untestable 9 blocked; 120 of 120 agree; 17 detected faults agree from both power-up states; fault 141731 unknown at 779 compares and no detection
-port-read-2.0,2026-12-25,fc481b1,timing,,,,,,,port slacks of the integration guide on the release 2.0 layout: final netlist and parasitics of so-release-7 with the func and shift constraints at SS TT FF; worst func port setup 178.7 ps (rgn) hold 19.9 ps (axil_bready FF); shift 1.58 ns and 19.4 ps; reg_clk window at FF 31.4 ps before to 28.2 ps after clk; setup 353.8 ps or more at SS
+port-read-2.0,2026-12-25,ecb890d,timing,,,,,,,port slacks of the integration guide on the release 2.0 layout: final netlist and parasitics of so-release-7 with the func and shift constraints at SS TT FF; worst func port setup 178.7 ps (rgn) hold 19.9 ps (axil_bready FF); shift 1.58 ns and 19.4 ps; reg_clk window at FF 31.4 ps before to 28.2 ps after clk; setup 353.8 ps or more at SS
+so-release-8,2026-12-25,09e3976,sign-off release,40.8,0,17.4,,0,9706,release 2.0 with the capture simulation reading unknown macro data; make signoff THREADS=4 --release in a clean checkout (62 min); SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; LEF pins equal; patch timing pass; scan views equal; capture 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; make signoff exit 0
