@@ -67,8 +67,9 @@ The release run ``so-release-8``, from a clean checkout of ``09e3976``, built th
 views and the scan test from the committed files in 62 minutes and passed every step with the
 same figures: setup +40.8 ps, hold +17.4 ps, 27.66 mW, drop 1.67%. Its final DEF, LEF and six
 Liberty models equal ``so-release-7``'s byte for byte, its GDS equals it shape for shape (a layout
-comparison; the files differ in 1,722 bytes of header and dates), the scan views are equal, and the capture simulation, now with the macros' read data unknown, without a
-mismatch (excerpt ``signoff/excerpts/so-release-8.txt``):
+comparison; the two files differ in 1,722 bytes outside the shapes), the scan views are equal,
+and the capture simulation, now with the macros' read data unknown, found no mismatch (excerpt
+``signoff/excerpts/so-release-8.txt``):
 
 .. code-block:: text
 
