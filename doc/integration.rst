@@ -925,8 +925,9 @@ Some checks passed with limits that you should know about:
   On the release 1.1 layout, 27 seeded runs and ``so-full-9`` judged 244 windows (96.8%), all
   clean. On the release 1.2 layout, 32 seeded runs and ``so-full-10`` judged all 252 windows, all
   clean, and on the release 1.3 layout the same 32 seeds and ``so-full-11`` did too. On the
-  release 2.0 layout ``so-full-12`` and 27 of those seeds have judged 244 windows, all clean,
-  and 8 are not yet judged. ``scripts/drc_windows.py`` counts the windows.
+  release 2.0 layout ``so-full-12``, those 32 seeds and four more, found by screening 513 seeds
+  for their windows, judged all 252 windows, all clean. ``scripts/drc_windows.py`` counts the
+  windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.
 - On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random

@@ -27,6 +27,9 @@ of release 2.0 and Layout of release 2.0 give the work behind it. The runs below
    * - ``drc-2.0-seed-N``
      - ``signoff run --only drc --seed N -j 2`` on the development layout, whose DEF and GDS equal
        ``so-full-12``'s
+   * - ``drc-2.0-screen``
+     - seeds 500 to 3039 started as ``drc-2.0-seed-N`` and stopped once their windows were cut,
+       unless one lay on a window not yet judged; seeds 518, 522, 582 and 3039 ran to the end
 
 ``so-full-12`` rebuilt the layout of the development tree byte for byte (DEF and final netlist)
 and passed every check but ``frozen``, which stopped at once:
@@ -156,7 +159,7 @@ Figures against release 1.4
      - equal to release 1.4's, pin for pin and byte for byte
    * - DRC windows judged
      - 252 of 252
-     - 244 of 252
+     - 252 of 252
 
 Testbench changes since release 1.4
 -----------------------------------
@@ -179,23 +182,30 @@ and both final DEFs and netlists are equal byte for byte to those of ``so-releas
 DRC
 ---
 
-Sign-off's DRC check judges 51 of the die's 252 windows a run. Of the 32 seeds of release 1.2,
-27 were run on the development layout, all clean, and with ``so-full-12`` they judged 244 windows
-(``scripts/drc_windows.py``):
+Sign-off's DRC check judges 51 of the die's 252 windows a run. The 32 seeds of release 1.2 ran
+on the development layout, whose GDS equals ``so-full-12``'s, all clean, and with ``so-full-12``
+they judged 248 windows (``scripts/drc_windows.py``). Further seeds were then screened by their
+windows: each run was stopped once it had cut its windows unless one of them lay on a window not
+yet judged, and the runs so kept went on to the end (``drc-2.0-screen``). Of 513 seeds screened
+between 500 and 3039, four reached new windows, 518, 522, 582 and 3039, and all four ran clean:
 
 .. code-block:: text
 
    s8: 51 windows, DRC pass
    ...
+   s3039: 51 windows, DRC pass
    so-full-12: 51 windows, DRC pass
-   windows checked at least once: 244 of 252 (96.8%)
+   windows checked at least once: 252 of 252 (100.0%)
+   windows by grid: 252 of 252 checked
 
-The other 5 seeds were not run in the time of this release, so 8 windows are not yet judged.
+Every window of the release 2.0 layout is judged and clean. The last ones were rare draws: the
+window at column 13, row 15, on the east edge with decap, tap and filler cells alone, came only
+with seed 3039, after some 500 seeds that missed it.
 
 What was not checked
 --------------------
 
-The 8 DRC windows above. The port slacks of the integration guide's port budgets and the skew
+The port slacks of the integration guide's port budgets and the skew
 window between ``clk`` and ``reg_clk`` at the pins were read later (``port-read-2.0``,
 integration guide, Port budgets and Clocks). Power, drop and the macro
 paths rest on the typical-only macro view. The capture simulation has no delays, and transition

@@ -85,3 +85,5 @@ capture-dev-3,2026-12-25,019b518,scan test,,,,,,,capture simulation of the relea
 plant-dev-3,2026-12-25,019b518,scan test,,,,,,,seed 20 (the draw of plant-dev-2) judged with the macros' read data unknown and stopped clocks from both power-up states; 100 detected 11 untestable 9 blocked; 120 of 120 agree; 17 detected faults agree from both power-up states; fault 141731 unknown at 779 compares and no detection
 port-read-2.0,2026-12-25,ecb890d,timing,,,,,,,port slacks of the integration guide on the release 2.0 layout: final netlist and parasitics of so-release-7 with the func and shift constraints at SS TT FF; worst func port setup 178.7 ps (rgn) hold 19.9 ps (axil_bready FF); shift 1.58 ns and 19.4 ps; reg_clk window at FF 31.4 ps before to 28.2 ps after clk; setup 353.8 ps or more at SS
 so-release-8,2026-12-25,09e3976,sign-off release,40.8,0,17.4,,0,9706,release 2.0 with the capture simulation reading unknown macro data; make signoff THREADS=4 --release in a clean checkout (62 min); SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; LEF pins equal; patch timing pass; scan views equal; capture 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; make signoff exit 0
+drc-2.0-seeds-2,2026-12-25,ed1d35c,sign-off DRC,,,,,0,,release 2.0 layout; the other 5 seeds of release 1.2 (60 93 96 352 474) run with --only drc -j 2 on the development layout; all pass; with so-full-12 and the first 27: 248 of 252 windows
+drc-2.0-screen,2026-12-25,ed1d35c,sign-off DRC,,,,,0,,release 2.0 layout; 513 seeds between 500 and 3039 screened by their windows (each stopped once its windows were cut unless one was new); 518 522 582 3039 run to the end and pass; with so-full-12 and the 32 seeds of release 1.2: 252 of 252 windows
