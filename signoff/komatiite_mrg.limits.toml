@@ -20,17 +20,18 @@ top_supply_layer = "M9"
 [power]
 corner = "SS"
 
-# Functional mode clocks
+# Functional mode clocks of the 1.2 GHz grade; the register clock is divided
+# by two from the same source
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.94118
+period_ns = 0.83333
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = ["reg_clk"]
 modes = ["func"]
-period_ns = 1.88236
+period_ns = 1.66666
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -50,6 +51,9 @@ uncertainty_ns = [0.008, 0.028]
 name = ["*"]
 modes = ["shift"]
 uncertainty_ns = [0.008, 0.028]
+
+# Port budgets stay those of the 1.0625 GHz grade in picoseconds, since the
+# flight time from the far neighbour does not shrink with the period
 
 # Region inputs, far neighbour
 [[timing.port]]

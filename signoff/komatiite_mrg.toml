@@ -75,11 +75,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Power at the workload (test=workload, func, SS): 10% below the 33.76 mW of
-# release 1.0, after the merge, front-end and list output clocks were gated
+# Power at the workload (test=workload, func, SS) of the 1.2 GHz grade:
+# release 2.0's energy per core cycle (26.03 pJ) and 10% more, at 1.2 GHz
 [[goal]]
 figure = "power_mw"
-max = 30.4
+max = 34.4
 
 # Register port: responses are always OKAY and unused data bits are never read
 [[allow]]
