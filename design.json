@@ -21,13 +21,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.94118,
-      "target_ns": 0.94118
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
     },
     {
       "port": "reg_clk",
-      "period_ns": 1.88236,
-      "target_ns": 1.88236
+      "period_ns": 1.66666,
+      "target_ns": 1.66666
     },
     {
       "port": "tck",

@@ -1,12 +1,12 @@
 # Komatiite-MRG functional mode
 
 # Clocks
-create_clock -name clk -period 941.18 -waveform {0 470.59} [get_ports clk]
+create_clock -name clk -period 833.33 -waveform {0 416.665} [get_ports clk]
 
 # reg_clk is divided from the source of clk, so its rising edges coincide with
 # every other rising edge of clk. It reaches the register domain through the
 # clock mux (u_reg_clk_mux) while test_mode is low.
-create_clock -name reg_clk -period 1882.36 -waveform {0 941.18} [get_ports reg_clk]
+create_clock -name reg_clk -period 1666.66 -waveform {0 833.33} [get_ports reg_clk]
 
 create_clock -name tck -period 20000 -waveform {0 10000} [get_ports tck]
 

@@ -1,6 +1,6 @@
 # Merge node alone
 
-create_clock -name clk -period 941.18 -waveform {0 470.59} [get_ports clk]
+create_clock -name clk -period 833.33 -waveform {0 416.665} [get_ports clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -10,7 +10,7 @@ source [file join $constraints_dir electrical.sdc]
 # The neighbours launch and capture the pair streams from their own flops and
 # FIFOs, so each side of a port takes a fifth of the period
 set node_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk -max 188 $node_inputs
+set_input_delay -clock clk -max 167 $node_inputs
 set_input_delay -clock clk -min 0 $node_inputs
-set_output_delay -clock clk -max 188 [all_outputs]
+set_output_delay -clock clk -max 167 [all_outputs]
 set_output_delay -clock clk -min 0 [all_outputs]

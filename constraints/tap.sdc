@@ -18,7 +18,7 @@ set_output_delay {*}$tap_edge -min 0 [get_ports {tdo tdo_en}]
 # crossings are bounded to one clk period, so that a change reaches its
 # synchronizer within a cycle. Hold is not checked, because the clocks are
 # asynchronous.
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 941.18
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 833.33
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 941.18
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 833.33
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -48,7 +48,7 @@ module reset_x_tb;
 
   // Clocks: reg_clk rises on every other rising edge of clk, and tck runs
   // at 50 MHz unless the run stops it
-  localparam real CLK_HALF = 0.47059;
+  localparam real CLK_HALF = 0.41667;
   bit tck_stopped;
   always #(CLK_HALF) clk = ~clk;
   always @(posedge clk) reg_clk <= ~reg_clk;

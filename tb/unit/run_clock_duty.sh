@@ -17,7 +17,7 @@ fi
 
 # Run the workload
 echo "run workload"
-"$out/obj/bench" +test=workload +period_ns=0.94118 > "$out/workload.log" 2>&1
+"$out/obj/bench" +test=workload +period_ns=0.83333 > "$out/workload.log" 2>&1
 if ! grep -q '^BENCH PASS$' "$out/workload.log"; then
   echo "workload did not pass, see $out/workload.log"
   exit 1

@@ -26,7 +26,7 @@ run() {
   local name=$1 expected=$2 log=$3
   shift 3
   echo "run $log $*"
-  "$out/$name/obj/bench" "$@" +period_ns=0.94118 > "$out/$name/$log.log" 2>&1
+  "$out/$name/obj/bench" "$@" +period_ns=0.83333 > "$out/$name/$log.log" 2>&1
   local verdict
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$out/$name/$log.log" | tail -1)
   if [ "$expected" = "PASS" ]; then

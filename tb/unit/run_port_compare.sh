@@ -39,7 +39,7 @@ while read -r args; do
   echo "run $name"
   for side in reference current; do
     # shellcheck disable=SC2086
-    "$out/$side/obj/bench" $args +period_ns=0.94118 +port_trace="$out/$side/$name.trace" \
+    "$out/$side/obj/bench" $args +period_ns=0.83333 +port_trace="$out/$side/$name.trace" \
       > "$out/$side/$name.log" 2>&1
   done
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$out/current/$name.log" | tail -1)
