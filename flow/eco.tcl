@@ -120,12 +120,12 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
     if {[dict exists $clock_cells [$inst getName]] || [string match ICG* $master] || [$inst isDoNotTouch]} {
       continue
     }
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> family vt]} {
       continue
     }
     set slack [instance_slack $inst]
     if {$slack ne "" && $slack >= $margin} {
-      lappend candidates [list $inst $stem $vt $slack]
+      lappend candidates [list $inst $family $vt $slack]
     }
   }
   puts "ECO: [llength $candidates] SLVT and LVT cells keep more than $margin ps of setup slack"
@@ -133,12 +133,12 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
   # Swap each, keeping what holds the margin
   set swapped {R 0 L 0}
   foreach candidate [lsort -real -decreasing -index 3 $candidates] {
-    lassign $candidate inst stem vt
+    lassign $candidate inst family vt
     set original [$inst getMaster]
     set drivers [driver_slacks $inst]
     set kept ""
     foreach slower [expr {$vt eq "SL" ? {R L} : {R}}] {
-      set master [$db findMaster $stem$slower]
+      set master [$db findMaster $family$slower]
       if {$master eq "NULL"} {
         continue
       }

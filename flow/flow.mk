@@ -204,6 +204,16 @@ image: $(if $(filter patch,$(FLOW_VARIANT)),patch,final)
 	  IMAGE_FILE=$(PROJECT_ROOT)/doc/layout.png $(OPENROAD) -exit $(PROJECT_ROOT)/flow/layout_image.tcl
 	test $$(stat -c %s $(PROJECT_ROOT)/doc/layout.png) -lt 307200
 
+# Worst setup paths by class at the slow corner, on the placed design with
+# ideal clocks, or on a later stage's design (CLASS_DB) with CLASS_CLOCKS=propagated
+CLASS_DB ?= 3_place.odb
+CLASS_CLOCKS ?= ideal
+.PHONY: classes
+classes:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=classes_$(basename $(CLASS_DB)) \
+	  CLASS_DB=$(CLASS_DB) CLASS_CLOCKS=$(CLASS_CLOCKS) CLASS_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_func.sdc \
+	  CLASS_REPORTS=$(REPORTS)/classes_$(basename $(CLASS_DB))
+
 node:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place DESIGN=mrg_merge_node
 
