@@ -873,3 +873,613 @@ Revision
 
 ``ID`` reads 0x4D524703 (revision 3) and the TAP's ``IDCODE`` 0x24D52001 (version 2), so that
 software and the board test can tell the new base layers from releases 1.x.
+
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade of release 2.0. ``clk`` runs at 1.2 GHz (833.33 ps) and ``reg_clk`` at
+600 MHz (1,666.66 ps), divided by two from the same source. ``tck`` stays at 50 MHz and scan shift
+at 100 MHz on the ``clk`` pin. The function, the registers, ``ID`` (0x4D524703) and ``IDCODE``
+(0x24D52001) are those of release 2.0. The block holds no grade register, so the chip tells the two
+grades apart. The outline, pins, bumps, grid and reserved M7 tracks are release 2.0's, and so is
+the LEF abstract, pin for pin. Release 2.0 stays the signed-off 1.0625 GHz grade and builds from
+its commit ``e2d0184``.
+
+The port budgets stay in picoseconds, because the flight time from the far neighbour does not
+shrink with the period. The region inputs keep 470 ps, the list output 375 ps and the register port
+850 ps on either side. The corners, the 5% on-chip variation and the uncertainty (28 ps for setup,
+8 ps for hold) stay as well. The sections above give release 2.0's figures at 941.18 ps, and where
+they differ this section holds for release 3.0.
+
+This section is the plan, made before the layout changes. Two sources recur in it. Release 2.0 at
+833.33 ps means the slacks of the release run ``so-release-8`` less what the shorter period takes
+from each path, which is 107.85 ps within ``clk`` and between ``clk`` and ``reg_clk``, and 215.70
+ps within ``reg_clk``. It is release 2.0's layout timed at the new period without any repair.
+``g12-trial`` is release 2.0's RTL synthesized and laid out at 833.33 ps with release 2.0's flow
+and release 3.0's constraints. Its figures come from the flow's own reports, since no sign-off
+check was run on it.
+
+Periods
+~~~~~~~
+
+A path with one whole period keeps what the table gives after the uncertainty and the sign-off
+margin of +30 ps. Paths between ``clk`` and ``reg_clk`` get one ``clk`` period, so they take the
+``clk`` columns.
+
+.. list-table:: Full-period path at SS (ps)
+   :header-rows: 1
+
+   * - Step
+     - ``clk``, 3.0
+     - ``clk``, 2.0
+     - ``reg_clk``, 3.0
+     - ``reg_clk``, 2.0
+   * - period
+     - 833.33
+     - 941.18
+     - 1,666.66
+     - 1,882.36
+   * - after 28 ps of setup uncertainty
+     - 805.33
+     - 913.18
+     - 1,638.66
+     - 1,854.36
+   * - after the +30 ps margin
+     - 775.33
+     - 883.18
+     - 1,608.66
+     - 1,824.36
+   * - 5% late derate on the data path
+     - 36.9
+     - 42.1
+     - 76.6
+     - 86.9
+   * - 5% on both clock branches, parted at the root
+     - 27.7
+     - 27.6
+     - 29.6
+     - 30.2
+   * - nominal delay left
+     - 712.0
+     - 814.9
+     - 1,503.9
+     - 1,708.8
+
+The data path is derated late by 5%, so the derate takes 5/105 of what is left. The clock branches
+pay 5% each below the point where they part, late at launch and early at capture. A path whose
+clocks part at the root pays a tenth of the insertion delay, which is 276.9 ps for ``clk`` and
+296.0 ps for ``reg_clk`` at SS in ``g12-trial`` (275.7 and 301.6 ps in release 2.0, both from the
+flow's clock report). A path within one leaf pays almost none of it. The nominal delay of a ``clk``
+path therefore falls by 102.9 ps, or 12.6%.
+
+The merge node timed alone takes a fifth of the period, 167 ps, on each side of its ports
+(``constraints/mrg_merge_node.sdc``). A path through the node from port to port then keeps 471.3 ps
+after the uncertainty, and the selection loop inside it has the whole period.
+
+Clocks between ``clk`` and ``reg_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rising edges of ``reg_clk`` coincide with every other rising edge of ``clk``, and ``reg_clk``
+is high for the first ``clk`` period of its cycle. Paths between the two domains are timed as
+synchronous and get one ``clk`` period, 833.33 ps, in either direction. Only paths within
+``reg_clk`` get its whole period.
+
+On the release 2.0 layout at FF, ``reg_clk`` may arrive at its pin up to 31.4 ps before ``clk``
+(hold of the register to core paths, into a front end's bounds) or up to 28.2 ps after it (hold of
+the core to register paths, into the read data register), while setup leaves 353.8 ps or more at SS
+(``port-read-2.0``). Hold does not depend on the period, so the two hold bounds stand. Setup loses
+107.85 ps and leaves 245.9 ps, or 215.9 ps with the +30 ps margin kept, still seven times the hold
+bounds. The window therefore stays bound by hold, near 31 ps before and 28 ps after ``clk``. It is
+read again on the release 3.0 layout (FIGURE ps before and FIGURE ps after, at FF). Keep the two
+pins aligned.
+
+The tree keeps release 2.0's aim of ``reg_clk`` 8 ps after ``clk`` at FF ahead of the register
+clock mux. In ``g12-trial`` the register domain's flops see ``reg_clk`` 13.1 ps after the ``clk``
+flops at FF and 19.1 ps after them at SS, where release 2.0 read 15.5 and 25.9 ps in the same
+report.
+
+``tck`` crossings
+~~~~~~~~~~~~~~~~~
+
+The only crossings with ``tck`` are the BIST request into the core's two-flop synchronizer and the
+BIST status into the TAP's. ``constraints/tap.sdc`` bounds each with a maximum delay of one ``clk``
+period, now 833.33 ps, without clock latency, in both modes.
+
+One period still suffices. The bound keeps every bit of a crossing within one cycle of the
+capturing clock, so a change is taken at the latest one cycle after its launch, and the bits of the
+status word reach their synchronizers within one cycle of each other. Nothing counts on more than
+that. The request is a single level, and the core starts a run only on a rise that it has seen
+through both flops of its synchronizer. The status bits are levels that hold from done until the
+request falls, and the TAP reads them only at Capture-DR, many ``tck`` cycles of 20 ns later, so a
+skew of one ``clk`` cycle between bits cannot be seen. The core's request synchronizer now leaves
+its first flop 107.85 ps less to settle, on a request that changes a few times in a BIST run. The
+status synchronizers run on ``tck`` and keep their 20 ns, and towards ``tck`` the bound is 4.2% of
+a period.
+
+On ``g12-trial`` the request reaches the core's synchronizer 167.3 ps after its launch, +630.0 ps
+against the bound, and every status bit reaches the TAP's within 149.6 ps (+662.7 ps or more).
+
+Ports at 833.33 ps
+~~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the port registers. The share left inside the
+block is the period less the outside delay, the 28 ps of uncertainty and the +30 ps margin. It
+shrinks by the whole step of the period, because the outside stays fixed. The last two columns give
+release 2.0's worst setup slack of each group (``port-read-2.0``, the integration guide's Port
+budgets table) and the same path at 833.33 ps.
+
+.. list-table:: Setup of the port paths (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside, 3.0
+     - Inside, 2.0
+     - 2.0's slack
+     - At 833.33 ps
+   * - ``rgn_*``
+     - ``clk``
+     - 470
+     - 305.3
+     - 413.2
+     - 178.7
+     - 70.9
+   * - ``list_*``
+     - ``clk``
+     - 375
+     - 400.3
+     - 508.2
+     - 253.8
+     - 146.0
+   * - ``rst_n``
+     - ``clk``
+     - 470
+     - 305.3
+     - 413.2
+     - 223.4
+     - 115.6
+   * - ``scan_in``
+     - ``clk``
+     - 470
+     - 305.3
+     - 413.2
+     - 184.8
+     - 77.0
+   * - ``axil_*`` inputs
+     - ``reg_clk``
+     - 850
+     - 758.7
+     - 974.4
+     - 622.8
+     - 407.1
+   * - ``axil_*`` outputs
+     - ``reg_clk``
+     - 850
+     - 758.7
+     - 974.4
+     - 632.2
+     - 416.5
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 850
+     - 758.7
+     - 974.4
+     - 811.1
+     - 595.4
+
+The region inputs become the tightest port class. Their paths take 264.5 ps of the 335.3 ps that
+the uncertainty leaves (79%) and keep 70.9 ps, 40.9 ps above the margin. ``scan_in`` follows at
+77.0 ps (77%). The list output keeps 146.0 ps and the register port 407.1 ps or more. In
+``g12-trial`` at placement, with ideal clocks, the region inputs keep +126.5 ps, the list output
++152.1 ps and the register port +451.5 ps. Hold at the ports does not depend on the period, and
+release 2.0's port hold slacks (20.2 ps on ``rgn_*`` and 19.9 ps on ``axil_bready``, at FF) stand
+until the new layout is read (FIGURE). The TAP's budgets do not change.
+
+Path classes and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table groups the setup endpoints of release 2.0 at 833.33 ps by class, with the worst slack of
+each class at SS and the endpoints under the +30 ps margin. The last column gives the same class in
+``g12-trial`` after placement, with ideal clocks, where the flow reports it.
+
+.. list-table:: Setup by class at SS (ps)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Release 2.0 at 833.33 ps
+     - Under +30 ps
+     - ``g12-trial``, placed
+   * - sequencer
+     - 1,616
+     - -67.0
+     - 350
+     - -16.0, 57 under +30 ps
+   * - merge nodes, the selection loop among them
+     - 10,254
+     - -65.9
+     - 4,218
+     - +50.0, none under +30 ps
+   * - readers' own logic
+     - 3,944
+     - -65.4
+     - 1,198
+     -
+   * - clock gate enables
+     - 273
+     - -64.4
+     - 145
+     -
+   * - list output, inside
+     - 858
+     - -63.5
+     - 255
+     -
+   * - front ends, inside
+     - 5,720
+     - -62.8
+     - 221
+     -
+   * - staging macro inputs
+     - 640
+     - -53.0
+     - 6
+     -
+   * - read data into the BIST collars
+     - 8
+     - -23.1
+     - 4
+     -
+   * - region input ports
+     - 544
+     - +70.7
+     - 0
+     - +126.5
+   * - register port and domain
+     - 1,553
+     - +136.3
+     - 0
+     - +451.5 (port), +244.8 (domain)
+   * - list output ports
+     - 131
+     - +146.1
+     - 0
+     - +152.1
+   * - read data into the readers
+     - 1,024
+     - +303.6
+     - 0
+     - +243.8
+
+The port rows come from the slack check of ``so-release-8`` and lie within 0.2 ps of
+``port-read-2.0``. Release 2.0's repair left many paths just above its own margin, so 6,397 of the
+26,767 setup endpoints fall under +30 ps at the new period, 5,753 of them under zero. The shortfall
+is spread over the core logic. Only the ports, the register domain and the readers' capture of the
+read data keep their margin without a change.
+
+Synthesis of ``g12-trial`` gives 54,732 standard cells and the 8 macros (53,694 and 8 in release
+2.0) and, by its own estimate of the layout, misses 833.33 ps by 28 ps on a leaf's selection loop
+(a tail register to the output pair). After placement the loop keeps +50.0 ps, and the sequencer's
+admission logic becomes the worst class at -16.0 ps. Its worst path compares the slot table's event
+numbers with a new header and selects the result into the newest-event register. At the end of the
+flow the worst path is the sequencer's at +26.7 ps, 3.3 ps short of the margin.
+
+At SS the leakage of the three thresholds differs by a factor of about 6.5 for each step:
+
+.. list-table:: Leakage at SS, Liberty views without state (nW)
+   :header-rows: 1
+
+   * - Cell
+     - RVT
+     - LVT
+     - SLVT
+   * - ``INVx1``
+     - 0.71
+     - 4.83
+     - 30.70
+   * - ``AO22x1``
+     - 1.51
+     - 10.29
+     - 65.64
+   * - ``SDFHx1``
+     - 3.71
+     - 25.34
+     - 161.62
+
+SLVT is planned where ``g12-trial`` put it and nowhere else:
+
+- the sequencer's admission and launch logic, the tightest class
+- the merge nodes, for the selection loop, which is never pipelined, and the node paths around it
+- the front ends' filter and frame logic
+- the clock gates whose enable keeps under 30 ps of setup after the tree (28 of 335 gates in
+  ``g12-trial``, 8 in release 2.0), with the logic of those enables
+- the readers' own logic, the list output's inner paths, the macro inputs and the collar compare,
+  only as far as the repair needs
+
+The readers' capture of the read data, the list output ports, the region input ports and the
+register port take no SLVT and keep the LVT and RVT cells that synthesis and the repair give them.
+
+.. list-table:: SLVT cells by unit in the final netlists, with their leakage by the Liberty views
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0
+     - ``g12-trial``
+     - ``g12-trial``, leakage at SS
+   * - sequencer
+     - 607
+     - 1,534
+     - 138.5 uW
+   * - merge nodes
+     - 585
+     - 1,004
+     - 104.1 uW
+   * - front ends
+     - 333
+     - 441
+     - 54.1 uW
+   * - readers
+     - 40
+     - 116
+     - 10.1 uW
+   * - clock gates and their enables
+     - 39
+     - 97
+     - 14.8 uW
+   * - list output
+     - 28
+     - 50
+     - 4.3 uW
+   * - staging wrappers and collars
+     - 10
+     - 34
+     - 2.1 uW
+   * - TAP, BIST, reset synchronizers, register clock mux
+     - 9
+     - 10
+     - 1.0 uW
+   * - all, and share of instances
+     - 1,651, 2.63%
+     - 3,286, 5.07%
+     - 329.0 uW
+
+A cell counts to the unit named in its instance, or else to the unit whose registers it reaches
+first. The Liberty views without state give release 2.0's standard cells 373.3 uW of leakage, where
+sign-off's activity-based figure is 296.4 uW, so sign-off reads about 0.79 of them. On that basis
+the SLVT cells of ``g12-trial`` leak about 261 uW against 122 uW in release 2.0, and its standard
+cells 145 uW more in all.
+
+The plan is therefore about 3,300 SLVT cells, 5% of the instances. The limit of 28% would allow
+18,140 at ``g12-trial``'s count of 64,785 instances, and at ``g12-trial``'s mean of 79.5 nW for
+each SLVT cell, as sign-off would read it, they would leak 1.44 mW. That fits in the power goal
+(see Power and drop), so the share of instances, and not the power, bounds the use of SLVT.
+
+Staging macro read path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty view of ``fakeregfile_128x64`` has one corner (typical, 0.7 V, 25 C) and flat tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc or pin
+     - Value
+   * - ``rclk`` to ``rdata_out``, access
+     - 218 ps at every input slew (9 to 227 ps) and load (5 to 500 fF)
+   * - ``rdata_out`` transition
+     - 9 ps at 5 fF to 227 ps at 500 fF
+   * - setup and hold of ``raddr_in`` and ``ren_in`` to ``rclk``, and of ``waddr_in``,
+       ``wen_in``, ``wdata_in`` and ``wmask_in`` to ``wclk``
+     - 50 ps and 50 ps at every slew
+   * - minimum period of ``rclk`` and ``wclk``
+     - 157 ps
+   * - clock pin energy
+     - 1.345 pJ on each edge
+   * - leakage
+     - 128.9 uW
+
+A read into a reader's register has 775.33 ps after the uncertainty and the margin. The macro's
+clock comes about 40 ps ahead of the registers, because the tree aims it 40 ps ahead of its write
+registers (``g12-trial`` places the macros 33.4 to 44.8 ps ahead of the mean of ``clk`` at SS). The
+access takes 239.8 ps with the macro's 10% derate. That leaves 575.5 ps for the selection cell of
+the test bypass, the wire, the reader's logic and its setup, or 548.1 ps of nominal delay after the
+5% derate. In ``g12-trial`` at placement, with ideal clocks and so without the 40 ps, the worst
+read into a reader uses 279.2 ps after the macro's pin, 78.7 ps of it in an AO22x1 selection that
+drives 7.5 fF, and keeps +243.8 ps. Release 2.0 at 833.33 ps keeps +303.6 ps there, so the readers'
+capture is not at risk.
+
+The BIST collar is. It compares the selected read word with the expected word and folds the result
+into its sticky fail flag in the same cycle, so its path adds a compare and a reduction to the
+selection. Release 2.0 at 833.33 ps reads -23.1 ps there (macro 0, +84.8 ps at 941.18 ps), 53.1 ps
+short of the margin. An AO22x2 in place of the AO22x1 gains 13 to 55 ps (section Release 2.0, Macro
+test bypass), and the compare and its reduction may take LVT or SLVT. The worst path of
+``g12-trial`` is the sequencer's at +26.7 ps, so its collar paths keep at least that in the flow's
+timing (FIGURE ps at sign-off).
+
+The early macro clock takes the same 40 ps from the paths into the macro, whose setup is 50 ps.
+Release 2.0 at 833.33 ps reads -53.0 ps on the write address of macro 5, driven by the BIST's mode
+select through the collar's selection, +23.6 ps on the read enables, +46.9 ps on the read addresses
+and +116.5 ps on the write data. A later macro clock would only trade the collar compare against
+the write address, and 15 ps later leaves both near -38 ps. The aim therefore stays at 40 ps, and
+both are mended by sizing and threshold. The mode select changes only at the start and end of a
+BIST run but stays timed without an exception, and its fan-out to the eight collars is buffered in
+LVT. Hold into the macro does not depend on the period. The worst in release 2.0 is +17.9 ps at FF
+on the write data.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Release 2.0 measured 27.66 mW at the workload at SS (``so-release-8``), of which 21.79 mW internal,
+4.54 mW switching and 1.33 mW leakage. By group the clock network took 4.10 mW (14.8%), 0.05 mW of
+it leakage, the registers 5.90 mW, the other standard cells 3.45 mW and the staging macros 14.20
+mW, 1.03 mW of it their leakage. The workload sends one event every 96 cycles at either rate, so
+the energy of a cycle stays and dynamic power scales with the clock, by 1.2 / 1.0625 = 1.1294.
+Leakage does not scale.
+
+.. list-table:: Power at the workload, SS (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0 at 1.0625 GHz (``so-release-8``)
+     - Release 3.0 at 1.2 GHz, estimate
+   * - staging macros, dynamic
+     - 13.17
+     - 14.88
+   * - staging macros, leakage
+     - 1.03
+     - 1.03
+   * - standard cells, dynamic
+     - 13.15
+     - 14.86
+   * - of which the clock network
+     - 4.04
+     - 4.57
+   * - standard cells, leakage
+     - 0.30
+     - 0.44, with the thresholds of ``g12-trial``
+   * - 1.6% more standard-cell area in ``g12-trial``, on the dynamic part
+     -
+     - 0.23
+   * - total
+     - 27.66
+     - 31.44
+
+The last part of the estimate scales the standard cells' dynamic power by the cell area of
+``g12-trial``'s final layout, 9,858.2 um2 against 9,705.8 um2 in release 2.0. The goal of 34.4 mW
+is release 2.0's energy per core cycle, 27.66 mW / 1.0625 GHz = 26.03 pJ, at 1.2 GHz (31.23 mW) and
+10% more. It replaces the goal of 30.4 mW. The estimate stays 2.96 mW under it, room that would
+also hold the 1.44 mW that SLVT at its limit would leak. Power on the release 3.0 layout is FIGURE
+mW.
+
+Static drop scales with the current at a fixed supply, and so with the power. Release 2.0 read
+1.65% on VDD and 1.67% on VSS at 27.66 mW (``so-full-12``), at the macros of regions 2 and 6. At
+the estimate of 31.44 mW these become 1.88% and 1.90%, and at the whole goal of 34.4 mW 2.05% and
+2.08% (13.1 mV), under the 2.2% aimed at and the 2.4% (15.12 mV) of the limit. A layout that meets
+the power goal therefore meets the drop aim, as long as its current is spread like release 2.0's.
+The grid is unchanged. The drop on the release 3.0 layout is FIGURE% on VDD and FIGURE% on VSS.
+
+Layout budgets
+~~~~~~~~~~~~~~
+
+The layout is built again in the frozen outline with release 2.0's floorplan, grid and pins.
+Utilization is counted at the floorplan as in release 2.0, standard cells after the scan swap with
+taps and spares, plus the macros, over the core of 21,317.1 um2.
+
+.. list-table:: Budgets against ``g12-trial``
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Release 2.0
+     - ``g12-trial``
+   * - setup, every mode and corner
+     - at least +30 ps
+     - +40.8 ps at 941.18 ps (``so-release-8``)
+     - +26.7 ps in the flow's final timing (func, SS), FIGURE ps at sign-off
+   * - hold at FF
+     - at least +10 ps, +15 ps aimed at
+     - +17.4 ps (shift), +17.9 ps (func)
+     - +16.0 ps in the flow's final timing, FIGURE ps at sign-off
+   * - hold buffers
+     - at most 4,216, under 1,152 on the shift path aimed at
+     - 3,188, 1,152 on the shift path
+     - 3,283, FIGURE on the shift path
+   * - SLVT share
+     - at most 28% of instances
+     - 2.63%
+     - 5.07%
+   * - utilization at the floorplan
+     - at most 55%
+     - 52.98%
+     - 53.29%, 11,206 um2 of cells, taps and macros and 154.6 um2 of spares
+   * - global routing
+     - no overflow
+     - no edge short of tracks
+     - no edge short of tracks, 22 edges over their adjusted capacity, no router violation
+   * - clock-path slew at SS
+     - 60 ps, 55 ps aimed at
+     - 49.8 ps (``scripts/clock_slew``)
+     - 60.6 ps at the input of one tree buffer in the flow's final report, FIGURE ps by
+       ``scripts/clock_slew``
+   * - spares
+     - 1 to 2% of the cell area, every cell within 20 um of a complete group
+     - 58 groups, 1.490%, 19.39 um
+     - 62 groups, 154.6 um2, 1.57%, FIGURE um
+   * - reserved M7 tracks
+     - no shape of the block
+     - none
+     - FIGURE
+   * - power at the workload, SS
+     - at most 34.4 mW
+     - 27.66 mW
+     - FIGURE mW, 31.44 mW estimated
+   * - static drop, VDD and VSS
+     - 2.4%, 2.2% aimed at
+     - 1.65% and 1.67%
+     - FIGURE and FIGURE, 1.88% and 1.90% estimated
+
+The limit of 55% leaves 1.71 points (364 um2) over ``g12-trial`` for larger cells before the tree.
+The tree of ``g12-trial`` kept eight levels and 258.5 to 290.9 ps of insertion delay at SS, but one
+of its upper buffers sees 60.6 ps at its input, where ``scripts/clock_slew`` read at most 49.8 ps
+anywhere in release 2.0. The tree must be rebuilt to the aim of 55 ps before the rest of the layout
+is judged.
+
+Modes and test
+~~~~~~~~~~~~~~
+
+Every count of the interface in cycles stays a count in cycles and takes less time. One event every
+96 cycles is 80 ns, the latency bound of 15 cycles 12.5 ns, the launch time-out of 96 to 256 cycles
+80 to 213 ns, and the 1,024 idle cycles after which the newest-event register becomes invalid 853
+ns. The minimum reset lengths stay 8 cycles of ``clk`` for ``rst_n`` (6.67 ns, 7.53 ns in release
+2.0) and 8 cycles of ``reg_clk`` for ``reg_rst_n`` (13.33 ns), so a reset timed in nanoseconds for
+release 2.0 also covers release 3.0. ``trst_n`` keeps its 20 ns and must be asserted no later than
+``rst_n``.
+
+Entering and leaving scan do not change. ``test_mode`` changes only while both resets are low with
+``clk`` running, and both stay low for their minimum lengths after it falls. Synthesis reports that
+a change of ``test_mode`` reaches the clocks of the register domain's flops, clock gates and reset
+synchronizer along two paths of opposite sense, through the clock mux, so that a pulse is possible.
+The rule keeps any such pulse inside a reset at every clock rate.
+
+The memory BIST runs with ``test_mode`` low on the functional clock. At 1.2 GHz a run of about
+1,300 cycles takes about 1.08 us, and it tests the macros at the new rate, with 833.33 ps against
+their minimum period of 157 ps.
+
+The scan test shifts and captures at 10 ns on the ``clk`` pin and runs the TAP programs at 20 ns on
+``tck``. Its waveforms, its reset cycle at shift cycle 802 and its length (2,435,674 ``clk`` cycles
+and 1,098 ``tck`` cycles, 24.38 ms for release 2.0's patterns) do not depend on the functional
+period. The patterns are generated again for the new netlist, because the chain order follows each
+layout. Capture runs at 100 MHz in both grades, so neither scan test checks the timing at speed,
+and transition faults stay uncovered.
+
+The shift mode's constraints do not change. The one shift-mode figure that follows the functional
+period is the bound on the ``tck`` crossings, which ``constraints/tap.sdc`` sets in both modes.
+Release 2.0's worst setup in shift mode, 740.7 ps at SS on the BIST request into the core's
+synchronizer (``so-release-8``), is that bound less its path and becomes about 632.9 ps. Release
+2.0's port slacks in shift mode (1.58 ns of setup, 19.4 ps of hold) do not depend on the period.
+
+Hold at FF does not depend on the period either, and its limits stay those of release 2.0. The
+repair's hold margins stay those of release 2.0 as well, and ``g12-trial`` ends at +16.0 ps in the
+flow's final timing.
+
+Risks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Plan
+   * - the sequencer's admission logic, -67.0 ps on release 2.0 at 833.33 ps and +26.7 ps at the
+       end of ``g12-trial``
+     - SLVT and sizing first, then the flow's setup margin raised from 15 ps. A change of the
+       admission RTL would be a fifth change after the freeze and needs a reason recorded in
+       ``runs/``.
+   * - the collar compare (-23.1 ps) and the write address into the macros (-53.0 ps), which the
+       macro's early clock trades against each other
+     - an AO22x2 selection, LVT or SLVT in the compare, and LVT buffering of the BIST mode select
+   * - the clock-path slew, 60.6 ps in ``g12-trial``
+     - rebuild the tree to 55 ps at SS, and judge it with ``scripts/clock_slew`` before routing
+   * - the region inputs, the tightest port class at +70.9 ps on release 2.0's layout
+     - LVT port buffers, and the port slacks read again on the new layout
