@@ -71,9 +71,9 @@ masks_selftest:
 	$(PINNED) $(PYTHON_EXE) $(SCRIPTS)/mask_list.py --selftest --base $(MASK_SELFTEST_GDS) \
 	  --work $(CHECK_WORK)/masks/selftest
 
-# The abstract that the chip's top reads keeps release 1.4's outline and
-# pins exactly, so that the top needs no change
-LEF_REFERENCE ?= $(PROJECT_ROOT)/views/release_1.4/komatiite_mrg.lef
+# The abstract that the chip's top reads keeps release 2.0's outline and
+# pins exactly (which are release 1.4's), so that the top needs no change
+LEF_REFERENCE ?= $(PROJECT_ROOT)/views/release_2.0/komatiite_mrg.lef
 BUILT_LEF ?= $(PROJECT_ROOT)/build/views/lef/komatiite_mrg.lef
 lef_pins: $(BUILT_LEF)
 	$(CHECK_PYTHON) $(SCRIPTS)/lef_pins.py --reference $(LEF_REFERENCE) --lef $(BUILT_LEF)
