@@ -20,7 +20,7 @@ LEF_FILES = [
 ]
 
 UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_LIMIT = 55.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 FROZEN_DIE = ["0", "0", "131.868", "171.450"]
@@ -116,13 +116,13 @@ def check_outline(block, placed, settings):
     cells += spare_area
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     utilization = 100.0 * cells / core_area
-    # The outline was sized to 52% at RTL freeze and is fixed since, so a later
-    # change that saves cells may leave the core emptier but never fuller
-    check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+    # The outline was sized to 52% at RTL freeze and is fixed since. The 1.2 GHz
+    # grade's faster cells may fill it to 55%.
+    check(utilization <= UTILIZATION_LIMIT,
           f"utilization {utilization:.2f}% of a core {microns(block, core.dx()):.3f} x "
           f"{microns(block, core.dy()):.3f} um (cells, taps and macros, and {spare_area:.1f} um2 for the spares "
           f"of {points} lattice points and a tenth more), at most "
-          f"{UTILIZATION + UTILIZATION_TOLERANCE:.0f}% of the outline sized to {UTILIZATION:.0f}% at RTL freeze")
+          f"{UTILIZATION_LIMIT:.0f}% of the outline sized to {UTILIZATION:.0f}% at RTL freeze")
 
 
 # Macros: rows, columns, orientation and keep-outs
