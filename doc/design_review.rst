@@ -812,6 +812,178 @@ synthesize, place or simulate the bypass. The delays of row 48 are table lookups
 loads, and races between flops behind gates of different depth on the new paths were not looked
 for.
 
+Release 3.0 speed grade
+-----------------------
+
+Release 3.0 runs release 2.0's RTL with ``clk`` at 833.33 ps and ``reg_clk`` at 1,666.66 ps, in
+release 2.0's outline, pins, bumps and grid (specification, section Release 3.0). The section was
+reviewed before the layout changes. The cases were worked through its budgets, the constraints of
+both modes, the flow's settings and the RTL of the register clock mux, the reset synchronizers,
+the BIST with its collars and the TAP. Figures were read from release 2.0's release run
+``so-release-8``, from the trial layout ``g12-trial`` with its flow reports, and from a sign-off
+run of ``g12-trial`` limited to slack, clocks, electrical, power, drop and placement (``g12_t``).
+The floorplan check, ``scripts/clock_slew`` and ``scripts/layout_checks.py`` were run on
+``g12-trial``. None of these is a sign-off of release 3.0. Rows 64 to 66 change the plan, and rows
+67 to 70 its figures and documents. The last column names the check that shows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 40 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 64
+     - serious
+     - The section keeps release 2.0's window between the clock pins (``reg_clk`` up to 31.4 ps
+       before ``clk`` and 28.2 ps after it, at FF), because hold does not depend on the period.
+       Hold follows the layout, though. On ``g12-trial`` at FF the core to register paths keep
+       21.5 ps (``u_list_out`` ``events_out[26]`` to ``u_regs`` ``rdata_q[26]``, 9 of the 18
+       endpoints under 28.2 ps) and the register to core paths 30.3 ps (20 of 1,348 endpoints
+       under 31.4 ps). A chip built to release 2.0's integration guide with ``reg_clk`` 25 ps
+       after ``clk`` then misses hold by 3.5 ps at FF on the read data register, and no slower
+       clock mends that.
+     - The section states the window as a budget of the layout. At FF the paths from ``clk`` to
+       ``reg_clk`` keep at least 28.2 ps of hold and the paths from ``reg_clk`` to ``clk`` at
+       least 31.4 ps, so that the chip needs no change. The ECO repairs these crossing endpoints
+       to the window and about 3 ps more for its gap to sign-off, in a pass of their own like the
+       ports' pass in shift mode. Setup leaves room for it (277.6 and 499.4 ps at SS on
+       ``g12-trial``).
+     - ``scripts/port_slack.tcl`` on the release 3.0 layout with sign-off's parasitics (both
+       sides of the window at FF), and sign-off's slack ``hold/func/FF``
+   * - 65
+     - serious
+     - ``scripts/clock_slew`` on the final layout of ``g12-trial``, with the parasitics of its
+       sign-off run, reads 61.9 ps at SS in ``func`` at ``clkbuf_3_3__f_clk/A`` against the
+       60 ps limit (55.4 ps at TT). The flow's report read 60.6 ps there. Sign-off's electrical
+       check passes the same layout, so only this check stops it. The pin hangs on
+       ``clknet_1_0_0_clk``, where one BUFx12 at (53.8, 99.9) um drives four tree buffers of the
+       next level and the delay buffers that feed the clock gates of macros 4 to 7, over
+       81.4 x 43.2 um. The clock stage warned that no feed of the macros kept 50 ps (FLW-0758,
+       68.4 ps on this net and 57.1 ps on ``clknet_1_1_0_clk`` at the slow corner on the
+       estimate) and hung them there anyway. The section asks for a tree rebuilt to 55 ps but
+       names no setting that bounds these upper nets, and the tree builder's sink slew of 45 ps
+       binds only the leaves.
+     - The section says that every net of the clock tree keeps 50 ps at SS on the tree's
+       estimate. Where the macros' feeds would push an upper net over that, the clock stage gives
+       them a buffer of their own on the net or takes a lower one. A net that stays over stops
+       the flow instead of a warning.
+     - ``scripts/clock_slew`` at SS, TT and FF in both modes on the tree's placed design and on
+       the final layout (55 ps aimed at, 60 ps limit), and the clock stage's log without
+       FLW-0758
+   * - 66
+     - serious
+     - The section budgets utilization at 55% of the frozen core, but the floorplan check in CI
+       still allows 52% and one point of tolerance. Run on the floorplan and placed design of
+       ``g12-trial`` it fails with "utilization 53.26% ... at most 53%", so every release 3.0
+       layout near the trial fails CI. The section gives 53.29% with the 62 groups that the
+       clock stage laid, where the check counts 148.1 um2 for the 54 lattice points and a tenth
+       more. It also says that the limit leaves 1.71 points "for larger cells before the tree".
+       The count is taken on the netlist after the scan swap, before any repair, so sizing in
+       placement never reaches it. ``g12-trial`` ends at 57.38% of the core.
+     - The check's bound becomes the specification's 55%. The section names the check's count as
+       the one that binds, with ``g12-trial`` at 53.26%, and says that the 1.74 points left (371
+       um2) are room for synthesis to grow, since later sizing is judged by the placement
+       density and global routing.
+     - the floorplan check in CI on the release 3.0 floorplan (PASS on utilization), and the
+       check seen to fail on ``g12-trial`` under the old bound
+   * - 67
+     - minor
+     - In the table Full-period path at SS the row "5% late derate on the data path" gives 36.9,
+       42.1, 76.6 and 86.9 ps, which are 5/105 of the budget after the margin. The row "nominal
+       delay left" takes the derate from what is left after the clock branches (35.6, 40.7, 75.2
+       and 85.4 ps), so the column does not add up: 775.33 - 36.9 - 27.7 is 710.7, not 712.0.
+     - The derate row reads 35.6, 40.7, 75.2 and 85.4 ps, and the sentence below says that the
+       derate takes 5/105 of what is left after the clock branches. The nominal delays and the
+       step of 102.9 ps stand.
+     - the corrected table, which no check reads
+   * - 68
+     - minor
+     - The section calls the region inputs the tightest port class and carries ``scan_in`` over
+       from release 2.0 at +77.0 ps. In ``func`` the port reaches the SI pin of its chain's first
+       flop, wherever the stitch along the tree puts it, and on ``g12-trial`` the chain heads lie
+       4.9 to 200.1 um from their pins. Sign-off's slack there reads +49.8 ps at SS on
+       ``scan_in[9]`` (to ``u_middle_1`` ``fifo_hi[80]``, 145 um away), under the region inputs'
+       +61.9 ps. The port hold slacks follow the layout as well. At FF ``g12-trial`` reads 18.4 ps
+       on ``rgn_tvalid[0]`` and 18.3 ps on ``scan_in[3]``, where the section says that release
+       2.0's 20.2 ps stands.
+     - The section gives ``scan_in`` as a figure of each layout and adds it to the risk of the
+       region inputs, with LVT buffers on its path where it falls under +30 ps. The sentence on
+       port hold says that hold is read on each layout against the +10 ps limit.
+     - sign-off's slack ``setup/func/SS`` and ``hold/func/FF``, and ``scripts/port_slack.tcl``
+       by port group on the release 3.0 layout
+   * - 69
+     - minor
+     - The section holds where the sections above differ, but the interface document, which
+       binds, still gives ``clk`` at 1.0625 GHz (941.18 ps) and ``reg_clk`` at 531.25 MHz in its
+       Ports table. The integration guide gives 1.0625 GHz in its introduction and Clocks table,
+       and release 2.0's port slacks and window. The top-level bench defaults to
+       ``period_ns = 0.94118``, the testbench guide runs the workload with
+       ``+period_ns=0.94118``, and ``tb/unit/top_smoke_tb.sv`` toggles ``clk`` every 0.47059 ns.
+       Sign-off takes the period from ``design.json`` (its workload ran at 0.834 ns on
+       ``g12-trial``), but a run by hand without the plusarg measures the 1.0625 GHz grade.
+     - The interface document's Ports rows give the period of each grade, and the integration
+       guide gives release 3.0's clocks, port slacks and window once they are measured. The
+       bench's default and the testbench guide follow ``design.json``.
+     - sign-off's bench and power checks (period of the workload against the mode's), and the
+       documents at the release
+   * - 70
+     - minor
+     - A delay defect of 40 ps on the sequencer's admission path (+33.8 ps at SS on
+       ``g12-trial``) passes every pattern of the scan test, which captures at 10 ns, and the
+       BIST, which exercises only the macros, their collars and the BIST's own paths at 1.2 GHz.
+       The section says that transition faults stay uncovered, but not that nothing screens the
+       logic at the grade's rate.
+     - None in the design. The section, the release notes and the integration guide's Scan test
+       say that the grade rests on static timing alone and that the chip's own functional test
+       at 1.2 GHz is the only screen of a delay defect in the block.
+     - the release notes' known limits at the release
+   * - 71
+     - no change
+     - One ``clk`` period for the ``tck`` crossings may be too short for the status word.
+       ``mrg_mbist`` raises done one cycle after pass and fail, so that the TAP never sees done
+       with stale flags, and that order holds only while the bits' delays differ by less than a
+       cycle.
+     - None needed. With the bound at 833.33 ps and 28 ps of setup uncertainty every flag
+       reaches its synchronizer within 805.3 ps of its edge, while done leaves 833.33 ps after
+       the flags, so done arrives at least 28 ps and its own path later. The request is a single
+       level. On ``g12-trial`` the status bits keep +664.4 ps and the request +632.4 ps at SS.
+     - sign-off's slack ``setup/func/SS`` and ``setup/shift/SS`` (the bounded paths),
+       ``test=bist``
+   * - 72
+     - no change
+     - ``test_mode`` falls while ``clk`` runs at 1.2 GHz and ``reg_clk`` at 600 MHz, and the
+       register clock mux can pulse. ``trst_n`` falls with ``tck`` stopped in the middle of a
+       BIST run, or rises while ``tck`` runs.
+     - None needed. Both resets are low at the switch and stay low for 8 cycles of their clocks
+       afterwards, so whatever a pulse or the reset synchronizer leaves in the register domain is
+       cleared. ``trst_n`` clears the request without ``tck``, and the core cancels the run three
+       ``clk`` edges later (2.5 ns), well within its 20 ns. Its release 1 to 5 ns after a falling
+       edge keeps +4.88 ns of recovery and +0.99 ns of removal at SS on ``g12-trial``. In
+       ``shift`` the register domain runs from ``clk`` at 10 ns and the mux blocks ``reg_clk``,
+       as in release 2.0.
+     - the reset check (TAP first), ``test=test_mode``, ``test=tap``, sign-off's recovery and
+       removal slack
+
+The review also found sound the arithmetic of the port table and of the path classes (6,397
+endpoints under +30 ps and 5,753 under zero on release 2.0 at 833.33 ps), the power estimate
+(``g12_t`` reads 31.55 mW at the workload at SS, 15.96 mW of it in the macros, against 31.44 mW
+estimated and the goal of 34.4 mW), the drop (1.88% on VDD at the macro of region 2 and 1.89% on
+VSS at the macro of region 6, against 1.88% and 1.90% estimated), the SLVT plan (3,286 of 64,785
+instances, 5.07%), the reserved M7 tracks (no shape on or beside one among the 25,512 M7 shapes of
+the final DEF), the macro paths at the new period (the collar keeps +46.5 ps and the macro inputs
++78.7 ps at SS, and the macro's minimum period +676 ps), the port skew (13.3 ps against 41.7 ps
+allowed), the cycle counts and reset lengths in nanoseconds, and the shift constraints, which do
+not change. ``g12_t`` reads +33.8 ps of setup at SS and +17.4 ps of hold at FF. The clock slew
+check ran at SS and TT in ``func`` only, because the trial's final DEF was replaced while it ran,
+so FF and ``shift`` are unread. No layout was built, and no bench, reset check, scan shift or
+capture simulation was run at the new period. The ECO pass of row 64 was not tried. Its cost is
+estimated from the 29 endpoints under the window, each a buffer or two. The macro figures rest on
+the macro's typical-only view, and the synchronizers' settling time was judged only by the 107.85
+ps that it loses.
+
 Known misses
 ------------
 
