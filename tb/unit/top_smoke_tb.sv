@@ -15,7 +15,7 @@ module top_smoke_tb;
   logic reg_rst_n = 1'b0;
   int   cycle = 0;
 
-  always #0.47059 clk = ~clk;
+  always #0.41667 clk = ~clk;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
