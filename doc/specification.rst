@@ -882,8 +882,8 @@ Release 3.0 is a speed grade of release 2.0. ``clk`` runs at 1.2 GHz (833.33 ps)
 at 100 MHz on the ``clk`` pin. The function, the registers, ``ID`` (0x4D524703) and ``IDCODE``
 (0x24D52001) are those of release 2.0. The block holds no grade register, so the chip tells the two
 grades apart. The outline, pins, bumps, grid and reserved M7 tracks are release 2.0's, and so is
-the LEF abstract, pin for pin. Release 2.0 stays the signed-off 1.0625 GHz grade and builds from
-its commit ``e2d0184``.
+the LEF abstract, pin for pin. Only the Liberty views differ at the boundary. Release 2.0 stays the
+signed-off 1.0625 GHz grade and builds from its commit ``e2d0184``.
 
 The port budgets stay in picoseconds, because the flight time from the far neighbour does not
 shrink with the period. The region inputs keep 470 ps, the list output 375 ps and the register port
@@ -891,13 +891,13 @@ shrink with the period. The region inputs keep 470 ps, the list output 375 ps an
 8 ps for hold) stay as well. The sections above give release 2.0's figures at 941.18 ps, and where
 they differ this section holds for release 3.0.
 
-This section is the plan, made before the layout changes. Two sources recur in it. Release 2.0 at
-833.33 ps means the slacks of the release run ``so-release-8`` less what the shorter period takes
-from each path, which is 107.85 ps within ``clk`` and between ``clk`` and ``reg_clk``, and 215.70
-ps within ``reg_clk``. It is release 2.0's layout timed at the new period without any repair.
-``g12-trial`` is release 2.0's RTL synthesized and laid out at 833.33 ps with release 2.0's flow
-and release 3.0's constraints. Its figures come from the flow's own reports, since no sign-off
-check was run on it.
+This section is the plan, made before the layout changes. Release 2.0 at 833.33 ps means the
+slacks of the release run ``so-release-8`` less what the shorter period takes from each path, which
+is 107.85 ps within ``clk`` and between ``clk`` and ``reg_clk``, and 215.70 ps within ``reg_clk``.
+``g12-trial`` is release 2.0's RTL laid out at 833.33 ps with release 2.0's flow and release 3.0's
+constraints. Its figures come from the flow's own reports, or from ``g12_t`` where the text names
+it, a sign-off run on the trial limited to slack, clocks, electrical, power, drop and placement.
+Figures of the release 3.0 layout are marked FIGURE until it is measured.
 
 Periods
 ~~~~~~~
@@ -929,28 +929,28 @@ margin of +30 ps. Paths between ``clk`` and ``reg_clk`` get one ``clk`` period, 
      - 883.18
      - 1,608.66
      - 1,824.36
-   * - 5% late derate on the data path
-     - 36.9
-     - 42.1
-     - 76.6
-     - 86.9
    * - 5% on both clock branches, parted at the root
      - 27.7
      - 27.6
      - 29.6
      - 30.2
+   * - 5% late derate on the data path
+     - 35.6
+     - 40.7
+     - 75.2
+     - 85.4
    * - nominal delay left
      - 712.0
      - 814.9
      - 1,503.9
      - 1,708.8
 
-The data path is derated late by 5%, so the derate takes 5/105 of what is left. The clock branches
-pay 5% each below the point where they part, late at launch and early at capture. A path whose
-clocks part at the root pays a tenth of the insertion delay, which is 276.9 ps for ``clk`` and
-296.0 ps for ``reg_clk`` at SS in ``g12-trial`` (275.7 and 301.6 ps in release 2.0, both from the
-flow's clock report). A path within one leaf pays almost none of it. The nominal delay of a ``clk``
-path therefore falls by 102.9 ps, or 12.6%.
+The clock branches pay 5% each below the point where they part, late at launch and early at
+capture. A path whose clocks part at the root pays a tenth of the insertion delay, which is 276.9
+ps for ``clk`` and 296.0 ps for ``reg_clk`` at SS in ``g12-trial`` (275.7 and 301.6 ps in release
+2.0, both from the flow's clock report). A path within one leaf pays almost none of it. The data
+path is derated late by 5%, so the derate takes 5/105 of what is left after the clock branches.
+The nominal delay of a ``clk`` path therefore falls by 102.9 ps, or 12.6%.
 
 The merge node timed alone takes a fifth of the period, 167 ps, on each side of its ports
 (``constraints/mrg_merge_node.sdc``). A path through the node from port to port then keeps 471.3 ps
@@ -964,14 +964,20 @@ is high for the first ``clk`` period of its cycle. Paths between the two domains
 synchronous and get one ``clk`` period, 833.33 ps, in either direction. Only paths within
 ``reg_clk`` get its whole period.
 
-On the release 2.0 layout at FF, ``reg_clk`` may arrive at its pin up to 31.4 ps before ``clk``
-(hold of the register to core paths, into a front end's bounds) or up to 28.2 ps after it (hold of
-the core to register paths, into the read data register), while setup leaves 353.8 ps or more at SS
-(``port-read-2.0``). Hold does not depend on the period, so the two hold bounds stand. Setup loses
-107.85 ps and leaves 245.9 ps, or 215.9 ps with the +30 ps margin kept, still seven times the hold
-bounds. The window therefore stays bound by hold, near 31 ps before and 28 ps after ``clk``. It is
-read again on the release 3.0 layout (FIGURE ps before and FIGURE ps after, at FF). Keep the two
-pins aligned.
+Release 2.0 gave the chip a skew window between the two pins. At FF ``reg_clk`` may arrive up to
+31.4 ps before ``clk`` (hold of the register to core paths, into a front end's bounds) or up to
+28.2 ps after it (hold of the core to register paths, into the read data register). Release 3.0
+keeps this window as a budget of the layout, so that the chip needs no change. At FF the paths from
+``reg_clk`` to ``clk`` must keep at least 31.4 ps of hold slack and the paths from ``clk`` to
+``reg_clk`` at least 28.2 ps.
+
+Hold follows the layout, not the period. At FF ``g12-trial`` keeps 30.3 ps from ``reg_clk`` and
+only 21.5 ps into it (``u_list_out`` ``events_out[26]`` to ``u_regs`` ``rdata_q[26]``). The final
+ECO therefore repairs the crossing endpoints to the window and 3 ps more for the routing of its
+buffers (``ECO_REGISTER_WINDOW`` in ``flow/closing.mk``, 34.4 ps on the paths from ``reg_clk`` and
+31.2 ps on those into it). Setup leaves room for these buffers, 245.9 ps on release 2.0 at
+833.33 ps and 277.6 and 499.4 ps in the two directions on ``g12-trial``, at SS. Keep the two pins
+aligned.
 
 The tree keeps release 2.0's aim of ``reg_clk`` 8 ps after ``clk`` at FF ahead of the register
 clock mux. In ``g12-trial`` the register domain's flops see ``reg_clk`` 13.1 ps after the ``clk``
@@ -985,16 +991,11 @@ The only crossings with ``tck`` are the BIST request into the core's two-flop sy
 BIST status into the TAP's. ``constraints/tap.sdc`` bounds each with a maximum delay of one ``clk``
 period, now 833.33 ps, without clock latency, in both modes.
 
-One period still suffices. The bound keeps every bit of a crossing within one cycle of the
-capturing clock, so a change is taken at the latest one cycle after its launch, and the bits of the
-status word reach their synchronizers within one cycle of each other. Nothing counts on more than
-that. The request is a single level, and the core starts a run only on a rise that it has seen
-through both flops of its synchronizer. The status bits are levels that hold from done until the
-request falls, and the TAP reads them only at Capture-DR, many ``tck`` cycles of 20 ns later, so a
-skew of one ``clk`` cycle between bits cannot be seen. The core's request synchronizer now leaves
-its first flop 107.85 ps less to settle, on a request that changes a few times in a BIST run. The
-status synchronizers run on ``tck`` and keep their 20 ns, and towards ``tck`` the bound is 4.2% of
-a period.
+One period still suffices. The request is a single level, and the core starts a run only on a rise
+that it has seen through both flops of its synchronizer. Done rises a cycle after pass and fail,
+and the bound keeps the status bits within a cycle of each other, so the TAP, which reads them at
+Capture-DR, never sees done with stale flags. The core's request synchronizer leaves its first flop
+107.85 ps less to settle, on a request that changes a few times in a BIST run.
 
 On ``g12-trial`` the request reaches the core's synchronizer 167.3 ps after its launch, +630.0 ps
 against the bound, and every status bit reaches the TAP's within 149.6 ps (+662.7 ps or more).
@@ -1002,11 +1003,10 @@ against the bound, and every status bit reaches the TAP's within 149.6 ps (+662.
 Ports at 833.33 ps
 ~~~~~~~~~~~~~~~~~~
 
-Every budget counts from the mean clock arrival at the port registers. The share left inside the
-block is the period less the outside delay, the 28 ps of uncertainty and the +30 ps margin. It
-shrinks by the whole step of the period, because the outside stays fixed. The last two columns give
-release 2.0's worst setup slack of each group (``port-read-2.0``, the integration guide's Port
-budgets table) and the same path at 833.33 ps.
+The share of a port path left inside the block is the period less the outside delay, the 28 ps of
+uncertainty and the +30 ps margin, so it shrinks by the whole step of the period. The last two
+columns give release 2.0's worst setup slack of each group (``port-read-2.0``, the integration
+guide's Port budgets table) and the same path at 833.33 ps.
 
 .. list-table:: Setup of the port paths (ps)
    :header-rows: 1
@@ -1068,13 +1068,18 @@ budgets table) and the same path at 833.33 ps.
      - 811.1
      - 595.4
 
-The region inputs become the tightest port class. Their paths take 264.5 ps of the 335.3 ps that
-the uncertainty leaves (79%) and keep 70.9 ps, 40.9 ps above the margin. ``scan_in`` follows at
-77.0 ps (77%). The list output keeps 146.0 ps and the register port 407.1 ps or more. In
-``g12-trial`` at placement, with ideal clocks, the region inputs keep +126.5 ps, the list output
-+152.1 ps and the register port +451.5 ps. Hold at the ports does not depend on the period, and
-release 2.0's port hold slacks (20.2 ps on ``rgn_*`` and 19.9 ps on ``axil_bready``, at FF) stand
-until the new layout is read (FIGURE). The TAP's budgets do not change.
+On release 2.0's layout the region inputs become the tightest port class. Their paths take 264.5 ps
+of the 335.3 ps that the uncertainty leaves (79%) and keep 70.9 ps, 40.9 ps above the margin, with
+``scan_in`` next at 77.0 ps. That order holds only on that layout. In ``func`` each ``scan_in``
+reaches the scan input of its chain's first flop, wherever the stitch along the tree puts it, so
+its slack depends on where each layout starts its chains. On ``g12-trial`` the chain heads lie 4.9
+to 200.1 um from their pins, and ``g12_t`` reads +49.8 ps at SS on ``scan_in[9]`` against +61.9 ps
+on the region inputs.
+
+Port hold follows the layout as well, and it is read on each layout against the +10 ps limit. At FF
+``g12_t`` reads 18.4 ps on ``rgn_*`` (``rgn_tvalid[0]``) and 18.3 ps on ``scan_in`` (``scan_in[3]``),
+where release 2.0 read 20.2 and 23.6 ps. The release 3.0 layout reads FIGURE ps on ``rgn_*`` and
+FIGURE ps on ``scan_in``. The TAP's budgets do not change.
 
 Path classes and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1163,7 +1168,8 @@ Synthesis of ``g12-trial`` gives 54,732 standard cells and the 8 macros (53,694 
 (a tail register to the output pair). After placement the loop keeps +50.0 ps, and the sequencer's
 admission logic becomes the worst class at -16.0 ps. Its worst path compares the slot table's event
 numbers with a new header and selects the result into the newest-event register. At the end of the
-flow the worst path is the sequencer's at +26.7 ps, 3.3 ps short of the margin.
+flow the worst path is the sequencer's at +26.7 ps, 3.3 ps short of the margin, and ``g12_t``
+reads +33.8 ps at SS.
 
 At SS the leakage of the three thresholds differs by a factor of about 6.5 for each step:
 
@@ -1293,9 +1299,9 @@ The BIST collar is. It compares the selected read word with the expected word an
 into its sticky fail flag in the same cycle, so its path adds a compare and a reduction to the
 selection. Release 2.0 at 833.33 ps reads -23.1 ps there (macro 0, +84.8 ps at 941.18 ps), 53.1 ps
 short of the margin. An AO22x2 in place of the AO22x1 gains 13 to 55 ps (section Release 2.0, Macro
-test bypass), and the compare and its reduction may take LVT or SLVT. The worst path of
-``g12-trial`` is the sequencer's at +26.7 ps, so its collar paths keep at least that in the flow's
-timing (FIGURE ps at sign-off).
+test bypass), and the compare and its reduction may take LVT or SLVT. On ``g12_t`` the collar paths
+keep +46.5 ps and the macro inputs +78.7 ps at SS, and on the release 3.0 layout FIGURE ps and
+FIGURE ps.
 
 The early macro clock takes the same 40 ps from the paths into the macro, whose setup is 50 ps.
 Release 2.0 at 833.33 ps reads -53.0 ps on the write address of macro 5, driven by the BIST's mode
@@ -1304,18 +1310,14 @@ and +116.5 ps on the write data. A later macro clock would only trade the collar
 the write address, and 15 ps later leaves both near -38 ps. The aim therefore stays at 40 ps, and
 both are mended by sizing and threshold. The mode select changes only at the start and end of a
 BIST run but stays timed without an exception, and its fan-out to the eight collars is buffered in
-LVT. Hold into the macro does not depend on the period. The worst in release 2.0 is +17.9 ps at FF
-on the write data.
+LVT. Hold into the macros is read on each layout, and the worst in release 2.0 is +17.9 ps at FF on
+the write data.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-Release 2.0 measured 27.66 mW at the workload at SS (``so-release-8``), of which 21.79 mW internal,
-4.54 mW switching and 1.33 mW leakage. By group the clock network took 4.10 mW (14.8%), 0.05 mW of
-it leakage, the registers 5.90 mW, the other standard cells 3.45 mW and the staging macros 14.20
-mW, 1.03 mW of it their leakage. The workload sends one event every 96 cycles at either rate, so
-the energy of a cycle stays and dynamic power scales with the clock, by 1.2 / 1.0625 = 1.1294.
-Leakage does not scale.
+The workload sends one event every 96 cycles at either rate, so the energy of a cycle stays and
+dynamic power scales with the clock, by 1.2 / 1.0625 = 1.1294. Leakage does not scale.
 
 .. list-table:: Power at the workload, SS (mW)
    :header-rows: 1
@@ -1349,81 +1351,105 @@ The last part of the estimate scales the standard cells' dynamic power by the ce
 ``g12-trial``'s final layout, 9,858.2 um2 against 9,705.8 um2 in release 2.0. The goal of 34.4 mW
 is release 2.0's energy per core cycle, 27.66 mW / 1.0625 GHz = 26.03 pJ, at 1.2 GHz (31.23 mW) and
 10% more. It replaces the goal of 30.4 mW. The estimate stays 2.96 mW under it, room that would
-also hold the 1.44 mW that SLVT at its limit would leak. Power on the release 3.0 layout is FIGURE
-mW.
+also hold the 1.44 mW that SLVT at its limit would leak. ``g12_t`` reads 31.55 mW, 15.96 mW of it
+in the macros.
 
 Static drop scales with the current at a fixed supply, and so with the power. Release 2.0 read
 1.65% on VDD and 1.67% on VSS at 27.66 mW (``so-full-12``), at the macros of regions 2 and 6. At
 the estimate of 31.44 mW these become 1.88% and 1.90%, and at the whole goal of 34.4 mW 2.05% and
-2.08% (13.1 mV), under the 2.2% aimed at and the 2.4% (15.12 mV) of the limit. A layout that meets
-the power goal therefore meets the drop aim, as long as its current is spread like release 2.0's.
-The grid is unchanged. The drop on the release 3.0 layout is FIGURE% on VDD and FIGURE% on VSS.
+2.08% (13.1 mV), under the 2.2% aimed at and the 2.4% (15.12 mV) of the limit. ``g12_t`` reads
+1.88% on VDD and 1.89% on VSS at the same macros. The grid is unchanged, so a layout that meets the
+power goal meets the drop aim, as long as its current is spread like release 2.0's.
 
 Layout budgets
 ~~~~~~~~~~~~~~
 
-The layout is built again in the frozen outline with release 2.0's floorplan, grid and pins.
-Utilization is counted at the floorplan as in release 2.0, standard cells after the scan swap with
-taps and spares, plus the macros, over the core of 21,317.1 um2.
+The layout is built again in the frozen outline with release 2.0's floorplan, grid and pins. The
+last column is filled in from the release 3.0 layout and its sign-off run.
 
-.. list-table:: Budgets against ``g12-trial``
+.. list-table:: Layout budgets
    :header-rows: 1
 
    * - Figure
      - Budget
      - Release 2.0
      - ``g12-trial``
+     - Release 3.0
    * - setup, every mode and corner
      - at least +30 ps
      - +40.8 ps at 941.18 ps (``so-release-8``)
-     - +26.7 ps in the flow's final timing (func, SS), FIGURE ps at sign-off
+     - +26.7 ps in the flow's final timing (func, SS), +33.8 ps in ``g12_t``
+     - FIGURE ps
    * - hold at FF
      - at least +10 ps, +15 ps aimed at
      - +17.4 ps (shift), +17.9 ps (func)
-     - +16.0 ps in the flow's final timing, FIGURE ps at sign-off
+     - +16.0 ps in the flow's final timing, +17.4 ps in ``g12_t``
+     - FIGURE ps
+   * - hold between the clock domains at FF, from ``reg_clk`` and into it
+     - at least 31.4 and 28.2 ps
+     - 31.4 and 28.2 ps (``port-read-2.0``)
+     - 30.3 and 21.5 ps
+     - FIGURE and FIGURE ps
    * - hold buffers
      - at most 4,216, under 1,152 on the shift path aimed at
      - 3,188, 1,152 on the shift path
-     - 3,283, FIGURE on the shift path
+     - 3,283, the shift path not counted
+     - FIGURE, FIGURE on the shift path
    * - SLVT share
      - at most 28% of instances
      - 2.63%
      - 5.07%
+     - FIGURE%
    * - utilization at the floorplan
-     - at most 55%
+     - at most 55%, as the floorplan check counts it
      - 52.98%
-     - 53.29%, 11,206 um2 of cells, taps and macros and 154.6 um2 of spares
+     - 53.26% in the floorplan check, 53.29% with the 62 groups laid
+     - FIGURE%
    * - global routing
      - no overflow
      - no edge short of tracks
      - no edge short of tracks, 22 edges over their adjusted capacity, no router violation
+     - FIGURE
    * - clock-path slew at SS
      - 60 ps, 55 ps aimed at
      - 49.8 ps (``scripts/clock_slew``)
-     - 60.6 ps at the input of one tree buffer in the flow's final report, FIGURE ps by
-       ``scripts/clock_slew``
+     - 61.9 ps by ``scripts/clock_slew``, 60.6 ps in the flow's report
+     - FIGURE ps
    * - spares
      - 1 to 2% of the cell area, every cell within 20 um of a complete group
      - 58 groups, 1.490%, 19.39 um
-     - 62 groups, 154.6 um2, 1.57%, FIGURE um
+     - 62 groups, 154.6 um2, 1.57%, the distance not read
+     - FIGURE groups, FIGURE%, FIGURE um
    * - reserved M7 tracks
      - no shape of the block
      - none
+     - none among the 25,512 M7 shapes of the final DEF
      - FIGURE
    * - power at the workload, SS
      - at most 34.4 mW
      - 27.66 mW
-     - FIGURE mW, 31.44 mW estimated
+     - 31.55 mW in ``g12_t``, 31.44 mW estimated
+     - FIGURE mW
    * - static drop, VDD and VSS
      - 2.4%, 2.2% aimed at
      - 1.65% and 1.67%
-     - FIGURE and FIGURE, 1.88% and 1.90% estimated
+     - 1.88% and 1.89% in ``g12_t``
+     - FIGURE% and FIGURE%
 
-The limit of 55% leaves 1.71 points (364 um2) over ``g12-trial`` for larger cells before the tree.
-The tree of ``g12-trial`` kept eight levels and 258.5 to 290.9 ps of insertion delay at SS, but one
-of its upper buffers sees 60.6 ps at its input, where ``scripts/clock_slew`` read at most 49.8 ps
-anywhere in release 2.0. The tree must be rebuilt to the aim of 55 ps before the rest of the layout
-is judged.
+The floorplan check counts the standard cells of the netlist after the scan swap, before any
+repair, with the taps, the macros and 148.1 um2 for the spares of 54 lattice points and a tenth
+more, over the core of 21,317.1 um2. Its 53.26% on ``g12-trial`` leaves 1.74 points (371 um2) for
+synthesis to grow. Sizing after the floorplan is not counted, and ``g12-trial`` ends at 57.38%.
+
+The worst clock pin of ``g12-trial``, ``clkbuf_3_3__f_clk/A``, hangs on ``clknet_1_0_0_clk``, whose
+buffer drives four tree buffers of the next level and the feeds of the clock gates of macros 4 to
+7, over 81.4 x 43.2 um. The tree builder places an upper buffer towards its parent, and its sink
+slew of 45 ps binds only the leaves. The tree stage (``flow/cts_post.tcl``) therefore centres the
+slow upper buffers. Each tree buffer whose loads read over 50 ps at SS on the tree's estimate is
+moved to the middle of its loads, and the move is kept where the worse of its input and output nets
+gets sharper. This is done once the tree is built and again once the macros' feeds are hung on it.
+On ``g12-trial`` it moved ``clkbuf_1_0_0_clk``, whose loads went from 68.3 to 50.8 ps on the
+estimate.
 
 Modes and test
 ~~~~~~~~~~~~~~
@@ -1436,11 +1462,9 @@ ns. The minimum reset lengths stay 8 cycles of ``clk`` for ``rst_n`` (6.67 ns, 7
 release 2.0 also covers release 3.0. ``trst_n`` keeps its 20 ns and must be asserted no later than
 ``rst_n``.
 
-Entering and leaving scan do not change. ``test_mode`` changes only while both resets are low with
-``clk`` running, and both stay low for their minimum lengths after it falls. Synthesis reports that
-a change of ``test_mode`` reaches the clocks of the register domain's flops, clock gates and reset
-synchronizer along two paths of opposite sense, through the clock mux, so that a pulse is possible.
-The rule keeps any such pulse inside a reset at every clock rate.
+Entering and leaving scan do not change. A change of ``test_mode`` can pulse the register clock
+mux, and the rule that it changes only under both resets keeps any such pulse inside a reset at
+every clock rate.
 
 The memory BIST runs with ``test_mode`` low on the functional clock. At 1.2 GHz a run of about
 1,300 cycles takes about 1.08 us, and it tests the macros at the new rate, with 833.33 ps against
@@ -1450,18 +1474,15 @@ The scan test shifts and captures at 10 ns on the ``clk`` pin and runs the TAP p
 ``tck``. Its waveforms, its reset cycle at shift cycle 802 and its length (2,435,674 ``clk`` cycles
 and 1,098 ``tck`` cycles, 24.38 ms for release 2.0's patterns) do not depend on the functional
 period. The patterns are generated again for the new netlist, because the chain order follows each
-layout. Capture runs at 100 MHz in both grades, so neither scan test checks the timing at speed,
-and transition faults stay uncovered.
+layout. Transition faults and capture at speed are outside this release, and the BIST exercises
+only the macros, their collars and its own paths. The grade therefore rests on static timing alone,
+and the chip's functional test at 1.2 GHz is the only screen for a delay defect in the block.
 
-The shift mode's constraints do not change. The one shift-mode figure that follows the functional
-period is the bound on the ``tck`` crossings, which ``constraints/tap.sdc`` sets in both modes.
-Release 2.0's worst setup in shift mode, 740.7 ps at SS on the BIST request into the core's
-synchronizer (``so-release-8``), is that bound less its path and becomes about 632.9 ps. Release
-2.0's port slacks in shift mode (1.58 ns of setup, 19.4 ps of hold) do not depend on the period.
-
-Hold at FF does not depend on the period either, and its limits stay those of release 2.0. The
-repair's hold margins stay those of release 2.0 as well, and ``g12-trial`` ends at +16.0 ps in the
-flow's final timing.
+The shift mode's constraints do not change, but the bound on the ``tck`` crossings follows the
+functional period in both modes. Release 2.0's worst setup in shift mode, 740.7 ps at SS on the
+BIST request into the core's synchronizer (``so-release-8``), therefore becomes about 632.9 ps. The
+hold limits and the repair's margins stay those of release 2.0, with the pass for the window
+between the clock domains added.
 
 Risks
 ~~~~~
@@ -1479,7 +1500,13 @@ Risks
    * - the collar compare (-23.1 ps) and the write address into the macros (-53.0 ps), which the
        macro's early clock trades against each other
      - an AO22x2 selection, LVT or SLVT in the compare, and LVT buffering of the BIST mode select
-   * - the clock-path slew, 60.6 ps in ``g12-trial``
-     - rebuild the tree to 55 ps at SS, and judge it with ``scripts/clock_slew`` before routing
-   * - the region inputs, the tightest port class at +70.9 ps on release 2.0's layout
-     - LVT port buffers, and the port slacks read again on the new layout
+   * - hold between ``clk`` and ``reg_clk``, 21.5 ps into ``reg_clk`` on ``g12-trial`` against
+       the window's 28.2 ps
+     - the ECO's pass for the window, and both sides read with ``scripts/port_slack.tcl`` on the
+       final layout
+   * - the clock-path slew, 61.9 ps at SS on ``g12-trial`` against the 60 ps limit
+     - centre the slow upper buffers in the tree stage, and judge the tree with
+       ``scripts/clock_slew`` on the placed tree and on the final layout
+   * - the region inputs and ``scan_in``, the tightest port classes (+61.9 and +49.8 ps in
+       ``g12_t``)
+     - LVT buffers on any port path under +30 ps, and the port slacks read again on each layout
