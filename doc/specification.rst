@@ -5,8 +5,10 @@ Komatiite-MRG is the boundary-deduplication and regional merge block of the part
 correlator's layer-2 chip. The chip carries four copies, one for each time-multiplexed event
 slot. Eight layer-1 regions send pT-sorted candidate streams. The block keeps the candidates that
 fall inside each region's core, stages them in SRAM and merges them into one pT-sorted list of at
-most 128 candidates an event. It is built flat in ASAP7 at 1.0625 GHz, with about 50,000 instances
-and eight SRAM macros, and it accepts a new event every 96 cycles.
+most 128 candidates an event. It is built flat in ASAP7, with about 50,000 instances and eight SRAM
+macros, and it accepts a new event every 96 cycles. It comes in two speed grades with the same pins,
+LEF abstract and function. Release 2.0 runs at 1.0625 GHz and release 3.0 at 1.2 GHz (see Release
+3.0).
 
 What is seen at the ports and registers is given in the Komatiite-MRG interface document. The
 internal streams and the wrapper ports are given in Komatiite-MRG units and internal interfaces.
@@ -117,8 +119,9 @@ depth, and the reference model gives a saturated period of 97.1 cycles.
 Clocks and resets
 -----------------
 
-``clk`` runs at 941.18 ps. ``reg_clk`` is divided from the same source at twice the period, so
-its rising edges fall on every other rising edge of ``clk``, and paths between the two domains are
+``clk`` runs at 941.18 ps (1.0625 GHz) in release 2.0 and at 833.33 ps (1.2 GHz) in release 3.0.
+``reg_clk`` is divided from the same source at twice the period (1,882.36 and 1,666.66 ps), so its
+rising edges fall on every other rising edge of ``clk``, and paths between the two domains are
 timed as synchronous with one ``clk`` period for setup. ``tck`` runs at 20 ns and is
 asynchronous. The only crossings with ``tck`` are the BIST request (one level through a two-flop
 synchronizer into the core) and the BIST status (levels through two-flop synchronizers into the
@@ -452,7 +455,9 @@ Port budgets
      - 15 ns less half a period where a falling edge is involved
 
 Budgets count from the mean clock arrival at the registers, so they follow the clock tree. Every
-port is driven by a BUFx4 and loaded with 10 fF.
+port is driven by a BUFx4 and loaded with 10 fF. The table gives release 2.0's shares. The outside
+budgets are the same at 1.2 GHz, so the shares inside shrink by the step of the period (Release
+3.0, Ports at 833.33 ps).
 
 RTL freeze
 ----------
