@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0625 GHz (941.18 ps)
+     - core clock, 1.0625 GHz (941.18 ps) in release 2.0, 1.2 GHz (833.33 ps) in release 3.0
    * - ``rst_n``
      - in
      - 1
@@ -31,7 +31,8 @@ Ports
      - in
      - 1
      -
-     - register clock, 531.25 MHz, rising edges on every other rising edge of ``clk``
+     - register clock at half the rate of ``clk`` (531.25 MHz in release 2.0, 600 MHz in release
+       3.0), rising edges on every other rising edge of ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -399,7 +400,8 @@ The revision in ``ID`` counts every revision of the block's layers, so that soft
 parts apart. It is 1 in releases 1.0 to 1.2, 2 in releases 1.3 and 1.4, which change only metal
 and via layers, and 3 from release 2.0, which has new base layers. The TAP's ``IDCODE`` carries
 the base-layer version in bits 31 to 28: 0x14D52001 in releases 1.0 to 1.4 and 0x24D52001 from
-release 2.0.
+release 2.0. Release 3.0, the 1.2 GHz grade of release 2.0, reads the same ``ID`` and ``IDCODE``,
+and no register tells the grades apart.
 
 Test access port
 ----------------
@@ -453,9 +455,26 @@ frame, and the newest-event register is invalid.
 Clocks, resets and modes
 ------------------------
 
-``reg_clk`` is divided from the source of ``clk``, and paths between the two domains are
-synchronous. ``tck`` is asynchronous to both. In ``shift`` mode ``clk`` runs at 100 MHz and
-``test_mode`` is high, and the ``reg_clk`` domain is then clocked from ``clk``.
+The block comes in two speed grades, which differ only in their clocks and timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``reg_clk``
+   * - release 2.0
+     - 1.0625 GHz (941.18 ps)
+     - 531.25 MHz (1,882.36 ps)
+   * - release 3.0
+     - 1.2 GHz (833.33 ps)
+     - 600 MHz (1,666.66 ps)
+
+``reg_clk`` is divided by two from the source of ``clk``, and paths between the two domains are
+synchronous. ``tck`` runs at 50 MHz in both grades and is asynchronous to both. In ``shift`` mode
+``clk`` runs at 100 MHz and ``test_mode`` is high, and the ``reg_clk`` domain is then clocked from
+``clk``. Every count of this document in cycles holds in both grades. The port budgets, which the
+Komatiite-MRG integration guide gives in picoseconds, are the same in both.
 
 Every flop of the core and register domains resets synchronously. Each of ``rst_n`` and
 ``reg_rst_n`` passes through two flops of its own domain, so both assertion and release take
