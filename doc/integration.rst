@@ -1,12 +1,12 @@
 Komatiite-MRG integration guide
 ===============================
 
-Komatiite-MRG is a flat hard block of the particle-flow correlator's layer-2 chip, built in ASAP7
-for a core clock of 1.0625 GHz. The chip carries four copies, one for each event slot. Each copy
-takes the eight region streams on its west edge and sends the merged list on its east edge. Its
-register port, clocks, resets, TAP and scan ports are on the south edge. Supply comes straight
-from the package bumps above the block, on M9, and every third M7 track across the block is left
-free for the chip's buses.
+Komatiite-MRG is a flat hard block of the particle-flow correlator's layer-2 chip, built in ASAP7 in
+two speed grades, release 2.0 for a core clock of 1.0625 GHz and release 3.0 for 1.2 GHz. The chip
+carries four copies, one for each event slot. Each copy takes the eight region streams on its west
+edge and sends the merged list on its east edge. Its register port, clocks, resets, TAP and scan
+ports are on the south edge. Supply comes straight from the package bumps above the block, on M9,
+and every third M7 track across the block is left free for the chip's buses.
 
 The behaviour at the ports and registers is specified in Komatiite-MRG interface, and the design,
 its floorplan and its budgets in Komatiite-MRG specification.
@@ -20,12 +20,24 @@ read the new revision (see Memory BIST), and the scan patterns and their protoco
 Scan test). Releases 1.2 to 1.4 share one set of base layers, and 1.3 and 1.4 add a metal
 revision to them (see Metal revision 1.3).
 
-Figures of release 2.0 come from its whole sign-off run ``so-full-12``, or from run ``run14`` of
-the run record Layout of release 2.0 where the text names it. ``run14`` is the layout from which
-the committed views were written. A figure of an earlier release names that release. Those of
-release 1.2 come from its layout and the whole sign-off run ``so-full-10`` (commit ``509172a``),
-those of release 1.1 from commit ``62dc5df`` and ``so-full-9``, and those of release 1.0 from
-commit ``d3db0e2`` and ``so-full-8``.
+Release 3.0 is the 1.2 GHz grade of release 2.0, laid out again from the same RTL. ``clk`` runs at
+833.33 ps and ``reg_clk`` at 1,666.66 ps, against 941.18 and 1,882.36 ps in release 2.0. The pins,
+the outline, the bumps, the grid, the reserved M7 tracks and the LEF abstract are release 2.0's, pin
+for pin, and so are the function, the registers, ``ID`` and ``IDCODE``. The port budgets are the
+same in picoseconds, and the skew window between ``clk`` and ``reg_clk`` is kept (see Clocks). The
+Liberty views differ, since they are written from the new layout at the new clocks, and the scan
+patterns are generated again for the new netlist. A chip built for release 2.0 takes release 3.0
+with no change but its timing models and its clocks. Nothing in the block tells the two grades
+apart.
+
+Figures of release 3.0 come from its whole sign-off run ``so-full-14`` and its port timing run
+``port-read-3.0``, and stand as FIGURE until that layout is measured. Figures of release 2.0 come
+from its whole sign-off run ``so-full-12``, or from run ``run14`` of the run record Layout of
+release 2.0 where the text names it. ``run14`` is the layout from which the committed views were
+written. A figure of an earlier release names that release. Those of release 1.2 come from its
+layout and the whole sign-off run ``so-full-10`` (commit ``509172a``), those of release 1.1 from
+commit ``62dc5df`` and ``so-full-9``, and those of release 1.0 from commit ``d3db0e2`` and
+``so-full-8``.
 
 Views
 -----
@@ -197,7 +209,9 @@ On release 2.0 sign-off measures 27.66 mW at the workload, 14.20 mW of it in the
 (``so-full-12``), against 27.89 mW in
 releases 1.3 and 1.4 (``so-full-11``) and the limit of 30.4 mW. The standard cells of ``run14``
 leak about 299 uW against 411.6 uW in release 1.4, both estimated from each cell's mean leakage
-(run record Layout of release 2.0). The table breaks down the power of releases 1.2 and 1.1 by
+(run record Layout of release 2.0). Release 3.0 has a goal of 34.4 mW at 1.2 GHz, which is release
+2.0's 26.03 pJ per core cycle and 10% more, and sign-off measures FIGURE mW on its layout
+(``so-full-14``). The table breaks down the power of releases 1.2 and 1.1 by
 ``scripts/power_breakdown``.
 
 .. list-table:: Power at the workload, SS (mW)
@@ -239,7 +253,7 @@ workload. It covers the block from its bumps down. The drop in the package and t
 it. Sign-off counts each macro at its Liberty power, which is above the 1.5 mW that the
 requirements count, so its drop check is at least as strict as the limit asks. On the release
 2.0 layout sign-off reads a worst drop of 1.65% on VDD and 1.67% on VSS (``so-full-12``), at
-macros 2 and 6.
+macros 2 and 6, and on the release 3.0 layout FIGURE% on VDD and FIGURE% on VSS (``so-full-14``).
 
 .. list-table:: Static drop at the workload's power, SS
    :header-rows: 1
@@ -299,30 +313,35 @@ Clocks
 
    * - Clock
      - Pin, x (um)
-     - Functional mode
+     - Functional mode, release 2.0 and release 3.0
      - Shift mode
-     - Insertion delay SS, TT, FF (ps), ``so-full-12``
+     - Insertion delay SS, TT, FF (ps), release 2.0 (``so-full-12``)
+     - Insertion delay SS, TT, FF (ps), release 3.0 (``so-full-14``)
    * - ``clk``
      - 63.036
-     - 1.0625 GHz (941.18 ps)
+     - 1.0625 GHz (941.18 ps) and 1.2 GHz (833.33 ps)
      - 100 MHz, and it also clocks the register domain
      - 252.0, 186.7, 149.1
+     - FIGURE, FIGURE, FIGURE
    * - ``reg_clk``
      - 66.876
-     - 531.25 MHz, divided from the source of ``clk``
+     - 531.25 MHz and 600 MHz, divided by two from the source of ``clk``
      - held low
      - 279.1, 206.4, 164.7
+     - FIGURE, FIGURE, FIGURE
    * - ``tck``
      - 76.908
      - 50 MHz, asynchronous to both
      - 50 MHz
      - 105.2, 76.6, 60.1
+     - FIGURE, FIGURE, FIGURE
 
 The insertion delay is the mean arrival of the clock at the block's port registers, from the pin,
 which the chip's clock tree must match (see Port budgets). In shift mode every scan flop is a
 port register through its chain. Sign-off's clocks check reads a port skew of 16.2 ps and a clock
 skew of 31.7 ps on the tree of release 2.0 (``lay-run12`` of the run record Layout of release 2.0,
 whose tree ``run14`` keeps), against 27.1 and 44.5 ps in release 1.4. The tree has eight levels.
+On release 3.0 the port skew is FIGURE ps and the clock skew FIGURE ps (``so-full-14``).
 
 The constraints limit the slew on every clock path to 60 ps in both modes, and the tree was built
 for a sink slew of 45 ps, with no net of the tree longer than 65 um, so that it meets the limit
@@ -330,6 +349,7 @@ at SS. A clock gate whose own edge would read over 45 ps gets the strongest gate
 The project's check of all 15,041 pins of the clock trees (``scripts/clock_slew``) reads at most
 49.8 ps at SS, at the clock pin of a front end's clock gate (``u_region_in[2]``), 39.5 ps at TT and
 37.9 ps at FF on ``run14``. That leaves 10.2 ps under the limit, against 7.4 ps in release 1.2.
+On the release 3.0 layout it reads FIGURE ps at SS, FIGURE ps at TT and FIGURE ps at FF.
 
 Rising edges of ``reg_clk`` must fall on every other rising edge of ``clk`` at the pins, with
 ``reg_clk`` high for the first ``clk`` period of its cycle. Paths between the two domains are timed
@@ -346,6 +366,14 @@ arrive at the pin up to 31.4 ps before ``clk`` (hold of the register to core pat
 end's bounds) and up to 28.2 ps after it (hold of the core to register paths, into the read data
 register), and setup leaves more room in both directions, 353.8 ps or more at SS. On release 1.0
 the window was 24.8 ps before and 48.9 ps after. Keep the two pins aligned.
+
+Release 3.0 keeps release 2.0's window as a budget of its layout, so that a chip built for release
+2.0 needs no change. Its final ECO repairs the crossing paths at FF to the window and 3 ps more, so
+that the paths from ``reg_clk`` to ``clk`` keep at least 31.4 ps of hold and those from ``clk`` to
+``reg_clk`` at least 28.2 ps. On the release 3.0 layout (``port-read-3.0``, sign-off's parasitics
+of ``so-full-14``) ``reg_clk`` may arrive up to FIGURE ps before ``clk`` and up to FIGURE ps after
+it at FF, and setup leaves FIGURE ps or more at SS. Inside the block sign-off's clocks check reads
+``reg_clk`` FIGURE ps from ``clk`` at FF and FIGURE ps at SS, a positive figure meaning later.
 
 ``tck`` has no phase relation to the other clocks. The only paths across are the BIST request and
 the BIST status, each through a two-flop synchronizer.
@@ -412,67 +440,89 @@ on-chip variation, and 10% on the macros.
    * - Ports
      - Clock
      - Outside the block, min and max
-     - Worst setup slack
-     - Worst hold slack
+     - Setup slack, release 2.0
+     - Hold slack, release 2.0
+     - Setup slack, release 3.0
+     - Hold slack, release 3.0
    * - ``rgn_*``
      - ``clk``
      - input 0 to 470 ps
      - 178.7 ps
      - 20.2 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``list_*``
      - ``clk``
      - output 0 to 375 ps
      - 253.8 ps
      - 57.1 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``rst_n``
      - ``clk``
      - input 0 to 470 ps
      - 223.4 ps
      - 30.1 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``scan_in``
      - ``clk``
      - input 0 to 470 ps
      - 184.8 ps
      - 23.6 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``axil_*`` inputs
      - ``reg_clk``
      - input 0 to 850 ps
      - 622.8 ps
      - 19.9 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``axil_*`` outputs
      - ``reg_clk``
      - output 0 to 850 ps
      - 632.2 ps
      - 57.4 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - input 0 to 850 ps
      - 811.1 ps
      - 24.9 ps
+     - FIGURE ps
+     - FIGURE ps
    * - ``tms``, ``tdi``, ``trst_n``
      - falling edge of ``tck``
      - input 1 to 5 ns
      - 4.76 ns (4.88 ns recovery of ``trst_n``)
      - 0.99 ns (removal of ``trst_n``)
+     - FIGURE ns (FIGURE ns recovery of ``trst_n``)
+     - FIGURE ns (removal of ``trst_n``)
    * - ``tdo``, ``tdo_en``
      - ``tck``, launched on the falling edge and sampled at the next rising edge
      - output 0 to 5 ns
      - 4.78 ns
      - 10.06 ns
+     - FIGURE ns
+     - FIGURE ns
 
 Setup is worst at SS and hold at FF. The slacks were read on the release 2.0 layout with
 sign-off's parasitics of ``so-release-7`` and the project's constraints, for the paths from or to
-each group of ports (``port-read-2.0``). On the release 1.0 layout the same table read 191.9,
-288.7, 236.5, 210.0, 642.1, 630.9 and 805.1 ps of setup and 22.1, 60.3, 32.0, 25.3, 28.4, 63.4 and
-36.7 ps of hold for the first seven rows; release 2.0 keeps every budget with less hold on the
-``axil_*`` inputs (19.9 ps at FF, ``axil_bready``).
+each group of ports (``port-read-2.0``), and in the same way on the release 3.0 layout with the
+parasitics of ``so-full-14`` (``port-read-3.0``). The slack of ``scan_in`` follows the place of
+each chain's first flop, so it changes with every layout. On the release 1.0 layout the same table
+read 191.9, 288.7, 236.5, 210.0, 642.1, 630.9 and 805.1 ps of setup and 22.1, 60.3, 32.0, 25.3,
+28.4, 63.4 and 36.7 ps of hold for the first seven rows; release 2.0 keeps every budget with less
+hold on the ``axil_*`` inputs (19.9 ps at FF, ``axil_bready``).
 
 In functional mode ``scan_en`` and ``test_mode`` are held low and take no budget, and ``scan_out``
 is low. In shift mode all ports but the TAP's may change up to 4 ns after the ``clk`` edge and are
 strobed 4 ns before the next one, and the TAP keeps its functional budgets. On the release 2.0
 layout the worst port slack in shift mode is 1.58 ns for setup (``reg_rst_n`` to
 ``axil_arready``, SS) and 19.4 ps for hold (``rgn_tdata[449]``, FF); on release 1.0 it was 1.61 ns
-and 22.5 ps.
+and 22.5 ps. On the release 3.0 layout it is FIGURE ns for setup and FIGURE ps for hold.
 
 The budgets are set in ``constraints/komatiite_mrg_func.sdc`` and
 ``constraints/komatiite_mrg_shift.sdc``, and bound by the sign-off limits in
@@ -620,9 +670,10 @@ Capture is timed at 100 MHz by the shift-mode constraints, which leave ``scan_en
 the bypass paths from the write ports into the readers and collars. Capture at the functional
 rate is not timed, because functional mode holds ``test_mode`` low. The patterns leave out
 transition faults, capture at the functional rate, and the macros, which memory BIST tests (see
-Memory BIST). ``scripts/scan_shift`` checks the length and inversions of each chain in the final
-netlist and shifts a pattern through all of them in simulation, and the 58 spare flops are on none
-of them.
+Memory BIST). The 1.2 GHz grade of release 3.0 therefore rests on static timing alone, and the
+chip's own functional test at 1.2 GHz is the only screen for a delay defect in the block.
+``scripts/scan_shift`` checks the length and inversions of each chain in the final netlist and
+shifts a pattern through all of them in simulation, and the 58 spare flops are on none of them.
 
 Spare cells
 -----------
@@ -815,7 +866,7 @@ run the BIST:
    already high when ``rst_n`` ends starts nothing.
 #. Load ``BIST_CTRL`` (0b1000), shift a 1 into its 1-bit data register and pass Update-DR.
 #. Wait. A run takes about 1,300 cycles of ``clk`` (1,311 from the request in the testbench, about
-   1.23 us at 1.0625 GHz). Region words are ignored while it runs.
+   1.23 us at 1.0625 GHz and 1.09 us at 1.2 GHz). Region words are ignored while it runs.
 #. Load ``BIST_STATUS`` (0b1001) and read its 11 bits until done (bit 0) is set. Pass is bit 1, and
    bits 10 to 3 flag each failing macro.
 #. Load ``BIST_CTRL`` and shift a 0. Done, pass and the fail flags clear when the request falls.
@@ -842,7 +893,8 @@ from an input to a macro pin or from a macro pin to an output on the final layou
 arcs therefore do not rest on the macro's typical-only timing view. The test bypass adds paths
 from the write ports' registers to the readers and the collars, which lie inside the block and
 are timed in mode ``shift`` alone. The six models in ``views/`` are written from the release 2.0
-layout.
+layout. Each grade has its own models, timed at its own clocks, so take those of the grade that the
+chip carries. Release 2.0's models build from its commit ``e2d0184``.
 
 Estimates
 ---------
@@ -856,7 +908,8 @@ figures rest on it and are estimates:
    * - Figure
      - How it rests on the typical view
    * - Timing of the paths into and out of the macros, at all corners, and the slack of the
-       macros' minimum period check (0.784 ns in functional mode, ``so-full-12``)
+       macros' minimum period check in functional mode (0.784 ns in release 2.0, ``so-full-12``,
+       and FIGURE ns in release 3.0, ``so-full-14``)
      - the typical delays and checks, with 10% on-chip variation in place of 5%
    * - Power at the workload and the macros' share of it (see Power and static drop)
      - the typical clock and access energy of the macro
@@ -914,6 +967,8 @@ The runs that stand behind this guide are:
   SIGNOFF PASS with 30 checks, the record held, and ``make signoff`` ended without failure. The
   release run ``so-release-8`` repeated it from a clean checkout of ``09e3976`` with the capture
   simulation reading unknown data from the macros, with the same result.
+- The whole run ``so-full-14`` built the release 3.0 layout and recorded its figures. Release 3.0
+  (commit ``RELEASE``) is judged by the release run ``so-release-9``, which ended FIGURE.
 
 Some checks passed with limits that you should know about:
 
@@ -934,8 +989,8 @@ Some checks passed with limits that you should know about:
   cycles for 12 of its 39,875 compare points.
 - The port slacks of Port budgets and the skew window between ``clk`` and ``reg_clk`` were read
   on the release 2.0 layout with sign-off's parasitics, by the project's own timing run
-  (``port-read-2.0``). The drop maps are those of ``so-full-12``. Sign-off checks every port path
-  against its budget in each run.
+  (``port-read-2.0``), and on the release 3.0 layout by ``port-read-3.0``. The drop maps are
+  those of ``so-full-12``. Sign-off checks every port path against its budget in each run.
 - The paths of the test bypass are timed in mode ``shift`` alone, at 100 MHz.
 - The scan test reaches 98.44% test coverage, over the floor of 98% and under the 99% aimed at.
   It leaves out transition faults and the macros (see Scan test).
