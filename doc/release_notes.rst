@@ -1,6 +1,63 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 is commit ``RELEASE``. It is the 1.2 GHz speed grade of release 2.0, laid out again
+from release 2.0's RTL inside its outline, pins, bumps, grid and reserved M7 tracks. The release run
+``so-release-9``, which is ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of
+that commit, ended FIGURE. The whole run ``so-full-14`` recorded the figures. The specification,
+section Release 3.0, gives the plan with its budgets, and the integration guide gives the figures of
+both grades side by side.
+
+At the chip
+   The pins, the outline, the bumps and the LEF abstract are those of release 2.0, and ``make
+   signoff`` holds the abstract to release 2.0's pin for pin. ``clk`` runs at 1.2 GHz (833.33 ps)
+   and ``reg_clk`` at 600 MHz (1,666.66 ps), divided by two from the same source. ``tck`` stays at
+   50 MHz and scan shift at 100 MHz on the ``clk`` pin. The port budgets are unchanged in
+   picoseconds, 470 ps on the region inputs, 375 ps on the list output and 850 ps on either side of
+   the register port. The skew window between the clock pins is kept, so ``reg_clk`` may arrive up
+   to 31.4 ps before ``clk`` or 28.2 ps after it at FF, as in release 2.0. The function, the
+   registers, ``ID`` (0x4D524703) and ``IDCODE`` (0x24D52001) are release 2.0's, so nothing in the
+   block tells the grades apart and the chip must know which one it carries. Every count in cycles
+   takes less time at the new clock (one event every 96 cycles is 80 ns), and ``rst_n`` and
+   ``reg_rst_n`` keep their minimum lengths of 8 cycles of their own clocks.
+
+Changes since release 2.0
+   The constraints, ``design.json`` and the sign-off limits take the new periods, and the power
+   goal becomes 34.4 mW at the workload at SS, release 2.0's 26.03 pJ per core cycle at 1.2 GHz and
+   10% more, in place of 30.4 mW. The layout is built again at 833.33 ps with SLVT where the trial
+   layout needed it. The tree stage moves each upper tree buffer whose loads read over 50 ps on its
+   estimate to the middle of its loads. The final ECO repairs the paths between the two clock
+   domains to the skew window and 3 ps more. The floorplan check allows 55% of the frozen core, and
+   the LEF pin check compares the abstract with release 2.0's. Setup is FIGURE ps and hold FIGURE ps
+   at FF, with FIGURE hold buffers, FIGURE% SLVT, a clock-path slew of FIGURE ps at SS and FIGURE%
+   utilization at the floorplan. The power at the workload is FIGURE mW and the drop FIGURE% on VDD
+   and FIGURE% on VSS.
+
+Test
+   The scan test keeps release 2.0's protocol, waveforms and reset cycle, and its patterns are
+   generated again for the new netlist, since the chain order follows the layout. The set of
+   ``views/scan`` holds FIGURE patterns with a test coverage of FIGURE% and takes about FIGURE ms.
+   The memory BIST runs at the functional clock, so it tests the macros at 1.2 GHz, and a run of
+   about 1,300 cycles takes about 1.08 us.
+
+Hand-off
+   The LEF abstract is release 2.0's, pin for pin. The six Liberty models (SS, TT and FF, each in
+   ``func`` and ``shift``) are new, written from the release 3.0 layout at the new clocks, so a chip
+   must take those of the grade that it carries. ``views/scan`` holds the chains, patterns and
+   coverage report of the new netlist. Release 2.0 stays the 1.0625 GHz grade with its own views,
+   and a clean checkout of its commit ``e2d0184`` builds it.
+
+Known limits
+   The grade rests on static timing alone. The scan test captures at 100 MHz and covers no
+   transition faults, and the BIST exercises only the macros, their collars and its own paths, so
+   the chip's own functional test at 1.2 GHz is the only screen for a delay defect in the block.
+   The staging macros have typical views only, so the power, the drop and the macro timing are
+   estimates. Of the aims (hold of +15 ps at FF, a clock-path slew of 55 ps at SS and a static drop
+   of 2.2%), the release 3.0 layout misses FIGURE.
+
 Release 2.0
 -----------
 
