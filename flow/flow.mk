@@ -39,11 +39,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RTL_FILE_LIST=$(RTL_FILE_LIST) NODE_FIFO_DEPTH=$(NODE_FIFO_DEPTH) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" $(TOOL_SETTINGS)
 
-# The base layers are those of release 2.0, whose netlist is committed, so the
+# The base layers are those of release 3.0, whose netlist is committed, so the
 # base variant lays that netlist out and every other variant synthesizes the
 # RTL. A later metal revision keeps this netlist while its RTL changes.
 BASE_NETLIST ?= $(PROJECT_ROOT)/flow/base/komatiite_mrg.v
-BASE_RELEASE ?= release 2.0
+BASE_RELEASE ?= release 3.0
 NETLIST_FROM ?= $(if $(filter base,$(FLOW_VARIANT)),$(BASE_NETLIST))
 
 .DEFAULT_GOAL := place
@@ -125,14 +125,19 @@ route: cts $(RESULTS)/route_settings
 # wires in functional mode and then in shift mode, and hands its result to
 # the final stage in place of the route. The layout steps time functional
 # mode alone, so hold in shift mode (scan_in into the register domain,
-# which the clock mux clocks later) is first seen here.
+# which the clock mux clocks later) is first seen here. A last functional
+# pass, without the threshold recovery, mends the functional setup that the
+# shift mode's hold buffers take: at 833 ps one of them left a merge node
+# path at +27.9 ps in sign-off.
 ECO = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl $(CONSTRAINTS)
 	rm -f $@
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_3_fillcell.odb \
 	  ECO_OUTPUT=5_4_eco_func.odb ECO_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_func.sdc
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb \
-	  ECO_OUTPUT=5_4_eco.odb ECO_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_shift.sdc
+	  ECO_OUTPUT=5_4_eco_shift.odb ECO_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_shift.sdc
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func_last ECO_MODE=func ECO_RECOVER=0 ECO_INPUT=5_4_eco_shift.odb \
+	  ECO_OUTPUT=5_4_eco.odb ECO_SDC=$(PROJECT_ROOT)/constraints/komatiite_mrg_func.sdc
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 
