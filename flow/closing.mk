@@ -41,10 +41,21 @@ export ECO_HOLD_MARGIN = 16
 export ECO_SHIFT_HOLD_MARGIN = 19
 export ECO_PORT_HOLD_MARGIN = 23
 
+# The chip was given a skew window between clk and reg_clk with release 2.0:
+# reg_clk 31.4 ps before clk to 28.2 ps after it at FF. The ECO keeps that
+# much hold slack on the paths between the two domains, and 3 ps more for the
+# routing of its buffers (lead, then lag).
+export ECO_REGISTER_WINDOW = 34.4 31.2
+
 # The ECO then swaps cells that keep 35 ps of setup slack on its wires to a
 # slower threshold. Sign-off's setup has read 7 to 11 ps above the ECO's, so
 # those paths keep about 40 ps there.
 export ECO_RECOVER_MARGIN = 35
+
+# The 1.2 GHz grade must keep +30 ps of setup at sign-off, which read 1.7 ps
+# under the ECO's worst path on one trial and 7 ps over it on another, so the
+# ECO repairs functional setup to 36 ps on its extracted wires
+export ECO_SETUP_MARGIN = 36
 
 # Routing
 # ASAP7 has no antenna rules, so antenna repair has nothing to act on

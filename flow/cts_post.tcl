@@ -229,13 +229,6 @@ if {$::slow_scene eq ""} {
 }
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set targets {}
-dict for {inst_name pins} $writer_pins {
-  set arrivals [lmap pin $pins { clock_arrival $pin }]
-  dict set targets $inst_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
-  puts [format "Clock: %s aimed at %.1f ps at the slow corner, %.0f ps ahead of %d write registers" $inst_name \
-    [dict get $targets $inst_name] $macro_lead [llength $arrivals]]
-}
 
 # Returns the worst slew at the loads of a net, slow corner
 proc worst_load_slew {net} {
@@ -249,6 +242,62 @@ proc worst_load_slew {net} {
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   return $worst
+}
+
+# Move each tree buffer whose loads read a slow edge to the middle of its
+# loads, and keep the move where the worse of its input and output nets
+# gets sharper. The tree builder places an upper buffer towards its parent:
+# at 833 ps one level-1 buffer sat 21 um below its loads, whose far end read
+# 68 ps on the estimate and 61.9 ps at SS when routed.
+proc centre_slow_buffers {limit} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set before [worst_load_slew $output]
+    if {$before <= $limit} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    set worse_before [expr {max($before, [worst_load_slew $input])}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    estimate_parasitics -placement
+    set worse_after [expr {max([worst_load_slew $output], [worst_load_slew $input])}]
+    if {$worse_after < $worse_before} {
+      lappend moved [format "%s %.1f->%.1f" [$inst getName] $worse_before $worse_after]
+    } else {
+      $inst setLocation $old_x $old_y
+      estimate_parasitics -placement
+    }
+  }
+  return $moved
+}
+puts "Clock: tree buffers moved to their loads: [centre_slow_buffers 50.0]"
+
+set targets {}
+dict for {inst_name pins} $writer_pins {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  dict set targets $inst_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+  puts [format "Clock: %s aimed at %.1f ps at the slow corner, %.0f ps ahead of %d write registers" $inst_name \
+    [dict get $targets $inst_name] $macro_lead [llength $arrivals]]
 }
 
 # Move each buffer to the feed that lands its macro closest to the target,
@@ -348,6 +397,9 @@ dict for {inst_name entry} $macros {
   puts [format "Clock: %s gates on %s, fed from %s through %d delay buffers, %.1f ps against its write registers" \
     $inst_name [$buffer getName] $feed_name $delays [expr {[clock_arrival $macro_pin] - $target - $macro_lead}]]
 }
+
+# The macros' buffers load the upper nets too
+puts "Clock: tree buffers moved to their loads with the macros hung: [centre_slow_buffers 50.0]"
 
 # Returns the mean arrival of a clock's rising edge at its flops, midway
 # between early and late as the port budgets count it, from every fifth flop

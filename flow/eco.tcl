@@ -14,7 +14,7 @@ if {$::env(ECO_MODE) eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-set stem 5_4_eco_$::env(ECO_MODE)
+set stem $::env(RUN_LOG_NAME_STEM)
 
 # Returns the worst slack of one side, read from the timer's report
 proc worst_slack {side} {
@@ -98,7 +98,8 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format end -dig
 # under the margin already. The flavours of a cell share their layout, so the routing
 # stands. The clock network keeps its cells, so that the tree's arrivals
 # stay.
-if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
+set recover [expr {![info exists ::env(ECO_RECOVER)] || $::env(ECO_RECOVER)}]
+if {$::env(ECO_MODE) eq "func" && $recover && [info exists ::env(ECO_RECOVER_MARGIN)]} {
   set margin $::env(ECO_RECOVER_MARGIN)
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -165,7 +166,9 @@ if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_RECOVER_MARGIN)]} {
   lassign [report_state "func mode after leakage recovery,"] setup hold limits
 }
 
-# Repair only what fails, so that a clean route passes through unchanged
+# Repair only what fails, so that a clean route passes through unchanged.
+# In functional mode setup counts as failing under its own margin.
+set setup_margin [expr {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SHIFT_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
@@ -189,7 +192,31 @@ if {$::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
   set port_hold [port_hold_slack]
   puts "ECO: shift mode, hold from the ports $port_hold ps"
 }
-if {$setup >= 0 && $hold >= $hold_margin && $port_hold >= $port_margin && $limits == 0} {
+# Keep the skew window between clk and reg_clk that the chip was given for
+# release 2.0: paths from reg_clk to clk keep hold for reg_clk's lead, and
+# paths from clk to reg_clk for its lag, on top of the 8 ps of uncertainty.
+# Hold follows the layout, and the first layout at 833 ps left 21.5 ps for
+# the lag against 28.2 ps before.
+proc crossing_hold_slack {from to} {
+  set path [lindex [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to]] 0]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+}
+set window_short {}
+if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_REGISTER_WINDOW)]} {
+  lassign $::env(ECO_REGISTER_WINDOW) lead lag
+  foreach {from to needed} [list reg_clk clk $lead clk reg_clk $lag] {
+    set slack [crossing_hold_slack $from $to]
+    if {$slack eq ""} {
+      utl::error FLW 771 "no hold path from $from to $to"
+    }
+    puts [format "ECO: hold from %s to %s %.1f ps, %.1f ps kept for the skew window" $from $to $slack $needed]
+    if {$slack < $needed} {
+      lappend window_short $from $to $needed
+    }
+  }
+}
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $port_hold >= $port_margin && $limits == 0 && ![llength $window_short]} {
   puts "ECO: nothing to repair in $::env(ECO_MODE) mode"
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
@@ -202,8 +229,8 @@ global_route -start_incremental
 if {$limits > 0} {
   repair_design
 }
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 # Mend only the ends under the margin. Left to itself the repair also pads
 # every end that meets hold narrowly, some 700 buffers on a layout with three
@@ -215,6 +242,13 @@ if {$port_margin != $hold_margin && $port_hold < $port_margin} {
   set_false_path -hold -from [all_registers -clock_pins]
   repair_timing -hold -hold_margin $port_margin -hold_missed_only
   unset_path_exceptions -hold -from [all_registers -clock_pins]
+}
+# The window counts as uncertainty between the two clocks, on top of the
+# constraints' 8 ps, while it is repaired
+foreach {from to needed} $window_short {
+  set_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to] [expr {$needed + 8.0}]
+  repair_timing -hold -hold_margin 0 -hold_missed_only
+  set_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to] 8.0
 }
 detailed_placement
 check_placement -verbose
@@ -230,6 +264,10 @@ check_placement
 # Time the repaired design on its new wires
 extract_both_corners ${stem}_after
 report_state "$::env(ECO_MODE) mode after repair,"
+foreach {from to needed} $window_short {
+  puts [format "ECO: hold from %s to %s %.1f ps after repair, %.1f ps kept for the skew window" $from $to \
+    [crossing_hold_slack $from $to] $needed]
+}
 if {$port_margin != $hold_margin} {
   puts "ECO: shift mode after repair, hold from the ports [port_hold_slack] ps"
 }
