@@ -22,6 +22,9 @@ enum Status {
   HELD_BLOCKED = 6, SHADOW = 7, ABORTED = 8, SHIFT_PATH = 9, NOT_DETECTED = 10
 };
 
+// Chain test detections that rest on a rule rather than one simulation
+enum Rule { RULE_NONE = 0, RULE_POWER_UP = 1, RULE_FORCED_RESET = 2, RULE_FORCED_LOAD_END = 3 };
+
 // Two rails a net: one holds the lanes that are surely 1, zero those surely 0
 struct Value {
   word one, zero;
@@ -93,6 +96,7 @@ static std::vector<std::vector<int>> other_cone;  // non-chain flops behind each
 static std::vector<int> status;
 static std::vector<int> first_pattern;
 static std::vector<char> shift_path;
+static std::vector<int> chain_rule;      // rule that credited a chain test detection
 static int clock_net = -1;
 static int max_level = 0;
 static std::vector<int> free_inputs;     // indices into inputs driven by a pattern
@@ -363,6 +367,7 @@ extern "C" int engine_prepare() {
   status.assign(faults.size(), UNTRIED);
   first_pattern.assign(faults.size(), -1);
   shift_path.assign(faults.size(), 0);
+  chain_rule.assign(faults.size(), RULE_NONE);
   return 0;
 }
 
@@ -692,6 +697,9 @@ extern "C" void engine_get_status(int *out_status, int *out_first) {
   for (size_t k = 0; k < faults.size(); k++) { out_status[k] = status[k]; out_first[k] = first_pattern[k]; }
 }
 extern "C" void engine_set_status(int k, int value, int first) { status[k] = value; first_pattern[k] = first; }
+extern "C" void engine_chain_rules(int *out) {
+  for (size_t k = 0; k < faults.size(); k++) out[k] = chain_rule[k];
+}
 extern "C" void engine_other_state(uint8_t *out) {
   for (size_t f = 0; f < other_state.size(); f++)
     out[f] = other_state[f].one ? 1 : other_state[f].zero ? 0 : 2;
@@ -1011,7 +1019,8 @@ extern "C" void engine_cnf_fetch(int *lits, int *sources) {
 // inputs take their reset values instead of their shift values.
 
 extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uint8_t *compare, uint8_t *good_out,
-                                 int reset_cycle, const int *reset_nets, const int *reset_values, int reset_count) {
+                                 int reset_cycle, const int *reset_nets, const int *reset_values, int reset_count,
+                                 int force_load_end) {
   std::vector<int> scan_inputs;
   for (size_t i = 0; i < inputs.size(); i++) if (inputs[i].role == SCAN_IN) scan_inputs.push_back(i);
   int width = scan_inputs.size();
@@ -1050,7 +1059,8 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
   for (size_t gi = 0; gi < gates.size(); gi++) if (gates[gi].kind == LATCH) se_latches[gates[gi].ins[2]].push_back(gi);
 
   auto run = [&](const std::vector<int> &group, std::vector<Value> &strobes, bool record, int init,
-                 std::vector<word> &per_output, const std::vector<int> *forced = nullptr, int forced_value = 0) {
+                 std::vector<word> &per_output, const std::vector<int> *forced = nullptr, int forced_value = 0,
+                 int forced_cycle = -1) {
     std::vector<char> set = fixed_set;
     std::vector<word> inj0(nets, 0), inj1(nets, 0);
     std::vector<char> injected(nets, 0);
@@ -1095,8 +1105,8 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
     word detected = 0, possible = 0;
     word lanes = group.size() == 64 ? ALL : ((1ULL << group.size()) - 1);
     for (int t = 0; t < cycles; t++) {
-      if (forced && t == cycles / 2) {
-        // Put each lane's stuck flop at a known state once the load is in
+      if (forced && t == forced_cycle) {
+        // Put each lane's stuck flop at a known state
         for (size_t lane = 0; lane < forced->size(); lane++) {
           Value &s = state[(*forced)[lane]];
           word bit = 1ULL << lane;
@@ -1199,45 +1209,57 @@ extern "C" int engine_chain_test(int cycles, const uint8_t *scan_bits, const uin
       word both = 0;
       for (int o = 0; o < outs; o++) both |= zero_start[o] & one_start[o];
       for (size_t lane = 0; lane < clock_groups[g].size(); lane++)
-        if (both >> lane & 1) { status[clock_groups[g][lane]] = DETECTED; first_pattern[clock_groups[g][lane]] = 0; }
+        if (both >> lane & 1) {
+          int k = clock_groups[g][lane];
+          status[k] = DETECTED; first_pattern[k] = 0; chain_rule[k] = RULE_POWER_UP;
+        }
     }
   };
   std::vector<std::thread> clock_pool;
   for (int t = 0; t < threads; t++) clock_pool.emplace_back(clock_work);
   for (auto &th : clock_pool) th.join();
 
-  // A flop whose scan enable is stuck at 0 takes D on every shift, and may
-  // hold an unknown state through the load. Once the load is in, its state
-  // is one unknown bit: the fault counts as detected when the unload differs
-  // with that bit at 0 and with it at 1, the rest simulated as it comes.
+  // A flop whose scan enable is stuck at 0 takes D on every shift and may keep
+  // an unknown state. At the start of any cycle that state is one bit, so the
+  // fault counts as detected when the unload differs with the bit forced to 0
+  // and again forced to 1. The reset cycle overwrites the forced bit at its
+  // edge, so the last load cycle is tried as well, whose edge also passes the
+  // bit through D.
   std::vector<int> se_single(nets, -1);
   for (int f = 0; f < chained; f++) se_single[flops[f].se] = se_single[flops[f].se] == -1 ? f : -2;
-  std::vector<int> holding;
-  for (int k : pending)
-    if (status[k] == POSSIBLE && faults[k].value == 0 && se_single[faults[k].net] >= 0) holding.push_back(k);
-  std::vector<std::vector<int>> hold_groups;
-  for (size_t s = 0; s < holding.size(); s += 64)
-    hold_groups.push_back(std::vector<int>(holding.begin() + s, holding.begin() + std::min(holding.size(), s + 64)));
-  std::atomic<size_t> next_hold(0);
-  auto hold_work = [&]() {
-    std::vector<Value> local = strobes;
-    std::vector<word> low, high;
-    while (true) {
-      size_t g = next_hold.fetch_add(1);
-      if (g >= hold_groups.size()) break;
-      std::vector<int> forced;
-      for (int k : hold_groups[g]) forced.push_back(se_single[faults[k].net]);
-      run(hold_groups[g], local, false, 2, low, &forced, 0);
-      run(hold_groups[g], local, false, 2, high, &forced, 1);
-      word any_low = 0, any_high = 0;
-      for (int o = 0; o < outs; o++) { any_low |= low[o]; any_high |= high[o]; }
-      word both = any_low & any_high;
-      for (size_t lane = 0; lane < hold_groups[g].size(); lane++)
-        if (both >> lane & 1) { status[hold_groups[g][lane]] = DETECTED; first_pattern[hold_groups[g][lane]] = 0; }
-    }
-  };
-  std::vector<std::thread> hold_pool;
-  for (int t = 0; t < threads; t++) hold_pool.emplace_back(hold_work);
-  for (auto &th : hold_pool) th.join();
+  std::vector<std::pair<int, int>> times{{cycles / 2, RULE_FORCED_RESET}};
+  if (force_load_end) times.push_back({cycles / 2 - 1, RULE_FORCED_LOAD_END});
+  for (auto [forced_cycle, rule] : times) {
+    std::vector<int> holding;
+    for (int k : pending)
+      if (status[k] == POSSIBLE && faults[k].value == 0 && se_single[faults[k].net] >= 0) holding.push_back(k);
+    std::vector<std::vector<int>> hold_groups;
+    for (size_t s = 0; s < holding.size(); s += 64)
+      hold_groups.push_back(std::vector<int>(holding.begin() + s, holding.begin() + std::min(holding.size(), s + 64)));
+    std::atomic<size_t> next_hold(0);
+    auto hold_work = [&, forced_cycle = forced_cycle, rule = rule]() {
+      std::vector<Value> local = strobes;
+      std::vector<word> low, high;
+      while (true) {
+        size_t g = next_hold.fetch_add(1);
+        if (g >= hold_groups.size()) break;
+        std::vector<int> forced;
+        for (int k : hold_groups[g]) forced.push_back(se_single[faults[k].net]);
+        run(hold_groups[g], local, false, 2, low, &forced, 0, forced_cycle);
+        run(hold_groups[g], local, false, 2, high, &forced, 1, forced_cycle);
+        word any_low = 0, any_high = 0;
+        for (int o = 0; o < outs; o++) { any_low |= low[o]; any_high |= high[o]; }
+        word both = any_low & any_high;
+        for (size_t lane = 0; lane < hold_groups[g].size(); lane++)
+          if (both >> lane & 1) {
+            int k = hold_groups[g][lane];
+            status[k] = DETECTED; first_pattern[k] = 0; chain_rule[k] = rule;
+          }
+      }
+    };
+    std::vector<std::thread> hold_pool;
+    for (int t = 0; t < threads; t++) hold_pool.emplace_back(hold_work);
+    for (auto &th : hold_pool) th.join();
+  }
   return pending.size();
 }

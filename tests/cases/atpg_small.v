@@ -14,9 +14,9 @@ module atpg_small (clk,
  input scan_en;
  input test_mode;
  input trst_n;
- input [1:0] scan_in;
+ input [2:0] scan_in;
  input [3:0] din;
- output [1:0] scan_out;
+ output [2:0] scan_out;
  output [1:0] dout;
 
  wire reset_n_buf;
@@ -30,6 +30,10 @@ module atpg_small (clk,
  wire keep_qn;
  wire keep_q;
  wire keep_d;
+ wire lead_qn;
+ wire stay_qn;
+ wire stay_q;
+ wire tail_qn;
  wire pick_a_d;
  wire pick_b_d;
  wire enable_d;
@@ -165,6 +169,26 @@ module atpg_small (clk,
     .B(keep_qn),
     .Y(scan_out[1]));
 
+ // Chain 2
+ SDFHx1_ASAP7_75t_R u_lead_q (.CLK(clk),
+    .QN(lead_qn),
+    .D(din[2]),
+    .SE(scan_en),
+    .SI(scan_in[2]));
+ SDFHx1_ASAP7_75t_R u_stay_q (.CLK(clk),
+    .QN(stay_qn),
+    .D(stay_q),
+    .SE(scan_en),
+    .SI(lead_qn));
+ SDFHx1_ASAP7_75t_R u_tail_q (.CLK(clk),
+    .QN(tail_qn),
+    .D(stay_q),
+    .SE(scan_en),
+    .SI(stay_qn));
+ AND2x2_ASAP7_75t_R scan_out_gate_2 (.A(test_mode),
+    .B(tail_qn),
+    .Y(scan_out[2]));
+
  // Clock gate of the hold register
  ICGx2_ASAP7_75t_L clock_gate (.CLK(clk),
     .ENA(enable_qn),
@@ -193,6 +217,10 @@ module atpg_small (clk,
  AND2x2_ASAP7_75t_R reset_and_keep (.A(keep_q),
     .B(reset_n_buf),
     .Y(keep_d));
+
+ // Flop without a reset that keeps its own value, second in chain 2
+ INVx1_ASAP7_75t_R stay_inverter (.A(stay_qn),
+    .Y(stay_q));
 
  // Select with a consensus term
  // The b&c term is the consensus of a&b and ~a&c, so it never changes select.
