@@ -30,7 +30,7 @@ module atpg_small (clk,
  wire keep_qn;
  wire keep_q;
  wire keep_d;
- wire lead_qn;
+ wire first_qn;
  wire stay_qn;
  wire stay_q;
  wire tail_qn;
@@ -170,8 +170,8 @@ module atpg_small (clk,
     .Y(scan_out[1]));
 
  // Chain 2
- SDFHx1_ASAP7_75t_R u_lead_q (.CLK(clk),
-    .QN(lead_qn),
+ SDFHx1_ASAP7_75t_R u_first_q (.CLK(clk),
+    .QN(first_qn),
     .D(din[2]),
     .SE(scan_en),
     .SI(scan_in[2]));
@@ -179,7 +179,7 @@ module atpg_small (clk,
     .QN(stay_qn),
     .D(stay_q),
     .SE(scan_en),
-    .SI(lead_qn));
+    .SI(first_qn));
  SDFHx1_ASAP7_75t_R u_tail_q (.CLK(clk),
     .QN(tail_qn),
     .D(stay_q),
