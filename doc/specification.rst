@@ -265,7 +265,7 @@ anyway, such as a scan enable stuck at 1, is judged by capture. A fault that sto
 leaves the flop at its power-up value for the whole test, so it counts as detected when one scan
 output differs both from an all-0 and from an all-1 power-up state. A scan enable stuck at 0
 counts as detected when the chain test's unload differs with the flop forced to 0 and with it
-forced to 1 at the start of the reset cycle.
+forced to 1 at the start of the reset cycle, or at the start of the last load cycle.
 
 The faults of the cone that ``tck`` clocks are graded by a sequential simulation of both TAP
 programs, all faults at once, each program from an unknown power-up state. A fault counts as

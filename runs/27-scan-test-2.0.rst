@@ -211,6 +211,7 @@ simulation has no delays. The shift inputs change 5 ns after ``clk`` in the STIL
 shift mode's port budget. Sign-off's shift-mode timing of ``so-release-7`` covers it: the worst
 path from a tester input keeps +1.58 ns at SS (``reg_rst_n`` to ``axil_arready``), and the 12
 endpoints under +1.0 ns are synchronizers' first stages fed by a flop. Possibly detected and not detected faults are not planted. A later change of the
-generator (a stuck scan enable forced at the last load cycle as well as at the reset cycle, 111
-more shift-path faults detected on a development netlist) was made after these views were
-written and is not in release 2.0.
+generator (a stuck scan enable forced at the last load cycle as well as at the reset cycle) was
+made after these views were written and is not in release 2.0. It detects 111 more shift-path
+faults on a development netlist and 69 more on release 2.0's final netlist (98.47%), each of
+them seen to fail in the capture simulation when planted; release 3.0 takes it in.

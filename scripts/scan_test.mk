@@ -68,10 +68,10 @@ plant_faults: $(SCAN_STIL)
 	  --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
 	  --detected $(PLANT_DETECTED) --quiet $(PLANT_QUIET) --jobs 8 $(addprefix --plant ,$(PLANT_NAMED))
 
-# The stuck scan enables that the chain test's reset cycle detects are
+# The stuck scan enables that the chain test's reset cycle or last load cycle detects are
 # planted on the hand-drawn case as it is and under the opposite class. On
 # the TAP case every drawn fault must also agree, the TAP faults among them.
-PLANT_SMALL_NAMED ?= u_pick_b_q/SE/0 u_keep_q/SE/0
+PLANT_SMALL_NAMED ?= u_pick_b_q/SE/0 u_keep_q/SE/0 u_stay_q/SE/0
 plant_faults_selftest: $(SCAN_STIL) $(if $(TAP_CASE),$(TAP_CASE_STIL))
 	taskset -c $(PLANT_CPUS) $(SCAN_PYTHON) $(SCRIPTS)/plant_faults --faults $(SCAN_FAULTS) \
 	  --stil $(SCAN_STIL) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/plant_faults --seed $(PLANT_SEED) \
