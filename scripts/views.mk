@@ -139,7 +139,7 @@ views-update: views spares-table
 
 # Draw the README's floorplan picture of the final layout, once the script
 # has been seen to refuse faulty DEFs
-FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 2.0 layout
+FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 3.0 layout
 .PHONY: floorplan-picture
 floorplan-picture: $(FINAL_DEF) $(PROJECT_ROOT)/flow/package.json $(SCRIPTS)/floorplan_picture.py
 	$(PYTHON) $(SCRIPTS)/floorplan_picture.py --selftest --work $(VIEWS)/selftest/floorplan
@@ -147,6 +147,14 @@ floorplan-picture: $(FINAL_DEF) $(PROJECT_ROOT)/flow/package.json $(SCRIPTS)/flo
 	  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	  --cell-lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --title "$(FLOORPLAN_TITLE)" --out $(PROJECT_ROOT)/doc/floorplan.png
+
+# Draw the routing congestion of the placed base design
+PLACED_DEF ?= $(abspath $(RESULTS))/../base/3_place.def
+.PHONY: congestion-map
+congestion-map: $(PLACED_DEF) $(PROJECT_ROOT)/flow/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(PLACED_DEF) IMAGE_WIDTH=300 \
+	  IMAGE_FILE=$(PROJECT_ROOT)/doc/congestion.png $(OPENROAD) -exit $(PROJECT_ROOT)/flow/congestion_image.tcl
+	test $$(stat -c %s $(PROJECT_ROOT)/doc/congestion.png) -lt 307200
 
 # Write the slack of every patched path, in both modes at SS, TT and FF, from
 # the final layout and the parasitics of a whole sign-off run (IR_RUN). The
