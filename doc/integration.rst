@@ -31,7 +31,7 @@ with no change but its timing models and its clocks. Nothing in the block tells 
 apart.
 
 Figures of release 3.0 come from its whole sign-off run ``so-full-14`` and its port timing run
-``port-read-3.0``, and stand as FIGURE until that layout is measured. Figures of release 2.0 come
+``port-read-3.0``. Figures of release 2.0 come
 from its whole sign-off run ``so-full-12``, or from run ``run14`` of the run record Layout of
 release 2.0 where the text names it. ``run14`` is the layout from which the committed views were
 written. A figure of an earlier release names that release. Those of release 1.2 come from its
@@ -210,8 +210,8 @@ On release 2.0 sign-off measures 27.66 mW at the workload, 14.20 mW of it in the
 releases 1.3 and 1.4 (``so-full-11``) and the limit of 30.4 mW. The standard cells of ``run14``
 leak about 299 uW against 411.6 uW in release 1.4, both estimated from each cell's mean leakage
 (run record Layout of release 2.0). Release 3.0 has a goal of 34.4 mW at 1.2 GHz, which is release
-2.0's 26.03 pJ per core cycle and 10% more, and sign-off measures FIGURE mW on its layout
-(``so-full-14``). The table breaks down the power of releases 1.2 and 1.1 by
+2.0's 26.03 pJ per core cycle and 10% more, and sign-off measures 31.50 mW on its layout, 15.96 mW
+of it in the macros (``so-full-14``). The table breaks down the power of releases 1.2 and 1.1 by
 ``scripts/power_breakdown``.
 
 .. list-table:: Power at the workload, SS (mW)
@@ -253,7 +253,7 @@ workload. It covers the block from its bumps down. The drop in the package and t
 it. Sign-off counts each macro at its Liberty power, which is above the 1.5 mW that the
 requirements count, so its drop check is at least as strict as the limit asks. On the release
 2.0 layout sign-off reads a worst drop of 1.65% on VDD and 1.67% on VSS (``so-full-12``), at
-macros 2 and 6, and on the release 3.0 layout FIGURE% on VDD and FIGURE% on VSS (``so-full-14``).
+macros 2 and 6, and on the release 3.0 layout 1.88% on VDD and 1.89% on VSS at the same macros (``so-full-14``).
 
 .. list-table:: Static drop at the workload's power, SS
    :header-rows: 1
@@ -322,26 +322,26 @@ Clocks
      - 1.0625 GHz (941.18 ps) and 1.2 GHz (833.33 ps)
      - 100 MHz, and it also clocks the register domain
      - 252.0, 186.7, 149.1
-     - FIGURE, FIGURE, FIGURE
+     - 256.9, 188.3, 149.1
    * - ``reg_clk``
      - 66.876
      - 531.25 MHz and 600 MHz, divided by two from the source of ``clk``
      - held low
      - 279.1, 206.4, 164.7
-     - FIGURE, FIGURE, FIGURE
+     - 276.6, 204.7, 163.5
    * - ``tck``
      - 76.908
      - 50 MHz, asynchronous to both
      - 50 MHz
      - 105.2, 76.6, 60.1
-     - FIGURE, FIGURE, FIGURE
+     - 78.4, 57.0, 45.0
 
 The insertion delay is the mean arrival of the clock at the block's port registers, from the pin,
 which the chip's clock tree must match (see Port budgets). In shift mode every scan flop is a
 port register through its chain. Sign-off's clocks check reads a port skew of 16.2 ps and a clock
 skew of 31.7 ps on the tree of release 2.0 (``lay-run12`` of the run record Layout of release 2.0,
 whose tree ``run14`` keeps), against 27.1 and 44.5 ps in release 1.4. The tree has eight levels.
-On release 3.0 the port skew is FIGURE ps and the clock skew FIGURE ps (``so-full-14``).
+On release 3.0 the port skew is 15.0 ps and the clock skew 29.3 ps (``so-full-14``).
 
 The constraints limit the slew on every clock path to 60 ps in both modes, and the tree was built
 for a sink slew of 45 ps, with no net of the tree longer than 65 um, so that it meets the limit
@@ -349,7 +349,8 @@ at SS. A clock gate whose own edge would read over 45 ps gets the strongest gate
 The project's check of all 15,041 pins of the clock trees (``scripts/clock_slew``) reads at most
 49.8 ps at SS, at the clock pin of a front end's clock gate (``u_region_in[2]``), 39.5 ps at TT and
 37.9 ps at FF on ``run14``. That leaves 10.2 ps under the limit, against 7.4 ps in release 1.2.
-On the release 3.0 layout it reads FIGURE ps at SS, FIGURE ps at TT and FIGURE ps at FF.
+On the release 3.0 layout (``so-full-14``) it reads 50.0 ps at SS, at the input of the upper tree
+buffer ``clkbuf_1_0_0_clk``, 39.3 ps at TT and 37.4 ps at FF.
 
 Rising edges of ``reg_clk`` must fall on every other rising edge of ``clk`` at the pins, with
 ``reg_clk`` high for the first ``clk`` period of its cycle. Paths between the two domains are timed
@@ -373,7 +374,8 @@ that the paths from ``reg_clk`` to ``clk`` keep at least 31.4 ps of hold and tho
 ``reg_clk`` at least 28.2 ps. On the release 3.0 layout (``port-read-3.0``, sign-off's parasitics
 of ``so-full-14``) ``reg_clk`` may arrive up to FIGURE ps before ``clk`` and up to FIGURE ps after
 it at FF, and setup leaves FIGURE ps or more at SS. Inside the block sign-off's clocks check reads
-``reg_clk`` FIGURE ps from ``clk`` at FF and FIGURE ps at SS, a positive figure meaning later.
+``reg_clk`` 14.3 ps from ``clk`` at FF and 19.7 ps at SS (``so-full-14``), a positive figure meaning
+later.
 
 ``tck`` has no phase relation to the other clocks. The only paths across are the BIST request and
 the BIST status, each through a two-flop synchronizer.
@@ -909,7 +911,7 @@ figures rest on it and are estimates:
      - How it rests on the typical view
    * - Timing of the paths into and out of the macros, at all corners, and the slack of the
        macros' minimum period check in functional mode (0.784 ns in release 2.0, ``so-full-12``,
-       and FIGURE ns in release 3.0, ``so-full-14``)
+       and 0.676 ns in release 3.0, ``so-full-14``)
      - the typical delays and checks, with 10% on-chip variation in place of 5%
    * - Power at the workload and the macros' share of it (see Power and static drop)
      - the typical clock and access energy of the macro
@@ -967,8 +969,10 @@ The runs that stand behind this guide are:
   SIGNOFF PASS with 30 checks, the record held, and ``make signoff`` ended without failure. The
   release run ``so-release-8`` repeated it from a clean checkout of ``09e3976`` with the capture
   simulation reading unknown data from the macros, with the same result.
-- The whole run ``so-full-14`` built the release 3.0 layout and recorded its figures. Release 3.0
-  (commit ``RELEASE``) is judged by the release run ``so-release-9``, which ended FIGURE.
+- The whole run ``so-full-14``, ``make signoff --record`` in a clean checkout of commit
+  ``24894ed``, built the release 3.0 layout, ended SIGNOFF PASS with 29 checks and recorded its
+  figures. Release 3.0 (commit ``1ef7599``) is judged by the release run ``so-release-9``, which
+  ended SO_RELEASE_9_RESULT.
 
 Some checks passed with limits that you should know about:
 

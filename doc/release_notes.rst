@@ -4,12 +4,13 @@ Komatiite-MRG release notes
 Release 3.0
 -----------
 
-Release 3.0 is commit ``RELEASE``. It is the 1.2 GHz speed grade of release 2.0, laid out again
+Release 3.0 is commit ``1ef7599``. It is the 1.2 GHz speed grade of release 2.0, laid out again
 from release 2.0's RTL inside its outline, pins, bumps, grid and reserved M7 tracks. The release run
 ``so-release-9``, which is ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of
-that commit, ended FIGURE. The whole run ``so-full-14`` recorded the figures. The specification,
-section Release 3.0, gives the plan with its budgets, and the integration guide gives the figures of
-both grades side by side.
+that commit, ended SO_RELEASE_9_RESULT. The whole run ``so-full-14``, which is ``make signoff
+THREADS=4 SIGNOFF_ARGS=--record`` in a clean checkout of ``24894ed``, ended SIGNOFF PASS with 29
+checks and recorded the figures. The specification, section Release 3.0, gives the plan with its
+budgets, and the integration guide gives the figures of both grades side by side.
 
 At the chip
    The pins, the outline, the bumps and the LEF abstract are those of release 2.0, and ``make
@@ -31,17 +32,17 @@ Changes since release 2.0
    layout needed it. The tree stage moves each upper tree buffer whose loads read over 50 ps on its
    estimate to the middle of its loads. The final ECO repairs the paths between the two clock
    domains to the skew window and 3 ps more. The floorplan check allows 55% of the frozen core, and
-   the LEF pin check compares the abstract with release 2.0's. Setup is FIGURE ps and hold FIGURE ps
-   at FF, with FIGURE hold buffers, FIGURE% SLVT, a clock-path slew of FIGURE ps at SS and FIGURE%
-   utilization at the floorplan. The power at the workload is FIGURE mW and the drop FIGURE% on VDD
-   and FIGURE% on VSS.
+   the LEF pin check compares the abstract with release 2.0's. Setup is +34.7 ps and hold +17.8 ps
+   at FF, with 3,640 hold buffers (1,002 on the shift path), 4.41% SLVT, a clock-path slew of
+   50.0 ps at SS and 53.26% utilization at the floorplan. The power at the workload is 31.50 mW and
+   the drop 1.88% on VDD and 1.89% on VSS (``so-full-14``).
 
 Test
    The scan test keeps release 2.0's protocol, waveforms and reset cycle, and its patterns are
    generated again for the new netlist, since the chain order follows the layout. The set of
-   ``views/scan`` holds FIGURE patterns with a test coverage of FIGURE% and takes about FIGURE ms.
-   The memory BIST runs at the functional clock, so it tests the macros at 1.2 GHz, and a run of
-   about 1,300 cycles takes about 1.08 us.
+   ``views/scan`` (run ``atpg-3.0``) holds 2,888 patterns with a test coverage of 98.58% and a fault
+   coverage of 94.79%, and takes about 23.18 ms. The memory BIST runs at the functional clock, so it
+   tests the macros at 1.2 GHz, and a run of about 1,300 cycles takes about 1.08 us.
 
 Hand-off
    The LEF abstract is release 2.0's, pin for pin. The six Liberty models (SS, TT and FF, each in
@@ -55,8 +56,9 @@ Known limits
    transition faults, and the BIST exercises only the macros, their collars and its own paths, so
    the chip's own functional test at 1.2 GHz is the only screen for a delay defect in the block.
    The staging macros have typical views only, so the power, the drop and the macro timing are
-   estimates. Of the aims (hold of +15 ps at FF, a clock-path slew of 55 ps at SS and a static drop
-   of 2.2%), the release 3.0 layout misses FIGURE.
+   estimates. Of the aims (hold of +15 ps at FF, a clock-path slew of 55 ps at SS, a static drop of
+   2.2% and fewer than 1,152 hold buffers on the shift path), the release 3.0 layout misses none.
+   The scan test's test coverage of 98.58% meets the floor of 98% and misses the 99% aimed at.
 
 Release 2.0
 -----------

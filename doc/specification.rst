@@ -902,7 +902,6 @@ is 107.85 ps within ``clk`` and between ``clk`` and ``reg_clk``, and 215.70 ps w
 ``g12-trial`` is release 2.0's RTL laid out at 833.33 ps with release 2.0's flow and release 3.0's
 constraints. Its figures come from the flow's own reports, or from ``g12_t`` where the text names
 it, a sign-off run on the trial limited to slack, clocks, electrical, power, drop and placement.
-Figures of the release 3.0 layout are marked FIGURE until it is measured.
 
 Periods
 ~~~~~~~
@@ -1305,8 +1304,9 @@ into its sticky fail flag in the same cycle, so its path adds a compare and a re
 selection. Release 2.0 at 833.33 ps reads -23.1 ps there (macro 0, +84.8 ps at 941.18 ps), 53.1 ps
 short of the margin. An AO22x2 in place of the AO22x1 gains 13 to 55 ps (section Release 2.0, Macro
 test bypass), and the compare and its reduction may take LVT or SLVT. On ``g12_t`` the collar paths
-keep +46.5 ps and the macro inputs +78.7 ps at SS, and on the release 3.0 layout FIGURE ps and
-FIGURE ps.
+keep +46.5 ps and the macro inputs +78.7 ps at SS, and on the release 3.0 layout (``so-full-14``)
++43.7 ps (macro 4's read data into its collar's fail flag) and +53.2 ps (the write data of macro 5
+from the BIST's write value).
 
 The early macro clock takes the same 40 ps from the paths into the macro, whose setup is 50 ps.
 Release 2.0 at 833.33 ps reads -53.0 ps on the write address of macro 5, driven by the BIST's mode
@@ -1370,7 +1370,8 @@ Layout budgets
 ~~~~~~~~~~~~~~
 
 The layout is built again in the frozen outline with release 2.0's floorplan, grid and pins. The
-last column is filled in from the release 3.0 layout and its sign-off run.
+last column gives the release 3.0 layout as its whole sign-off run ``so-full-14`` and the project's
+checks in that run read it, and the hold between the clock domains as ``port-read-3.0`` reads it.
 
 .. list-table:: Layout budgets
    :header-rows: 1
@@ -1384,12 +1385,12 @@ last column is filled in from the release 3.0 layout and its sign-off run.
      - at least +30 ps
      - +40.8 ps at 941.18 ps (``so-release-8``)
      - +26.7 ps in the flow's final timing (func, SS), +33.8 ps in ``g12_t``
-     - FIGURE ps
+     - +34.7 ps (func, SS)
    * - hold at FF
      - at least +10 ps, +15 ps aimed at
      - +17.4 ps (shift), +17.9 ps (func)
      - +16.0 ps in the flow's final timing, +17.4 ps in ``g12_t``
-     - FIGURE ps
+     - +17.8 ps (shift and func)
    * - hold between the clock domains at FF, from ``reg_clk`` and into it
      - at least 31.4 and 28.2 ps
      - 31.4 and 28.2 ps (``port-read-2.0``)
@@ -1399,47 +1400,47 @@ last column is filled in from the release 3.0 layout and its sign-off run.
      - at most 4,216, under 1,152 on the shift path aimed at
      - 3,188, 1,152 on the shift path
      - 3,283, the shift path not counted
-     - FIGURE, FIGURE on the shift path
+     - 3,640, 1,002 on the shift path (``scripts/power_breakdown``)
    * - SLVT share
      - at most 28% of instances
      - 2.63%
      - 5.07%
-     - FIGURE%
+     - 4.41% (2,869 of 65,053 standard cells)
    * - utilization at the floorplan
      - at most 55%, as the floorplan check counts it
      - 52.98%
      - 53.26% in the floorplan check, 53.29% with the 62 groups laid
-     - FIGURE%
+     - 53.26% in the floorplan check
    * - global routing
      - no overflow
      - no edge short of tracks
      - no edge short of tracks, 22 edges over their adjusted capacity, no router violation
-     - FIGURE
+     - no edge short of tracks, 35 edges over their adjusted capacity, no router violation
    * - clock-path slew at SS
      - 60 ps, 55 ps aimed at
      - 49.8 ps (``scripts/clock_slew``)
      - 61.9 ps by ``scripts/clock_slew``, 60.6 ps in the flow's report
-     - FIGURE ps
+     - 50.0 ps (``scripts/clock_slew``)
    * - spares
      - 1 to 2% of the cell area, every cell within 20 um of a complete group
      - 58 groups, 1.490%, 19.39 um
      - 62 groups, 154.6 um2, 1.57%, the distance not read
-     - FIGURE groups, FIGURE%, FIGURE um
+     - 65 groups, 162.1 um2, 1.641%, 19.31 um
    * - reserved M7 tracks
      - no shape of the block
      - none
      - none among the 25,512 M7 shapes of the final DEF
-     - FIGURE
+     - none among the 24,614 M7 shapes of the final DEF
    * - power at the workload, SS
      - at most 34.4 mW
      - 27.66 mW
      - 31.55 mW in ``g12_t``, 31.44 mW estimated
-     - FIGURE mW
+     - 31.50 mW
    * - static drop, VDD and VSS
      - 2.4%, 2.2% aimed at
      - 1.65% and 1.67%
      - 1.88% and 1.89% in ``g12_t``
-     - FIGURE% and FIGURE%
+     - 1.88% and 1.89%
 
 The floorplan check counts the standard cells of the netlist after the scan swap, before any
 repair, with the taps, the macros and 148.1 um2 for the spares of 54 lattice points and a tenth
