@@ -372,8 +372,8 @@ Release 3.0 keeps release 2.0's window as a budget of its layout, so that a chip
 2.0 needs no change. Its final ECO repairs the crossing paths at FF to the window and 3 ps more, so
 that the paths from ``reg_clk`` to ``clk`` keep at least 31.4 ps of hold and those from ``clk`` to
 ``reg_clk`` at least 28.2 ps. On the release 3.0 layout (``port-read-3.0``, sign-off's parasitics
-of ``so-full-14``) ``reg_clk`` may arrive up to FIGURE ps before ``clk`` and up to FIGURE ps after
-it at FF, and setup leaves FIGURE ps or more at SS. Inside the block sign-off's clocks check reads
+of ``so-full-14``) ``reg_clk`` may arrive up to 34.1 ps before ``clk`` and up to 29.3 ps after it
+at FF, and setup leaves 265.9 ps or more at SS. Inside the block sign-off's clocks check reads
 ``reg_clk`` 14.3 ps from ``clk`` at FF and 19.7 ps at SS (``so-full-14``), a positive figure meaning
 later.
 
@@ -451,64 +451,64 @@ on-chip variation, and 10% on the macros.
      - input 0 to 470 ps
      - 178.7 ps
      - 20.2 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 55.7 ps
+     - 23.4 ps
    * - ``list_*``
      - ``clk``
      - output 0 to 375 ps
      - 253.8 ps
      - 57.1 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 174.4 ps
+     - 55.0 ps
    * - ``rst_n``
      - ``clk``
      - input 0 to 470 ps
      - 223.4 ps
      - 30.1 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 86.7 ps
+     - 39.2 ps
    * - ``scan_in``
      - ``clk``
      - input 0 to 470 ps
      - 184.8 ps
      - 23.6 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 59.9 ps
+     - 26.6 ps
    * - ``axil_*`` inputs
      - ``reg_clk``
      - input 0 to 850 ps
      - 622.8 ps
      - 19.9 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 339.7 ps
+     - 30.1 ps
    * - ``axil_*`` outputs
      - ``reg_clk``
      - output 0 to 850 ps
      - 632.2 ps
      - 57.4 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 467.8 ps
+     - 63.1 ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - input 0 to 850 ps
      - 811.1 ps
      - 24.9 ps
-     - FIGURE ps
-     - FIGURE ps
+     - 567.0 ps
+     - 33.6 ps
    * - ``tms``, ``tdi``, ``trst_n``
      - falling edge of ``tck``
      - input 1 to 5 ns
      - 4.76 ns (4.88 ns recovery of ``trst_n``)
      - 0.99 ns (removal of ``trst_n``)
-     - FIGURE ns (FIGURE ns recovery of ``trst_n``)
-     - FIGURE ns (removal of ``trst_n``)
+     - 4.73 ns (4.89 ns recovery of ``trst_n`` in ``so-full-14``)
+     - 0.99 ns (removal of ``trst_n``)
    * - ``tdo``, ``tdo_en``
      - ``tck``, launched on the falling edge and sampled at the next rising edge
      - output 0 to 5 ns
      - 4.78 ns
      - 10.06 ns
-     - FIGURE ns
-     - FIGURE ns
+     - 4.78 ns
+     - 10.06 ns
 
 Setup is worst at SS and hold at FF. The slacks were read on the release 2.0 layout with
 sign-off's parasitics of ``so-release-7`` and the project's constraints, for the paths from or to
@@ -524,7 +524,8 @@ is low. In shift mode all ports but the TAP's may change up to 4 ns after the ``
 strobed 4 ns before the next one, and the TAP keeps its functional budgets. On the release 2.0
 layout the worst port slack in shift mode is 1.58 ns for setup (``reg_rst_n`` to
 ``axil_arready``, SS) and 19.4 ps for hold (``rgn_tdata[449]``, FF); on release 1.0 it was 1.61 ns
-and 22.5 ps. On the release 3.0 layout it is FIGURE ns for setup and FIGURE ps for hold.
+and 22.5 ps. On the release 3.0 layout (``port-read-3.0``) it is 1.62 ns for setup (``rst_n`` to
+``list_tvalid``, SS) and 23.2 ps for hold (``rgn_tdata[134]``, FF).
 
 The budgets are set in ``constraints/komatiite_mrg_func.sdc`` and
 ``constraints/komatiite_mrg_shift.sdc``, and bound by the sign-off limits in

@@ -1082,8 +1082,9 @@ on the region inputs.
 
 Port hold follows the layout as well, and it is read on each layout against the +10 ps limit. At FF
 ``g12_t`` reads 18.4 ps on ``rgn_*`` (``rgn_tvalid[0]``) and 18.3 ps on ``scan_in`` (``scan_in[3]``),
-where release 2.0 read 20.2 and 23.6 ps. The release 3.0 layout reads FIGURE ps on ``rgn_*`` and
-FIGURE ps on ``scan_in``. The TAP's budgets do not change.
+where release 2.0 read 20.2 and 23.6 ps. The release 3.0 layout reads 23.4 ps on ``rgn_*``
+(``rgn_tdata[134]``) and 26.6 ps on ``scan_in`` (``scan_in[10]``) in ``port-read-3.0``. The TAP's
+budgets do not change.
 
 Path classes and thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1395,7 +1396,7 @@ checks in that run read it, and the hold between the clock domains as ``port-rea
      - at least 31.4 and 28.2 ps
      - 31.4 and 28.2 ps (``port-read-2.0``)
      - 30.3 and 21.5 ps
-     - FIGURE and FIGURE ps
+     - 34.1 and 29.3 ps (``port-read-3.0``)
    * - hold buffers
      - at most 4,216, under 1,152 on the shift path aimed at
      - 3,188, 1,152 on the shift path
