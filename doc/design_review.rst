@@ -967,6 +967,24 @@ The floorplan check, ``scripts/clock_slew`` and ``scripts/layout_checks.py`` wer
      - the reset check (TAP first), ``test=test_mode``, ``test=tap``, sign-off's recovery and
        removal slack
 
+The checks named in the last column gave these results on the release 3.0 layout (runs
+``lay30-3`` and ``so-full-14``, run records Layout of release 3.0 and Release 3.0):
+
+- Row 64: the ECO repairs the crossing paths to the window and 3 ps more. It read 26.0 ps in both
+  directions before and 34.5 ps (lead) and 31.7 ps (lag) after, and ``port-read-3.0`` reads the
+  window on sign-off's parasitics (integration guide, Clocks).
+- Row 65: the tree stage moves slow upper buffers to the middle of their loads.
+  ``scripts/clock_slew`` reads 50.0 ps at SS, 39.3 ps at TT and 37.4 ps at FF in both modes, and
+  passes in ``make signoff``. The tree stage still warns for the feeds of macros 0 to 3 (57.2 ps
+  on its estimate), whose loads stay under 50 ps once routed, so the warning was kept rather than
+  made to stop the flow.
+- Row 66: the floorplan check allows 55% and reads 53.26%.
+- Rows 67 to 69: the specification, the interface document, the integration guide and the
+  testbench guide state both grades, and the smoke bench runs at 0.41667 ns a half period.
+- Row 70: the specification, the release notes and the README list the missing at-speed screen.
+- Sign-off of ``so-full-14``: setup +34.7 ps at SS, hold +17.8 ps at FF, 31.50 mW, drop 1.88% and
+  1.89%, 3,640 hold buffers, SLVT 4.41%.
+
 The review also found sound the arithmetic of the port table and of the path classes (6,397
 endpoints under +30 ps and 5,753 under zero on release 2.0 at 833.33 ps), the power estimate
 (``g12_t`` reads 31.55 mW at the workload at SS, 15.96 mW of it in the macros, against 31.44 mW

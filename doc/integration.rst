@@ -547,37 +547,37 @@ domain's scan flops by the leaf clock net that they hang on and walks the tree f
 taking the children of a net and the flops of a leaf nearest first. Within each leaf,
 ``scripts/chain_order.py`` orders the flops so that a flop without a reset comes after the flops of
 its own chain that feed it. The walk is dealt out to the domain's chains in equal parts in port
-order, so neighbours on a chain nearly always share a leaf net. On release 2.0 (``run14``) 1,152
-hold buffers lie on the shift path, against 534 in release 1.2. Each chain keeps its ports and its
+order, so neighbours on a chain nearly always share a leaf net. On release 3.0 (``so-full-14``)
+1,002 hold buffers lie on the shift path, against 1,152 in release 2.0 and 534 in release 1.2. Each chain keeps its ports and its
 ``scan_out`` gate, and a synchronizer's first stage is kept off the end of a chain. The order of
 the flops therefore follows the tree of the layout and changes with every new layout. Take it
 from ``views/scan/chains.csv`` or from the final netlist, not from an earlier one.
 
 ASAP7 scan flops have only an inverted output, and the layout added buffers and inverters on the
-chains. The table gives the inversions along each chain of the release 2.0 layout's netlist
-(``run14``), as ``scripts/scan_shift`` counts them. The parity of each chain agrees with
+chains. The table gives the inversions along each chain of the release 3.0 final netlist
+(``so-full-14``), as ``scripts/scan_shift`` counts them. The parity of each chain agrees with
 ``views/scan/chains.csv``.
 
 .. csv-table:: Chains of the final netlist
    :header: "Chain", "Clock", "Flops", "Inversions", "``scan_out`` carries ``scan_in``"
    :widths: 6, 14, 8, 10, 14
 
-   0, ``clk``, 801, 807, inverted
-   1, ``clk``, 801, 811, inverted
-   2, ``clk``, 801, 809, inverted
-   3, ``clk``, 801, 829, inverted
-   4, ``clk``, 801, 833, inverted
-   5, ``clk``, 801, 801, inverted
-   6, ``clk``, 801, 805, inverted
-   7, ``clk``, 801, 823, inverted
-   8, ``clk``, 800, 834, true
+   0, ``clk``, 801, 801, inverted
+   1, ``clk``, 801, 825, inverted
+   2, ``clk``, 801, 819, inverted
+   3, ``clk``, 801, 805, inverted
+   4, ``clk``, 801, 803, inverted
+   5, ``clk``, 801, 803, inverted
+   6, ``clk``, 801, 865, inverted
+   7, ``clk``, 801, 865, inverted
+   8, ``clk``, 800, 802, true
    9, ``clk``, 800, 802, true
-   10, ``clk``, 800, 810, true
-   11, ``clk``, 800, 806, true
-   12, ``clk``, 800, 808, true
-   13, ``clk``, 800, 804, true
-   14, ``clk``, 800, 810, true
-   15, register domain, 758, 760, true
+   10, ``clk``, 800, 802, true
+   11, ``clk``, 800, 802, true
+   12, ``clk``, 800, 820, true
+   13, ``clk``, 800, 810, true
+   14, ``clk``, 800, 870, true
+   15, register domain, 758, 758, true
 
 Scan test
 ~~~~~~~~~
@@ -629,38 +629,39 @@ The memory BIST tests the macros, which the scan test leaves out. Run it with ``
 before the scan test or after you have left test mode, because with ``test_mode`` high it fails
 every macro (see Memory BIST).
 
-The set of ``views/scan`` (run ``atpg-dev-3`` on the release 2.0 layout) holds 3,036 patterns:
-the chain test, 2 TAP patterns, 1,266 random capture patterns and 1,767 that the solver
-generated. They take 2,435,674 cycles of ``clk`` and 1,098 of ``tck``, about 24.38 ms at 100 MHz.
-The coverage report gives 24.37 ms, because it counts 802 cycles a pattern and leaves out the
-setup and the final unload. Of the 322,825 collapsed stuck-at faults (494,474 before collapsing),
-306,166 are detected, which gives a test coverage of 98.44% and a fault coverage of 94.84%. This
-meets the floor of 98% of the specification (Scan test), which aims at 99%.
+The set of ``views/scan`` (run ``atpg-3.0`` on the release 3.0 final netlist) holds 2,888
+patterns: the chain test, 2 TAP patterns, 1,201 random capture patterns and 1,684 that the solver
+generated. The coverage report gives 2,316,174 cycles of ``clk`` and 1,098 of ``tck``, 23.18 ms at
+100 MHz, counting 802 cycles a pattern and leaving out the setup and the final unload. Of the
+326,768 collapsed stuck-at faults, 309,746 are detected, which gives a test coverage of 98.58%
+and a fault coverage of 94.79%. This meets the floor of 98% of the specification (Scan test),
+which aims at 99%. Release 2.0's set (``atpg-dev-3``) held 3,036 patterns and reached 98.44%.
 
-.. list-table:: Collapsed faults by class, ``atpg-dev-3``
+.. list-table:: Collapsed faults by class, ``atpg-3.0``
    :header-rows: 1
 
    * - Class
      - Faults
      - Most of them
    * - detected
-     - 306,166
-     - 884 of them in the TAP's cone, by the TAP patterns
+     - 309,746
+     - the TAP's cone by the TAP patterns, and stuck scan enables by the chain test's reset and
+       last load cycles
    * - untestable (tied, unused, redundant)
-     - 534, 6,050, 5,233
+     - 533, 6,780, 5,238
      - the unused ones almost all in the spare cells, whose outputs are open
    * - blocked, shadow
-     - 3,646
+     - 3,574
      - the macro side of the read data selection, and the ties of the macros' write masks
    * - blocked, held
-     - 82
-     - 40 in the TAP's cone
+     - 79
+     - in the TAP's cone
    * - possibly detected
-     - 1,046
+     - 741
      - scan enables and clock gate test enables stuck at 0
    * - not detected
-     - 68
-     - 66 aborted by the solver, 61 of them in the sequencer
+     - 77
+     - 73 aborted by the solver
 
 The macros are black boxes, so the logic that hears only from their read data or reaches only
 their inputs stays in the shadow. ``views/scan/coverage.rst`` gives the classes by unit and the
@@ -676,7 +677,7 @@ transition faults, capture at the functional rate, and the macros, which memory 
 Memory BIST). The 1.2 GHz grade of release 3.0 therefore rests on static timing alone, and the
 chip's own functional test at 1.2 GHz is the only screen for a delay defect in the block.
 ``scripts/scan_shift`` checks the length and inversions of each chain in the final netlist and
-shifts a pattern through all of them in simulation, and the 58 spare flops are on none of them.
+shifts a pattern through all of them in simulation, and the 65 spare flops are on none of them.
 
 Spare cells
 -----------
@@ -895,7 +896,7 @@ synchronizer before any macro, and each output is driven from registers. The tim
 from an input to a macro pin or from a macro pin to an output on the final layout. The model's port
 arcs therefore do not rest on the macro's typical-only timing view. The test bypass adds paths
 from the write ports' registers to the readers and the collars, which lie inside the block and
-are timed in mode ``shift`` alone. The six models in ``views/`` are written from the release 2.0
+are timed in mode ``shift`` alone. The six models in ``views/`` are written from the release 3.0
 layout. Each grade has its own models, timed at its own clocks, so take those of the grade that the
 chip carries. Release 2.0's models build from its commit ``e2d0184``.
 
@@ -997,5 +998,6 @@ Some checks passed with limits that you should know about:
   (``port-read-2.0``), and on the release 3.0 layout by ``port-read-3.0``. The drop maps are
   those of ``so-full-12``. Sign-off checks every port path against its budget in each run.
 - The paths of the test bypass are timed in mode ``shift`` alone, at 100 MHz.
-- The scan test reaches 98.44% test coverage, over the floor of 98% and under the 99% aimed at.
+- The scan test reaches 98.58% test coverage on release 3.0 (98.44% on release 2.0), over the
+  floor of 98% and under the 99% aimed at.
   It leaves out transition faults and the macros (see Scan test).
