@@ -84,3 +84,10 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``29-release-2.0.rst``
      - release 2.0: the record and release runs, every figure beside release 1.4's, the bench's
        changes, the rebuild of release 1.4 and DRC of the new layout
+   * - ``30-layout-3.0.rst``
+     - release 3.0, the 1.2 GHz grade: the trial at 833.33 ps, the setup classes after placement,
+       the slow upper buffers of the tree, the skew window kept by the ECO and the shift mode's hold
+       buffers on functional setup
+   * - ``31-release-3.0.rst``
+     - release 3.0: the record and release runs, every figure beside release 2.0's, the worst
+       paths, the scan test with the last-load-cycle rule, the planted faults and DRC

@@ -87,3 +87,13 @@ port-read-2.0,2026-12-25,ecb890d,timing,,,,,,,port slacks of the integration gui
 so-release-8,2026-12-25,09e3976,sign-off release,40.8,0,17.4,,0,9706,release 2.0 with the capture simulation reading unknown macro data; make signoff THREADS=4 --release in a clean checkout (62 min); SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; LEF pins equal; patch timing pass; scan views equal; capture 3036 patterns 0 mismatches; coverage 98.44% over the 98% floor; make signoff exit 0
 drc-2.0-seeds-2,2026-12-25,ed1d35c,sign-off DRC,,,,,0,,release 2.0 layout; the other 5 seeds of release 1.2 (60 93 96 352 474) run with --only drc -j 2 on the development layout; all pass; with so-full-12 and the first 27: 248 of 252 windows
 drc-2.0-screen,2026-12-25,ed1d35c,sign-off DRC,,,,,0,,release 2.0 layout; 513 seeds between 500 and 3039 screened by their windows (each stopped once its windows were cut unless one was new); 518 522 582 3039 run to the end and pass; with so-full-12 and the 32 seeds of release 1.2: 252 of 252 windows
+synth-3.0,2026-12-25,51c124c,synthesis,,,,,,10071.8,release 2.0's RTL at 833.33 ps and NODE_FIFO_DEPTH 1 (first synthesis of the 1.2 GHz grade): 54740 cells with the 8 macros; 28 ps short on synthesis's estimate
+g12-trial,2026-12-25,5e1b126,sign-off slack,33.8,0,17.4,,,9858.2,trial of release 2.0's RTL and flow at 833.33 ps; sign-off --only (g12_t): 31.56 mW; drop 1.88/1.89%; clock slew check failed at 61.9 ps (SS); floorplan check failed its 53% bound at 53.26%; placement classes: sequencer -16.0 ps; all others positive
+g12-centred,2026-12-25,1fe0b0e,sign-off slack,27.9,0,17.8,,,,tree stage centres slow upper buffers: clock slew 50.0 ps at SS; setup +27.9 ps on a merge node path (g12_t2); 31.49 mW
+lay30-2,2026-12-25,105dc14,sign-off slack,27.9,0,17.8,43,0,,base variant at THREADS 4 with the ECO's setup margin of 36 ps and the skew window; ECO +30.1 ps; a shift-mode hold buffer on the worst path (b2_t)
+lay30-3,2026-12-25,ebe2d3a,sign-off slack,34.7,0,17.8,43,0,,the layout of release 3.0: last functional ECO pass after the shift mode's; 31.50 mW; drop 1.88/1.89%; clock slew 50.0 ps; 3640 hold buffers; overflow 43 tracks over the adjusted capacity on 35 M6 edges with free tracks (b3_t)
+rebuild-2.0,2026-12-25,e2d0184,layout,,,,,,,make layout THREADS=4 in a clean checkout of release 2.0: final DEF and final netlist equal to so-release-8's byte for byte
+atpg-3.0,2026-12-25,e8cb4c8,scan patterns,,,,,,,final netlist of lay30-3 with the last-load-cycle rule for stuck scan enables; 8 threads 572 s; test coverage 98.58%; fault coverage 94.79%; 2888 patterns; 23.18 ms
+so-full-14,2026-12-26,24894ed,sign-off record,34.7,0,17.8,,0,9872.8,release 3.0; make signoff THREADS=4 SIGNOFF_ARGS=--record in a clean checkout; SIGNOFF PASS with 29 checks; record written (1ef7599); 31.50 mW; drop 1.89%; event period 97.62; latency 10
+plant-3.0,2026-12-26,24894ed,scan planted faults,,,,,,,seed 30 on atpg-3.0's patterns: 120 of 120 agree (100 detected; 11 untestable; 9 blocked) over 13 units; 14 judged from both power-up states
+port-read-3.0,2026-12-26,1ef7599,port timing,,,,,,,scripts/port_slack.tcl on so-full-14's netlist and parasitics; rgn setup 55.7 hold 23.4 ps; scan_in 59.9/26.6 ps; window reg_clk lead 34.1 ps and lag 29.3 ps at FF; setup room 265.9 ps at SS
