@@ -974,7 +974,11 @@ The runs that stand behind this guide are:
 - The whole run ``so-full-14``, ``make signoff --record`` in a clean checkout of commit
   ``24894ed``, built the release 3.0 layout, ended SIGNOFF PASS with 29 checks and recorded its
   figures. Release 3.0 (commit ``1ef7599``) is judged by the release run ``so-release-9``, which
-  ended SO_RELEASE_9_RESULT.
+  ended SIGNOFF PASS with 30 checks and the record held (17 of 17); the project's checks passed,
+  the scan views it built equal ``views/scan``, the capture simulation of all 2,888 patterns found
+  no mismatch and the coverage, 98.58%, met its floor, so ``make signoff`` ended without failure.
+  Its first attempt stopped in the pattern generation when the machine's disk filled, and
+  ``make signoff`` was run again in the same clean checkout.
 
 Some checks passed with limits that you should know about:
 
@@ -987,8 +991,9 @@ Some checks passed with limits that you should know about:
   clean. On the release 1.2 layout, 32 seeded runs and ``so-full-10`` judged all 252 windows, all
   clean, and on the release 1.3 layout the same 32 seeds and ``so-full-11`` did too. On the
   release 2.0 layout ``so-full-12``, those 32 seeds and four more, found by screening 513 seeds
-  for their windows, judged all 252 windows, all clean. ``scripts/drc_windows.py`` counts the
-  windows.
+  for their windows, judged all 252 windows, all clean. On the release 3.0 layout ``so-full-14``
+  and 29 seeded runs, chosen by the windows that each seed draws, judged all 252 windows, all
+  clean. ``scripts/drc_windows.py`` counts the windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.
 - On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random

@@ -7,7 +7,11 @@ Release 3.0
 Release 3.0 is commit ``1ef7599``. It is the 1.2 GHz speed grade of release 2.0, laid out again
 from release 2.0's RTL inside its outline, pins, bumps, grid and reserved M7 tracks. The release run
 ``so-release-9``, which is ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of
-that commit, ended SO_RELEASE_9_RESULT. The whole run ``so-full-14``, which is ``make signoff
+that commit, ended SIGNOFF PASS with 30 checks and the record held (17 of 17). The project's
+checks passed, the scan views it built were equal to ``views/scan``, the capture simulation of all
+2,888 patterns found no mismatch and the coverage, 98.58%, met its floor of 98%, so ``make
+signoff`` ended without failure. Its first attempt stopped in the pattern generation when the
+machine's disk filled, and ``make signoff`` was run again in the same checkout. The whole run ``so-full-14``, which is ``make signoff
 THREADS=4 SIGNOFF_ARGS=--record`` in a clean checkout of ``24894ed``, ended SIGNOFF PASS with 29
 checks and recorded the figures. The specification, section Release 3.0, gives the plan with its
 budgets, and the integration guide gives the figures of both grades side by side.

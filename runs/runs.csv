@@ -97,3 +97,5 @@ atpg-3.0,2026-12-25,e8cb4c8,scan patterns,,,,,,,final netlist of lay30-3 with th
 so-full-14,2026-12-26,24894ed,sign-off record,34.7,0,17.8,,0,9872.8,release 3.0; make signoff THREADS=4 SIGNOFF_ARGS=--record in a clean checkout; SIGNOFF PASS with 29 checks; record written (1ef7599); 31.50 mW; drop 1.89%; event period 97.62; latency 10
 plant-3.0,2026-12-26,24894ed,scan planted faults,,,,,,,seed 30 on atpg-3.0's patterns: 120 of 120 agree (100 detected; 11 untestable; 9 blocked) over 13 units; 14 judged from both power-up states
 port-read-3.0,2026-12-26,1ef7599,port timing,,,,,,,scripts/port_slack.tcl on so-full-14's netlist and parasitics; rgn setup 55.7 hold 23.4 ps; scan_in 59.9/26.6 ps; window reg_clk lead 34.1 ps and lag 29.3 ps at FF; setup room 265.9 ps at SS
+so-release-9,2026-12-26,1ef7599,sign-off release,34.7,0,17.8,,0,9872.8,release 3.0; make signoff THREADS=4 SIGNOFF_ARGS=--release in a clean checkout (second attempt in the same checkout after the disk filled in the first's pattern generation; 51 min); SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; scan views equal; capture 2888 patterns 0 mismatches; coverage 98.58%; make signoff exit 0; DEF equal to so-full-14's
+drc-3.0-seeds,2026-12-26,1ef7599,sign-off DRC,,,,,0,,release 3.0 layout; 29 seeds run to the end with --only drc -j 2 (8 11 15 28 29 40 45 57 96 190 244 247 252 281 350 352 474 518 522 1006 1009 1017 1033 1204 1210 3039 3049 3057 3211); chosen by cutting the windows of 70 seeds; all pass; with so-full-14: 252 of 252 windows
