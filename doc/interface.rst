@@ -166,8 +166,8 @@ in the list trailer, in each of these cases:
 - the trailer's word count differs from the number of data words received (modulo 65536);
 - a header arrives while a frame is open: the open frame is closed at that point as if by a
   trailer with a count mismatch, and the header starts a new frame;
-- a word has both ``tuser`` and ``tlast`` high: it is taken as a header followed at once by a
-  trailer with count 0, and its layer-1 error flags are taken as 0.
+- a word has both ``tuser`` and ``tlast`` high: it is taken as a header followed by a trailer with
+  count 0 and layer-1 error flags 0 (see Launch and time-out for when it commits).
 
 A data word or trailer with no open frame is discarded and counted in ``FRAME_ERR[r]``. It is not
 flagged in any list trailer. The survivors of a frame with a framing error are merged as usual.
@@ -214,11 +214,11 @@ Launch and time-out
 ~~~~~~~~~~~~~~~~~~~
 
 The oldest pending event is launched when all eight regions have committed its trailer, or when
-its time-out expires. A trailer commits two cycles after it is taken at the pins. The time-out
-count starts at the earlier of the event's first commit and 96 cycles after its slot was
-allocated, and it expires after ``LAUNCH_TIMEOUT`` cycles. At most one event is launched a cycle.
-Events launch in allocation order, so a younger event whose time-out has expired waits for the
-older one.
+its time-out expires. A trailer commits two cycles after it is taken at the pins, and the trailer
+of a word with both ``tuser`` and ``tlast`` three cycles after it. The time-out count starts at the
+earlier of the event's first commit and 96 cycles after its slot was allocated, and it expires
+after ``LAUNCH_TIMEOUT`` cycles. At most one event is launched a cycle. Events launch in allocation
+order, so a younger event whose time-out has expired waits for the older one.
 
 When an event is launched, every frame that is still open for its slot is cancelled. The region
 discards the frame's remaining words and its trailer, counts it in ``LATE_FRAMES``, and none of its
