@@ -165,7 +165,7 @@ in the list trailer, in each of these cases:
 
 - the trailer's word count differs from the number of data words received (modulo 65536);
 - a header arrives while a frame is open: the open frame is closed at that point as if by a
-  trailer with a count mismatch, and the header starts a new frame;
+  trailer with a count mismatch and layer-1 error flags 0, and the header starts a new frame;
 - a word has both ``tuser`` and ``tlast`` high: it is taken as a header followed by a trailer with
   count 0 and layer-1 error flags 0 (see Launch and time-out for when it commits).
 
@@ -200,12 +200,15 @@ While it is invalid any event number is admitted as new. Every word at the pins 
 traffic, including words that are ignored.
 
 When headers with several new event numbers are taken in one cycle, they are admitted in region
-order (region 0 first), each against the newest-event register as left by the one before, and
-their events are launched in that order. Headers of one new number in one cycle all take the
-outcome of the lowest region that sent it.
+order (region 0 first), each against the newest-event register as left by the one before and
+against the refused record as it stood at the start of the cycle, and their events are launched in
+that order. Headers of one new number in one cycle all take the outcome of the lowest region that
+sent it.
 
-A slot copies the committed register set (region bounds, truncation depth, launch time-out) when
-it is allocated. Every part of the block that handles the event uses that copy.
+A slot is allocated one cycle after the header that opens it is taken at the pins, and it is free
+again for a header taken in the cycle after its list frame's trailer beat. At allocation it copies
+the committed register set (region bounds, truncation depth, launch time-out). Every part of the
+block that handles the event uses that copy.
 
 A discarded frame's words up to and including its trailer are dropped, without a framing check.
 A header that arrives while a frame is being dropped starts a new frame.
@@ -223,7 +226,7 @@ order, so a younger event whose time-out has expired waits for the older one.
 When an event is launched, every frame that is still open for its slot is cancelled. The region
 discards the frame's remaining words and its trailer, counts it in ``LATE_FRAMES``, and none of its
 survivors are merged. The list trailer flags each region that had not committed the event. An
-event launched by time-out is counted in ``TIMEOUT_EVENTS``.
+event launched with one or more regions missing is counted in ``TIMEOUT_EVENTS``.
 
 List output
 -----------
@@ -300,7 +303,8 @@ is not a multiple of 4 is unused. A write to a read-only or unused address is ig
 A read of an unused address returns 0. ``wstrb`` is ignored: every write writes the whole word.
 
 Settings are written into a staging set and take effect together when ``COMMIT`` is written. The
-staging set reads back as written, after clamping.
+staging set reads back as written, after clamping. Bits outside the fields read 0, and ``COMMIT``
+reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +378,7 @@ staging set reads back as written, after clamping.
      - ``TIMEOUT_EVENTS``
      - RO
      - 0
-     - events launched by time-out, 16 bits
+     - events launched with a region missing, 16 bits
    * - 0x0D0
      - ``TRUNC_EVENTS``
      - RO
@@ -437,9 +441,10 @@ Memory BIST
 A BIST run starts when the core sees the request rise: the request was low, then high, as seen
 through a two-flop synchronizer on ``clk``. A request that is already high when ``rst_n`` ends
 starts nothing. A run lasts about 1,300 cycles and tests every staging buffer with March C- through
-both of its ports. At the end, done is set with a pass or fail flag for each macro, and the block
-returns to functional operation. Done, pass and fail stay until the request falls. A request that
-falls during a run cancels it, and so does ``rst_n``.
+both of its ports. At the end, running falls as pass and a fail flag for each macro are set, and
+done rises a cycle later, so poll done. The block then returns to functional operation. Done, pass
+and fail stay until the request falls. A request that falls during a run cancels it, and so does
+``rst_n``.
 
 A run must be made with ``test_mode`` low. With ``test_mode`` high every staging buffer reads the
 test bypass in place of its macro, so a run ends done with fail 0xFF and pass 0, however good the
@@ -449,8 +454,8 @@ A run is a mode change. When it starts the block stops launching, closes an open
 trailer whose aborted bit is set and whose count is the number of candidates already sent, clears
 the slots and the merge tree, and adds the events it discards to ``BIST_LOST``. While it runs,
 region words are ignored and not counted. After it, a region is accepted again only from a fresh
-header, so the rest of a frame that was open counts in ``FRAME_ERR[r]`` as words with no open
-frame, and the newest-event register is invalid.
+header, so the rest of a frame that was open or being dropped counts in ``FRAME_ERR[r]`` as words
+with no open frame, and the newest-event register is invalid.
 
 Clocks, resets and modes
 ------------------------
@@ -517,9 +522,10 @@ A clock must run during its domain's reset. During ``rst_n`` the block takes no 
 ``list_tvalid`` is low from the second rising edge after ``rst_n`` falls. Region words are taken
 again from the third rising edge of ``clk`` at which ``rst_n`` is high. From the second rising edge
 of ``reg_clk`` after ``reg_rst_n`` falls until the reset ends, ``axil_awready``, ``axil_wready``
-and ``axil_arready`` are low and ``axil_bvalid`` and ``axil_rvalid`` are low. A transfer that a host starts in the first cycle after ``reg_rst_n`` rises
-completes once the ready signals rise, three ``reg_clk`` edges later at most. A write that is
-in flight when ``reg_rst_n`` falls may be lost and gets no response.
+and ``axil_arready`` are low and ``axil_bvalid`` and ``axil_rvalid`` are low. The ready signals
+rise at the third rising edge of ``reg_clk`` at which ``reg_rst_n`` is high, so a transfer that a
+host starts in the first cycle after ``reg_rst_n`` rises is taken at the fourth. A write that is in
+flight when ``reg_rst_n`` falls may be lost and gets no response.
 
 A slot allocated during ``reg_rst_n`` copies either the settings as they were or their reset
 values, never a mixture, because the committed set changes in one ``reg_clk`` edge.
@@ -591,7 +597,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - ``COMMIT`` and a slot allocation at the same ``clk`` edge
-     - the slot copies the set committed before that edge
+     - the slot copies the set committed before that edge. The committed set changes at the
+       ``reg_clk`` edge that raises the ``COMMIT`` write's ``bvalid``, so a header taken at the pins
+       at or after that edge gets the new set and one taken before it the old set.
    * - writes to the staging set and ``COMMIT``
      - taken in the order in which their AXI transfers complete; the host orders them by waiting
        for each response
@@ -607,6 +615,10 @@ Where requests meet
      - leave in either order; which survive a cut at the depth is free
    * - a BIST request against region traffic
      - the run wins; see Memory BIST
+   * - a header of an event and the event's launch
+     - a header taken at the pins before the launch cycle finds the slot not launched (rule 1 of
+       Event admission and slots), and one taken in the launch cycle or later finds it launched
+       (rule 2). The launch cycle is the last cycle in which a trailer of the event commits.
    * - a trailer committed in the cycle in which its event is launched by time-out
      - the trailer commits and the region is not flagged as missing; a trailer that commits one
        cycle later belongs to a cancelled frame
