@@ -591,6 +591,7 @@ module mrg_sequencer (
   // BIST mode change: stop, abort the open frame, count the lost events,
   // then clear the tree and the slots, and grant the block to the BIST
   logic [3:0] frame_done_now;
+  logic [3:0] frame_done_last;
   logic [2:0] lost_events;
 
   always_comb begin
@@ -599,7 +600,13 @@ module mrg_sequencer (
     end
   end
 
-  assign lost_events    = 3'(ones({4'd0, busy & ~frame_done & ~frame_done_now}));
+  always_ff @(posedge clk) begin
+    frame_done_last <= frame_done_now;
+  end
+
+  // Count in step 1, because the abort reaches the list output only then, and
+  // a trailer that it sends whole in step 0 reports its frame done in step 1
+  assign lost_events    = 3'(ones({4'd0, busy & ~frame_done & ~frame_done_last & ~frame_done_now}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -650,7 +657,7 @@ module mrg_sequencer (
       cancelled_q <= stage_valid ? cancelled_frames : 8'd0;
       timeout_q   <= stage_valid & stage_timeout & ~bist_state;
       trunc_q     <= stage_valid & truncated & ~bist_state;
-      lost_q      <= (bist_state && (bist_step == 4'd0)) ? lost_events : 3'd0;
+      lost_q      <= (bist_state && (bist_step == 4'd1)) ? lost_events : 3'd0;
     end
   end
 
