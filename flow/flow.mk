@@ -39,11 +39,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RTL_FILE_LIST=$(RTL_FILE_LIST) NODE_FIFO_DEPTH=$(NODE_FIFO_DEPTH) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" $(TOOL_SETTINGS)
 
-# The base layers are those of release 3.0, whose netlist is committed, so the
+# The base layers are those of release 3.1, whose netlist is committed, so the
 # base variant lays that netlist out and every other variant synthesizes the
 # RTL. A later metal revision keeps this netlist while its RTL changes.
 BASE_NETLIST ?= $(PROJECT_ROOT)/flow/base/komatiite_mrg.v
-BASE_RELEASE ?= release 3.0
+BASE_RELEASE ?= release 3.1
 NETLIST_FROM ?= $(if $(filter base,$(FLOW_VARIANT)),$(BASE_NETLIST))
 
 .DEFAULT_GOAL := place
@@ -88,7 +88,7 @@ place: floorplan
 
 check: place
 	$(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_floorplan.py --results $(RESULTS) \
-	  --config $(FLOW_CONFIG)
+	  --config $(FLOW_CONFIG) --pending $(PROJECT_ROOT)/tb/pending
 
 # The patch variant's netlist is the one proved against the RTL: the base's
 # placed design with the patch's pins moved
