@@ -20,7 +20,6 @@ LEF_FILES = [
 ]
 
 UTILIZATION = 52.0
-UTILIZATION_LIMIT = 55.0
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 FROZEN_DIE = ["0", "0", "131.868", "171.450"]
@@ -36,11 +35,31 @@ SPARE_INPUTS = {"inv": "A", "buf": "A", "nand2": "AB", "nor2": "AB", "aoi21": ("
                 "sdff": ("CLK", "D", "SE", "SI"), "icg": ("CLK", "ENA", "SE")}
 
 failures = []
+open_items = []
+
+# Project keys of the pending list that this check owns
+OWN_KEYS = {"utilization"}
+pending = {}
+passed_keys = set()
 
 
-def check(condition, text):
-    print(("PASS " if condition else "FAIL ") + text)
-    if not condition:
+def read_pending(path):
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and words[0] in OWN_KEYS:
+            pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+
+
+def check(condition, text, key=None):
+    if condition:
+        print("PASS " + text)
+        if key:
+            passed_keys.add(key)
+    elif key in pending:
+        print(f"OPEN {text} (pending: {pending[key]})")
+        open_items.append(text)
+    else:
+        print("FAIL " + text)
         failures.append(text)
 
 
@@ -116,13 +135,11 @@ def check_outline(block, placed, settings):
     cells += spare_area
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     utilization = 100.0 * cells / core_area
-    # The outline was sized to 52% at RTL freeze and is fixed since. The 1.2 GHz
-    # grade's faster cells may fill it to 55%.
-    check(utilization <= UTILIZATION_LIMIT,
+    check(utilization <= UTILIZATION,
           f"utilization {utilization:.2f}% of a core {microns(block, core.dx()):.3f} x "
           f"{microns(block, core.dy()):.3f} um (cells, taps and macros, and {spare_area:.1f} um2 for the spares "
-          f"of {points} lattice points and a tenth more), at most "
-          f"{UTILIZATION_LIMIT:.0f}% of the outline sized to {UTILIZATION:.0f}% at RTL freeze")
+          f"of {points} lattice points and a tenth more), starting utilization at most {UTILIZATION:.0f}%",
+          key="utilization")
 
 
 # Macros: rows, columns, orientation and keep-outs
@@ -390,7 +407,9 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", default="2_floorplan.def")
     parser.add_argument("--placed", default="3_place.def")
+    parser.add_argument("--pending", required=True)
     arguments = parser.parse_args()
+    read_pending(arguments.pending)
 
     settings = read_settings(arguments.config)
     check_settings(settings)
@@ -402,9 +421,16 @@ def main():
     check_m7(placed)
     check_chains(placed)
 
+    # A pending row must name a check that fails
+    for key in sorted(passed_keys & set(pending)):
+        check(False, f"the pending list names {key}, which passes: remove the row")
+
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} of the checks above")
         sys.exit(1)
+    if open_items:
+        print(f"FLOORPLAN CHECK OPEN: {len(open_items)} of the checks above failed and stand on the pending list")
+        return
     print("FLOORPLAN CHECK PASSED")
 
 

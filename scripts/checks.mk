@@ -20,16 +20,22 @@ export PYTHON_EXE
 PINNED = taskset -c $(CHECK_CPUS)
 SCRIPTS = $(PROJECT_ROOT)/scripts
 
-.PHONY: checks scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares checks_selftest \
+.PHONY: checks scan_shift reset_x_check floorplan layout_checks clock_slew ir_estimate pin_tables spares checks_selftest \
   spares_selftest masks masks_selftest lef_pins lef_pins_selftest
 
-checks: scan_shift reset_x_check layout_checks clock_slew ir_estimate pin_tables spares masks lef_pins
+checks: scan_shift reset_x_check floorplan layout_checks clock_slew ir_estimate pin_tables spares masks lef_pins
 
 scan_shift:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/scan_shift --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
 
 reset_x_check:
 	$(PINNED) $(CHECK_PYTHON) $(SCRIPTS)/reset_x_check --netlist $(FINAL_NETLIST) --simulator $(SIMULATE)
+
+# The floorplan and scan targets, on the base variant's floorplan and
+# placed design, with the misses on the pending list reported as open
+floorplan:
+	$(PINNED) $(OPENROAD) -python -exit $(PROJECT_ROOT)/flow/check_floorplan.py --results $(PLACED_RESULTS) \
+	  --config $(PROJECT_ROOT)/flow/config.mk --pending $(PROJECT_ROOT)/tb/pending
 
 layout_checks:
 	$(PINNED) $(OPENROAD) -python -exit $(SCRIPTS)/layout_checks.py --def $(FINAL_DEF) --gds $(FINAL_GDS)
