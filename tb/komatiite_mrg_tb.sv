@@ -316,7 +316,6 @@ module komatiite_mrg_tb;
   int          m_trunc = 0;
   bit          m_trunc_loose = 0;
   int          m_lost = 0;
-  int          m_lost_loose = 0;
   int          m_out = 0;
 
   function automatic int sat16(int value);
@@ -353,7 +352,6 @@ module komatiite_mrg_tb;
     m_trunc = 0;
     m_trunc_loose = 0;
     m_lost = 0;
-    m_lost_loose = 0;
     m_out = 0;
   endfunction
 
@@ -739,6 +737,7 @@ module komatiite_mrg_tb;
   logic [63:0] got_list[$];
   bit [7:0]    last_header_event = 0;
   int          last_header_cycle = -1;
+  logic [127:0] last_trailer_beat = '0;
 
   // Model-file mode: expected beats read from the reference model's vectors
   bit          file_mode = 0;
@@ -1024,6 +1023,7 @@ module komatiite_mrg_tb;
     end
     mon_open = 0;
     prev_trailer_cycle = cycle;
+    last_trailer_beat = beat;
     frames_checked++;
     if (frames_checked % 16 == 0)
       $display("bench: %0d frames checked at cycle %0d", frames_checked, cycle);
@@ -1062,10 +1062,8 @@ module komatiite_mrg_tb;
       return;
     end
 
-    // Complete frame. One that ends as a BIST run starts may still count as lost.
+    // Complete frame, which is not lost even where a BIST run starts as it ends
     m_out++;
-    if (ev_optional[e])
-      m_lost_loose++;
     release_slot(e);
     problem = check_frame(e, 0, beat);
     if (problem != "" && ev_settings_count[e] == 2) begin
@@ -1565,7 +1563,7 @@ module komatiite_mrg_tb;
             low = m_trunc_loose ? 0 : m_trunc;
             high = m_trunc_loose ? 65535 : m_trunc;
           end
-          21: begin addr = ADDR_BIST_LOST; name = "BIST_LOST"; low = sat16(m_lost); high = sat16(m_lost + m_lost_loose); end
+          21: begin addr = ADDR_BIST_LOST; name = "BIST_LOST"; low = sat16(m_lost); high = low; end
           default: begin addr = ADDR_EVENTS_OUT; name = "EVENTS_OUT"; low = m_out; high = m_out; end
         endcase
       end
@@ -1643,6 +1641,13 @@ module komatiite_mrg_tb;
     if (tap_check && trst_n && (tdo !== tdo_before || tdo_en !== enable_before))
       fail("tdo or tdo_en changed after a rising edge of tck");
   end
+
+  // Core cycle of the falling tck edge in Update-DR, where a data register takes its new value
+  int tap_update_cycle = -1;
+
+  always @(negedge tck)
+    if (trst_n && tap_state == TAP_UPDATE_DR)
+      tap_update_cycle = cycle;
 
   // One process drives the TAP. A request is a list of TMS and TDI bits,
   // one per tck cycle, and returns TDO as sampled at each rising edge.
@@ -3419,6 +3424,214 @@ module komatiite_mrg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // BIST start swept across the trailer beat
+  // ---------------------------------------------------------------------------
+
+  // A position counts core cycles from the update edge of the request to the
+  // cycle in which the event's trailer leaves, or would leave with no run
+  localparam int SWEEP_FIRST = 1;
+  localparam int SWEEP_LAST  = 10;
+  localparam int SWEEP_TRIES = 3;
+
+  int      sweep_whole[int];
+  realtime clk_rise_time = 0.0;
+  realtime clk_step = 0.0;
+
+  always @(posedge clk) begin
+    if (clk_rise_time > 0.0)
+      clk_step = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  // Send the candidates in gen once more from every region, one word a
+  // cycle. The merge tree's pace depends on the order of pT, so every event
+  // of the sweep carries the same words to keep its frame's timing.
+  function automatic int repeat_event(int start, bit [7:0] number);
+    int last;
+    for (int r = 0; r < 8; r++)
+      last = send_frame(r, start, number, 0, 0, 8'h00);
+    events_sent++;
+    return last;
+  endfunction
+
+  // Run BIST once with the request updated so that the trailer falls at
+  // position target, and judge the frame and both counters. The position
+  // reached is returned, since a clk edge that meets the tck edge can move it.
+  task automatic sweep_position(input int target, input int latency, input int span, inout bit [7:0] number,
+                                output int position);
+    logic [31:0] lost_before;
+    logic [31:0] out_before;
+    logic [31:0] lost_after;
+    logic [31:0] out_after;
+    logic [63:0] value;
+    realtime update_time;
+    realtime next_rise;
+    int update_cycle;
+    int start;
+    int last;
+    int headers_before;
+    int trailers_before;
+    int aborted_before;
+    int trailers;
+    int whole;
+    int lost_rise;
+    int out_rise;
+    string seen;
+
+    // Read both counters before the request
+    axi_read(ADDR_BIST_LOST, lost_before);
+    axi_read(ADDR_EVENTS_OUT, out_before);
+
+    // Shift the request in and hold it in Pause-DR
+    tap_dr_shift(1, 64'h1, value);
+
+    // Count the clk edges up to Update-DR's falling edge, 2.5 tck periods
+    // after this rising edge, and place the event against it
+    @(posedge tck);
+    update_time = $realtime + 50.0;
+    update_cycle = cycle;
+    next_rise = clk_rise_time + clk_step;
+    while (next_rise < update_time) begin
+      update_cycle++;
+      next_rise += clk_step;
+    end
+    start = update_cycle + target - latency - 3;
+    if (start < cycle + 2) begin
+      fail($sformatf("position %0d needs its event %0d cycles ago", target, cycle + 2 - start));
+      position = target;
+      return;
+    end
+    headers_before = header_cycles.size();
+    trailers_before = frames_checked;
+    aborted_before = aborted_frames;
+    last = repeat_event(start, number);
+    number += 4;
+
+    // Move to Update-DR while the event goes, and mark it once launched
+    step_count = 0;
+    add_step(1, 0);
+    add_step(1, 0);
+    add_step(0, 0);
+    tap_requests++;
+    wait_until(last + 1);
+    if (!ev_launched[n_events - 1] || cycle >= update_cycle)
+      fail($sformatf("event %0d is not launched before the request", ev_number[n_events - 1]));
+    mark_abortable();
+    wait (tap_served == tap_requests);
+    position = last + latency - tap_update_cycle;
+    wait_cycles(1);
+    model_bist_start();
+    wait_status(1, 1, 3000, "BIST done in the trailer sweep");
+    check_bist_passed($sformatf("after the run aimed at position %0d", target));
+    wait_cycles(1);
+    model_bist_end();
+
+    // Read both counters after done, then let the request fall
+    axi_read(ADDR_BIST_LOST, lost_after);
+    axi_read(ADDR_EVENTS_OUT, out_after);
+    bist_request(0);
+    wait_status(1, 0, 300, "BIST done clears in the trailer sweep");
+
+    // Classify the frame from the list output
+    trailers = frames_checked - trailers_before;
+    whole = trailers - (aborted_frames - aborted_before);
+    if (header_cycles.size() != headers_before + 1) begin
+      fail($sformatf("position %0d: %0d headers for one event", position, header_cycles.size() - headers_before));
+      return;
+    end
+    if (last_header_cycle + span != last + latency)
+      fail($sformatf("position %0d: header at cycle %0d, expected %0d", position, last_header_cycle,
+                     last + latency - span));
+    if (trailers != 1) begin
+      fail($sformatf("position %0d: %0d trailers for one frame", position, trailers));
+      return;
+    end
+    if (whole == 1) begin
+      seen = "whole";
+      if (prev_trailer_cycle != last + latency)
+        fail($sformatf("position %0d: trailer at cycle %0d, expected %0d", position, prev_trailer_cycle,
+                       last + latency));
+      if (last_trailer_beat[49] !== 1'b0 || last_trailer_beat[15:0] !== 16'd16)
+        fail($sformatf("position %0d: trailer %h, expected aborted bit 0 and N = 16", position, last_trailer_beat));
+    end else begin
+      seen = $sformatf("aborted after %0d candidates", last_trailer_beat[15:0]);
+    end
+    sweep_whole[position] = whole;
+
+    // One event was allocated, and it is lost unless its frame left whole
+    lost_rise = int'(lost_after - lost_before);
+    out_rise = int'(out_after - out_before);
+    $display("bench: position %0d (aimed at %0d): %s, BIST_LOST +%0d, EVENTS_OUT +%0d", position, target, seen,
+             lost_rise, out_rise);
+    if (out_rise != trailers)
+      fail($sformatf("position %0d: EVENTS_OUT rises by %0d for %0d trailer beat", position, out_rise, trailers));
+    if (lost_rise != 1 - whole)
+      fail($sformatf("position %0d: BIST_LOST rises by %0d for a frame that left %s, expected %0d", position,
+                     lost_rise, seen, 1 - whole));
+  endtask
+
+  task automatic test_bist_trailer();
+    logic [3:0] captured;
+    bit [7:0] number;
+    int last;
+    int latency;
+    int span;
+    int position;
+    int tries;
+    int boundary;
+    bit aborted;
+
+    // Measure the frame of one event with no run, two candidates from every
+    // region, which gives a header, eight data beats and a trailer with N = 16
+    $display("bench: trailer sweep, one event without BIST");
+    gen_start();
+    for (int r = 0; r < 8; r++)
+      gen_region(r, 2, 0);
+    number = last_header_event + 8'd4;
+    last = repeat_event(cycle + 10, number);
+    number += 4;
+    drain(1000);
+    latency = prev_trailer_cycle - last;
+    span = prev_trailer_cycle - last_header_cycle;
+    $display("bench: trailer %0d cycles after the last region trailer and %0d after the header", latency, span);
+    if (last_trailer_beat[49] !== 1'b0 || last_trailer_beat[15:0] !== 16'd16)
+      fail($sformatf("trailer %h with no run, expected N = 16 and aborted bit 0", last_trailer_beat));
+
+    // Sweep, and repeat a position that an edge tie moved
+    tap_idle(1);
+    tap_ir(IR_BIST_CTRL, captured);
+    sweep_whole.delete();
+    for (int target = SWEEP_FIRST; target <= SWEEP_LAST; target++) begin
+      tries = 0;
+      do begin
+        sweep_position(target, latency, span, number, position);
+        tries++;
+      end while (position != target && tries < SWEEP_TRIES);
+      if (position != target)
+        fail($sformatf("the trailer sweep never reached position %0d", target));
+    end
+
+    // Whole frames must give way to aborted ones once, after the update edge
+    boundary = SWEEP_FIRST - 1;
+    aborted = 0;
+    foreach (sweep_whole[p]) begin
+      if (sweep_whole[p] == 1 && aborted)
+        fail($sformatf("position %0d leaves whole after an aborted position", p));
+      else if (sweep_whole[p] == 1)
+        boundary = p;
+      else
+        aborted = 1;
+    end
+    if (!aborted || boundary < SWEEP_FIRST)
+      fail("the trailer sweep met no whole frame beside an aborted one");
+    else
+      $display("bench: the last whole frame leaves at position %0d, the first aborted one at %0d", boundary,
+               boundary + 1);
+    small_event(number);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test access port
   // ---------------------------------------------------------------------------
 
@@ -4145,6 +4358,15 @@ module komatiite_mrg_tb;
     wait (test_go);
     if (test_name == "bist") begin
       test_bist();
+      test_bist_trailer();
+      finish_run();
+    end
+  end
+
+  initial begin : run_bist_trailer
+    wait (test_go);
+    if (test_name == "bist_trailer") begin
+      test_bist_trailer();
       finish_run();
     end
   end
@@ -4193,7 +4415,7 @@ module komatiite_mrg_tb;
   initial begin : run_unknown
     wait (test_go);
     if (!(test_name inside {"workload", "model", "frames", "truncate", "errors", "timeout", "registers", "bist",
-                            "bist_fault", "tap", "test_mode", "resets", "reset_together"})) begin
+                            "bist_trailer", "bist_fault", "tap", "test_mode", "resets", "reset_together"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
