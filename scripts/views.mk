@@ -139,7 +139,7 @@ views-update: views spares-table
 
 # Draw the README's floorplan picture of the final layout, once the script
 # has been seen to refuse faulty DEFs
-FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 3.0 layout
+FLOORPLAN_TITLE ?= Komatiite-MRG floorplan, release 3.1 layout
 .PHONY: floorplan-picture
 floorplan-picture: $(FINAL_DEF) $(PROJECT_ROOT)/flow/package.json $(SCRIPTS)/floorplan_picture.py
 	$(PYTHON) $(SCRIPTS)/floorplan_picture.py --selftest --work $(VIEWS)/selftest/floorplan
