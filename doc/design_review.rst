@@ -883,12 +883,11 @@ The floorplan check, ``scripts/clock_slew`` and ``scripts/layout_checks.py`` wer
        more. It also says that the limit leaves 1.71 points "for larger cells before the tree".
        The count is taken on the netlist after the scan swap, before any repair, so sizing in
        placement never reaches it. ``g12-trial`` ends at 57.38% of the core.
-     - The check's bound becomes the specification's 55%. The section names the check's count as
-       the one that binds, with ``g12-trial`` at 53.26%, and says that the 1.74 points left (371
-       um2) are room for synthesis to grow, since later sizing is judged by the placement
-       density and global routing.
-     - the floorplan check in CI on the release 3.0 floorplan (PASS on utilization), and the
-       check seen to fail on ``g12-trial`` under the old bound
+     - The check holds the starting utilization of 52%, without tolerance, and a layout over it
+       stands on the pending list as a miss with its figure. The section names the check's count
+       as the one that binds, with ``g12-trial`` at 53.26%. Later sizing is judged by the
+       placement density and global routing.
+     - the floorplan check in CI and in ``make signoff``, open on the pending row
    * - 67
      - minor
      - In the table Full-period path at SS the row "5% late derate on the data path" gives 36.9,
@@ -978,7 +977,8 @@ The checks named in the last column gave these results on the release 3.0 layout
   passes in ``make signoff``. The tree stage still warns for the feeds of macros 0 to 3 (57.2 ps
   on its estimate), whose loads stay under 50 ps once routed, so the warning was kept rather than
   made to stop the flow.
-- Row 66: the floorplan check allows 55% and reads 53.26%.
+- Row 66: the floorplan check holds 52%. Release 3.0 read 53.26%, and release 3.1 reads 53.05%,
+  a miss on the pending list (specification, Release 3.1).
 - Rows 67 to 69: the specification, the interface document, the integration guide and the
   testbench guide state both grades, and the smoke bench runs at 0.41667 ns a half period.
 - Row 70: the specification, the release notes and the README list the missing at-speed screen.

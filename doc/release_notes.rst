@@ -35,7 +35,7 @@ Changes since release 2.0
    10% more, in place of 30.4 mW. The layout is built again at 833.33 ps with SLVT where the trial
    layout needed it. The tree stage moves each upper tree buffer whose loads read over 50 ps on its
    estimate to the middle of its loads. The final ECO repairs the paths between the two clock
-   domains to the skew window and 3 ps more. The floorplan check allows 55% of the frozen core, and
+   domains to the skew window and 3 ps more. The floorplan check allowed 55% of the frozen core, and
    the LEF pin check compares the abstract with release 2.0's. Setup is +34.7 ps and hold +17.8 ps
    at FF, with 3,640 hold buffers (1,002 on the shift path), 4.41% SLVT, a clock-path slew of
    50.0 ps at SS and 53.26% utilization at the floorplan. The power at the workload is 31.50 mW and

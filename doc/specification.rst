@@ -471,8 +471,8 @@ and all-ones starts. On the final RTL and testbench the figures are 99.6% and 98
 limits with the freeze. A later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/``.
 
-Four changes have been made since the freeze. The fourth is release 2.0, which has a section of
-its own. In the first, each staging macro's read clock is gated by its read enable and its write
+Five changes have been made since the freeze. The fourth is release 2.0 and the fifth release
+3.1, each with a section of its own. In the first, each staging macro's read clock is gated by its read enable and its write
 clock by its write enable, through the project's clock gate with ``scan_en`` as test enable
 (``mrg_sram_128x64``). In the macro's Liberty view each clock pin costs 1.345 pJ on every edge,
 enabled or not, so the sixteen ungated pins took about 45.7 mW of the 78.1 mW that sign-off
@@ -1408,10 +1408,10 @@ checks in that run read it, and the hold between the clock domains as ``port-rea
      - 5.07%
      - 4.41% (2,869 of 65,053 standard cells)
    * - utilization at the floorplan
-     - at most 55%, as the floorplan check counts it
-     - 52.98%
+     - at most 52%, the starting utilization, as the floorplan check counts it
+     - 52.98%, missed
      - 53.26% in the floorplan check, 53.29% with the 62 groups laid
-     - 53.26% in the floorplan check
+     - 53.26% in the floorplan check, missed
    * - global routing
      - no overflow
      - no edge short of tracks
@@ -1445,8 +1445,11 @@ checks in that run read it, and the hold between the clock domains as ``port-rea
 
 The floorplan check counts the standard cells of the netlist after the scan swap, before any
 repair, with the taps, the macros and 148.1 um2 for the spares of 54 lattice points and a tenth
-more, over the core of 21,317.1 um2. Its 53.26% on ``g12-trial`` leaves 1.74 points (371 um2) for
-synthesis to grow. Sizing after the floorplan is not counted, and ``g12-trial`` ends at 57.38%.
+more, over the core of 21,317.1 um2, and holds it to the starting utilization of 52%. The outline
+was sized to that figure at the freeze (release 1.4 read 51.37%), and release 2.0's test logic and
+mapping took the count to 52.98%. The 1.2 GHz netlist reads 53.26% on ``g12-trial``, so release
+3.0 misses the figure by 1.26 points (269 um2). Sizing after the floorplan is not counted, and
+``g12-trial`` ends at 57.38%.
 
 The worst clock pin of ``g12-trial``, ``clkbuf_3_3__f_clk/A``, hangs on ``clknet_1_0_0_clk``, whose
 buffer drives four tree buffers of the next level and the feeds of the clock gates of macros 4 to
@@ -1517,3 +1520,29 @@ Risks
    * - the region inputs and ``scan_in``, the tightest port classes (+61.9 and +49.8 ps in
        ``g12_t``)
      - LVT buffers on any port path under +30 ps, and the port slacks read again on each layout
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the count of ``BIST_LOST`` mended, on new base layers. It is the
+fifth change after the freeze, and its reason is the failing bench run ``bist_trailer`` (testbench
+guide, Trailer sweep). The grade, the ports, the registers, ``ID`` and ``IDCODE`` are those of
+release 3.0.
+
+The sequencer counted the lost events in the first cycle of a BIST run's mode change, while its
+abort to the list output is registered. In that cycle the list output could still send an event's
+whole trailer, whose frame done reached the sequencer a cycle after the count, so a frame that left
+whole was counted in ``BIST_LOST`` as well. The count is now taken in the second cycle of the mode
+change, and every slot whose frame done came in the first or the second cycle is left out. The
+aborted frame's trailer reports its frame done a cycle later, so that frame is still counted. Four
+flops hold the first cycle's frame-done matches.
+
+The RTL is synthesized again at 833.33 ps (54,302 cells with the macros) and laid out with release
+3.0's flow and settings in the same outline, pins, bumps, grid and LEF abstract. The floorplan check
+reads 53.05%, over the starting utilization of 52%, and the miss stands on the pending list.
+Three attempts were made in scratch builds (run record Release 3.1). At higher effort, and with
+area as the goal, synthesis kept its default build, since it rated the others 0.4% to 2.6% worse in
+period and area. With the registers no longer kept by name the count falls to 52.56%, still over,
+and sign-off's register check can't follow such a netlist. The figure can only be met by a larger
+outline or by less logic, and the outline is frozen.
+
