@@ -59,7 +59,7 @@ scan-selftests:
 # Run everything that CI runs
 ci: model bench floorplan-check equivalence early placed-checks scan-selftests
 
-# Build the base layout of release 1.2 to GDS, then the metal patch on it
+# Build the base layout to GDS, then the metal patch on it
 layout:
 	$(FLOW) gds
 	$(PATCH_FLOW) patch image
