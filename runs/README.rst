@@ -91,3 +91,7 @@ run. Each record below gives the cause, the fix and the figures before and after
    * - ``31-release-3.0.rst``
      - release 3.0: the record and release runs, every figure beside release 2.0's, the worst
        paths, the scan test with the last-load-cycle rule, the planted faults and DRC
+   * - ``32-release-3.1.rst``
+     - release 3.1: the ``BIST_LOST`` count and its bench sweep, the starting utilization held to
+       52% and missed, the layout again, every figure beside release 3.0's, the scan test, the
+       record and release runs and DRC

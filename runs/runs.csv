@@ -99,3 +99,11 @@ plant-3.0,2026-12-26,24894ed,scan planted faults,,,,,,,seed 30 on atpg-3.0's pat
 port-read-3.0,2026-12-26,1ef7599,port timing,,,,,,,scripts/port_slack.tcl on so-full-14's netlist and parasitics; rgn setup 55.7 hold 23.4 ps; scan_in 59.9/26.6 ps; window reg_clk lead 34.1 ps and lag 29.3 ps at FF; setup room 265.9 ps at SS
 so-release-9,2026-12-26,1ef7599,sign-off release,34.7,0,17.8,,0,9872.8,release 3.0; make signoff THREADS=4 SIGNOFF_ARGS=--release in a clean checkout (second attempt in the same checkout after the disk filled in the first's pattern generation; 51 min); SIGNOFF PASS 30 checks; record 17 of 17; project checks pass; scan views equal; capture 2888 patterns 0 mismatches; coverage 98.58%; make signoff exit 0; DEF equal to so-full-14's
 drc-3.0-seeds,2026-12-26,1ef7599,sign-off DRC,,,,,0,,release 3.0 layout; 29 seeds run to the end with --only drc -j 2 (8 11 15 28 29 40 45 57 96 190 244 247 252 281 350 352 474 518 522 1006 1009 1017 1033 1204 1210 3039 3049 3057 3211); chosen by cutting the windows of 70 seeds; all pass; with so-full-14: 252 of 252 windows
+bench-3.1,2026-12-26,2e58bf3,bench,,,,,,,bist_trailer and bist in Verilator at 0.83333 ns; depth 1 and 4; seeds 1 to 5: fail on release 3.0's RTL (position 6 whole with BIST_LOST +1); pass with the mend; signoff --only design;bench 17 of 17 with the mend
+util-3.1,2026-12-26,2fa0ba7,floorplan,,,,,,,scratch syntheses of the mended RTL: as scripted 53.05%; higher and highest effort and area goal the same netlist; registers not kept 52.56%; starting utilization 52% missed
+lay31,2026-12-26,faad342,layout,24.1,0,,44,0,,make layout THREADS=4 on the release 3.1 base netlist (54302 cells); flow's final setup estimate +24.1 ps; overflow 44 tracks over the adjusted capacity on 40 edges with free tracks; utilization 53.05%; 60 spare groups
+slack31,2026-12-26,faad342,sign-off slack,31.3,0,18.3,,,,signoff --only slack;electrical;clocks on lay31: PASS
+atpg-3.1,2026-12-26,fac52f1,scan patterns,,,,,,,final netlist of lay31; 8 threads 862 s; test coverage 98.51%; fault coverage 94.83%; 2967 patterns; 23.82 ms
+plant-3.1,2026-12-26,fac52f1,scan planted faults,,,,,,,seed 31 on atpg-3.1's patterns; 4 jobs; 120 of 120 agree (100 detected; 11 untestable; 9 blocked) over 13 units; 19 judged from both power-up states
+so-full-15,2026-12-26,fac52f1,sign-off record,31.3,0,18.3,,0,9839.6,release 3.1; make signoff THREADS=4 SIGNOFF_ARGS=--record in the working tree; SIGNOFF PASS with 29 checks; record written (44db2fc); 31.36 mW; drop 1.89%; event period 97.62; latency 10
+ocv-3.1,2026-12-26,44db2fc,timing,31.3,,,,,,scripts/ocv_share.tcl on so-full-15 at SS func: the derate takes 40.9 ps of the worst path (+72.2 ps without)
