@@ -101,6 +101,58 @@ module mrg_sequencer_checks (
 
 endmodule
 
+// Frame done of the list output
+module mrg_frame_done_checks (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         send_header,
+  input logic [2:0]   head_tag,
+  input logic         list_tvalid,
+  input logic         list_tlast,
+  input logic [127:0] list_tdata,
+  input logic         frame_done_valid,
+  input logic [2:0]   frame_done_tag
+);
+
+  bit         reported = 0;
+  logic [2:0] frame_tag = 3'd0;
+  bit         trailer_beat;
+  string      kind;
+  string      where;
+
+  initial where = $sformatf("%m");
+
+  function automatic void breach(string message);
+    if (reported)
+      return;
+    reported = 1;
+    mrg_bench_pkg::check_failed({where, ": ", message});
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      trailer_beat = list_tvalid && list_tlast;
+      kind = list_tdata[49] ? "an aborted trailer beat" : "a trailer beat";
+
+      // Check that the frame done comes in the cycle of the trailer beat
+      if (trailer_beat && !frame_done_valid)
+        breach($sformatf("%s leaves without a frame done", kind));
+      else if (frame_done_valid && !trailer_beat)
+        breach("a frame done comes without a trailer beat");
+
+      // Check that the frame done names the slot of the frame's header
+      if (frame_done_valid && frame_done_tag != frame_tag)
+        breach($sformatf("a frame done names tag %0d, the frame's header was sent for tag %0d",
+                         frame_done_tag, frame_tag));
+
+      // Note the tag of each frame as its header is sent
+      if (send_header)
+        frame_tag <= head_tag;
+    end
+  end
+
+endmodule
+
 bind mrg_list_out mrg_list_out_checks u_list_out_checks (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -119,4 +171,16 @@ bind mrg_sequencer mrg_sequencer_checks u_sequencer_checks (
   .readers_done      (readers_done),
   .reader_done_valid (reader_done_valid),
   .reader_done_slot  (reader_done_slot)
+);
+
+bind mrg_list_out mrg_frame_done_checks u_frame_done_checks (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .send_header      (send_header),
+  .head_tag         (head_tag),
+  .list_tvalid      (list_tvalid),
+  .list_tlast       (list_tlast),
+  .list_tdata       (list_tdata),
+  .frame_done_valid (frame_done_valid),
+  .frame_done_tag   (frame_done_tag)
 );

@@ -64,7 +64,8 @@ if build rtl rtl/files.f; then
 fi
 
 # Each check must report a unit that breaks its invariant: a reader done that
-# lands in every slot, and a launch queue that never pops
+# lands in every slot, a launch queue that never pops, and an aborted trailer
+# that reports no frame done
 if faulty_copy reader_done mrg_sequencer.sv \
     "if (reader_done_valid\[r\] \&\& (reader_done_slot\[2\*r +: 2\] == 2'(s)) \&\& busy\[s\] \&\& !bist_state)" \
     "if (1'b1)" && build reader_done "$out/reader_done/files.f"; then
@@ -73,6 +74,10 @@ fi
 if faulty_copy queue_pop mrg_list_out.sv "assign queue_pop = send_trailer;" "assign queue_pop = 1'b0;" \
     && build queue_pop "$out/queue_pop/files.f"; then
   run queue_pop u_list_out_checks workload +test=workload
+fi
+if faulty_copy abort_done mrg_list_out.sv "frame_done_valid <= send_trailer | send_abort;" \
+    "frame_done_valid <= send_trailer;" && build abort_done "$out/abort_done/files.f"; then
+  run abort_done u_frame_done_checks bist +test=bist
 fi
 
 if [ "$failures" -eq 0 ]; then
