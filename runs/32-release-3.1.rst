@@ -229,15 +229,19 @@ Figures against release 3.0
 Setup lost 3.4 ps against release 3.0, and the worst path is now the enable of a region front
 end's clock gate behind the sequencer's admission (``clockgate__116/ENA`` from
 ``u_region_in[0].in_data[1]``), with the admission's slot and refusal registers close behind
-(+31.9 to +35.5 ps). The ECO repairs setup to 36 ps on its own wires and stops where its steps
-cost more area than they gain, as in release 3.0. The clock-path slew rose at TT and FF. It reads
+(+31.9 to +35.5 ps). The ECO aims at 36 ps on its own wires and stops where its steps cost more
+area than they gain, as in release 3.0. It left this path at +24.1 ps on its wires, and sign-off's
+extraction reads +31.3 ps. The clock-path slew rose at TT and FF. It reads
 worst at the register port's staging gate and stays under the 55 ps aimed at in every corner.
 
 The mutant runs draw from the RTL's text, so the change drew other mutants. The two survivors of
 release 3.0 (a queue push and a reader completion stuck at 1) survive again. A third control
 mutant survives: the list output's frame done stuck at the trailer alone, without the abort's.
 The sequencer takes no frame done while a BIST mode change lasts, and the aborted trailer's frame
-done arrives in step 2, after the count, so no port or register can see it.
+done arrives in step 2, after the count, so no port or register can see it. A third unit invariant
+(``tb/unit/invariants.sv``) holds the frame done to every trailer beat, aborted ones included, and
+``tb/unit/run_invariants.sh`` sees it fail the ``bist`` run on a copy of the RTL with this mutant,
+while the bench alone passes that copy.
 
 Scan test
 ---------
