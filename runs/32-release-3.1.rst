@@ -40,7 +40,13 @@ Runs
        took ``lay31`` as its layout (the edits made during the run touched only the README and a
        comment): SIGNOFF PASS with 29 checks (frozen,
        antenna, levels, faults and record not applicable), the record written to
-       ``runs/signoff.csv`` (``44db2fc``)
+       ``runs/signoff.csv`` (``44db2fc``). ``make signoff`` ended with exit 0 in 60 minutes:
+       every project check passed (the floorplan check open on its pending row), the scan views
+       equal, the capture simulation without mismatch and the coverage over its floor.
+   * - ``drc-3.1-seeds``
+     - ``signoff run ... --only drc [--seed N] -j 2`` on a copy of ``lay31``'s final layout (its GDS
+       equal to ``so-full-15``'s), unseeded and with the seeds 112726, 44186, 66613, 77472, 94237,
+       43676, 81701, 62416, 43644 and 78539: all pass, 252 of 252 windows
    * - ``ocv-3.1``
      - ``scripts/ocv_share.tcl`` on ``so-full-15``'s netlist and SS parasitics, ``func``, ten
        endpoints
@@ -274,9 +280,22 @@ Scan test
 The 16 chains hold 15 of 801 flops and one of 758, and the test takes 2,967 patterns: the chain
 test, 2 TAP patterns, 1,256 random and 1,708 from the solver, 2,379,532 cycles of the scan clock and
 1,098 of ``tck``, 23.82 ms at 100 MHz. The floor of 98% holds, and the 99% aimed at is missed for
-release 3.0's reasons. ``plant-3.1`` drew 120 faults with seed 31 over 13 units: 100 detected, 11
+release 3.0's reasons. The capture simulation of ``so-full-15`` ran all 2,967 patterns serially
+through the chains of the final netlist, with the macros' read data unknown, and found 0 mismatches
+over 2,381,435 cycles. ``plant-3.1`` drew 120 faults with seed 31 over 13 units: 100 detected, 11
 untestable and 9 blocked, and all 120 agree with their class. 19 of them show unknowns only from an
 unknown power-up state and were judged from both uniform power-up states.
+
+DRC
+---
+
+Sign-off's DRC runs the deck on 51 of the die's 252 windows, and ``--seed`` draws others. A seed's
+windows follow the layout, so release 3.0's seeds were not reused. A scratch script outside the
+project predicted each seed's windows from the final layout, and its prediction matched the
+windows that the unseeded run and three seeded runs wrote. Ten seeds were chosen from it to cover
+the die with the unseeded run. The 11 runs went to the end, each passed with no marker beyond the
+rules that stock blocks break too, and ``scripts/drc_windows.py`` counts 252 of 252 windows from
+the runs' own window files.
 
 Not done
 --------
