@@ -2,7 +2,9 @@ Komatiite-MRG integration guide
 ===============================
 
 Komatiite-MRG is a flat hard block of the particle-flow correlator's layer-2 chip, built in ASAP7 in
-two speed grades, release 2.0 for a core clock of 1.0625 GHz and release 3.0 for 1.2 GHz. The chip
+two speed grades, release 2.0 for a core clock of 1.0625 GHz and release 3.1 for 1.2 GHz. Release
+3.1 replaces release 3.0, whose ``BIST_LOST`` also counts an event whose list frame left whole as a
+BIST run started, and keeps its pins, its LEF abstract and the pins of its Liberty views. The chip
 carries four copies, one for each event slot. Each copy takes the eight region streams on its west
 edge and sends the merged list on its east edge. Its register port, clocks, resets, TAP and scan
 ports are on the south edge. Supply comes straight from the package bumps above the block, on M9,
@@ -20,24 +22,26 @@ read the new revision (see Memory BIST), and the scan patterns and their protoco
 Scan test). Releases 1.2 to 1.4 share one set of base layers, and 1.3 and 1.4 add a metal
 revision to them (see Metal revision 1.3).
 
-Release 3.0 is the 1.2 GHz grade of release 2.0, laid out again from the same RTL. ``clk`` runs at
-833.33 ps and ``reg_clk`` at 1,666.66 ps, against 941.18 and 1,882.36 ps in release 2.0. The pins,
-the outline, the bumps, the grid, the reserved M7 tracks and the LEF abstract are release 2.0's, pin
-for pin, and so are the function, the registers, ``ID`` and ``IDCODE``. The port budgets are the
-same in picoseconds, and the skew window between ``clk`` and ``reg_clk`` is kept (see Clocks). The
-Liberty views differ, since they are written from the new layout at the new clocks, and the scan
-patterns are generated again for the new netlist. A chip built for release 2.0 takes release 3.0
-with no change but its timing models and its clocks. Nothing in the block tells the two grades
+Release 3.0 was the 1.2 GHz grade of release 2.0, laid out again from the same RTL, and release 2.0
+therefore counts ``BIST_LOST`` in the same way. Release 3.1 mends the count (Komatiite-MRG
+specification, Release 3.1) and is laid out on new base layers with release 3.0's flow and settings.
+``clk`` runs at 833.33 ps and ``reg_clk`` at 1,666.66 ps, against 941.18 and 1,882.36 ps in release
+2.0. The pins, the outline, the bumps, the grid, the reserved M7 tracks and the LEF abstract are
+release 2.0's, pin for pin, and so are the registers, ``ID`` and ``IDCODE``. The port budgets are
+the same in picoseconds, and the skew window between ``clk`` and ``reg_clk`` is kept (see Clocks).
+The Liberty views differ, since they are written from the new layout at the new clocks, and the scan
+patterns are generated again for the new netlist. A chip built for release 2.0 takes release 3.1
+with no change but its timing models and its clocks, and one built for release 3.0 with no change
+but its timing models. Neither ``ID`` nor ``IDCODE`` tells the grades, or releases 3.0 and 3.1,
 apart.
 
-Figures of release 3.0 come from its whole sign-off run ``so-full-14`` and its port timing run
-``port-read-3.0``. Figures of release 2.0 come
-from its whole sign-off run ``so-full-12``, or from run ``run14`` of the run record Layout of
-release 2.0 where the text names it. ``run14`` is the layout from which the committed views were
-written. A figure of an earlier release names that release. Those of release 1.2 come from its
-layout and the whole sign-off run ``so-full-10`` (commit ``509172a``), those of release 1.1 from
-commit ``62dc5df`` and ``so-full-9``, and those of release 1.0 from commit ``d3db0e2`` and
-``so-full-8``.
+Figures of release 3.1 come from its whole sign-off run ``so-full-15``, its port timing run
+``port-read-3.1`` and its scan patterns ``atpg-3.1``. Figures of release 2.0 come from its whole
+sign-off run ``so-full-12``, or from run ``run14`` of the run record Layout of release 2.0 where the
+text names it. ``run14`` is the layout from which release 2.0's views were written. A figure of an
+earlier release names that release. Those of release 1.2 come from its layout and the whole sign-off
+run ``so-full-10`` (commit ``509172a``), those of release 1.1 from commit ``62dc5df`` and
+``so-full-9``, and those of release 1.0 from commit ``d3db0e2`` and ``so-full-8``.
 
 Views
 -----
@@ -209,9 +213,9 @@ On release 2.0 sign-off measures 27.66 mW at the workload, 14.20 mW of it in the
 (``so-full-12``), against 27.89 mW in
 releases 1.3 and 1.4 (``so-full-11``) and the limit of 30.4 mW. The standard cells of ``run14``
 leak about 299 uW against 411.6 uW in release 1.4, both estimated from each cell's mean leakage
-(run record Layout of release 2.0). Release 3.0 has a goal of 34.4 mW at 1.2 GHz, which is release
-2.0's 26.03 pJ per core cycle and 10% more, and sign-off measures 31.50 mW on its layout, 15.96 mW
-of it in the macros (``so-full-14``). The table breaks down the power of releases 1.2 and 1.1 by
+(run record Layout of release 2.0). Release 3.1 has a goal of 34.4 mW at 1.2 GHz, which is release
+2.0's 26.03 pJ per core cycle and 10% more, and sign-off measures 31.36 mW on its layout, 15.96 mW
+of it in the macros (``so-full-15``). The table breaks down the power of releases 1.2 and 1.1 by
 ``scripts/power_breakdown``.
 
 .. list-table:: Power at the workload, SS (mW)
@@ -253,7 +257,8 @@ workload. It covers the block from its bumps down. The drop in the package and t
 it. Sign-off counts each macro at its Liberty power, which is above the 1.5 mW that the
 requirements count, so its drop check is at least as strict as the limit asks. On the release
 2.0 layout sign-off reads a worst drop of 1.65% on VDD and 1.67% on VSS (``so-full-12``), at
-macros 2 and 6, and on the release 3.0 layout 1.88% on VDD and 1.89% on VSS at the same macros (``so-full-14``).
+macros 2 and 6, and on the release 3.1 layout 1.87% on VDD and 1.89% on VSS at the same macros
+(``so-full-15``).
 
 .. list-table:: Static drop at the workload's power, SS
    :header-rows: 1
@@ -296,7 +301,7 @@ Both rails meet the limit in every analysis of releases 1.0 to 2.0. The worst po
 at the staging macro of region 2, midway between the two VDD bump rows. The worst point of VSS
 lies at the macro of region 6 near the north edge, about 75 um from the only VSS bump row on the
 die. The maps below show the sign-off drop of each rail with the rail's bump pads, the feed
-points, the macros and the worst point, on the release 3.0 layout (``so-full-14``). They are
+points, the macros and the worst point, on the release 3.1 layout (``so-full-15``). They are
 generated by ``scripts/ir_maps.py`` (Project checks, Drop maps).
 
 .. image:: ir_vdd.png
@@ -313,35 +318,35 @@ Clocks
 
    * - Clock
      - Pin, x (um)
-     - Functional mode, release 2.0 and release 3.0
+     - Functional mode, release 2.0 and release 3.1
      - Shift mode
      - Insertion delay SS, TT, FF (ps), release 2.0 (``so-full-12``)
-     - Insertion delay SS, TT, FF (ps), release 3.0 (``so-full-14``)
+     - Insertion delay SS, TT, FF (ps), release 3.1 (``so-full-15``)
    * - ``clk``
      - 63.036
      - 1.0625 GHz (941.18 ps) and 1.2 GHz (833.33 ps)
      - 100 MHz, and it also clocks the register domain
      - 252.0, 186.7, 149.1
-     - 256.9, 188.3, 149.1
+     - 248.6, 181.7, 143.4
    * - ``reg_clk``
      - 66.876
      - 531.25 MHz and 600 MHz, divided by two from the source of ``clk``
      - held low
      - 279.1, 206.4, 164.7
-     - 276.6, 204.7, 163.5
+     - 249.7, 185.7, 149.3
    * - ``tck``
      - 76.908
      - 50 MHz, asynchronous to both
      - 50 MHz
      - 105.2, 76.6, 60.1
-     - 78.4, 57.0, 45.0
+     - 76.7, 55.8, 43.9
 
 The insertion delay is the mean arrival of the clock at the block's port registers, from the pin,
 which the chip's clock tree must match (see Port budgets). In shift mode every scan flop is a
 port register through its chain. Sign-off's clocks check reads a port skew of 16.2 ps and a clock
 skew of 31.7 ps on the tree of release 2.0 (``lay-run12`` of the run record Layout of release 2.0,
 whose tree ``run14`` keeps), against 27.1 and 44.5 ps in release 1.4. The tree has eight levels.
-On release 3.0 the port skew is 15.0 ps and the clock skew 29.3 ps (``so-full-14``).
+On release 3.1 the port skew is 16.3 ps and the clock skew 29.8 ps (``so-full-15``).
 
 The constraints limit the slew on every clock path to 60 ps in both modes, and the tree was built
 for a sink slew of 45 ps, with no net of the tree longer than 65 um, so that it meets the limit
@@ -349,8 +354,8 @@ at SS. A clock gate whose own edge would read over 45 ps gets the strongest gate
 The project's check of all 15,041 pins of the clock trees (``scripts/clock_slew``) reads at most
 49.8 ps at SS, at the clock pin of a front end's clock gate (``u_region_in[2]``), 39.5 ps at TT and
 37.9 ps at FF on ``run14``. That leaves 10.2 ps under the limit, against 7.4 ps in release 1.2.
-On the release 3.0 layout (``so-full-14``) it reads 50.0 ps at SS, at the input of the upper tree
-buffer ``clkbuf_1_0_0_clk``, 39.3 ps at TT and 37.4 ps at FF.
+On the release 3.1 layout (``so-full-15``) it reads 51.7 ps at SS, at the clock pin of the clock
+gate ``u_regs_u_staging_gate_u_icg``, 46.1 ps at TT and 45.5 ps at FF.
 
 Rising edges of ``reg_clk`` must fall on every other rising edge of ``clk`` at the pins, with
 ``reg_clk`` high for the first ``clk`` period of its cycle. Paths between the two domains are timed
@@ -368,14 +373,14 @@ end's bounds) and up to 28.2 ps after it (hold of the core to register paths, in
 register), and setup leaves more room in both directions, 353.8 ps or more at SS. On release 1.0
 the window was 24.8 ps before and 48.9 ps after. Keep the two pins aligned.
 
-Release 3.0 keeps release 2.0's window as a budget of its layout, so that a chip built for release
-2.0 needs no change. Its final ECO repairs the crossing paths at FF to the window and 3 ps more, so
-that the paths from ``reg_clk`` to ``clk`` keep at least 31.4 ps of hold and those from ``clk`` to
-``reg_clk`` at least 28.2 ps. On the release 3.0 layout (``port-read-3.0``, sign-off's parasitics
-of ``so-full-14``) ``reg_clk`` may arrive up to 34.1 ps before ``clk`` and up to 29.3 ps after it
-at FF, and setup leaves 265.9 ps or more at SS. Inside the block sign-off's clocks check reads
-``reg_clk`` 14.3 ps from ``clk`` at FF and 19.7 ps at SS (``so-full-14``), a positive figure meaning
-later.
+Release 3.1 keeps release 2.0's window as a budget of its layout, as release 3.0 did, so that a
+chip built for release 2.0 needs no change. Its final ECO repairs the crossing paths at FF to the
+window and 3 ps more, so that the paths from ``reg_clk`` to ``clk`` keep at least 31.4 ps of hold
+and those from ``clk`` to ``reg_clk`` at least 28.2 ps. On the release 3.1 layout
+(``port-read-3.1``, sign-off's parasitics of ``so-full-15``) ``reg_clk`` may arrive up to 34.2 ps
+before ``clk`` and up to 30.4 ps after it at FF, and setup leaves 245.5 ps or more at SS. Inside
+the block sign-off's clocks check reads ``reg_clk`` 5.9 ps from ``clk`` at FF and 1.1 ps at SS
+(``so-full-15``), a positive figure meaning later.
 
 ``tck`` has no phase relation to the other clocks. The only paths across are the BIST request and
 the BIST status, each through a two-flop synchronizer.
@@ -444,63 +449,63 @@ on-chip variation, and 10% on the macros.
      - Outside the block, min and max
      - Setup slack, release 2.0
      - Hold slack, release 2.0
-     - Setup slack, release 3.0
-     - Hold slack, release 3.0
+     - Setup slack, release 3.1
+     - Hold slack, release 3.1
    * - ``rgn_*``
      - ``clk``
      - input 0 to 470 ps
      - 178.7 ps
      - 20.2 ps
-     - 55.7 ps
-     - 23.4 ps
+     - 70.5 ps
+     - 19.8 ps
    * - ``list_*``
      - ``clk``
      - output 0 to 375 ps
      - 253.8 ps
      - 57.1 ps
-     - 174.4 ps
-     - 55.0 ps
+     - 64.9 ps
+     - 54.9 ps
    * - ``rst_n``
      - ``clk``
      - input 0 to 470 ps
      - 223.4 ps
      - 30.1 ps
-     - 86.7 ps
-     - 39.2 ps
+     - 119.7 ps
+     - 26.2 ps
    * - ``scan_in``
      - ``clk``
      - input 0 to 470 ps
      - 184.8 ps
      - 23.6 ps
-     - 59.9 ps
-     - 26.6 ps
+     - 84.4 ps
+     - 22.4 ps
    * - ``axil_*`` inputs
      - ``reg_clk``
      - input 0 to 850 ps
      - 622.8 ps
      - 19.9 ps
-     - 339.7 ps
-     - 30.1 ps
+     - 385.9 ps
+     - 28.7 ps
    * - ``axil_*`` outputs
      - ``reg_clk``
      - output 0 to 850 ps
      - 632.2 ps
      - 57.4 ps
-     - 467.8 ps
-     - 63.1 ps
+     - 432.9 ps
+     - 52.9 ps
    * - ``reg_rst_n``
      - ``reg_clk``
      - input 0 to 850 ps
      - 811.1 ps
      - 24.9 ps
-     - 567.0 ps
-     - 33.6 ps
+     - 571.6 ps
+     - 37.5 ps
    * - ``tms``, ``tdi``, ``trst_n``
      - falling edge of ``tck``
      - input 1 to 5 ns
      - 4.76 ns (4.88 ns recovery of ``trst_n``)
      - 0.99 ns (removal of ``trst_n``)
-     - 4.73 ns (4.89 ns recovery of ``trst_n`` in ``so-full-14``)
+     - 4.68 ns (4.89 ns recovery of ``trst_n`` in ``so-full-15``)
      - 0.99 ns (removal of ``trst_n``)
    * - ``tdo``, ``tdo_en``
      - ``tck``, launched on the falling edge and sampled at the next rising edge
@@ -512,8 +517,8 @@ on-chip variation, and 10% on the macros.
 
 Setup is worst at SS and hold at FF. The slacks were read on the release 2.0 layout with
 sign-off's parasitics of ``so-release-7`` and the project's constraints, for the paths from or to
-each group of ports (``port-read-2.0``), and in the same way on the release 3.0 layout with the
-parasitics of ``so-full-14`` (``port-read-3.0``). The slack of ``scan_in`` follows the place of
+each group of ports (``port-read-2.0``), and in the same way on the release 3.1 layout with the
+parasitics of ``so-full-15`` (``port-read-3.1``). The slack of ``scan_in`` follows the place of
 each chain's first flop, so it changes with every layout. On the release 1.0 layout the same table
 read 191.9, 288.7, 236.5, 210.0, 642.1, 630.9 and 805.1 ps of setup and 22.1, 60.3, 32.0, 25.3,
 28.4, 63.4 and 36.7 ps of hold for the first seven rows; release 2.0 keeps every budget with less
@@ -524,8 +529,8 @@ is low. In shift mode all ports but the TAP's may change up to 4 ns after the ``
 strobed 4 ns before the next one, and the TAP keeps its functional budgets. On the release 2.0
 layout the worst port slack in shift mode is 1.58 ns for setup (``reg_rst_n`` to
 ``axil_arready``, SS) and 19.4 ps for hold (``rgn_tdata[449]``, FF); on release 1.0 it was 1.61 ns
-and 22.5 ps. On the release 3.0 layout (``port-read-3.0``) it is 1.62 ns for setup (``rst_n`` to
-``list_tvalid``, SS) and 23.2 ps for hold (``rgn_tdata[134]``, FF).
+and 22.5 ps. On the release 3.1 layout (``port-read-3.1``) it is 1.51 ns for setup (``rst_n`` to
+``list_tvalid``, SS) and 19.8 ps for hold (``rgn_tdata[129]``, FF).
 
 The budgets are set in ``constraints/komatiite_mrg_func.sdc`` and
 ``constraints/komatiite_mrg_shift.sdc``, and bound by the sign-off limits in
@@ -547,36 +552,37 @@ domain's scan flops by the leaf clock net that they hang on and walks the tree f
 taking the children of a net and the flops of a leaf nearest first. Within each leaf,
 ``scripts/chain_order.py`` orders the flops so that a flop without a reset comes after the flops of
 its own chain that feed it. The walk is dealt out to the domain's chains in equal parts in port
-order, so neighbours on a chain nearly always share a leaf net. On release 3.0 (``so-full-14``)
-1,002 hold buffers lie on the shift path, against 1,152 in release 2.0 and 534 in release 1.2. Each chain keeps its ports and its
-``scan_out`` gate, and a synchronizer's first stage is kept off the end of a chain. The order of
-the flops therefore follows the tree of the layout and changes with every new layout. Take it
-from ``views/scan/chains.csv`` or from the final netlist, not from an earlier one.
+order, so neighbours on a chain nearly always share a leaf net. On release 3.1 (``so-full-15``)
+914 hold buffers lie on the shift path, against 1,152 in release 2.0 and 534 in release 1.2. Each
+chain keeps its ports and its ``scan_out`` gate, and a synchronizer's first stage is kept off the
+end of a chain. The order of the flops therefore follows the tree of the layout and changes with
+every new layout. Take it from ``views/scan/chains.csv`` or from the final netlist, not from an
+earlier one.
 
 ASAP7 scan flops have only an inverted output, and the layout added buffers and inverters on the
-chains. The table gives the inversions along each chain of the release 3.0 final netlist
-(``so-full-14``), as ``scripts/scan_shift`` counts them. The parity of each chain agrees with
+chains. The table gives the inversions along each chain of the release 3.1 final netlist
+(``so-full-15``), as ``scripts/scan_shift`` counts them. The parity of each chain agrees with
 ``views/scan/chains.csv``.
 
 .. csv-table:: Chains of the final netlist
    :header: "Chain", "Clock", "Flops", "Inversions", "``scan_out`` carries ``scan_in``"
    :widths: 6, 14, 8, 10, 14
 
-   0, ``clk``, 801, 801, inverted
-   1, ``clk``, 801, 825, inverted
-   2, ``clk``, 801, 819, inverted
-   3, ``clk``, 801, 805, inverted
-   4, ``clk``, 801, 803, inverted
-   5, ``clk``, 801, 803, inverted
-   6, ``clk``, 801, 865, inverted
-   7, ``clk``, 801, 865, inverted
-   8, ``clk``, 800, 802, true
-   9, ``clk``, 800, 802, true
-   10, ``clk``, 800, 802, true
-   11, ``clk``, 800, 802, true
-   12, ``clk``, 800, 820, true
-   13, ``clk``, 800, 810, true
-   14, ``clk``, 800, 870, true
+   0, ``clk``, 801, 805, inverted
+   1, ``clk``, 801, 813, inverted
+   2, ``clk``, 801, 801, inverted
+   3, ``clk``, 801, 815, inverted
+   4, ``clk``, 801, 809, inverted
+   5, ``clk``, 801, 811, inverted
+   6, ``clk``, 801, 825, inverted
+   7, ``clk``, 801, 983, inverted
+   8, ``clk``, 801, 835, inverted
+   9, ``clk``, 801, 815, inverted
+   10, ``clk``, 801, 803, inverted
+   11, ``clk``, 801, 811, inverted
+   12, ``clk``, 800, 806, true
+   13, ``clk``, 800, 812, true
+   14, ``clk``, 800, 804, true
    15, register domain, 758, 758, true
 
 Scan test
@@ -629,39 +635,39 @@ The memory BIST tests the macros, which the scan test leaves out. Run it with ``
 before the scan test or after you have left test mode, because with ``test_mode`` high it fails
 every macro (see Memory BIST).
 
-The set of ``views/scan`` (run ``atpg-3.0`` on the release 3.0 final netlist) holds 2,888
-patterns: the chain test, 2 TAP patterns, 1,201 random capture patterns and 1,684 that the solver
-generated. The coverage report gives 2,316,174 cycles of ``clk`` and 1,098 of ``tck``, 23.18 ms at
+The set of ``views/scan`` (run ``atpg-3.1`` on the release 3.1 final netlist) holds 2,967
+patterns: the chain test, 2 TAP patterns, 1,256 random capture patterns and 1,708 that the solver
+generated. The coverage report gives 2,379,532 cycles of ``clk`` and 1,098 of ``tck``, 23.82 ms at
 100 MHz, counting 802 cycles a pattern and leaving out the setup and the final unload. Of the
-326,768 collapsed stuck-at faults, 309,746 are detected, which gives a test coverage of 98.58%
-and a fault coverage of 94.79%. This meets the floor of 98% of the specification (Scan test),
+327,327 collapsed stuck-at faults, 310,396 are detected, which gives a test coverage of 98.51%
+and a fault coverage of 94.83%. This meets the floor of 98% of the specification (Scan test),
 which aims at 99%. Release 2.0's set (``atpg-dev-3``) held 3,036 patterns and reached 98.44%.
 
-.. list-table:: Collapsed faults by class, ``atpg-3.0``
+.. list-table:: Collapsed faults by class, ``atpg-3.1``
    :header-rows: 1
 
    * - Class
      - Faults
      - Most of them
    * - detected
-     - 309,746
+     - 310,396
      - the TAP's cone by the TAP patterns, and stuck scan enables by the chain test's reset and
        last load cycles
    * - untestable (tied, unused, redundant)
-     - 533, 6,780, 5,238
+     - 533, 6,260, 5,451
      - the unused ones almost all in the spare cells, whose outputs are open
    * - blocked, shadow
-     - 3,574
+     - 3,730
      - the macro side of the read data selection, and the ties of the macros' write masks
    * - blocked, held
-     - 79
+     - 93
      - in the TAP's cone
    * - possibly detected
-     - 741
+     - 787
      - scan enables and clock gate test enables stuck at 0
    * - not detected
      - 77
-     - 73 aborted by the solver
+     - 74 aborted by the solver
 
 The macros are black boxes, so the logic that hears only from their read data or reaches only
 their inputs stays in the shadow. ``views/scan/coverage.rst`` gives the classes by unit and the
@@ -674,10 +680,10 @@ Capture is timed at 100 MHz by the shift-mode constraints, which leave ``scan_en
 the bypass paths from the write ports into the readers and collars. Capture at the functional
 rate is not timed, because functional mode holds ``test_mode`` low. The patterns leave out
 transition faults, capture at the functional rate, and the macros, which memory BIST tests (see
-Memory BIST). The 1.2 GHz grade of release 3.0 therefore rests on static timing alone, and the
+Memory BIST). The 1.2 GHz grade of release 3.1 therefore rests on static timing alone, and the
 chip's own functional test at 1.2 GHz is the only screen for a delay defect in the block.
 ``scripts/scan_shift`` checks the length and inversions of each chain in the final netlist and
-shifts a pattern through all of them in simulation, and the 65 spare flops are on none of them.
+shifts a pattern through all of them in simulation, and the 60 spare flops are on none of them.
 
 Spare cells
 -----------
@@ -896,7 +902,7 @@ synchronizer before any macro, and each output is driven from registers. The tim
 from an input to a macro pin or from a macro pin to an output on the final layout. The model's port
 arcs therefore do not rest on the macro's typical-only timing view. The test bypass adds paths
 from the write ports' registers to the readers and the collars, which lie inside the block and
-are timed in mode ``shift`` alone. The six models in ``views/`` are written from the release 3.0
+are timed in mode ``shift`` alone. The six models in ``views/`` are written from the release 3.1
 layout. Each grade has its own models, timed at its own clocks, so take those of the grade that the
 chip carries. Release 2.0's models build from its commit ``e2d0184``.
 
@@ -913,7 +919,7 @@ figures rest on it and are estimates:
      - How it rests on the typical view
    * - Timing of the paths into and out of the macros, at all corners, and the slack of the
        macros' minimum period check in functional mode (0.784 ns in release 2.0, ``so-full-12``,
-       and 0.676 ns in release 3.0, ``so-full-14``)
+       and 0.676 ns in release 3.1, ``so-full-15``)
      - the typical delays and checks, with 10% on-chip variation in place of 5%
    * - Power at the workload and the macros' share of it (see Power and static drop)
      - the typical clock and access energy of the macro
@@ -979,6 +985,11 @@ The runs that stand behind this guide are:
   no mismatch and the coverage, 98.58%, met its floor, so ``make signoff`` ended without failure.
   Its first attempt stopped in the pattern generation when the machine's disk filled, and
   ``make signoff`` was run again in the same clean checkout.
+- The whole run ``so-full-15``, ``make signoff`` with the record, built the release 3.1 layout,
+  ended SIGNOFF PASS with 29 checks and recorded its figures. The project's checks ahead of the
+  scan test passed on that layout but the floorplan check, which reads 53.05% against the starting
+  utilization of 52%, a miss that stands on the pending list (Komatiite-MRG specification, Release
+  3.1).
 
 Some checks passed with limits that you should know about:
 
@@ -993,16 +1004,17 @@ Some checks passed with limits that you should know about:
   release 2.0 layout ``so-full-12``, those 32 seeds and four more, found by screening 513 seeds
   for their windows, judged all 252 windows, all clean. On the release 3.0 layout ``so-full-14``
   and 29 seeded runs, chosen by the windows that each seed draws, judged all 252 windows, all
-  clean. ``scripts/drc_windows.py`` counts the windows.
+  clean. On the release 3.1 layout ``so-full-15`` judged 51 windows, all clean.
+  ``scripts/drc_windows.py`` counts the windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.
 - On the release 1.0 netlist the equivalence of the RTL and the netlist rests on 20,000 random
-  cycles for 12 of its 39,875 compare points.
+  cycles for 12 of its 39,875 compare points, and on the release 3.1 netlist for 10 of its 39,887.
 - The port slacks of Port budgets and the skew window between ``clk`` and ``reg_clk`` were read
   on the release 2.0 layout with sign-off's parasitics, by the project's own timing run
-  (``port-read-2.0``), and on the release 3.0 layout by ``port-read-3.0``. The drop maps are
-  those of ``so-full-14``. Sign-off checks every port path against its budget in each run.
+  (``port-read-2.0``), and on the release 3.1 layout by ``port-read-3.1``. The drop maps are
+  those of ``so-full-15``. Sign-off checks every port path against its budget in each run.
 - The paths of the test bypass are timed in mode ``shift`` alone, at 100 MHz.
-- The scan test reaches 98.58% test coverage on release 3.0 (98.44% on release 2.0), over the
+- The scan test reaches 98.51% test coverage on release 3.1 (98.44% on release 2.0), over the
   floor of 98% and under the 99% aimed at.
   It leaves out transition faults and the macros (see Scan test).
