@@ -986,10 +986,11 @@ The runs that stand behind this guide are:
   Its first attempt stopped in the pattern generation when the machine's disk filled, and
   ``make signoff`` was run again in the same clean checkout.
 - The whole run ``so-full-15``, ``make signoff`` with the record, built the release 3.1 layout,
-  ended SIGNOFF PASS with 29 checks and recorded its figures. The project's checks ahead of the
-  scan test passed on that layout but the floorplan check, which reads 53.05% against the starting
-  utilization of 52%, a miss that stands on the pending list (Komatiite-MRG specification, Release
-  3.1).
+  ended SIGNOFF PASS with 29 checks and recorded its figures. The project's checks passed on that
+  layout but the floorplan check, which reads 53.05% against the starting utilization of 52%, a miss
+  that stands on the pending list (Komatiite-MRG specification, Release 3.1). The scan views that
+  the run built equal ``views/scan``, the capture simulation of all 2,967 patterns found no
+  mismatch, and the coverage, 98.51%, met its floor.
 
 Some checks passed with limits that you should know about:
 
