@@ -202,7 +202,7 @@ Power and static drop
 
 The peak power is the power of the testbench's sustained workload, in which each region sends 32
 candidates of random pT to an event every 96 cycles. The block sends a list every 98.02 cycles
-on average in that run, within the 144 cycles that the requirements allow at a node FIFO depth of
+on average in that run in release 2.0, and every 97.62 cycles in release 3.1, within the 144 cycles that the requirements allow at a node FIFO depth of
 one. Sign-off measures the power at the SS corner (0.63 V, 100 C) from the workload's activity on
 the routed netlist. The read and write clocks of each staging macro are gated by the port's
 enable, so a macro draws clock power only in the cycles in which it is read or written. The
@@ -699,7 +699,7 @@ with an inverter on the select serves as the 2-to-1 mux, since the library has n
 standard cell lies within 20 um (Manhattan) of a group that holds every kind, 19.39 um at the
 farthest (``run14``).
 
-.. list-table:: Spares of release 2.0 (``views/spares.csv``), all free
+.. list-table:: Spares of release 2.0, all free
    :header-rows: 1
 
    * - Kind
@@ -726,6 +726,12 @@ farthest (``run14``).
    * - all
      -
      - 1,334 cells, 144.6 um2, 1.49% of the standard-cell area
+
+Release 3.1's layout carries 60 groups of the same make, which ``views/spares.csv`` lists: 240
+``INVx1``, 120 ``BUFx2``, 120 of each two-input kind and of ``AO22x1``, 60 each of ``XOR2x2``,
+``XNOR2x2``, ``SDFHx1`` and ``ICGx2``, and 180 ``TIELOx1``, which make 1,380 cells and 149.6 um2,
+1.52% of the standard-cell area. Every standard cell lies within 19.14 um of a group that holds
+every kind (``so-full-15``).
 
 These groups are new, and their names and places are not those of releases 1.2 to 1.4. No spare of
 release 2.0 is used, and ``views/patch.csv`` holds its header alone.
@@ -1005,7 +1011,8 @@ Some checks passed with limits that you should know about:
   release 2.0 layout ``so-full-12``, those 32 seeds and four more, found by screening 513 seeds
   for their windows, judged all 252 windows, all clean. On the release 3.0 layout ``so-full-14``
   and 29 seeded runs, chosen by the windows that each seed draws, judged all 252 windows, all
-  clean. On the release 3.1 layout ``so-full-15`` judged 51 windows, all clean.
+  clean. On the release 3.1 layout the unseeded run and 10 seeded runs, chosen by the windows
+  that each seed draws, judged all 252 windows, all clean (``drc-3.1-seeds``).
   ``scripts/drc_windows.py`` counts the windows.
 - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the pins of the cells
   instead, and no device was extracted. The macros are black boxes in DRC and LVS.

@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0625 GHz (941.18 ps) in release 2.0, 1.2 GHz (833.33 ps) in release 3.0
+     - core clock, 1.0625 GHz (941.18 ps) in release 2.0, 1.2 GHz (833.33 ps) in releases 3.0
+       and 3.1
    * - ``rst_n``
      - in
      - 1
@@ -31,8 +32,8 @@ Ports
      - in
      - 1
      -
-     - register clock at half the rate of ``clk`` (531.25 MHz in release 2.0, 600 MHz in release
-       3.0), rising edges on every other rising edge of ``clk``
+     - register clock at half the rate of ``clk`` (531.25 MHz in release 2.0, 600 MHz in releases
+       3.0 and 3.1), rising edges on every other rising edge of ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -400,12 +401,13 @@ The counters (0x080 to 0x0D8) are in the core domain. They saturate at their lar
 except ``EVENTS_OUT``, and are cleared only by ``rst_n``. While the core is in reset they read 0.
 The reset values of ``ETA[r]`` and ``PHI[r]`` pass every candidate.
 
-The revision in ``ID`` counts every revision of the block's layers, so that software can tell the
-parts apart. It is 1 in releases 1.0 to 1.2, 2 in releases 1.3 and 1.4, which change only metal
-and via layers, and 3 from release 2.0, which has new base layers. The TAP's ``IDCODE`` carries
-the base-layer version in bits 31 to 28: 0x14D52001 in releases 1.0 to 1.4 and 0x24D52001 from
-release 2.0. Release 3.0, the 1.2 GHz grade of release 2.0, reads the same ``ID`` and ``IDCODE``,
-and no register tells the grades apart.
+The revision in ``ID`` tells the layers of releases 1.0 to 2.0 apart. It is 1 in releases 1.0 to
+1.2, 2 in releases 1.3 and 1.4, which change only metal and via layers, and 3 from release 2.0,
+which has new base layers. The TAP's ``IDCODE`` carries the base-layer version in bits 31 to 28:
+0x14D52001 in releases 1.0 to 1.4 and 0x24D52001 from release 2.0. Releases 3.0 and 3.1, the
+1.2 GHz grade, read the same ``ID`` and ``IDCODE`` as release 2.0, so no register tells the grades
+apart, or release 3.1 from release 3.0, whose ``BIST_LOST`` also counts an event whose list frame
+left whole as a BIST run started.
 
 Test access port
 ----------------
@@ -471,7 +473,7 @@ The block comes in two speed grades, which differ only in their clocks and timin
    * - release 2.0
      - 1.0625 GHz (941.18 ps)
      - 531.25 MHz (1,882.36 ps)
-   * - release 3.0
+   * - releases 3.0 and 3.1
      - 1.2 GHz (833.33 ps)
      - 600 MHz (1,666.66 ps)
 

@@ -1,6 +1,49 @@
 Komatiite-MRG release notes
 ===========================
 
+Release 3.1
+-----------
+
+Release 3.1 is commit ``44db2fc``. It replaces release 3.0 as the 1.2 GHz grade and mends one
+count: a BIST run that started in the cycle in which the list output sent an event's whole
+trailer counted that event in ``BIST_LOST`` as well. RELEASE_RUN The whole run ``so-full-15``,
+which is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on commit ``fac52f1``, ended SIGNOFF PASS
+with 29 checks and recorded the figures. The specification, section Release 3.1, gives the change,
+and the run record Release 3.1 its runs.
+
+At the chip
+   The pins, the outline, the bumps, the LEF abstract, the clocks, the port budgets and the skew
+   window between the clock pins are those of release 3.0. ``ID`` (0x4D524703) and ``IDCODE``
+   (0x24D52001) do not change, so nothing in the block tells release 3.1 from release 3.0, and
+   software that reads ``BIST_LOST`` must know which one the chip carries. On release 3.0 it reads
+   one more than the events discarded after a run that started as a frame left whole.
+
+Changes since release 3.0
+   The sequencer counts the events that a BIST run discards in the second cycle of the mode
+   change, without the slots whose frame ended in the first or second cycle. The RTL is
+   synthesized again (54,302 cells with the macros) and laid out with release 3.0's flow and
+   settings. The floorplan check holds the starting utilization of 52% again, in place of the 55%
+   that release 3.0 allowed, and the layout reads 53.05%, which stands on the pending list. Setup
+   is +31.3 ps and hold +18.3 ps at FF, with 3,592 hold buffers (914 on the shift path), 4.91% SLVT
+   and a clock-path slew of 51.7 ps at SS. The power at the workload is 31.36 mW and the drop 1.87%
+   on VDD and 1.89% on VSS (``so-full-15``).
+
+Test
+   The bench's ``bist_trailer`` run moves the start of a BIST run across an event's trailer beat,
+   and every bench run holds ``BIST_LOST`` exactly. The patterns are generated again for the new
+   netlist: ``views/scan`` (run ``atpg-3.1``) holds 2,967 patterns with a test coverage of 98.51%
+   and a fault coverage of 94.83%, and takes about 23.82 ms.
+
+Hand-off
+   The LEF abstract is release 3.0's byte for byte. The six Liberty models and ``views/scan`` are
+   new, written from the release 3.1 layout. Release 2.0 (``e2d0184``) stays the 1.0625 GHz
+   grade.
+
+Known limits
+   Those of release 3.0, and the starting utilization, 53.05% against 52%. The outline was frozen
+   at 52% before the test logic of release 2.0 and the 1.2 GHz netlist, and neither a higher
+   synthesis effort nor the area goal made the netlist smaller.
+
 Release 3.0
 -----------
 

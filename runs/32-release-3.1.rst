@@ -43,6 +43,8 @@ Runs
        ``runs/signoff.csv`` (``44db2fc``). ``make signoff`` ended with exit 0 in 60 minutes:
        every project check passed (the floorplan check open on its pending row), the scan views
        equal, the capture simulation without mismatch and the coverage over its floor.
+   * - ``port-read-3.1``
+     - ``scripts/port_slack.tcl`` on ``so-full-15``'s netlist and parasitics, each corner and mode
    * - ``drc-3.1-seeds``
      - ``signoff run ... --only drc [--seed N] -j 2`` on a copy of ``lay31``'s final layout (its GDS
        equal to ``so-full-15``'s), unseeded and with the seeds 112726, 44186, 66613, 77472, 94237,
@@ -185,6 +187,16 @@ Figures against release 3.0
    * - Clock skew and port skew, SS (sign-off)
      - 29.3 and 15.0 ps
      - 29.8 and 16.3 ps
+   * - Clock window at FF, how far ``reg_clk`` may lead and lag ``clk`` (budget 31.4 and 28.2 ps)
+     - 34.1 and 29.3 ps (``port-read-3.0``)
+     - 34.2 and 30.4 ps (``port-read-3.1``)
+   * - Port slack, region inputs and ``scan_in``, setup at SS and hold at FF
+     - 55.7 and 23.4 ps, 59.9 and 26.6 ps
+     - 70.5 and 19.8 ps, 84.4 and 22.4 ps
+   * - Port slack, list output, setup and hold
+     - 174.4 and 55.0 ps
+     - 64.9 and 54.9 ps, from the core reset synchronizer through repair buffers to
+       ``list_tvalid``
    * - Static drop, VDD and VSS, sign-off
      - 1.88% and 1.89%
      - 1.87% and 1.89%
