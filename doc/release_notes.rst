@@ -6,7 +6,7 @@ Release 3.1
 
 Release 3.1 is commit ``44db2fc``. It replaces release 3.0 as the 1.2 GHz grade and mends one
 count: a BIST run that started in the cycle in which the list output sent an event's whole
-trailer counted that event in ``BIST_LOST`` as well. RELEASE_RUN The whole run ``so-full-15``,
+trailer counted that event in ``BIST_LOST`` as well. The whole run ``so-full-15``,
 which is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on commit ``fac52f1``, ended SIGNOFF PASS
 with 29 checks and recorded the figures. The specification, section Release 3.1, gives the change,
 and the run record Release 3.1 its runs.

@@ -1541,7 +1541,7 @@ The RTL is synthesized again at 833.33 ps (54,302 cells with the macros) and lai
 3.0's flow and settings in the same outline, pins, bumps, grid and LEF abstract. The floorplan check
 reads 53.05%, over the starting utilization of 52%, and the miss stands on the pending list. On
 sign-off's parasitics ``reg_clk`` may lead ``clk`` by 34.2 ps and lag it by 30.4 ps at FF
-(``port-read-3.1``), inside the window of release 2.0.
+(``port-read-3.1``), which covers release 2.0's window of 31.4 and 28.2 ps.
 Three attempts were made in scratch builds (run record Release 3.1). At higher effort, and with
 area as the goal, synthesis kept its default build, since it rated the others 0.4% to 2.6% worse in
 period and area. With the registers no longer kept by name the count falls to 52.56%, still over,
