@@ -16,7 +16,8 @@ At the chip
    window between the clock pins are those of release 3.0. ``ID`` (0x4D524703) and ``IDCODE``
    (0x24D52001) do not change, so nothing in the block tells release 3.1 from release 3.0, and
    software that reads ``BIST_LOST`` must know which one the chip carries. On release 3.0 it reads
-   one more than the events discarded after a run that started as a frame left whole.
+   one more than the events discarded after a run that started as a frame left whole. Release 2.0,
+   the 1.0625 GHz grade, keeps the old count.
 
 Changes since release 3.0
    The sequencer counts the events that a BIST run discards in the second cycle of the mode
