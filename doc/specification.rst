@@ -1526,25 +1526,22 @@ Release 3.1
 
 Release 3.1 is release 3.0 with the count of ``BIST_LOST`` mended, on new base layers. It is the
 fifth change after the freeze, and its reason is the failing bench run ``bist_trailer`` (testbench
-guide, Trailer sweep). The grade, the ports, the registers, ``ID`` and ``IDCODE`` are those of
-release 3.0.
+guide, Trailer sweep, and run record Release 3.1). The grade, the ports, the registers, ``ID`` and
+``IDCODE`` are those of release 3.0.
 
-The sequencer counted the lost events in the first cycle of a BIST run's mode change, while its
-abort to the list output is registered. In that cycle the list output could still send an event's
-whole trailer, whose frame done reached the sequencer a cycle after the count, so a frame that left
-whole was counted in ``BIST_LOST`` as well. The count is now taken in the second cycle of the mode
-change, and every slot whose frame done came in the first or the second cycle is left out. The
-aborted frame's trailer reports its frame done a cycle later, so that frame is still counted. Four
-flops hold the first cycle's frame-done matches.
+The sequencer counts the events that a BIST run discards in the second cycle of the mode change,
+once its abort has reached the list output. A slot whose frame done came in the first or the
+second cycle has left whole and is not counted. The aborted frame's frame done comes in the third
+cycle, so that frame is counted. Four flops hold the first cycle's frame-done matches.
 
 The RTL is synthesized again at 833.33 ps (54,302 cells with the macros) and laid out with release
 3.0's flow and settings in the same outline, pins, bumps, grid and LEF abstract. The floorplan check
-reads 53.05%, over the starting utilization of 52%, and the miss stands on the pending list. On
-sign-off's parasitics ``reg_clk`` may lead ``clk`` by 34.2 ps and lag it by 30.4 ps at FF
-(``port-read-3.1``), which covers release 2.0's window of 31.4 and 28.2 ps.
+reads 53.05%, over the starting utilization of 52%, and the miss stands on the pending list.
 Three attempts were made in scratch builds (run record Release 3.1). At higher effort, and with
 area as the goal, synthesis kept its default build, since it rated the others 0.4% to 2.6% worse in
 period and area. With the registers no longer kept by name the count falls to 52.56%, still over,
 and sign-off's register check can't follow such a netlist. The figure can only be met by a larger
 outline or by less logic, and the outline is frozen.
 
+On sign-off's parasitics ``reg_clk`` may lead ``clk`` by 34.2 ps and lag it by 30.4 ps at FF
+(``port-read-3.1``), which covers release 2.0's window of 31.4 and 28.2 ps.
