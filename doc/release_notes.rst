@@ -6,7 +6,13 @@ Release 3.1
 
 Release 3.1 is commit ``44db2fc``. It replaces release 3.0 as the 1.2 GHz grade and mends one
 count: a BIST run that started in the cycle in which the list output sent an event's whole
-trailer counted that event in ``BIST_LOST`` as well. The whole run ``so-full-15``,
+trailer counted that event in ``BIST_LOST`` as well. The release run ``so-release-10``, which is
+``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of that commit, ended
+SIGNOFF PASS with 30 checks and the record held (17 of 17). The project's checks passed, with the
+floorplan check open on the starting utilization, which stands on the pending list. The scan views
+it built were equal to ``views/scan``, the capture simulation of all 2,967 patterns found no
+mismatch and the coverage, 98.51%, met its floor of 98%, so ``make signoff`` ended without failure.
+The whole run ``so-full-15``,
 which is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on commit ``fac52f1``, ended SIGNOFF PASS
 with 29 checks and recorded the figures. The specification, section Release 3.1, gives the change,
 and the run record Release 3.1 its runs.

@@ -49,6 +49,13 @@ Runs
      - ``signoff run ... --only drc [--seed N] -j 2`` on a copy of ``lay31``'s final layout (its GDS
        equal to ``so-full-15``'s), unseeded and with the seeds 112726, 44186, 66613, 77472, 94237,
        43676, 81701, 62416, 43644 and 78539: all pass, 252 of 252 windows
+   * - ``so-release-10``
+     - ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` in a clean checkout of ``44db2fc``:
+       SIGNOFF PASS with 30 checks and the record held (17 of 17); every project check passed, the
+       floorplan check open on its pending row; the LEF pins equal, the patch timing passed, the
+       scan views equal, the capture simulation found 0 mismatches in 2,967 patterns and the
+       coverage met its floor; ``make signoff`` ended without failure in 86 minutes. Its final DEF
+       and final netlist equal ``so-full-15``'s byte for byte.
    * - ``ocv-3.1``
      - ``scripts/ocv_share.tcl`` on ``so-full-15``'s netlist and SS parasitics, ``func``, ten
        endpoints

@@ -109,3 +109,4 @@ so-full-15,2026-12-26,fac52f1,sign-off record,31.3,0,18.3,,0,9839.6,release 3.1;
 ocv-3.1,2026-12-26,44db2fc,timing,31.3,,,,,,scripts/ocv_share.tcl on so-full-15 at SS func: the derate takes 40.9 ps of the worst path (+72.2 ps without)
 drc-3.1-seeds,2026-12-26,4a270ae,sign-off DRC,,,,,0,,lay31's final layout (GDS equal to so-full-15's); unseeded and 10 seeds run to the end with --only drc -j 2 (112726 44186 66613 77472 94237 43676 81701 62416 43644 78539); all pass; 252 of 252 windows
 port-read-3.1,2026-12-26,44db2fc,port timing,,,,,,,scripts/port_slack.tcl on so-full-15's netlist and parasitics; rgn setup 70.5 hold 19.8 ps; scan_in 84.4/22.4 ps; list 64.9/54.9 ps; window reg_clk lead 34.2 ps and lag 30.4 ps at FF; setup room 245.5 ps at SS
+so-release-10,2026-12-26,44db2fc,sign-off release,31.3,0,18.3,,0,9839.6,release 3.1; make signoff THREADS=4 SIGNOFF_ARGS=--release in a clean checkout (86 min); SIGNOFF PASS 30 checks; record 17 of 17; project checks pass with the floorplan check open on utilization (pending); scan views equal; capture 2967 patterns 0 mismatches; coverage 98.51%; DEF and final netlist equal to so-full-15's
