@@ -996,7 +996,11 @@ The runs that stand behind this guide are:
   layout but the floorplan check, which reads 53.05% against the starting utilization of 52%, a miss
   that stands on the pending list (Komatiite-MRG specification, Release 3.1). The scan views that
   the run built equal ``views/scan``, the capture simulation of all 2,967 patterns found no
-  mismatch, and the coverage, 98.51%, met its floor.
+  mismatch, and the coverage, 98.51%, met its floor. Release 3.1 (commit ``44db2fc``) is judged
+  by the release run ``so-release-10``, a clean checkout of that commit, which ended SIGNOFF PASS
+  with 30 checks and the record held (17 of 17), with the same project checks, scan views and
+  capture simulation, and built the same final DEF and netlist, so ``make signoff`` ended without
+  failure.
 
 Some checks passed with limits that you should know about:
 
